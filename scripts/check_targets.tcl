@@ -1,6 +1,6 @@
-# Holds the final database and the latency run of the bench to the targets that signoff does not measure.
+# Holds the final and scan databases and the latency run of the bench to the targets that signoff does not measure.
 # Run in openroad from the project root. TARGETS_DB names the database, LATENCY_LOG the bench's latency
-# log, and TARGETS_EDIT a script that alters the design first.
+# log, STARTING_DB the scan database, and TARGETS_EDIT a script that alters the designs first.
 source flow/$::env(DESIGN)/setup.tcl
 set database [expr {[info exists ::env(TARGETS_DB)] ? $::env(TARGETS_DB) : "$::env(BUILD_DIR)/6_final.odb"}]
 
@@ -20,6 +20,14 @@ set latency_log $::env(LATENCY_LOG)
 if {![file exists $database]} { give_up "database $database not found" }
 read_db $database
 set block [ord::get_db_block]
+
+# The utilization target is the starting one, so it is read from the scan database: the netlist at
+# scan size with taps and macros, before any repair buffer or clock tree cell is placed.
+set starting_database [expr {[info exists ::env(STARTING_DB)] ? $::env(STARTING_DB) : "$::env(BUILD_DIR)/4_scan.odb"}]
+if {![file exists $starting_database]} { give_up "database $starting_database not found" }
+set starting_db [odb::dbDatabase_create]
+odb::read_db $starting_db $starting_database
+set starting_block [[$starting_db getChip] getBlock]
 if {[info exists ::env(TARGETS_EDIT)]} { source $::env(TARGETS_EDIT) }
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
@@ -43,16 +51,22 @@ if {$core_width ne "" && $core_height ne ""} {
     [format "core %.3f x %.3f um, fixed in the settings at %.3f x %.3f um" $width $height $core_width $core_height]
 }
 
-set used 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[is_fill $master]} continue
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+proc used_area {block} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_fill $master]} continue
+    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $used
 }
-set utilization [expr {$used / ($width * $height)}]
-result [expr {abs($utilization - $core_utilization) <= 0.02}] \
-  [format "core utilization %.1f%% (cells and macros, no fill), target %.0f%% within 2 points" \
-    [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+set starting_core [$starting_block getCoreArea]
+set starting_utilization [expr {[used_area $starting_block] / ([um [$starting_core dx]] * [um [$starting_core dy]])}]
+result [expr {abs($starting_utilization - $core_utilization) <= 0.02}] \
+  [format "starting utilization %.1f%% (cells at scan size, taps and macros over the core, [file tail $starting_database]), target %.0f%% within 2 points" \
+    [expr {100 * $starting_utilization}] [expr {100 * $core_utilization}]]
+puts [format "Final utilization %.1f%% (cells and macros, no fill), not a target" \
+  [expr {100 * [used_area $block] / ($width * $height)}]]
 
 # Keep-out at the northeast corner
 set keepout_x0 [expr {$die_x1 - $keepout_size}]

@@ -79,8 +79,9 @@ stitched netlist in Icarus with the kit's cell models, `scripts/xprop_sim.sh`
 runs the RTL four-state in Icarus through both resets, idle cycles and light
 traffic and requires every control output to be known from the end of reset,
 and `scripts/check_targets.sh` holds the final database to the outline,
-utilization, keep-out, pin edges and SLVT share, and the bench's latency run to
-one latency of at most 7 for every bank. `make check-signoff-cases` runs each of
+keep-out, pin edges and SLVT share, the scan database (the netlist at scan size
+with taps and macros, before any repair) to the starting utilization, and the
+bench's latency run to one latency of at most 7 for every bank. `make check-signoff-cases` runs each of
 them on its bad input in `tests/cases/` and expects it to fail.
 
 ## Using the repository
