@@ -823,7 +823,95 @@
 
     model_checking_cases();
     every_channel_cases();
+    reused_link_cases();
     end_checks();
+  endtask
+
+  // Link writes of a reused segment. Bank b gets, by the bank rule after a core reset, segment T (the
+  // one-segment packet of channel 0), the open packets of 2k fillers and the first segment of channel
+  // 2k + 1 (the runner), whose packet is released early (FC_CAP 1) and claimed on lane 1, so its walk
+  // waits at that tail. In the probe the fillers end two a cycle for k cycles, which queues two links a
+  // cycle in bank b, and lane 0 claims channel 0 offset cycles before the next SOP of channel 0 arrives
+  // beside the runner's next segment. Near offset 0 the link of T to that SOP enters the queue about when
+  // T is read and freed, T is the lowest free index of the bank with the most free segments, and the
+  // runner, arriving in pairs, takes it while that write still waits. T's link is then queued twice and
+  // the runner's walk, following its list one link a cycle, reads it in between.
+  task reused_link_probe(int b, int k, int offset);
+    int roles [$];
+    int runner;
+    int spare [3];
+    int spare_count [3];
+    int spare_turn;
+    int index;
+    int t;
+    fresh_core();
+    sched_on = 0;
+    runner = 2 * k + 1;
+    for (int c = 0; c < 3; c++) begin
+      spare[c] = channels - 1 - c;
+      spare_count[c] = 0;
+      serial[spare[c]]++;
+    end
+
+    // Layout, one segment every two cycles
+    for (int c = 0; c <= runner; c++)
+      roles.push_back(c);
+    spare_turn = 0;
+    t = cycle + 2;
+    for (int n = 0; n < 8 * (runner + 2); n++) begin
+      int c;
+      if (n % 8 == b && roles.size() > 0) begin
+        c = roles.pop_front();
+        serial[c]++;
+        rx_queue[0].push_back(segment(c, 0, 1, c == 0, t + 2 * n));
+      end else begin
+        c = spare_turn % 3;
+        rx_queue[0].push_back(segment(spare[c], spare_count[c], spare_count[c] == 0, 0, t + 2 * n));
+        spare_count[c]++;
+        spare_turn++;
+      end
+    end
+    wait_rx_idle();
+    wait_notified(0, 1, 100);
+    wait_notified(runner, 1, 100);
+    request(1, runner, cycle + 2);
+    wait_cycles(16);
+
+    // Probe
+    t = cycle + 4;
+    for (int j = 0; j < k; j++) begin
+      rx_queue[0].push_back(segment(1 + 2 * j, 1, 0, 1, t + j));
+      rx_queue[1].push_back(segment(2 + 2 * j, 1, 0, 1, t + j));
+    end
+    request(0, 0, t + k - offset);
+    serial[0]++;
+    rx_queue[0].push_back(segment(0, 0, 1, 1, t + k));
+    index = 1;
+    rx_queue[1].push_back(segment(runner, index++, 0, 0, t + k));
+    for (int j = 1; j <= 6; j++) begin
+      rx_queue[0].push_back(segment(runner, index++, 0, 0, t + k + j));
+      rx_queue[1].push_back(segment(runner, index++, 0, j == 6, t + k + j));
+    end
+    wait_rx_idle();
+
+    for (int c = 0; c < 3; c++)
+      rx_queue[0].push_back(segment(spare[c], spare_count[c], 0, 1, cycle + 2 + c));
+    wait_rx_idle();
+    sched_on = 1;
+    drain(3000);
+    sched_on = 0;
+  endtask
+
+  // Offsets -1 to 2 reach the case on the RTL of commit 04ab27e (-1 pushes the new link at the edge
+  // where the old one retires, 2 reads T's link between the two); the others are margin for a change of
+  // the pipeline. tb/pb_tb_link_cover.sv counts what was reached.
+  task reused_link_cases();
+    configure(1, 2, 8);
+    wait_config_settled();
+    for (int offset = -2; offset <= 4; offset++)
+      reused_link_probe(3, 4, offset);
+    configure(256, 2, 8);
+    wait_config_settled();
   endtask
 
   // On every channel: SOPs on both receive lanes in one cycle, a claim and an SOP in one cycle with both

@@ -5,7 +5,7 @@ SIM_TESTS ?= smoke workload latency collisions full_drops flow_control apb backp
 SIM_SEED  ?= 1
 SIM_PERIOD_NS ?= 0.889
 SIM_RTL   := sim/fakeram_256x128.v sim/fakeregfile_128x64.v $(wildcard rtl/*.sv)
-SIM_TB    := tb/pb_tb_pkg.sv tb/patuxent_pb_tb.sv
+SIM_TB    := tb/pb_tb_pkg.sv tb/patuxent_pb_tb.sv tb/pb_tb_link_cover.sv
 SIM_BIN   := $(SIM_DIR)/obj/Vpatuxent_pb_tb
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_TB) tb/pb_tb_bench.svh tb/pb_tb_tests.svh
