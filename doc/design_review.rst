@@ -369,11 +369,18 @@ under ``make model``.
        at that edge and of every earlier slot of its cycle that has its
        index and field. The RTL asserts in every cycle that at most one
        entry hits and that the bypass equals the newest queued write.
-     - RTL assertions in every bench run; a randomized comparison of the
-       bank against the bypass of commit ddc78b1 (200,000 cycles at each of
-       four index ranges, not kept in the repository)
-     - open: the twelve bench runs never queue two writes of one field, so
-       the assertions there do not see the two-hit case
+     - ``+test=collisions`` (reused-link probes: a freed tail's link field
+       queued twice in bank 3, the new write pushed at the edge where the old
+       one retires, and a walk that reads the field between the two, each
+       counted by ``make sim``, which fails the run if one is missing); RTL
+       assertions in every bench run
+     - open for the ``next_packet`` field: on the RTL of commit c6f0ca3,
+       ``make sim`` passes all twelve runs with collisions reaching 5 cycles
+       queued twice, 1 push at retirement and 1 read between, sign-off's
+       lock, design and bench checks pass, and collisions fails on a push
+       that leaves the older write visible (``make sim-cases``). No run
+       queues a ``next_packet`` field twice or pushes one field twice in a
+       cycle
    * - DR4-5
      - The ingress keeps its own count of each link write queue and registers
        the room limits one cycle early. If the copy drifted from the link
