@@ -372,15 +372,21 @@ under ``make model``.
      - ``+test=collisions`` (reused-link probes: a freed tail's link field
        queued twice in bank 3, the new write pushed at the edge where the old
        one retires, and a walk that reads the field between the two, each
-       counted by ``make sim``, which fails the run if one is missing); RTL
-       assertions in every bench run
-     - open for the ``next_packet`` field: on the RTL of commit c6f0ca3,
-       ``make sim`` passes all twelve runs with collisions reaching 5 cycles
-       queued twice, 1 push at retirement and 1 read between, sign-off's
-       lock, design and bench checks pass, and collisions fails on a push
-       that leaves the older write visible (``make sim-cases``). No run
-       queues a ``next_packet`` field twice or pushes one field twice in a
-       cycle
+       counted by ``make sim``, which fails the run if one is missing); the
+       link bank unit bench (``make sim-unit``: both fields, two queued
+       writes, a push at retirement, two to four pushes of one field in a
+       cycle and a random phase, against a queue model); RTL assertions in
+       every bench run
+     - closed: on the RTL of commit c6f0ca3, ``make sim`` passes all twelve
+       runs with collisions reaching 5 cycles queued twice, 1 push at
+       retirement and 1 read between, sign-off's lock, design and bench
+       checks pass, and ``make sim-unit`` passes with 9,315 reads between
+       two writes. Collisions fails on a push that leaves the older write
+       visible (``make sim-cases``), and the unit bench fails on that input
+       and on an earlier slot of a cycle left visible
+       (``make sim-unit-cases``). The twelve runs never queue a
+       ``next_packet`` field twice or push one field twice in a cycle, which
+       only the unit bench covers
    * - DR4-5
      - The ingress keeps its own count of each link write queue and registers
        the room limits one cycle early. If the copy drifted from the link
