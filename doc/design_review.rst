@@ -380,7 +380,7 @@ under ``make model``.
      - closed: on the RTL of commit c6f0ca3, ``make sim`` passes all twelve
        runs with collisions reaching 5 cycles queued twice, 1 push at
        retirement and 1 read between, sign-off's lock, design and bench
-       checks pass, and ``make sim-unit`` passes with 9,315 reads between
+       checks pass, and ``make sim-unit`` passes with 9,433 reads between
        two writes. Collisions fails on a push that leaves the older write
        visible (``make sim-cases``), and the unit bench fails on that input
        and on an earlier slot of a cycle left visible

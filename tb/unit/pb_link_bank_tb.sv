@@ -192,17 +192,26 @@ module pb_link_bank_tb;
       step(0, 8'd0);
   endtask
 
-  // Directed cases: an older and a newer write of one field, read while both are queued
+  // Directed cases: an older and a newer write of one field, read while both are queued. The older
+  // write lands behind exactly ahead entries, then the newer one follows between cycles later.
   task automatic two_writes(bit next_packet, int ahead, int between, logic [7:0] index);
+    int filler;
+    int extra;
     phase = $sformatf("two writes, field %0d, %0d ahead, %0d between", next_packet, ahead, between);
     drain();
-    for (int a = 0; a < ahead; a += 3) begin
-      for (int j = 0; j < 3 && a + j < ahead; j++)
-        plan(j, 8'(index + 16 + a + j), 0, 18'(cycles + j));
+    filler = 0;
+    while (model_queue.size() - ((model_queue.size() > 0) ? 1 : 0) + 3 < ahead) begin
+      for (int j = 0; j < 4; j++)
+        plan(j, 8'(index + 16 + filler++), 0, 18'(cycles + j));
       step(0, 8'd0);
     end
-    plan(0, index, next_packet, 18'h2AAAA);
+    extra = ahead - (model_queue.size() - ((model_queue.size() > 0) ? 1 : 0));
+    for (int j = 0; j < extra; j++)
+      plan(j, 8'(index + 16 + filler++), 0, 18'(cycles + j));
+    plan(extra, index, next_packet, 18'h2AAAA);
     step(1, index);
+    if (model_queue.size() != ahead + 1)
+      $fatal(1, "unit bench: older write behind %0d entries, wanted %0d", model_queue.size() - 1, ahead);
     for (int g = 0; g < between; g++)
       step(1, index);
     plan(1, index, next_packet, 18'h15555);
@@ -250,7 +259,7 @@ module pb_link_bank_tb;
         want_pushes = room();
       for (int j = 0; j < 4 && want_pushes > 0; j++)
         if ($urandom_range(0, 3) != 0 || (4 - j) <= want_pushes) begin
-          plan(j, 8'($urandom_range(0, 3)), $urandom_range(0, 1), 18'($urandom()));
+          plan(j, 8'($urandom_range(0, 3)), 1'($urandom_range(0, 1)), 18'($urandom()));
           want_pushes--;
         end
       step($urandom_range(0, 7) != 0, 8'($urandom_range(0, 3)));
@@ -276,19 +285,19 @@ module pb_link_bank_tb;
     phase = "fill";
     for (int i = 0; i < 256; i++)
       for (int f = 0; f < 2; f++) begin
-        plan(0, 8'(i), f, 18'(i * 7 + f * 3));
+        plan(0, 8'(i), 1'(f), 18'(i * 7 + f * 3));
         step(0, 8'd0);
       end
     drain();
 
     for (int f = 0; f < 2; f++) begin
-      for (int ahead = 0; ahead <= 5; ahead++)
+      for (int ahead = 0; ahead <= 7; ahead++)
         for (int between = 0; between <= 2; between++)
-          two_writes(f, ahead, between, 8'(5 + ahead));
-      push_at_retire(f, 8'd9);
-      push_at_retire(f, 8'd10);
+          two_writes(1'(f), ahead, between, 8'(2 + ahead));
+      push_at_retire(1'(f), 8'd9);
+      push_at_retire(1'(f), 8'd10);
       foreach (slot_sets[s])
-        same_cycle(f, slot_sets[s], 8'd12);
+        same_cycle(1'(f), slot_sets[s], 8'd12);
     end
     random_phase(20000);
 
