@@ -827,15 +827,10 @@
     end_checks();
   endtask
 
-  // Link writes of a reused segment. Bank b gets, by the bank rule after a core reset, segment T (the
-  // one-segment packet of channel 0), the open packets of 2k fillers and the first segment of channel
-  // 2k + 1 (the runner), whose packet is released early (FC_CAP 1) and claimed on lane 1, so its walk
-  // waits at that tail. In the probe the fillers end two a cycle for k cycles, which queues two links a
-  // cycle in bank b, and lane 0 claims channel 0 offset cycles before the next SOP of channel 0 arrives
-  // beside the runner's next segment. Near offset 0 the link of T to that SOP enters the queue about when
-  // T is read and freed, T is the lowest free index of the bank with the most free segments, and the
-  // runner, arriving in pairs, takes it while that write still waits. T's link is then queued twice and
-  // the runner's walk, following its list one link a cycle, reads it in between.
+  // Two queued writes of a reused segment's link field (see the bench notes). Bank b holds T (the
+  // one-segment packet of channel 0), the open packets of 2k fillers and the runner's first segment. The
+  // runner's packet is released early (FC_CAP 1) and claimed at once, so its walk follows the list as it
+  // grows, and near offset 0 a runner segment takes T while T's old link write still waits.
   task reused_link_probe(int b, int k, int offset);
     int roles [$];
     int runner;
@@ -902,9 +897,8 @@
     sched_on = 0;
   endtask
 
-  // Offsets -1 to 2 reach the case on the RTL of commit 04ab27e (-1 pushes the new link at the edge
-  // where the old one retires, 2 reads T's link between the two); the others are margin for a change of
-  // the pipeline. tb/pb_tb_link_cover.sv counts what was reached.
+  // On the RTL of commit c6f0ca3 offsets -1 to 2 reach the case, and the others are margin for a pipeline
+  // change. Under make sim the link cover module counts what was reached.
   task reused_link_cases();
     configure(1, 2, 8);
     wait_config_settled();
