@@ -124,6 +124,7 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j $(THREADS)
+	$(MAKE) --no-print-directory sim-unit sim-unit-cases
 
 ci-layout: ci-flow check-cases
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_gplace.odb --out build/signoff/ci-early -j 4

@@ -90,7 +90,8 @@ The test command, run by CI, is
 
     make ci
 
-It runs `signoff` on the function (lock, design, bench, mutants, coverage), synthesizes and
+It runs `signoff` on the function (lock, design, bench, mutants, coverage) and the link bank's
+unit testbench with its bad input (`make sim-unit sim-unit-cases`), synthesizes and
 places the block through global placement with the constraint, macro and supply
 checks and the floorplan and scan target check (each check also shown failing on
 a bad input from `tests/cases/`), and runs `signoff run --early` on the placed
