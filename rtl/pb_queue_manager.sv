@@ -1,9 +1,9 @@
 // Queue manager: per-channel list state in flops, packet release and notification, head refill.
-// Every cycle it applies the two enqueues registered in the second ingress stage (lane 0 first),
-// then the two claims decided in the cycle before, then any refill result, and lowers segment counts
-// for the data reads registered one edge earlier. Each channel keeps the first segments of its two
-// oldest unclaimed packets; when a claim leaves fewer known heads than unclaimed packets, one of two
-// refill engines follows the next_packet fields through the link store until both heads are known.
+// Every cycle it applies any refill result registered at the last edge, the two enqueues registered
+// in the second ingress stage (lane 0 first) and the two claims decided in the cycle before, and lowers
+// segment counts for the data reads registered one edge earlier. Each channel keeps the first segments
+// of its two oldest unclaimed packets; when a claim leaves fewer known heads than unclaimed packets, one
+// of two refill engines follows the next_packet fields through the link store until both heads are known.
 // Whether an SOP becomes a head is decided again here, because claims may have taken a head since
 // the ingress lookup; the ingress then has written a next_packet field that is never read.
 module pb_queue_manager #(
@@ -104,6 +104,17 @@ module pb_queue_manager #(
   logic [1:0]               held_claims [CHANNELS];
   logic [1:0]               heads_now   [CHANNELS];
 
+  // Refill results. The link read's data is registered here and written into the channel's heads in
+  // the next update, so the link store's output and bypass end at these flops. While a result waits,
+  // the write-lane lookups and the update's head rule count it as a head, and claims of its channel
+  // wait, so it never meets a claim.
+  logic [1:0]               result_valid;
+  logic [1:0][CW-1:0]       result_channel;
+  logic [1:0][10:0]         result_address;
+  logic [CHANNELS-1:0]      result_pending;
+  logic [1:0]               heads_view  [CHANNELS];
+  logic [CHANNELS-1:0]      known_view;
+
   always_ff @(posedge clk) begin
     if (reset)
       held_fire <= '0;
@@ -116,17 +127,6 @@ module pb_queue_manager #(
     held_select <= claim_select;
   end
 
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [3:0] flags;
-      held_claims[c] = {1'b0, held_fire[0] && held_select[0][c]} + {1'b0, held_fire[1] && held_select[1][c]};
-      heads_now[c] = heads[c] - held_claims[c];
-      flags = {packets_ge4[c], packets_ge3[c], packets_ge2[c], packets_ge1[c]};
-      segment_count[c] = count[c];
-      complete[c] = flags[held_claims[c] + {1'b0, channel_open[c]}];
-    end
-  end
-
   function automatic logic known_of(input logic [1:0] head_count, input logic ge1, input logic ge2, input logic ge3);
     case (head_count)
       2'd0:    return !ge1;
@@ -134,6 +134,19 @@ module pb_queue_manager #(
       default: return !ge3;
     endcase
   endfunction
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [3:0] flags;
+      held_claims[c] = {1'b0, held_fire[0] && held_select[0][c]} + {1'b0, held_fire[1] && held_select[1][c]};
+      heads_now[c] = heads[c] - held_claims[c];
+      heads_view[c] = heads_now[c] + {1'b0, result_pending[c]};
+      known_view[c] = known_of(heads[c] + {1'b0, result_pending[c]}, packets_ge1[c], packets_ge2[c], packets_ge3[c]);
+      flags = {packets_ge4[c], packets_ge3[c], packets_ge2[c], packets_ge1[c]};
+      segment_count[c] = count[c];
+      complete[c] = flags[held_claims[c] + {1'b0, channel_open[c]}];
+    end
+  end
 
   // Channel decoder, shared by the tail selects and every channel's update
   function automatic logic [CHANNELS-1:0] decode(input logic [CW-1:0] channel, input logic enable);
@@ -167,8 +180,8 @@ module pb_queue_manager #(
         lookup_tail_bytes[k] = tail_bytes[c];
         lookup_tail_error[k] = tail_error[c];
         lookup_newest[k] = newest[c];
-        lookup_heads[k] = heads_now[c];
-        lookup_known[k] = known_of(heads[c], packets_ge1[c], packets_ge2[c], packets_ge3[c]);
+        lookup_heads[k] = heads_view[c];
+        lookup_known[k] = known_view[c];
       end
     end
   end
@@ -348,7 +361,9 @@ module pb_queue_manager #(
       claim_released_ge1[k] = (held_none && released_registered[0]) || (held_one && released_registered[1])
                               || ((held_hit == 2'b11) && released_registered[2]);
       claim_released_ge2[k] = (held_none && released_registered[1]) || (held_one && released_registered[2]);
-      claim_busy[k] = (engine_active[0] && (engine_channel[0] == c)) || (engine_active[1] && (engine_channel[1] == c));
+      // A channel is busy while an engine runs on it or its refill result waits to be written
+      claim_busy[k] = (engine_active[0] && (engine_channel[0] == c)) || (engine_active[1] && (engine_channel[1] == c))
+                      || (result_valid[0] && (result_channel[0] == c)) || (result_valid[1] && (result_channel[1] == c));
     end
   end
 
@@ -499,8 +514,9 @@ module pb_queue_manager #(
     end
   end
 
-  // Refill engines: read the chain end's next_packet field, append it as a head, repeat while needed.
-  // The first read goes out in the engine's first cycle, while the counts are taken.
+  // Refill engines: read the chain end's next_packet field, pass it on as a head, repeat while needed.
+  // The first read goes out in the engine's first cycle, while the counts are taken. The counts follow
+  // the engine's own results, so a result still waiting in its register changes nothing here.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (reset) begin
@@ -536,6 +552,26 @@ module pb_queue_manager #(
         engine_address[e] <= refill_read_data[e];
       end
     end
+  end
+
+  // Results for the next update. The engine's own next read still takes the link data directly. The
+  // channels with a waiting result are registered one-hot as well, so that each channel's head rule
+  // starts from its own flop rather than from a decoder.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= '0;
+      result_pending <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++)
+        result_valid[e] <= engine_active[e] && engine_data[e];
+      result_pending <= decode(engine_channel[0], engine_active[0] && engine_data[0])
+                        | decode(engine_channel[1], engine_active[1] && engine_data[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_channel <= engine_channel;
+    result_address <= refill_read_data;
   end
 
   // The counts change only while the engine runs, and only an idle engine starts, so their loads
@@ -743,11 +779,11 @@ module pb_queue_manager #(
   assign hit_claim1 = held_select[1] & {CHANNELS{held_fire[1]}};
   assign hit_notify0 = first_onehot;
   assign hit_notify1 = second_onehot;
-  assign hit_refill0 = decode(engine_channel[0], engine_active[0] && engine_data[0]);
-  assign hit_refill1 = decode(engine_channel[1], engine_active[1] && engine_data[1]);
+  assign hit_refill0 = decode(result_channel[0], result_valid[0]);
+  assign hit_refill1 = decode(result_channel[1], result_valid[1]);
 
-  // First value a channel can append this cycle: lane 0's segment, lane 1's, or a refill result.
-  // Appends need every head known and refills happen only while one is not, so they never meet.
+  // Values a channel can append this cycle, in list order: a refill result, lane 0's segment, lane 1's.
+  // A result that completes the known heads lets an SOP of the same update become the head after it.
   logic [10:0] refill_value [CHANNELS];
 
   // Per-channel update
@@ -779,17 +815,15 @@ module pb_queue_manager #(
     assign cut0 = truncate[0] && hit_lane0[c];
     assign cut1 = truncate[1] && hit_lane1[c];
     // An SOP becomes a head while every unclaimed packet's head is known and fewer than two heads
-    // are kept, as seen after the held claims; lane 1 sees lane 0's SOP. A claim takes a head and
-    // its packet together, so the known flag is the same before and after it.
-    logic known_now;
-
-    assign known_now = known_of(heads[c], packets_ge1[c], packets_ge2[c], packets_ge3[c]);
-    assign append0 = stored0 && enqueue_sop[0] && known_now && (heads_now[c] != 2'd2);
+    // are kept, as seen after the held claims and a waiting refill result; lane 1 sees lane 0's SOP.
+    // A claim takes a head and its packet together, so the known flag is the same before and after it.
+    assign append0 = stored0 && enqueue_sop[0] && known_view[c] && (heads_view[c] != 2'd2);
     assign append1 = stored1 && enqueue_sop[1]
-                     && (append0 ? (heads_now[c] == 2'd0) : (!(stored0 && enqueue_sop[0]) && known_now && (heads_now[c] != 2'd2)));
+                     && (append0 ? (heads_view[c] == 2'd0)
+                                 : (!(stored0 && enqueue_sop[0]) && known_view[c] && (heads_view[c] != 2'd2)));
     assign append_lane0[c] = append0;
     assign append_lane1[c] = append1;
-    assign refill = hit_refill0[c] || hit_refill1[c];
+    assign refill = result_pending[c];
     assign reads = count_of(hit_read0[c], hit_read1[c]);
     assign claims = count_of(hit_claim0[c], hit_claim1[c]);
     assign notified = count_of(hit_notify0[c], hit_notify1[c]);
@@ -855,9 +889,12 @@ module pb_queue_manager #(
                         | ({8{notified == 2'd2}} & (pending_base - 8'd2));
 
     // Heads: the list is the known heads, then this cycle's appends, less the claims from the front
-    assign refill_value[c] = hit_refill0[c] ? refill_read_data[0] : refill_read_data[1];
-    assign appended = append0 ? enqueue_address[0] : append1 ? enqueue_address[1] : refill_value[c];
-    assign added = count_of(append0 || append1 || refill, append0 && append1);
+    logic [10:0] appended_second;
+
+    assign refill_value[c] = hit_refill0[c] ? result_address[0] : result_address[1];
+    assign appended = refill ? refill_value[c] : append0 ? enqueue_address[0] : enqueue_address[1];
+    assign appended_second = (refill && append0) ? enqueue_address[0] : enqueue_address[1];
+    assign added = {1'b0, refill} + {1'b0, append0} + {1'b0, append1};
 
     // Both heads are worked out for zero, one and two held claims from the registered state
     logic [2:0][10:0] first_by_claims;
@@ -874,13 +911,13 @@ module pb_queue_manager #(
           first_by_claims[k] = (k == 0) ? head_first[c] : head_second[c];
         else
           first_by_claims[k] = appended;
-        // Keep the second head, take the first appended value, or take lane 1's segment
+        // Keep the second head, take the first appended value, or take the second
         if (k + 1 < 32'(heads[c]))
           second_by_claims[k] = head_second[c];
         else if (k + 1 == 32'(heads[c]))
           second_by_claims[k] = appended;
         else
-          second_by_claims[k] = enqueue_address[1];
+          second_by_claims[k] = appended_second;
       end
       heads_next = ({3{claims == 2'd0}} & heads_by_claims[0]) | ({3{claims == 2'd1}} & heads_by_claims[1])
                  | ({3{claims == 2'd2}} & heads_by_claims[2]);
@@ -1008,12 +1045,14 @@ module pb_queue_manager #(
           else $error("channel %0d: packet count flags differ from the count", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} <= 9'd255) else $error("channel %0d: notification count overflow", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} >= {7'd0, notified}) else $error("channel %0d: notification without a release", c);
-        assert (!(refill && (append0 || append1))) else $error("channel %0d: refill and append together", c);
+        assert (!(refill && (claims != 2'd0))) else $error("channel %0d: refill result and claim together", c);
+        assert (!(refill && (heads[c] == 2'd2))) else $error("channel %0d: refill result with both heads valid", c);
+        assert (!(hit_refill0[c] && hit_refill1[c])) else $error("channel %0d: two refill results", c);
+        assert (refill == (hit_refill0[c] || hit_refill1[c])) else $error("channel %0d: refill flag differs from the results", c);
         if (claims != 2'd0)
           assert ({1'b0, heads[c]} >= {1'b0, claims}) else $error("channel %0d: claim without a head", c);
         if (!((engine_active[0] && (32'(engine_channel[0]) == c)) || (engine_active[1] && (32'(engine_channel[1]) == c))))
-          assert (!((heads_now[c] != 2'd2) && !known_of(heads[c], packets_ge1[c], packets_ge2[c], packets_ge3[c])))
-            else $error("channel %0d: unknown head with no refill", c);
+          assert (!((heads_view[c] != 2'd2) && !known_view[c])) else $error("channel %0d: unknown head with no refill", c);
       end
     end
   end
@@ -1065,9 +1104,11 @@ module pb_queue_manager #(
       for (int e = 0; e < 2; e++) begin
         if (start_valid[e])
           assert (!engine_active[e]) else $error("refill engine %0d started while busy", e);
-        if (engine_starting[e])
+        if (engine_starting[e]) begin
           assert ((look_heads[e] != 2'd2) && !look_known[e])
             else $error("refill engine %0d started with every head known", e);
+          assert (!result_pending[engine_channel[e]]) else $error("refill engine %0d started behind a waiting result", e);
+        end
         if (engine_active[e])
           for (int k = 0; k < 2; k++)
             assert (!(append_applied[k] && (segment_channel[k] == engine_channel[e])))
