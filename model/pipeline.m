@@ -113,6 +113,7 @@ type
     packets: count_t;
     released: count_t;
     fetch: boolean;
+    result: boolean;
     frame: frame_t;
     open: boolean;
     early: boolean;
@@ -563,6 +564,7 @@ begin
     s.ch[c].packets := 0;
     s.ch[c].released := 0;
     s.ch[c].fetch := false;
+    s.ch[c].result := false;
     s.ch[c].frame := CLOSED;
     s.ch[c].open := false;
     s.ch[c].early := false;
@@ -1203,7 +1205,7 @@ begin
         n.pq[k].ch := c;
         undefine n.req[k];
         n.req[k].v := false;
-      elsif n.ch[c].heads > 0 then
+      elsif n.ch[c].heads > 0 & !s.ch[c].result then
         x := n.ch[c].head[0];
         assert !isundefined(n.gc[c].unclaimed) "claim with no packet stored";
         assert n.gc[c].unclaimed = x "claim took a packet out of order";
@@ -1236,12 +1238,19 @@ begin
         n.pq[k].seg := x;
         undefine n.req[k];
         n.req[k].v := false;
+      else
+        cover "claim waits for a refill result in its register" s.ch[c].result;
       end;
     end;
   end;
 
-  -- Head refill: the fetch read launched at edge t returns the next-packet field
+  -- Head refill: the fetch read launched at edge t returns the next-packet field,
+  -- which is registered at edge t+1 and written into the heads in the update of
+  -- the cycle after. Lookups and the SOP head rule count a result in its
+  -- register as a head, so the model adds it to the heads at once and marks it
+  -- for that cycle, in which claims of the channel wait.
   for cc: channel_t do
+    n.ch[cc].result := false;
     if s.ch[cc].fetch then
       l := LinkRead(s.ch[cc].last);
       assert !isundefined(l.np) "refill read found no next-packet field";
@@ -1255,6 +1264,7 @@ begin
       n.ch[cc].heads := n.ch[cc].heads + 1;
       n.ch[cc].last := l.np;
       n.ch[cc].fetch := false;
+      n.ch[cc].result := true;
     end;
 
     -- a claimed refill source is not read again: its walk's first link read brings the field
@@ -1268,6 +1278,7 @@ begin
           n.ch[cc].head[0] := l.np;
           n.ch[cc].heads := 1;
           n.ch[cc].last := l.np;
+          n.ch[cc].result := true;
           cover "refill from the first link read of a claimed packet" true;
         end;
       end;
@@ -1553,7 +1564,7 @@ begin
     end;
   end;
   for c: channel_t do
-    if s.ch[c].fetch | (s.ch[c].packets > s.ch[c].heads & s.ch[c].heads < 2) then
+    if s.ch[c].fetch | s.ch[c].result | (s.ch[c].packets > s.ch[c].heads & s.ch[c].heads < 2) then
       return false;
     end;
   end;
