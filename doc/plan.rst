@@ -203,6 +203,17 @@ the next SOP. Two claims on one channel in one cycle take the head and the
 second head in lane order. A third claim that comes before the refill waits in
 its lane, at most 8 cycles.
 
+The refill engine's link read is registered in the queue manager, with its
+channel and a flag for that channel, and written into the channel's heads in
+the update of the next cycle. The link SRAM output and the write queue's bypass therefore end at a
+register and reach none of the 48 channels' head registers. While a result
+waits in that register, the write-lane lookups and the update's head rule count
+it as a head, so an SOP applied in the same update can become the head behind
+it. Claims of the channel wait for that cycle, so a result is never applied
+together with a claim. The engine itself takes its next read address straight
+from the link data and counts heads from its own results, so its reads follow
+each other as before.
+
 The claim decision is registered in the queue manager (the held claims) and
 applied to its channel's heads and packet count in the update of the next
 cycle, together with that cycle's enqueues, so the decision reaches none of the
@@ -265,8 +276,11 @@ while its first read is already out. While it runs, its channel has a packet
 without a known head, so every SOP of the channel writes a ``next_packet``
 field and adds one to the engine's count of packets to look up. After a same-channel pair, that first
 read asks for the same link entry as the first read of lane 1's walk, which
-has priority, so it loses one cycle: the third claim of a triple waits 3
-cycles where it waited 2 before, still within the specification's 8 cycles.
+has priority, so it loses one cycle, and its result spends one more in the
+queue manager's result register before a claim can take it. The third claim
+of a triple therefore waits 4 cycles (its first beat leaves 11 cycles after it
+was presented, ``+test=latency`` on the RTL of commit f56297b), still within
+the specification's 8 cycles.
 
 A walk compares every segment it reads with its channel's tail. The queue
 manager keeps a registered copy of that tail and its metadata for each walk.
@@ -403,6 +417,10 @@ Claim                             Request register, 64:1 head select, held-claim
                                   queue write select
 Held claims applied               Held claim register, tree to 48 channels, claim count,    400 ps
                                   update selects
+Refill read                       Link SRAM clock to output, bypass, bank and half select,  440 ps
+                                  100 um, result register in the queue manager
+Refill result applied             Result register and its channel flag, head rule, tree to  400 ps
+                                  48 channels, head selects
 First link read                   Packet queue register, walk address select, 140 um,       310 ps
                                   link SRAM setup
 Next packet, back to back         Link-follow loop and the walk's take decision             540 ps
