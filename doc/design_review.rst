@@ -17,8 +17,9 @@ change alone. The lookup stage showed no fault of its own. Rows DR4-1 to
 DR4-3 cover the queue manager and walk changes of the fourth timing pass, row
 DR4-4 its link bypass, which replaced the priority search by flags kept with
 the queue, and rows DR4-5 to DR4-7 its write-path changes, each worked against
-its RTL change for the case that would break it. A row is closed only when the
-test or run named in it passes.
+its RTL change for the case that would break it. Row DR5-1 covers the refill
+result register of the fifth timing pass in the same way. A row is closed only
+when the test or run named in it passes.
 
 Testbench runs are named by their ``+test=`` argument. The Murphi models run
 under ``make model``.
@@ -416,3 +417,37 @@ under ``make model``.
        synthesized netlist
      - closed: every run passes with the RTL of commit 4171b5f, whose
        synthesized netlist holds the copies as separate flops
+   * - DR5-1
+     - The refill result waits one cycle in the queue manager's result
+       register before it is written into its channel's heads, so in that
+       cycle the head registers show one head too few. A claim that reads
+       them takes the head that is already there and, seeing a packet
+       without a head, starts an engine on the same ``next_packet`` field,
+       so the result is written twice and one packet is sent twice. An SOP
+       judged from them is sent to a ``next_packet`` field although the
+       result completes the known heads, so no engine reads that field and
+       the packet has no head until the next claim of the channel.
+     - high
+     - Claims of the channel wait while its result is in the register. The
+       write-lane lookups and the update's head rule count the result as a
+       head, and the update puts it ahead of that cycle's SOPs. An engine
+       starts only after a claim, so never behind a waiting result.
+     - RTL assertions (no result together with a claim or with two heads,
+       no unknown head without an engine or a waiting result, no engine
+       started behind a waiting result), ``+test=latency``,
+       ``+test=collisions``, ``+test=full_drops``, ``+test=random``,
+       ``model/pipeline.m``
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7, 11, 19,
+       23 and 29 pass with the RTL of commit f56297b, and ``make model``
+       passes. A build without the claim wait, assertions left out, fails
+       ``+test=latency``, ``+test=collisions``, ``+test=full_drops`` and
+       ``+test=random`` (seed 1) with packets sent twice. A build with the
+       old head rule fails the unknown-head assertion in ``+test=latency``
+       and passes ``+test=random`` (seed 1), and with the assertions left
+       out it passes ``+test=latency`` too, because the next claim's engine
+       still finds the packet, so that half rests on the assertion. A probe build counted 1,388 waiting results
+       and 1,302 claims held back by one in ``+test=latency``,
+       ``+test=collisions``, ``+test=workload``, ``+test=full_drops`` and
+       ``+test=random`` (seed 1), but only 9 SOPs on such a channel, one of
+       which became the head behind the result. None of these builds is
+       kept in the repository
