@@ -417,9 +417,9 @@ Claim                             Request register, 64:1 head select, held-claim
                                   queue write select
 Held claims applied               Held claim register, tree to 48 channels, claim count,    400 ps
                                   update selects
-Refill read                       Link SRAM clock to output, bypass, bank and half select,  440 ps
+Refill read                       Link SRAM clock to output, bypass, bank and half select,  520 ps
                                   100 um, result register in the queue manager
-Refill result applied             Result register and its channel flag, head rule, tree to  400 ps
+Refill result applied             Result register and its channel flag, head rule, tree to  600 ps
                                   48 channels, head selects
 First link read                   Packet queue register, walk address select, 140 um,       310 ps
                                   link SRAM setup
