@@ -323,8 +323,10 @@ Queue manager in one cycle
 12. Per channel the queue manager holds the number of unclaimed packets and
     the number of valid heads. When unclaimed packets exceed valid heads and
     exactly one head is valid, it launches a refill read of that head's
-    next-packet field at the next edge, and the result becomes the second
-    head at the edge after. When no head is valid and unclaimed packets
+    next-packet field at the next edge, and the result is registered in the
+    queue manager at the edge after and written into the heads in the update
+    of the following cycle. Lookups and the SOP head rule count a registered
+    result as a head, and claims of its channel wait for that cycle. When no head is valid and unclaimed packets
     remain (after two claims on one channel in one cycle), the source of the
     next-packet field is a claimed packet X, whose walk can read and free X
     from the fourth edge after the request edge. A freed X is chosen again at
@@ -565,14 +567,22 @@ an error against the rules above, and every cover was reached.
      - Check time
    * - ``pipeline.m``
      - no error, every cover reached
-     - 1,771,453
-     - 6,618,973
-     - 147 s
+     - 1,772,097
+     - 6,620,946
+     - 160 s
    * - ``messages.m``
      - no error, every cover reached, liveness proved
      - 8,710,779
      - 34,001,778
      - 242 s
+
+The pipeline row is from the model with the refill result register of the
+fifth timing pass (``make model`` with 4 threads, commit 8183c49), whose new
+cover, a claim waiting for a registered refill result, is reached 7,734
+times. The model before that register gave 1,771,453 states and 6,618,973
+rules fired in 147 s. The message model has no cycle timing and did not
+change. ``make model-faults`` was run again on commit 8183c49 and every fault
+case still reports its expected error.
 
 The lookup registers take the pipeline model from 1,145,512 states with the
 registered claims alone (189 s with 2 threads, ``make -C model THREADS=2
