@@ -96,8 +96,7 @@ module patuxent_pb #(
 
   // Write path
   logic [1:0][255:0]       write_data;
-  logic [1:0]              write_valid;
-  logic [1:0][2:0]         write_bank;
+  logic [7:0][1:0]         write_hit;
   logic [1:0][7:0]         write_index;
   logic [1:0]              pick_valid;
   logic [1:0][2:0]         pick_bank;
@@ -274,8 +273,7 @@ module patuxent_pb #(
     .pick_bank   (pick_bank),
     .pick_index  (pick_index),
     .store       (store),
-    .write_valid (write_valid),
-    .write_bank  (write_bank),
+    .write_hit   (write_hit),
     .write_index (write_index),
     .beat_valid  (beat_valid),
     .beat_read   (beat_read),
@@ -417,8 +415,7 @@ module patuxent_pb #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .write_valid (write_valid),
-    .write_bank  (write_bank),
+    .write_hit   (write_hit),
     .write_index (write_index),
     .write_data  (write_data),
     .beat_valid  (beat_valid),

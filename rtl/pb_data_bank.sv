@@ -1,6 +1,6 @@
 // One data bank: two SRAMs sharing an address, holding the low and high halves of a segment.
-// Writes come straight from the second ingress stage through a 2:1 select on its registered
-// writer choice, and reads from the read scheduler's registered beat. The read output
+// Writes come straight from the second ingress stage through a 2:1 select on the bank's own two
+// write hit flops in the allocator register, and reads from the read scheduler's registered beat. The read output
 // register sits behind the bank's clock gate, which is enabled in the cycle after the read.
 module pb_data_bank #(
   parameter logic [2:0] BANK = 3'd0
@@ -9,8 +9,7 @@ module pb_data_bank #(
   input  logic                  reset,
   input  logic                  scan_en,
 
-  input  logic [1:0]            write_valid,
-  input  logic [1:0][2:0]       write_bank,
+  input  logic [1:0]            write_hit,
   input  logic [1:0][7:0]       write_index,
   input  logic [1:0][255:0]     write_data,
 
@@ -22,7 +21,6 @@ module pb_data_bank #(
   output logic [255:0]          bank_data
 );
 
-  logic [1:0]   write_hit;
   logic [1:0]   read_hit;
   logic         chip_enable;
   logic         write_enable;
@@ -33,12 +31,10 @@ module pb_data_bank #(
   logic         read_pending;
   logic         gated_clk;
 
-  // Bank decode
+  // Read bank decode
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      write_hit[s] = write_valid[s] && write_bank[s] == BANK;
+    for (int s = 0; s < 2; s++)
       read_hit[s] = beat_valid[s] && beat_read[s] && beat_bank[s] == BANK;
-    end
   end
 
   assign write_enable = |write_hit;

@@ -4,8 +4,7 @@ module pb_data_store (
   input  logic                  reset,
   input  logic                  scan_en,
 
-  input  logic [1:0]            write_valid,
-  input  logic [1:0][2:0]       write_bank,
+  input  logic [7:0][1:0]       write_hit,
   input  logic [1:0][7:0]       write_index,
   input  logic [1:0][255:0]     write_data,
 
@@ -24,8 +23,7 @@ module pb_data_store (
       .clk         (clk),
       .reset       (reset),
       .scan_en     (scan_en),
-      .write_valid (write_valid),
-      .write_bank  (write_bank),
+      .write_hit   (write_hit[b]),
       .write_index (write_index),
       .write_data  (write_data),
       .beat_valid  (beat_valid),

@@ -13,8 +13,7 @@ module pb_write_allocator (
   output logic [1:0][7:0]  pick_index,
   input  logic [1:0]       store,
 
-  output logic [1:0]       write_valid,
-  output logic [1:0][2:0]  write_bank,
+  output logic [7:0][1:0]  write_hit,
   output logic [1:0][7:0]  write_index,
 
   input  logic [1:0]       beat_valid,
@@ -42,8 +41,12 @@ module pb_write_allocator (
   logic [1:0]        writer_bank_sel;
   logic [1:0]        freed_total;
 
-  // Copies of the allocator register's valid flags and banks for the eligibility. The register
-  // drives the SRAM write ports and the queue manager and is placed with them. The copies reset
+  logic [1:0]        write_valid;
+  logic [1:0][2:0]   write_bank;
+  logic [7:0][1:0]   write_hit_next;
+
+  // Copies of the allocator register's valid flags and banks for the eligibility. The valid flags
+  // are shared with the ingress's enqueue_valid, which drives the queue manager. The copies reset
   // high, so that synthesis keeps them apart from the register and from the ingress's address
   // copies. This masks bank 7 only in the first cycle after reset, when nothing is stored.
   logic [1:0]      chosen_valid;
@@ -121,6 +124,23 @@ module pb_write_allocator (
     end
   end
 
+  // Write hits per bank and writer for the banks' data and address selects and enables. Each bank
+  // has its own pair, placed in its channel, instead of decoding write_bank from flops shared by all
+  // eight banks. They are taken from the one-hot picks, so only an AND-OR stands in front of them.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      write_hit_next[b][0] = store[0] && first_onehot[b];
+      write_hit_next[b][1] = store[1] && (store[0] ? second_onehot[b] : first_onehot[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_hit <= '0;
+    else
+      write_hit <= write_hit_next;
+  end
+
   // Bitmap updates: allocation from the allocator register, freeing at the data read edge
   always_comb begin
     freed = '0;
@@ -190,6 +210,11 @@ module pb_write_allocator (
       if (!reset_last)
         assert ((chosen_valid == write_valid) && (chosen_bank == write_bank))
           else $error("allocator register copy differs from the register");
+      for (int b = 0; b < 8; b++) begin
+        for (int k = 0; k < 2; k++)
+          assert (write_hit[b][k] == (write_valid[k] && (write_bank[k] == 3'(b))))
+            else $error("write hit of bank %0d, writer %0d differs from the allocator register", b, k);
+      end
       assert (!(store[1] && !store[0] && !pick_valid[0])) else $error("writer 1 stored without a bank");
       assert (!(store[1] && store[0] && !pick_valid[1])) else $error("writer 1 stored without a second bank");
       assert (!(store[0] && !pick_valid[0])) else $error("writer 0 stored without a bank");
