@@ -72,7 +72,13 @@ the two writers. Both are registered at edge E = C+2 in the second ingress
 stage, which holds the data, the bank, the index and the metadata. At edge E+1
 the chosen SRAMs write, taking address, data and write enable from that
 register through the 2:1 select in their bank channel. There is no write
-register in the bank.
+register in the bank. The allocator register holds a write hit flag for each
+bank and writer, set when that writer stores into that bank. The flags are
+taken from the one-hot picks, not from the encoded bank, and each bank's
+selects and enables use only its own two flags, so no bank decodes the
+registered bank number and each flag drives only its own bank's 265 loads.
+The store decision reaches the flags late in its cycle, so they must be placed
+near the allocator, and the wire to the bank is taken in the write cycle.
 
 A bank is eligible for the write at edge E+1 when it is not read at that edge,
 was not chosen in the previous cycle (its free index is still being refreshed)
@@ -428,7 +434,10 @@ Walk tail copy                    Link SRAM clock to output, take decision, fan-
                                   bits, 2:1 select of two selected entries, 100 um, setup
 Read schedule, bank selection     Queue heads, read pick, mask with the priority order,     450 ps
                                   two find-first operations, index select
-Write select, farthest SRAM       Registered choice, 215 um, 264-load tree, 2:1 select      430 ps
+Write hit flags                   Bank selection, store decision, AND-OR with the one-hot   805 ps
+                                  picks, flag setup (no long wire)
+Write select, farthest SRAM       Hit flag by the allocator, 215 um, 265-load tree, 2:1     600 ps
+                                  select, setup
 Write data, farthest SRAM         Second ingress stage, 215 um, 2:1 select, setup           400 ps
 ``egk_ready``                     445 ps budget, tree of 270 loads (105 ps), select         640 ps
 Queue manager update              Four updates to one channel (+2 to -2), selects           450 ps
