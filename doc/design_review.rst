@@ -464,3 +464,30 @@ under ``make model``.
        ``+test=random`` (seed 1), but only 9 SOPs on such a channel, one of
        which became the head behind the result. None of these builds is
        kept in the repository
+   * - DR5-2
+     - Each bank now takes its own two write hit flags from the allocator
+       register instead of decoding the registered bank. When lane 0 is not
+       stored, writer 1 takes the first pick. A flag set from the second pick
+       in that case writes the segment into a bank that the queue manager
+       never links, and the packet is sent with stale data. A flag merged by
+       synthesis with ``enqueue_valid`` would bring back the shared flop. A
+       flag placed in its bank channel must receive the late store decision
+       across the die in the decision cycle, the case of DR-11.
+     - high
+     - Writer 1's flags follow the first pick when lane 0 is not stored, and
+       the flags reset to 0. The RTL asserts that every flag equals the
+       allocator register's valid flag and decoded bank. The plan keeps the
+       flags near the allocator, so the wire to the bank falls in the write
+       cycle.
+     - every bench run (assertion), ``+test=smoke``, ``+test=collisions``,
+       ``+test=full_drops``, ``+test=random``; flop names in the synthesized
+       netlist; placed timing of the flags and the write select
+     - open: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11 pass
+       with the RTL of commit ba066ba, and its synthesized netlist holds the
+       16 flags as separate flops, with the store decision at the flags at
+       786 ps without wires. A build with writer 1's flags always on the
+       second pick fails the assertion in ``+test=smoke`` and
+       ``+test=random`` (seed 1), and with the assertions left out fails
+       ``+test=smoke``, ``+test=collisions``, ``+test=full_drops`` and
+       ``+test=random`` (seed 1) with wrong data at the egress. That build is
+       not kept in the repository. The flags have not been placed yet
