@@ -17,9 +17,15 @@ detailed_placement
 
 # Setup repair with ideal clocks: sizing, buffering and LVT to SLVT swaps on the failing paths.
 # Only the worst share of the failing endpoints is repaired here; the rest waits for the tree.
+# The resizer follows the worst endpoint until it stops gaining, which here takes thousands of
+# passes that each retime the design, so the passes are capped. Past the cap every other endpoint
+# of the share gets one pass, which is kept even when it loses slack. Buffer removal is skipped
+# because its slew estimate took a fifth of the run time and removed one buffer in 60 passes.
 if {$place_repair_tns > 0} {
   estimate_parasitics -placement
-  repair_timing -setup -repair_tns $place_repair_tns -max_utilization $place_max_utilization
+  repair_timing -setup -repair_tns $place_repair_tns \
+    -max_iterations $place_repair_passes -skip_buffer_removal \
+    -max_utilization $place_max_utilization
   detailed_placement
 }
 optimize_mirroring

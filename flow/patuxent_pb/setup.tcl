@@ -39,10 +39,15 @@ set place_timing_driven 0
 set place_max_transition 150
 # Setup repair at placement works on this share of the failing endpoints (percent); 0 skips it.
 # On the placement of commit ddc78b1, 20% took the worst slack from -667 to -306 ps and TNS from
-# -1,431 to -764 ns in 29 minutes on 4 threads. On that of c6f0ca3 its first iteration had not
-# ended after 40 minutes, inside the resizer's TNS update, so it stays off until that is traced.
-set place_repair_tns 0
+# -1,431 to -764 ns in 29 minutes on 4 threads. On that of c6f0ca3, with the pass cap below, 50%
+# took them from -545 to -143 ps and from -815 to -163 ns in 22 minutes, and 20% reached -154 ps
+# and -216 ns in 19 minutes.
+set place_repair_tns 50
 set place_max_utilization 70
+# Cap on the resizer's passes. Without it every pass went to the worst endpoint, which on the
+# placement of c6f0ca3 still gained 2 ps per 100 passes after 2,500 passes and 22 minutes, so the
+# repair had not ended after 40 minutes.
+set place_repair_passes 2500
 
 # Worst-path classes for reports: name, then -from and -to instance patterns (* for any)
 set path_classes {
