@@ -6,6 +6,7 @@ package pb_tb_link_cover_pkg;
   int queued_twice;
   int pushed_at_retire;
   int read_between;
+  int next_packet_reads [8][9];
   bit reported;
 endpackage
 
@@ -91,4 +92,88 @@ bind pb_link_bank pb_tb_link_cover u_link_cover (
   .push_entry   (push_entry),
   .read_valid   (read_valid),
   .read_index   (read_index)
+);
+
+// Refill reads that take a next_packet field through the bypass, bound into the link store by `make sim`
+module pb_tb_next_packet_cover (
+  input logic                  clk,
+  input logic                  reset,
+  input logic [1:0]            refill_grant,
+  input logic [1:0][10:0]      refill_address,
+  input logic [7:0][3:0]       count,
+  input logic [7:0][7:0][26:0] queue,
+  input logic [7:0][26:0]      retired,
+  input logic [7:0]            retired_valid,
+  input logic [7:0][63:0]      ram_data
+);
+  import pb_tb_link_cover_pkg::*;
+
+  logic [7:0]      read_q;
+  logic [7:0][7:0] index_q;
+
+  always @(posedge clk) begin
+    read_q <= '0;
+    for (int k = 0; k < 2; k++)
+      if (refill_grant[k]) begin
+        read_q[refill_address[k][10:8]] <= 1'b1;
+        index_q[refill_address[k][10:8]] <= refill_address[k][7:0];
+      end
+  end
+
+  // Position of the newest queued next_packet write of the read's index, -1 for the retired entry. A read
+  // counts only if the SRAM holds another value, so that a bypass that lost the write would show at the egress.
+  always @(posedge clk) begin
+    if (!reset)
+      for (int b = 0; b < 8; b++)
+        if (read_q[b]) begin
+          int found;
+          found = -2;
+          if (retired_valid[b] && (retired[b][26:19] == index_q[b]) && retired[b][18])
+            found = -1;
+          for (int e = 0; e < 8; e++)
+            if ((4'(e) < count[b]) && (queue[b][e][26:19] == index_q[b]) && queue[b][e][18])
+              found = e;
+          if (found >= -1) begin
+            logic [10:0] queued;
+            logic [10:0] stored;
+            queued = (found >= 0) ? queue[b][found][10:0] : retired[b][10:0];
+            stored = index_q[b][0] ? ram_data[b][60:50] : ram_data[b][28:18];
+            if (queued != stored)
+              next_packet_reads[b][found + 1]++;
+          end
+        end
+  end
+
+  // The deep bypass probes of latency must reach queue entries 1 to 3 in every bank
+  final begin
+    for (int b = 0; b < 8; b++) begin
+      string line;
+      line = "";
+      for (int s = 0; s < 9; s++)
+        line = {line, $sformatf(" %0d", next_packet_reads[b][s])};
+      $display("- next_packet cover: bank %0d, refill reads by queue position (retired, entries 0 to 7):%s", b, line);
+      if ($test$plusargs("test=latency") && ((next_packet_reads[b][2] == 0) || (next_packet_reads[b][3] == 0)
+                                             || (next_packet_reads[b][4] == 0)))
+        $error("next_packet cover: latency read no queued next_packet write at entries 1 to 3 of bank %0d", b);
+    end
+  end
+endmodule
+
+bind pb_link_store pb_tb_next_packet_cover u_next_packet_cover (
+  .clk           (clk),
+  .reset         (reset),
+  .refill_grant  (refill_read_grant),
+  .refill_address(refill_read_address),
+  .count         (link_queue_count),
+  .queue         ({gen_bank[7].u_bank.queue, gen_bank[6].u_bank.queue, gen_bank[5].u_bank.queue, gen_bank[4].u_bank.queue,
+                   gen_bank[3].u_bank.queue, gen_bank[2].u_bank.queue, gen_bank[1].u_bank.queue, gen_bank[0].u_bank.queue}),
+  .retired       ({gen_bank[7].u_bank.retired, gen_bank[6].u_bank.retired, gen_bank[5].u_bank.retired,
+                   gen_bank[4].u_bank.retired, gen_bank[3].u_bank.retired, gen_bank[2].u_bank.retired,
+                   gen_bank[1].u_bank.retired, gen_bank[0].u_bank.retired}),
+  .retired_valid ({gen_bank[7].u_bank.retired_valid, gen_bank[6].u_bank.retired_valid, gen_bank[5].u_bank.retired_valid,
+                   gen_bank[4].u_bank.retired_valid, gen_bank[3].u_bank.retired_valid, gen_bank[2].u_bank.retired_valid,
+                   gen_bank[1].u_bank.retired_valid, gen_bank[0].u_bank.retired_valid}),
+  .ram_data      ({gen_bank[7].ram_read_data, gen_bank[6].ram_read_data, gen_bank[5].ram_read_data,
+                   gen_bank[4].ram_read_data, gen_bank[3].ram_read_data, gen_bank[2].ram_read_data,
+                   gen_bank[1].ram_read_data, gen_bank[0].ram_read_data})
 );

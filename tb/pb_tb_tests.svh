@@ -92,7 +92,7 @@
     int worst_pair;
     int worst_triple;
     int t;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 40000;
     low = 1000;
     high = -1;
     for (int lane = 0; lane < 2; lane++) begin
@@ -234,7 +234,13 @@
     queued_request_cases();
     refill_cases();
     refill_known_cases();
-    next_packet_bypass_cases();
+    // Ahead entries and request offsets. With the refill timing of the RTL of commit 4df27d9 a pair's
+    // read met queue entry ahead - offset - 1 (-1 is the entry that retired at the read edge).
+    next_packet_bypass_cases('{1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 4, 3}, '{1, 0, -1, 2, 1, 0, -1, 1, 0, -1, 1, 0, 0},
+                             '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1}, 0);
+    // Deeper queues, and newest packets of two segments so that the SOP's link goes to another bank. On the
+    // RTL of commit d6b1370 only pairs at offset 2 or later start a refill.
+    next_packet_bypass_cases('{4, 5, 6, 3, 5}, '{2, 2, 2, 2, 3}, '{0, 0, 0, 0, 0}, 1);
     end_checks();
   endtask
 
@@ -521,11 +527,11 @@
   // meets, from the entry that retired at the read edge to the fourth entry. With the lowest free index
   // first, segments read during the probes are at indexes 8 to 15 and 24 to 31 of their banks and fresh
   // ones start at 40, so every next-packet value has index bit 3 set, with the other low bits and the
-  // bank varying.
-  task next_packet_bypass_cases();
-    int probe_ahead [$];
-    bit probe_triple [$];
-    int probe_offset [$];
+  // bank varying. With newest_two the newest packet gets a second segment in the next bank, so the SOP's
+  // link goes there and one entry fewer queues in bank b. We need that case because the SOP's link carries
+  // the next-packet value as its next address, and a fault that shows the link entry as a next-packet
+  // write would otherwise return the right value.
+  task next_packet_bypass_cases(int probe_ahead [$], int probe_offset [$], bit probe_triple [$], bit newest_two);
     int probe_channel [$];
     int probe_fillers [$];
     int newest [$];
@@ -535,12 +541,8 @@
     int spare_count [3];
     int next_channel;
     int spare_turn;
+    int tail_channel;
     int t;
-    // Ahead entries and request offsets. With the RTL's refill timing a pair's read meets queue entry
-    // ahead - offset - 1 (-1 is the entry that retired at the read edge).
-    probe_ahead  = '{1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 4, 4, 3};
-    probe_offset = '{1, 0, -1, 2, 1, 0, -1, 1, 0, -1, 1, 0, 0};
-    probe_triple = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1};
     for (int c = 0; c < 3; c++)
       spare[c] = channels - 1 - c;
     for (int b = 0; b < 8; b++) begin
@@ -576,20 +578,33 @@
         spare_count[c] = 0;
       end
       spare_turn = 0;
+      tail_channel = -1;
       t = cycle + 2;
       for (int n = 0; n < 8 * 40; n++) begin
         bit probe_index;
+        bit is_newest;
         int c;
         probe_index = (n / 8) % 16 >= 8;
         c = -1;
+        is_newest = 0;
+        if (tail_channel >= 0) begin
+          rx_queue[0].push_back(segment(tail_channel, 1, 0, 1, t + 2 * n));
+          tail_channel = -1;
+          continue;
+        end
         if (probe_index && n % 8 == b) begin
-          if (newest.size() > 0 && (older.size() == 0 || older[0] != newest[0]))
+          if (newest.size() > 0 && (older.size() == 0 || older[0] != newest[0])) begin
             c = newest.pop_front();
+            is_newest = 1;
+          end
         end else if (probe_index && older.size() > 0)
           c = older.pop_front();
         if (c >= 0) begin
           serial[c]++;
-          rx_queue[0].push_back(segment(c, 0, 1, 1, t + 2 * n));
+          // A second segment in the next bank takes the SOP's tail link out of bank b
+          if (is_newest && newest_two)
+            tail_channel = c;
+          rx_queue[0].push_back(segment(c, 0, 1, tail_channel != c, t + 2 * n));
         end else if (n % 8 == b && filler_role.size() > 0) begin
           c = filler_role.pop_front();
           serial[c]++;
