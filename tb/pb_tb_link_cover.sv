@@ -1,4 +1,4 @@
-// Coverage of two queued writes of one link field, bound into every link bank by `make sim`
+// Coverage of queued link writes met by reads, bound into the link store and every link bank by `make sim`
 // Read-only: it watches the bank's queue and read port and never drives the block, and the checks of
 // data stay with the reference model at the ports. Sign-off's bench may not reach inside the block, so
 // its build of the bench leaves this file out.
