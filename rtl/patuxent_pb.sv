@@ -108,6 +108,7 @@ module patuxent_pb #(
   // Enqueue and lookup
   logic [1:0][CW-1:0]      lookup_channel;
   logic [1:0][CW-1:0]      segment_channel;
+  logic [1:0][CHANNELS-1:0] segment_select;
   logic [CHANNELS-1:0]     channel_open;
   logic [1:0]              enqueue_valid;
   logic [1:0][10:0]        enqueue_address;
@@ -232,6 +233,7 @@ module patuxent_pb #(
     .event_truncated       (event_truncated),
     .lookup_channel        (lookup_channel),
     .segment_channel       (segment_channel),
+    .segment_select        (segment_select),
     .channel_open          (channel_open),
     .store                 (store),
     .enqueue_valid         (enqueue_valid),
@@ -319,6 +321,7 @@ module patuxent_pb #(
     .cap                 (cap),
     .lookup_channel      (lookup_channel),
     .segment_channel     (segment_channel),
+    .segment_select      (segment_select),
     .channel_open        (channel_open),
     .enqueue_valid       (enqueue_valid),
     .enqueue_address     (enqueue_address),

@@ -39,6 +39,7 @@ module pb_ingress #(
 
   output logic [1:0][CW-1:0]      lookup_channel,
   output logic [1:0][CW-1:0]      segment_channel,
+  output logic [1:0][CHANNELS-1:0] segment_select,
   output logic [CHANNELS-1:0]     channel_open,
 
   output logic [1:0]              store,
@@ -626,6 +627,14 @@ module pb_ingress #(
     end
   end
 
+  // One-hot copy of the segment's channel for the queue manager's channel updates. It is decoded
+  // from the lookup stage's channel, so the fanout to every channel starts at a flop.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++)
+      for (int c = 0; c < CHANNELS; c++)
+        segment_select[k][c] <= (32'(looked_channel[k]) == c);
+  end
+
   always_ff @(posedge clk) begin
     segment_channel <= looked_channel;
     enqueue_address <= {lane1_address, lane0.address};
@@ -762,6 +771,11 @@ module pb_ingress #(
             else $error("bypass copy differs from the second stage");
       end
       assert (queue_room == room_reference) else $error("registered link queue room differs from the counts");
+      for (int k = 0; k < 2; k++)
+        for (int c = 0; c < CHANNELS; c++)
+          if (reset_seen)
+            assert (segment_select[k][c] == (32'(segment_channel[k]) == c))
+              else $error("lane %0d: one-hot channel differs from the segment's channel", k);
     end
   end
 

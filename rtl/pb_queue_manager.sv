@@ -24,6 +24,7 @@ module pb_queue_manager #(
 
   input  logic [1:0][CW-1:0]             lookup_channel,
   input  logic [1:0][CW-1:0]             segment_channel,
+  input  logic [1:0][CHANNELS-1:0]       segment_select,
   input  logic [CHANNELS-1:0]            channel_open,
   input  logic [1:0]                     enqueue_valid,
   input  logic [1:0][10:0]               enqueue_address,
@@ -771,8 +772,8 @@ module pb_queue_manager #(
   logic [CHANNELS-1:0] hit_refill0;
   logic [CHANNELS-1:0] hit_refill1;
 
-  assign hit_lane0 = decode(segment_channel[0], 1'b1);
-  assign hit_lane1 = decode(segment_channel[1], 1'b1);
+  assign hit_lane0 = segment_select[0];
+  assign hit_lane1 = segment_select[1];
   assign hit_read0 = decode(beat_channel[0], beat_valid[0] && beat_read[0]);
   assign hit_read1 = decode(beat_channel[1], beat_valid[1] && beat_read[1]);
   assign hit_claim0 = held_select[0] & {CHANNELS{held_fire[0]}};
@@ -832,7 +833,6 @@ module pb_queue_manager #(
     // the precomputed sums through an AND-OR select
     logic [11:0] count_read;
     logic [11:0] count_next;
-    logic [11:0] packets_claimed;
     logic [11:0] packets_next;
     logic [7:0]  pending_next;
     logic        sop0;
@@ -845,22 +845,36 @@ module pb_queue_manager #(
 
     assign sop0 = stored0 && enqueue_sop[0];
     assign sop1 = stored1 && enqueue_sop[1];
-    // The registered SOPs are added first, and the held claims select one of three results
-    assign packets_claimed = packets[c] + {10'd0, count_of(sop0, sop1)};
-    assign packets_next = ({12{claims == 2'd0}} & packets_claimed)
-                        | ({12{claims == 2'd1}} & (packets_claimed - 12'd1))
-                        | ({12{claims == 2'd2}} & (packets_claimed - 12'd2));
 
-    // Flags of the three candidate counts, selected by the claims like the count
+    // The held claims come from flops and are taken off first. The late SOPs then pick one of three
+    // sums, and the flags for each are read off the registered count by constant compares.
+    logic [11:0] packets_base;
+
+    assign packets_base = packets[c] - {10'd0, claims};
+    assign packets_next = ({12{!sop0 && !sop1}} & packets_base)
+                        | ({12{sop0 != sop1}} & (packets_base + 12'd1))
+                        | ({12{sop0 && sop1}} & (packets_base + 12'd2));
+
     function automatic logic [3:0] at_least(input logic [11:0] value);
       return {value[11:2] != 10'd0, (value[11:2] != 10'd0) || (value == 12'd3), value[11:1] != 11'd0, value != 12'd0};
     endfunction
 
+    // Flags of the base count plus zero, one and two SOPs: at_least(base + s)[n-1] is packets >= n + claims - s
+    logic [8:0] packets_at_least;
+    logic [5:0] base_at_least;
     logic [3:0] flags_next;
 
-    assign flags_next = ({4{claims == 2'd0}} & at_least(packets_claimed))
-                      | ({4{claims == 2'd1}} & at_least(packets_claimed - 12'd1))
-                      | ({4{claims == 2'd2}} & at_least(packets_claimed - 12'd2));
+    always_comb begin
+      for (int n = 0; n < 9; n++)
+        packets_at_least[n] = (packets[c] >= 12'(n));
+      // base_at_least[j] is base >= j - 1
+      for (int j = 0; j < 6; j++)
+        base_at_least[j] = (j == 0) ? 1'b1 : packets_at_least[j - 1 + 32'(claims)];
+    end
+
+    assign flags_next = ({4{!sop0 && !sop1}} & base_at_least[5:2])
+                      | ({4{sop0 != sop1}} & base_at_least[4:1])
+                      | ({4{sop0 && sop1}} & base_at_least[3:0]);
 
     always_ff @(posedge clk) begin
       if (reset)
