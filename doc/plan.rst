@@ -203,6 +203,18 @@ field described above. That packet is unclaimed, so its first segment cannot
 have been freed. The tail has no link entry yet, so its metadata stays in the
 queue manager, and a walk reads it from there while the segment is the tail.
 
+The second ingress stage holds each lane's channel twice: encoded, and as one
+flag per channel, decoded from the lookup stage's channel before the register.
+Every channel's update takes its enqueue hits from its own two flags, so the
+tree to the 48 channels starts at a flop and no channel decodes the channel
+number. The encoded channel serves the compares against a single channel (a
+claim, a refill engine, a walk and the read scheduler) and the ingress's
+framing update, which has ample slack.
+The packet count takes the held claims off the registered count first, and the
+update's SOPs pick one of three sums. The count flags of each sum are compares
+of the registered count with a constant, so the SOPs also pick one of three
+flag sets, and no flag waits for an adder.
+
 A claim takes the head and moves the second head up. The second head is then
 refilled from the new head's ``next_packet`` field with one link read, or by
 the next SOP. Two claims on one channel in one cycle take the head and the
@@ -423,6 +435,8 @@ Claim                             Request register, 64:1 head select, held-claim
                                   queue write select
 Held claims applied               Held claim register, tree to 48 channels, claim count,    400 ps
                                   update selects
+Enqueue applied                   Second-stage register (one-hot channel, valid, SOP),      630 ps
+                                  tree to 48 channels, select of three counts and flag sets
 Refill read                       Link SRAM clock to output, bypass, bank and half select,  520 ps
                                   100 um, result register in the queue manager
 Refill result applied             Result register and its channel flag, head rule, tree to  600 ps
