@@ -491,3 +491,33 @@ under ``make model``.
        ``+test=smoke``, ``+test=collisions``, ``+test=full_drops`` and
        ``+test=random`` (seed 1) with wrong data at the egress. That build is
        not kept in the repository. The flags have not been placed yet
+   * - DR5-5
+     - Every channel's update now takes its enqueue hits from a one-hot copy
+       of the segment's channel in the second ingress stage. A copy loaded
+       one stage early (from the lookup's capture register) applies each
+       enqueue to the channel of the next segment, so the segment count,
+       tail and heads of one channel move while the link store and the walks
+       follow another. A copy merged by synthesis into the decode of
+       ``segment_channel`` would bring back the 48-channel fanout. The packet
+       count flags are now compares of the registered count offset by the
+       held claims, and an offset off by one leaves a head unknown or starts
+       a refill engine with every head known.
+     - high
+     - The copy is loaded from the same lookup-stage channel register as
+       ``segment_channel`` in every cycle. The RTL asserts that every flag
+       equals the decode of ``segment_channel`` from the first edge after
+       reset, and the existing assertion checks the count flags against the
+       count in every cycle.
+     - every bench run (assertions), ``+test=workload``, ``+test=latency``,
+       ``+test=collisions``, ``+test=full_drops``, ``+test=random``; flop
+       names in the synthesized netlist
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11 pass
+       with the RTL of commit ddda65e, and its synthesized netlist holds the
+       96 flags as separate flops. A build with the copy loaded from the
+       capture register, its assertion left out, passes ``+test=smoke`` and
+       fails ``+test=workload``, ``+test=latency``, ``+test=collisions``,
+       ``+test=full_drops`` and ``+test=random`` (seed 1) on the queue
+       manager's segment count and head assertions and the free bitmap's
+       double free. A build whose flags take two held claims as one fails
+       the count flag assertion in the same five runs. Neither build is kept
+       in the repository
