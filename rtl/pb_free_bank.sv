@@ -52,61 +52,94 @@ module pb_free_bank (
   end
 
   // Lowest and second-lowest free index of the bitmap, found without the held allocation. The held
-  // segment is then masked by a compare at the end, so the late register reaches only a select.
-  function automatic logic [3:0] first_of16(input logic [15:0] bits);
-    first_of16 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i])
-        first_of16 = 4'(i);
+  // segment is then masked at the end, so the late register reaches only a select. Every search is
+  // a prefix tree (any, at least two) over the lower bits, and every index an OR of the one-hot
+  // positions, so the depth grows with the log of the width. An increment or a priority loop here
+  // was built as a ripple chain.
+  function automatic logic [31:0] prefix16(input logic [15:0] bits);
+    logic [15:0] any;
+    logic [15:0] two;
+    any = bits;
+    two = '0;
+    for (int s = 0; s < 4; s++) begin
+      two = two | (two << (1 << s)) | (any & (any << (1 << s)));
+      any = any | (any << (1 << s));
     end
+    return {two, any};
   endfunction
 
-  function automatic logic [15:0] lowest16(input logic [15:0] bits);
-    return bits & (~bits + 16'd1);
+  function automatic logic [3:0] position16(input logic [15:0] onehot);
+    position16 = '0;
+    for (int i = 0; i < 16; i++)
+      position16 = position16 | ({4{onehot[i]}} & 4'(i));
   endfunction
 
-  logic [15:0]      group_any;
-  logic [15:0]      group_two;
-  logic [15:0][3:0] group_first;
-  logic [15:0][3:0] group_second;
-  logic [15:0]      lowest_group;
-  logic [15:0]      next_group;
-  logic [7:0]       lowest;
-  logic [7:0]       second;
-  logic             lowest_valid;
-  logic             second_valid;
+  logic [15:0]       group_any;
+  logic [15:0]       group_two;
+  logic [15:0][15:0] group_lowest;
+  logic [15:0][3:0]  group_first;
+  logic [15:0][3:0]  group_second;
+  logic [15:0]       lowest_group;
+  logic [15:0]       next_group;
+  logic [3:0]        lowest_group_index;
+  logic [3:0]        next_group_index;
+  logic              second_in_lowest;
+  logic [7:0]        lowest;
+  logic [7:0]        second;
+  logic              lowest_valid;
+  logic              second_valid;
+  logic [15:0]       held_match;
+  logic              held_lowest;
 
+  // Within each group of 16
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       logic [15:0] bits;
-      logic [15:0] rest;
+      logic [31:0] count;
+      logic [31:0] below;
+      logic [15:0] second_onehot;
       bits = bitmap[16*g +: 16];
-      rest = bits & ~lowest16(bits);
-      group_any[g] = (bits != 16'd0);
-      group_two[g] = (rest != 16'd0);
-      group_first[g] = first_of16(bits);
-      group_second[g] = first_of16(rest);
-    end
-    lowest_group = lowest16(group_any);
-    next_group = lowest16(group_any & ~lowest_group);
-    lowest_valid = (group_any != 16'd0);
-    second_valid = ((group_two & lowest_group) != 16'd0) || (next_group != 16'd0);
-    lowest = '0;
-    second = '0;
-    for (int g = 0; g < 16; g++) begin
-      if (lowest_group[g]) begin
-        lowest = lowest | {4'(g), group_first[g]};
-        if (group_two[g])
-          second = second | {4'(g), group_second[g]};
-      end
-      if (next_group[g] && !((group_two & lowest_group) != 16'd0))
-        second = second | {4'(g), group_first[g]};
+      count = prefix16(bits);
+      below = count << 1;
+      group_lowest[g] = bits & ~below[15:0];
+      second_onehot = bits & below[15:0] & ~{below[31:17], 1'b0};
+      group_any[g] = count[15];
+      group_two[g] = count[31];
+      group_first[g] = position16(group_lowest[g]);
+      group_second[g] = position16(second_onehot);
     end
   end
 
-  logic held_lowest;
+  // Across the groups
+  always_comb begin
+    logic [31:0] count;
+    logic [31:0] below;
+    count = prefix16(group_any);
+    below = count << 1;
+    lowest_group = group_any & ~below[15:0];
+    next_group = group_any & below[15:0] & ~{below[31:17], 1'b0};
+    lowest_group_index = position16(lowest_group);
+    next_group_index = position16(next_group);
+    second_in_lowest = |(group_two & lowest_group);
+    lowest_valid = count[15];
+    second_valid = second_in_lowest || count[31];
+    lowest[7:4] = lowest_group_index;
+    lowest[3:0] = '0;
+    second[7:4] = second_in_lowest ? lowest_group_index : next_group_index;
+    second[3:0] = '0;
+    for (int g = 0; g < 16; g++) begin
+      lowest[3:0] = lowest[3:0] | ({4{lowest_group[g]}} & group_first[g]);
+      second[3:0] = second[3:0] | ({4{lowest_group[g] && second_in_lowest}} & group_second[g])
+                                | ({4{next_group[g] && !second_in_lowest}} & group_first[g]);
+    end
+  end
 
-  assign held_lowest = held && (held_index == lowest);
+  // Held segment against the lowest, compared one-hot in every group
+  always_comb begin
+    for (int g = 0; g < 16; g++)
+      held_match[g] = held_high[g] && |(held_low & group_lowest[g]);
+    held_lowest = |(held_match & lowest_group);
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
