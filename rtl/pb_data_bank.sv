@@ -1,7 +1,8 @@
 // One data bank: two SRAMs sharing an address, holding the low and high halves of a segment.
-// Writes come straight from the second ingress stage through a 2:1 select on the bank's own two
-// write hit flops in the allocator register, and reads from the read scheduler's registered beat. The read output
-// register sits behind the bank's clock gate, which is enabled in the cycle after the read.
+// Writes come straight from the second ingress stage, the data through a 2:1 select on the bank's
+// own two write hit flops and the address from the bank's own address flops, both in the allocator
+// register. Reads come from the read scheduler's registered beat. The read output register sits
+// behind the bank's clock gate, which is enabled in the cycle after the read.
 module pb_data_bank #(
   parameter logic [2:0] BANK = 3'd0
 ) (
@@ -10,7 +11,7 @@ module pb_data_bank #(
   input  logic                  scan_en,
 
   input  logic [1:0]            write_hit,
-  input  logic [1:0][7:0]       write_index,
+  input  logic [7:0]            write_address,
   input  logic [1:0][255:0]     write_data,
 
   input  logic [1:0]            beat_valid,
@@ -40,9 +41,8 @@ module pb_data_bank #(
   assign write_enable = |write_hit;
   assign chip_enable = write_enable || (|read_hit);
 
-  // At most one of the four requesters names this bank in a cycle, so the address is an AND-OR select.
-  assign address = ({8{write_hit[0]}} & write_index[0])
-                 | ({8{write_hit[1]}} & write_index[1])
+  // At most one of the write and the two reads names this bank in a cycle, so the address is an AND-OR select.
+  assign address = ({8{write_enable}} & write_address)
                  | ({8{read_hit[0]}} & beat_index[0])
                  | ({8{read_hit[1]}} & beat_index[1]);
 

@@ -5,7 +5,7 @@ module pb_data_store (
   input  logic                  scan_en,
 
   input  logic [7:0][1:0]       write_hit,
-  input  logic [1:0][7:0]       write_index,
+  input  logic [7:0][7:0]       write_address,
   input  logic [1:0][255:0]     write_data,
 
   input  logic [1:0]            beat_valid,
@@ -24,7 +24,7 @@ module pb_data_store (
       .reset       (reset),
       .scan_en     (scan_en),
       .write_hit   (write_hit[b]),
-      .write_index (write_index),
+      .write_address (write_address[b]),
       .write_data  (write_data),
       .beat_valid  (beat_valid),
       .beat_read   (beat_read),

@@ -14,7 +14,7 @@ module pb_write_allocator (
   input  logic [1:0]       store,
 
   output logic [7:0][1:0]  write_hit,
-  output logic [1:0][7:0]  write_index,
+  output logic [7:0][7:0]  write_address,
 
   input  logic [1:0]       beat_valid,
   input  logic [1:0]       beat_read,
@@ -43,6 +43,7 @@ module pb_write_allocator (
 
   logic [1:0]        write_valid;
   logic [1:0][2:0]   write_bank;
+  logic [1:0][7:0]   write_index;
   logic [7:0][1:0]   write_hit_next;
 
   // Copies of the allocator register's valid flags and banks for the eligibility. The valid flags
@@ -141,6 +142,13 @@ module pb_write_allocator (
       write_hit <= write_hit_next;
   end
 
+  // Write address per bank, for the same reason. The writer that stores into bank b takes the
+  // bank's own free index, so the flops copy it with no select in front. write_index itself is
+  // merged by synthesis with the ingress's enqueue_address, which is placed by the queue manager.
+  always_ff @(posedge clk) begin
+    write_address <= free_index;
+  end
+
   // Bitmap updates: allocation from the allocator register, freeing at the data read edge
   always_comb begin
     freed = '0;
@@ -214,6 +222,11 @@ module pb_write_allocator (
         for (int k = 0; k < 2; k++)
           assert (write_hit[b][k] == (write_valid[k] && (write_bank[k] == 3'(b))))
             else $error("write hit of bank %0d, writer %0d differs from the allocator register", b, k);
+        for (int k = 0; k < 2; k++) begin
+          if (write_hit[b][k])
+            assert (write_address[b] == write_index[k])
+              else $error("write address of bank %0d differs from writer %0d's index", b, k);
+        end
       end
       assert (!(store[1] && !store[0] && !pick_valid[0])) else $error("writer 1 stored without a bank");
       assert (!(store[1] && store[0] && !pick_valid[1])) else $error("writer 1 stored without a second bank");
