@@ -52,93 +52,85 @@ module pb_free_bank (
   end
 
   // Lowest and second-lowest free index of the bitmap, found without the held allocation. The held
-  // segment is then masked at the end, so the late register reaches only a select. Every search is
-  // a prefix tree (any, at least two) over the lower bits, and every index an OR of the one-hot
-  // positions, so the depth grows with the log of the width. An increment or a priority loop here
-  // was built as a ripple chain.
-  function automatic logic [31:0] prefix16(input logic [15:0] bits);
-    logic [15:0] any;
-    logic [15:0] two;
-    any = bits;
-    two = '0;
-    for (int s = 0; s < 4; s++) begin
-      two = two | (two << (1 << s)) | (any & (any << (1 << s)));
-      any = any | (any << (1 << s));
+  // segment is then masked at the end, so the late register reaches only a select. The search is a
+  // tree of 4-way merges (bits to nibbles, groups of 16, quarters, the bank), each taking the
+  // lowest and next non-empty part by one-hot selects, so the depth grows with the log of the
+  // width. An increment or a priority loop here was built as a ripple chain.
+  typedef struct packed {
+    logic       any;
+    logic       two;
+    logic [7:0] first;
+    logic [7:0] second;
+  } search_t;
+
+  function automatic search_t merge4(input search_t [3:0] part, input int width);
+    logic [3:0] lowest;
+    logic [3:0] next;
+    logic       seen_one;
+    logic       seen_two;
+    logic       in_lowest;
+    logic [7:0] lowest_position;
+    logic [7:0] next_position;
+
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lowest[i] = part[i].any && !seen_one;
+      next[i] = part[i].any && seen_one && !seen_two;
+      seen_two = seen_two || (seen_one && part[i].any);
+      seen_one = seen_one || part[i].any;
     end
-    return {two, any};
+    in_lowest = |({part[3].two, part[2].two, part[1].two, part[0].two} & lowest);
+
+    lowest_position = '0;
+    next_position = '0;
+    merge4.first = '0;
+    merge4.second = '0;
+    for (int i = 0; i < 4; i++) begin
+      lowest_position = lowest_position | ({8{lowest[i]}} & (8'(i) << width));
+      next_position = next_position | ({8{next[i]}} & (8'(i) << width));
+      merge4.first = merge4.first | ({8{lowest[i]}} & part[i].first);
+      merge4.second = merge4.second | ({8{lowest[i] && in_lowest}} & part[i].second)
+                                    | ({8{next[i] && !in_lowest}} & part[i].first);
+    end
+    merge4.first = merge4.first | lowest_position;
+    merge4.second = merge4.second | (in_lowest ? lowest_position : next_position);
+    merge4.any = seen_one;
+    merge4.two = in_lowest || seen_two;
   endfunction
 
-  function automatic logic [3:0] position16(input logic [15:0] onehot);
-    position16 = '0;
-    for (int i = 0; i < 16; i++)
-      position16 = position16 | ({4{onehot[i]}} & 4'(i));
-  endfunction
+  search_t [63:0] nibble;
+  search_t [15:0] group;
+  search_t [3:0]  quarter;
+  search_t        result;
+  logic [15:0]    group_any;
+  logic [15:0]    held_match;
+  logic [15:0]    held_above;
+  logic           held_lowest;
 
-  logic [15:0]       group_any;
-  logic [15:0]       group_two;
-  logic [15:0][15:0] group_lowest;
-  logic [15:0][3:0]  group_first;
-  logic [15:0][3:0]  group_second;
-  logic [15:0]       lowest_group;
-  logic [15:0]       next_group;
-  logic [3:0]        lowest_group_index;
-  logic [3:0]        next_group_index;
-  logic              second_in_lowest;
-  logic [7:0]        lowest;
-  logic [7:0]        second;
-  logic              lowest_valid;
-  logic              second_valid;
-  logic [15:0]       held_match;
-  logic              held_lowest;
-
-  // Within each group of 16
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      logic [15:0] bits;
-      logic [31:0] count;
-      logic [31:0] below;
-      logic [15:0] second_onehot;
-      bits = bitmap[16*g +: 16];
-      count = prefix16(bits);
-      below = count << 1;
-      group_lowest[g] = bits & ~below[15:0];
-      second_onehot = bits & below[15:0] & ~{below[31:17], 1'b0};
-      group_any[g] = count[15];
-      group_two[g] = count[31];
-      group_first[g] = position16(group_lowest[g]);
-      group_second[g] = position16(second_onehot);
+    for (int n = 0; n < 64; n++) begin
+      search_t [3:0] bits;
+      for (int i = 0; i < 4; i++)
+        bits[i] = '{any: bitmap[4*n + i], two: 1'b0, first: 8'd0, second: 8'd0};
+      nibble[n] = merge4(bits, 0);
     end
-  end
-
-  // Across the groups
-  always_comb begin
-    logic [31:0] count;
-    logic [31:0] below;
-    count = prefix16(group_any);
-    below = count << 1;
-    lowest_group = group_any & ~below[15:0];
-    next_group = group_any & below[15:0] & ~{below[31:17], 1'b0};
-    lowest_group_index = position16(lowest_group);
-    next_group_index = position16(next_group);
-    second_in_lowest = |(group_two & lowest_group);
-    lowest_valid = count[15];
-    second_valid = second_in_lowest || count[31];
-    lowest[7:4] = lowest_group_index;
-    lowest[3:0] = '0;
-    second[7:4] = second_in_lowest ? lowest_group_index : next_group_index;
-    second[3:0] = '0;
-    for (int g = 0; g < 16; g++) begin
-      lowest[3:0] = lowest[3:0] | ({4{lowest_group[g]}} & group_first[g]);
-      second[3:0] = second[3:0] | ({4{lowest_group[g] && second_in_lowest}} & group_second[g])
-                                | ({4{next_group[g] && !second_in_lowest}} & group_first[g]);
-    end
-  end
-
-  // Held segment against the lowest, compared one-hot in every group
-  always_comb begin
     for (int g = 0; g < 16; g++)
-      held_match[g] = held_high[g] && |(held_low & group_lowest[g]);
-    held_lowest = |(held_match & lowest_group);
+      group[g] = merge4(nibble[4*g +: 4], 2);
+    for (int q = 0; q < 4; q++)
+      quarter[q] = merge4(group[4*q +: 4], 4);
+    result = merge4(quarter, 6);
+  end
+
+  // Held segment against the lowest: it is the lowest of its group, and no lower group has a free
+  // segment. held_high is one-hot, so the compare runs in every group in parallel with the merges.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = group[g].any;
+      held_match[g] = held_high[g] && (group[g].first[3:0] == held_index[3:0]);
+      held_above[g] = |(held_high >> (g + 1));
+    end
+    held_lowest = |held_match && !(|(group_any & held_above));
   end
 
   always_ff @(posedge clk) begin
@@ -146,8 +138,8 @@ module pb_free_bank (
       index_valid <= 1'b1;
       index <= 8'd0;
     end else begin
-      index_valid <= held_lowest ? second_valid : lowest_valid;
-      index <= held_lowest ? second : lowest;
+      index_valid <= held_lowest ? result.two : result.any;
+      index <= held_lowest ? result.second : result.first;
     end
   end
 
@@ -181,10 +173,10 @@ module pb_free_bank (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert ((held_lowest ? second_valid : lowest_valid) == (available != '0))
+      assert ((held_lowest ? result.two : result.any) == (available != '0))
         else $error("free index valid differs from the masked bitmap");
       if (available != '0)
-        assert ((held_lowest ? second : lowest) == reference_index)
+        assert ((held_lowest ? result.second : result.first) == reference_index)
           else $error("free index differs from the lowest free segment");
       if (held)
         assert (bitmap[held_index]) else $error("held segment %0d is not free", held_index);
