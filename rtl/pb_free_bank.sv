@@ -124,11 +124,13 @@ module pb_free_bank (
 
   // Held segment against the lowest: it is the lowest of its group, and no lower group has a free
   // segment. held_high is one-hot, so the compare runs in every group in parallel with the merges.
+  // The lower groups come from a compare of the held index, since an OR over the decoded groups
+  // was built as a chain.
   always_comb begin
     for (int g = 0; g < 16; g++) begin
       group_any[g] = group[g].any;
       held_match[g] = held_high[g] && (group[g].first[3:0] == held_index[3:0]);
-      held_above[g] = |(held_high >> (g + 1));
+      held_above[g] = held && (held_index[7:4] > 4'(g));
     end
     held_lowest = |held_match && !(|(group_any & held_above));
   end
