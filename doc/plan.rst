@@ -78,7 +78,14 @@ taken from the one-hot picks, not from the encoded bank, and each bank's
 selects and enables use only its own two flags, so no bank decodes the
 registered bank number and each flag drives only its own bank's 265 loads.
 The store decision reaches the flags late in its cycle, so they must be placed
-near the allocator, and the wire to the bank is taken in the write cycle.
+near the allocator, and the wire to the bank is taken in the write cycle. The
+write address is held the same way, as eight address flops per bank. The
+writer that stores into a bank always takes that bank's free index, so the
+flops simply copy it, with no select in front. They can therefore be placed in
+the bank channel, and the wire is taken in the decision cycle, where the free
+index is ready at its start. The shared ``write_index`` now feeds only the
+bitmap updates. Synthesis merges it with the ingress's ``enqueue_address``,
+which is placed by the queue manager, so no bank address may be taken from it.
 
 A bank is eligible for the write at edge E+1 when it is not read at that edge,
 was not chosen in the previous cycle (its free index is still being refreshed)
@@ -436,6 +443,11 @@ Read schedule, bank selection     Queue heads, read pick, mask with the priority
                                   two find-first operations, index select
 Write hit flags                   Bank selection, store decision, AND-OR with the one-hot   805 ps
                                   picks, flag setup (no long wire)
+Free index search                 Allocator register, held decode, compare with each        745 ps
+                                  group's lowest from the 4-way merge tree, select, setup
+Write address flops               Free index flop, 215 um to the bank channel, setup        350 ps
+Write address, farthest SRAM      Address flop in the bank channel, AND-OR with the read    200 ps
+                                  addresses, SRAM setup
 Write select, farthest SRAM       Hit flag by the allocator, 215 um, 265-load tree, 2:1     600 ps
                                   select, setup
 Write data, farthest SRAM         Second ingress stage, 215 um, 2:1 select, setup           400 ps
