@@ -491,3 +491,57 @@ under ``make model``.
        ``+test=smoke``, ``+test=collisions``, ``+test=full_drops`` and
        ``+test=random`` (seed 1) with wrong data at the egress. That build is
        not kept in the repository. The flags have not been placed yet
+   * - DR5-3
+     - Each bank's free index search is now a tree of 4-way merges (bits,
+       nibbles, groups of 16, quarters), each taking the lowest and next
+       non-empty part. A wrong lowest or second-lowest index hands out a
+       segment that is still in use, so its data is overwritten and two
+       lists are joined. The cases that break a merge are a lowest part with
+       exactly one free segment (the second comes from the next part), a
+       bank with one or no free segment, and a held allocation that is the
+       lowest (the second is taken) or that is the lowest of its group while
+       a lower group still has a free segment (the lowest is kept).
+     - high
+     - A part's second comes from the lowest part only when that part holds
+       two, and from the next part otherwise. The held flag selects the
+       second only when it equals its group's first and no lower group has
+       a free segment. The RTL asserts in every cycle that the index equals a
+       direct search of the masked bitmap.
+     - every bench run (assertion), ``+test=collisions``,
+       ``+test=full_drops``, ``+test=random``
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11
+       pass with the RTL of commit 4e86344. A stand-alone run of one free
+       bank over 400,000 cycles, from full to empty, with the held segment
+       the lowest in 113,017 of them, passes the assertion. Builds with the
+       next part taken without the two-below term, with the held compare
+       without the lower-group term or with the held group counted as a
+       lower group, and with a part's two flag without the lowest part's
+       pair each fail it. The stand-alone bench and those builds are not
+       kept in the repository
+   * - DR5-4
+     - Each bank's SRAM address now comes from its own address flops in the
+       allocator register, which copy the bank's free index in the decision
+       cycle. A writer that stored into a bank at any index other than that
+       bank's free index (writer 1 on the first pick when lane 0 is not
+       stored, for example) would put the data in a segment that is not
+       linked. The flops have no reset and follow the free index in every
+       cycle, so a bank may use them only in a cycle in which it is written.
+       A flop merged by synthesis with another one would bring back the
+       shared path.
+     - high
+     - The picks are one-hot selects of the free indices, so the writer that
+       stores into a bank takes that bank's free index in every case. The
+       bank gates the copy with its write enable. The RTL asserts that the
+       address of every bank with a write hit equals the hitting writer's
+       index.
+     - every bench run (assertion), ``+test=collisions``,
+       ``+test=full_drops``, ``+test=random``; flop names in the synthesized
+       netlist; placed timing of the address flops
+     - open: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11 pass
+       with the RTL of commit eb2a2f0, and its synthesized netlist holds the
+       64 flops as ``u_data_store.gen_bank[b].u_bank.write_address[k]``,
+       with their inputs at 81 ps without wires. A build with every bank's
+       address taken from writer 0's pick fails ``+test=collisions``,
+       ``+test=full_drops`` and ``+test=random`` (seed 1), with and without
+       the new assertion, and passes ``+test=smoke``. That build is not kept
+       in the repository. The flops have not been placed yet
