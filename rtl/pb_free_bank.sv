@@ -52,69 +52,96 @@ module pb_free_bank (
   end
 
   // Lowest and second-lowest free index of the bitmap, found without the held allocation. The held
-  // segment is then masked by a compare at the end, so the late register reaches only a select.
-  function automatic logic [3:0] first_of16(input logic [15:0] bits);
-    first_of16 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i])
-        first_of16 = 4'(i);
+  // segment is then masked at the end, so the late register reaches only a select. The search is a
+  // tree of 4-way merges (bits to nibbles, groups of 16, quarters, the bank), each taking the
+  // lowest and next non-empty part by one-hot selects, so the depth grows with the log of the
+  // width. An increment or a priority loop here was built as a ripple chain.
+  typedef struct packed {
+    logic       any;
+    logic       two;
+    logic [7:0] first;
+    logic [7:0] second;
+  } search_t;
+
+  function automatic search_t merge4(input search_t [3:0] part, input int width);
+    logic [3:0] lowest;
+    logic [3:0] next;
+    logic       seen_one;
+    logic       seen_two;
+    logic       in_lowest;
+    logic [7:0] lowest_position;
+    logic [7:0] next_position;
+
+    seen_one = 1'b0;
+    seen_two = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      lowest[i] = part[i].any && !seen_one;
+      next[i] = part[i].any && seen_one && !seen_two;
+      seen_two = seen_two || (seen_one && part[i].any);
+      seen_one = seen_one || part[i].any;
     end
+    in_lowest = |({part[3].two, part[2].two, part[1].two, part[0].two} & lowest);
+
+    lowest_position = '0;
+    next_position = '0;
+    merge4.first = '0;
+    merge4.second = '0;
+    for (int i = 0; i < 4; i++) begin
+      lowest_position = lowest_position | ({8{lowest[i]}} & (8'(i) << width));
+      next_position = next_position | ({8{next[i]}} & (8'(i) << width));
+      merge4.first = merge4.first | ({8{lowest[i]}} & part[i].first);
+      merge4.second = merge4.second | ({8{lowest[i] && in_lowest}} & part[i].second)
+                                    | ({8{next[i] && !in_lowest}} & part[i].first);
+    end
+    merge4.first = merge4.first | lowest_position;
+    merge4.second = merge4.second | (in_lowest ? lowest_position : next_position);
+    merge4.any = seen_one;
+    merge4.two = in_lowest || seen_two;
   endfunction
 
-  function automatic logic [15:0] lowest16(input logic [15:0] bits);
-    return bits & (~bits + 16'd1);
-  endfunction
-
-  logic [15:0]      group_any;
-  logic [15:0]      group_two;
-  logic [15:0][3:0] group_first;
-  logic [15:0][3:0] group_second;
-  logic [15:0]      lowest_group;
-  logic [15:0]      next_group;
-  logic [7:0]       lowest;
-  logic [7:0]       second;
-  logic             lowest_valid;
-  logic             second_valid;
+  search_t [63:0] nibble;
+  search_t [15:0] group;
+  search_t [3:0]  quarter;
+  search_t        result;
+  logic [15:0]    group_any;
+  logic [15:0]    held_match;
+  logic [15:0]    held_above;
+  logic           held_lowest;
 
   always_comb begin
-    for (int g = 0; g < 16; g++) begin
-      logic [15:0] bits;
-      logic [15:0] rest;
-      bits = bitmap[16*g +: 16];
-      rest = bits & ~lowest16(bits);
-      group_any[g] = (bits != 16'd0);
-      group_two[g] = (rest != 16'd0);
-      group_first[g] = first_of16(bits);
-      group_second[g] = first_of16(rest);
+    for (int n = 0; n < 64; n++) begin
+      search_t [3:0] bits;
+      for (int i = 0; i < 4; i++)
+        bits[i] = '{any: bitmap[4*n + i], two: 1'b0, first: 8'd0, second: 8'd0};
+      nibble[n] = merge4(bits, 0);
     end
-    lowest_group = lowest16(group_any);
-    next_group = lowest16(group_any & ~lowest_group);
-    lowest_valid = (group_any != 16'd0);
-    second_valid = ((group_two & lowest_group) != 16'd0) || (next_group != 16'd0);
-    lowest = '0;
-    second = '0;
-    for (int g = 0; g < 16; g++) begin
-      if (lowest_group[g]) begin
-        lowest = lowest | {4'(g), group_first[g]};
-        if (group_two[g])
-          second = second | {4'(g), group_second[g]};
-      end
-      if (next_group[g] && !((group_two & lowest_group) != 16'd0))
-        second = second | {4'(g), group_first[g]};
-    end
+    for (int g = 0; g < 16; g++)
+      group[g] = merge4(nibble[4*g +: 4], 2);
+    for (int q = 0; q < 4; q++)
+      quarter[q] = merge4(group[4*q +: 4], 4);
+    result = merge4(quarter, 6);
   end
 
-  logic held_lowest;
-
-  assign held_lowest = held && (held_index == lowest);
+  // Held segment against the lowest: it is the lowest of its group, and no lower group has a free
+  // segment. held_high is one-hot, so the compare runs in every group in parallel with the merges.
+  // The lower groups come from a compare of the held index, since an OR over the decoded groups
+  // was built as a chain.
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = group[g].any;
+      held_match[g] = held_high[g] && (group[g].first[3:0] == held_index[3:0]);
+      held_above[g] = held && (held_index[7:4] > 4'(g));
+    end
+    held_lowest = |held_match && !(|(group_any & held_above));
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       index_valid <= 1'b1;
       index <= 8'd0;
     end else begin
-      index_valid <= held_lowest ? second_valid : lowest_valid;
-      index <= held_lowest ? second : lowest;
+      index_valid <= held_lowest ? result.two : result.any;
+      index <= held_lowest ? result.second : result.first;
     end
   end
 
@@ -148,10 +175,10 @@ module pb_free_bank (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert ((held_lowest ? second_valid : lowest_valid) == (available != '0))
+      assert ((held_lowest ? result.two : result.any) == (available != '0))
         else $error("free index valid differs from the masked bitmap");
       if (available != '0)
-        assert ((held_lowest ? second : lowest) == reference_index)
+        assert ((held_lowest ? result.second : result.first) == reference_index)
           else $error("free index differs from the lowest free segment");
       if (held)
         assert (bitmap[held_index]) else $error("held segment %0d is not free", held_index);
