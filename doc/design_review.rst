@@ -3,23 +3,24 @@ Patuxent-PB design review
 
 The design plan was reviewed against the requirements alone, by working
 concrete cases through it step by step: area and pins against the floorplan,
-timing budgets, clocks, resets and power, and the hazards of the design itself.
-Only faults shown with a failing case are listed. Rows DR-1 to DR-11 come from
-the review of the first plan. Rows DR2-1 to DR2-6 come from a second review of
-the flow-control, release and truncation rules, and each of them held for the
-plan, which had none of the rules now in the interface specification. Every
-fault has been fixed in the specification and the plan. Row DR2-7 was found
-by the testbench while it was being extended. Rows DR3-1 to DR3-7 come from a
-review of the two re-pipelining changes of the third timing pass (the claim
-registered before the walk, and the registered lookup before the receive
-decision), each reviewed against the requirements, the plan and the RTL
-change alone. The lookup stage showed no fault of its own. Rows DR4-1 to
-DR4-3 cover the queue manager and walk changes of the fourth timing pass, row
-DR4-4 its link bypass, which replaced the priority search by flags kept with
-the queue, and rows DR4-5 to DR4-7 its write-path changes, each worked against
-its RTL change for the case that would break it. Rows DR5-1 to DR5-5 cover the refill
-result register, the write hit and address flops, the free-index search and the one-hot enqueue channel of the fifth timing pass in the same way. A row is closed only
-when the test or run named in it passes.
+timing budgets, clocks, resets and power, and the hazards of the design
+itself. Only faults shown with a failing case are listed. Rows DR-1 to DR-11
+come from the review of the first plan. Rows DR2-1 to DR2-6 come from a second
+review of the flow-control, release and truncation rules, and each of them
+held for the plan, which had none of the rules now in the interface
+specification. Every fault has been fixed in the specification and the plan.
+Row DR2-7 was found by the testbench while it was being extended. Rows DR3-1
+to DR3-7 come from a review of the two re-pipelining changes of the third
+timing pass (the claim registered before the walk, and the registered lookup
+before the receive decision), each reviewed against the requirements, the plan
+and the RTL change alone. The lookup stage showed no fault of its own. Rows
+DR4-1 to DR4-3 cover the queue manager and walk changes of the fourth timing
+pass, row DR4-4 its link bypass, which replaced the priority search by flags
+kept with the queue, and rows DR4-5 to DR4-7 its write-path changes, each
+worked against its RTL change for the case that would break it. Rows DR5-1 to
+DR5-5 cover the refill result register, the write hit and address flops, the
+free-index search and the one-hot enqueue channel of the fifth timing pass in
+the same way. A row is closed only when the test or run named in it passes.
 
 Testbench runs are named by their ``+test=`` argument. The Murphi models run
 under ``make model``.
