@@ -96,3 +96,34 @@ classes, each about 100 ps short, are:
 * Data write (-99.3 ps): ``enqueue_address[6]``, into which synthesis merged
   the allocator's write index, through about 700 ps of buffers from the queue
   manager's side to bank 0's SRAM address.
+
+Second part: the three worst classes
+------------------------------------
+
+Each of the three classes above got one change, on the RTL of cc99eb4:
+
+* One-hot enqueue channel (DR5-5, commit ddda65e). The second ingress stage
+  also registers the segment's channel one-hot (2 x 48 flops, decoded from
+  the lookup stage's channel, where it has 633 ps to spare), and every
+  channel's update takes its enqueue hits from these flops. The packet count
+  flags (``packets_ge1`` to ``packets_ge4``) are now compares of the
+  registered count offset by the held claims, and the late SOPs only pick
+  one of three precomputed flag sets. Wire-free, the path into
+  ``packets_ge3`` went from 23 levels and 777 ps to 12 levels and 442 ps.
+* Free-index search (DR5-3, commits c63a3aa and 4e86344). The search is one
+  4-way merge applied four times (bits to nibbles, nibbles to groups of 16,
+  groups to quarters, quarters to the bank), each picking the lowest and the
+  next non-empty part as one-hot selects, with every index an OR of the
+  selected positions. The ripple of the increment and of the priority loop
+  is gone. Wire-free, bitmap to ``free_index`` went from 810.9 to 675.1 ps
+  (29 to 26 cells). The held flag now reaches the same registers in 735.7 ps
+  (515.4 before), which placement has to show.
+* Per-bank write address (DR5-4, commit eb2a2f0). Each bank has its own eight
+  address flops in the allocator register, loaded from its own free index,
+  so no bank's SRAM address hangs on ``enqueue_address`` beside the queue
+  manager. Wire-free, the flop to the SRAM address is 2 cells and 146 ps
+  (11 cells and 460 ps from ``enqueue_address`` before).
+
+On the merged RTL (commit c8fdd96), wire-free STA at SS of our synthesis
+gives 0 failing endpoints at 166,414 cells (this was read from the two
+branches; the merged netlist is the one placed below).
