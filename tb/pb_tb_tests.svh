@@ -241,7 +241,67 @@
     // Deeper queues, and newest packets of two segments so that the SOP's link goes to another bank. On the
     // RTL of commit d6b1370 only pairs at offset 2 or later start a refill.
     next_packet_bypass_cases('{4, 5, 6, 3, 5}, '{2, 2, 2, 2, 3}, '{0, 0, 0, 0, 0}, 1);
+    claim_then_sop_cases();
     end_checks();
+  endtask
+
+  // Latency of the first claim on a lane accepted at or after edge since, or -1 if none has launched
+  function int latency_since(int lane, int since);
+    foreach (model.latency_record[i])
+      if (model.latency_record[i].lane == lane && model.latency_record[i].accept >= since)
+        return model.latency_record[i].launch - model.latency_record[i].accept;
+    return -1;
+  endfunction
+
+  // Single claims that leave a channel with no unclaimed packet, each beside the channel's next SOP,
+  // sampled one edge before the request's acceptance, at it or one edge after it. At the same edge the
+  // SOP reaches the update in the cycle after the claim was applied, and it must still become the
+  // channel's head. Every channel takes the three offsets in turn, with packets of one or two segments
+  // on either receive lane, and each claim, the one for the new packet included, must launch after
+  // exactly the dequeue latency on its idle lane.
+  task claim_then_sop_cases();
+    int t;
+    int previous;
+    bit stop;
+    fresh_core();
+    t = cycle + 2;
+    for (int c = 0; c < channels; c++)
+      send_packet(c % 2, c, 1, 1, t + c / 2);
+    wait_rx_idle();
+    for (int c = 0; c < channels; c++)
+      wait_notified(c, 1, 100);
+
+    stop = 0;
+    for (int c = 0; c < channels && !stop; c++) begin
+      previous = -2;
+      for (int step = 0; step < 4 && !stop; step++) begin
+        int lane;
+        int offset;
+        int l;
+        lane = (c + step) % 2;
+        offset = (c + step) % 3 - 1;
+        t = cycle + 3;
+        request(lane, c, t);
+        if (step < 3)
+          send_packet((c / 2 + step) % 2, c, 1 + (c / 3 + step) % 2, 1, t + offset);
+        wait_rx_idle();
+        wait_streams_idle(100);
+        l = latency_since(lane, t);
+        if (l != LATENCY) begin
+          fail($sformatf("claim then SOP: channel %0d, claim %0d of 4 (%s): lane %0d, accepted from cycle %0d, %s, expected %0d cycles",
+                         c, step + 1, (previous < -1) ? "the first packet"
+                                                      : $sformatf("packet started at offset %0d of the claim before", previous),
+                         lane, t, (l < 0) ? "never launched" : $sformatf("took %0d cycles", l), LATENCY));
+          stop = 1;
+        end
+        if (step < 3 && !stop)
+          wait_notified(c, 1, 100);
+        previous = offset;
+      end
+    end
+    sched_on = 1;
+    drain(2000);
+    sched_on = 0;
   endtask
 
   // Lane 0, idle, requests channel 45 at the edge where lane 1 queues a request for 45 behind its own
