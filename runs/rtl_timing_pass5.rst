@@ -124,6 +124,9 @@ Each of the three classes above got one change, on the RTL of cc99eb4:
   manager. Wire-free, the flop to the SRAM address is 2 cells and 146 ps
   (11 cells and 460 ps from ``enqueue_address`` before).
 
-On the merged RTL (commit c8fdd96), wire-free STA at SS of our synthesis
-gives 0 failing endpoints at 166,414 cells (this was read from the two
-branches; the merged netlist is the one placed below).
+Wire-free STA at SS (OpenSTA, ideal clocks, no wire load, the functional
+SDC) of the synthesis of the merged RTL (commit 39336d1, the netlist placed
+below) gives a worst slack of +25.7 ps in the ``clk`` group, on the link
+bank read index to a link SRAM read address, and no failing endpoint. It has
+162,361 cells (150,271 without buffers) and 20,410 flops, against 165,342
+(153,254) and 20,250 on cc99eb4.
