@@ -130,3 +130,56 @@ below) gives a worst slack of +25.7 ps in the ``clk`` group, on the link
 bank read index to a link SRAM read address, and no failing endpoint. It has
 162,361 cells (150,271 without buffers) and 20,410 flops, against 165,342
 (153,254) and 20,250 on cc99eb4.
+
+Placed with ``make place`` on 4 threads, from its own synthesis and global
+placement, with the setup repair above:
+
+===============================  ===============  ===============
+Figure                           cc99eb4          39336d1
+===============================  ===============  ===============
+Worst slack before setup repair  -494.7 ps        -385.8 ps
+Worst setup slack                -108.1 ps        -65.6 ps
+Total negative slack             -86 ns           -20 ns
+Queue manager (class)            -108.1 ps        -54.1 ps
+Link-follow loop (class)         -57.6 ps         -15.8 ps
+First link read (class)          +64.1 ps         +35.2 ps
+Bank selection (class)           -105.5 ps        -65.6 ps
+Data write (class)               -99.3 ps         +117.2 ps
+Crossbar (class)                 +304.7 ps        +241.2 ps
+Slew repair buffers              15,595           16,464
+Setup repair                     1,122 up, 5,882  873 up, 3,893
+                                 to SLVT, 321     to SLVT, 296
+                                 buffers          buffers
+===============================  ===============  ===============
+
+The data write now has 117 ps to spare, and the link-follow loop misses by
+16 ps. The worst endpoints are within 66 ps of the clock:
+
+* Bank selection (-65.6 ps): ``enqueue_valid[0]``, which is the allocator's
+  held flag merged with the ingress's enqueue flag beside the queue manager,
+  into bank 3's ``index_valid``, as the wire-free figures warned. The new
+  write hit flag of bank 4 misses by 59.8 ps from the store decision, the
+  DR-11 case of the far bank.
+* Queue manager (-54.1 ps): a link bank's read index register through the
+  link read arbitration into the refill engine's ``engine_data``, 30 cells.
+* Request lane ``packet_channel`` (-58.8 ps) and the link write queue
+  (-58.6 ps).
+
+The stage was stopped in its routing estimate, after the timing reports
+were written, to give memory to a detailed routing run beside it, so the
+routing estimate, the instance count and the picture of this placement were
+not made. Both placements remain 20 to 60 ps short of the plan's bound of
+about 45 ps at placement, so the trial netlist is not yet closed. The next
+changes follow from the list above: an unmerged held flag for the
+allocator's bitmap update, the write hit flags' placement against the store
+decision, and the link read grant into the refill engine.
+
+Checks
+------
+
+On the merged RTL and bench (commit 3d1cbff), ``make sim`` passes all twelve
+runs with write 2.000, read 1.881 and latency 7 at every bank. The helpers'
+branches each ran ``signoff run --only lock,design,bench,mutants``; the
+merged tree's figures are in the README. The pipeline model was rerun for
+the refill register; the other changes alter no cycle rule that the models
+encode.
