@@ -166,10 +166,11 @@ The data write now has 117 ps to spare, and the link-follow loop misses by
   (-58.6 ps).
 
 The stage was stopped in its routing estimate, after the timing reports
-were written, to give memory to a detailed routing run beside it, so the
-routing estimate, the instance count and the picture of this placement were
-not made. Both placements remain 20 to 60 ps short of the plan's bound of
-about 45 ps at placement, so the trial netlist is not yet closed. The next
+were written, to give memory to a detailed routing run beside it. Make then
+deleted the unfinished database, so the routing estimate, the instance count
+and the picture of this placement were not made in this run. The worst slack
+is 21 ps beyond the bound of about -45 ps that the trial netlist has to meet
+at placement, so that bound is not yet met. The next
 changes follow from the list above: an unmerged held flag for the
 allocator's bitmap update, the write hit flags' placement against the store
 decision, and the link read grant into the refill engine.
