@@ -627,14 +627,28 @@ estimates. The others stand until the run named.
 Figure                            Plan value                Now
 ================================  ========================  ==========================================================
 Channels                          64                        48, the allowed setting nearest the planned cell count
-Cell count                        about 50,000              136,287 after synthesis at 48 channels (runs/channel_sweep.rst)
-Cell area and flop count          12,500 um2, 20,000 flops  15,693 um2 and 18,513 flops (runs/channel_sweep.rst)
-Core size                         235.332 x 329.4 um        252.4 x 353.4 um at 47.9% (runs/trial_placement.rst), fixed at RTL freeze
-Timing of the critical paths      Timing table              Placed at SS, worst -2,346 ps (runs/trial_placement.rst)
-Routing tracks, spine and banks   About 75% and 50%         Global routing, not yet run
-Scan chain lengths                About 1,320 flops         Scan stitching, not yet run on this design
-Cell power                        50 mW                     Power at the workload's activity, not yet run
-IR drop                           21 mV budget              Static IR-drop analysis, not yet run
-SLVT share                        Under 5%                  0% so far (LVT only); cell count after repair
-Read throughput                   1.8 segments per cycle    1.881 (testbench workload run, commit 4df27d9)
+Cell count                        about 50,000              162,361 after synthesis at 48 channels, RTL of commit c8fdd96 (runs/rtl_timing_pass5.rst)
+Cell area and flop count          12,500 um2, 20,000 flops  20,580 um2 at scan size and 20,410 flops, same netlist
+Core size                         235.332 x 329.4 um        261.036 x 365.580 um, fixed at RTL freeze (below)
+Timing of the critical paths      Timing table              Placed at SS, worst -65.6 ps (runs/rtl_timing_pass5.rst)
+Routing tracks, spine and banks   About 75% and 50%         36.7% of the resource over the block at global routing (runs/full_pass3.rst)
+Scan chain lengths                About 1,320 flops         1,318 or 1,319 clk flops a chain (runs/full_pass2.rst)
+Cell power                        50 mW                     Power at the workload's activity, see runs/full_pass3.rst
+IR drop                           21 mV budget              Static IR-drop analysis, see runs/full_pass3.rst
+SLVT share                        Under 5%                  3.0% after setup repair at placement (runs/rtl_timing_pass5.rst)
+Read throughput                   1.8 segments per cycle    1.881 (testbench workload run, commit 3d1cbff)
 ================================  ========================  ==========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c8fdd96, the last commit that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review row or a
+failing test, and names it in its commit. The outline is fixed from the
+synthesis of that RTL: 20,580 um2 of cells at scan size, 404 um2 of taps and
+24,719 um2 of macros at 48% give a core of 261.036 x 365.580 um (1.400 times
+as tall as wide, 95,430 um2), and with the 2.16 um margin a die of 265.356 x
+369.900 um (98,155 um2). The flow takes these figures from the block's
+settings, so later netlists no longer move the outline. The placed design
+still misses the clock by 65.6 ps at SS, so further RTL changes for timing
+are expected, each with its path report as the reason.

@@ -14,9 +14,10 @@ set synth_extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # Floorplan
 set core_utilization 0.48
 set core_aspect 1.4
-# Leave empty to size the core from the netlist; fixed to the figures in um at RTL freeze.
-set core_width {}
-set core_height {}
+# Core fixed at RTL freeze, from the netlist of the RTL of commit c8fdd96 at 48% (cells at scan size, taps
+# and macros) and 1.4 times as tall as wide; empty values size the core from the netlist again.
+set core_width 261.036
+set core_height 365.580
 set core_margin 2.16
 set bank_channel 12.0
 set south_gap 20.0
