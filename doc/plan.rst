@@ -443,7 +443,7 @@ Claim                             Request register, 64:1 head select, held-claim
 Held claims applied               Held claim register, tree to 48 channels, claim count,    400 ps
                                   update selects
 Enqueue applied                   Second-stage register (one-hot channel, valid, SOP),      630 ps
-                                  tree to 48 channels, select of three counts and flag sets
+                                  tree to 48 channels, pick of three counts and flag sets
 Refill read                       Link SRAM clock to output, bypass, bank and half select,  520 ps
                                   100 um, result register in the queue manager
 Refill result applied             Result register and its channel flag, head rule, tree to  600 ps
