@@ -165,10 +165,13 @@ The data write now has 117 ps to spare, and the link-follow loop misses by
 * Request lane ``packet_channel`` (-58.8 ps) and the link write queue
   (-58.6 ps).
 
-The stage was stopped in its routing estimate, after the timing reports
-were written, to give memory to a detailed routing run beside it. Make then
-deleted the unfinished database, so the routing estimate, the instance count
-and the picture of this placement were not made in this run. The worst slack
+The stage was first stopped in its routing estimate, after the timing
+reports were written, to give memory to a detailed routing run beside it,
+and make deleted the unfinished database. It was run again from the same
+global placement on 4 threads once the router had finished, and repeated
+the timing figures exactly (-65.6 ps, -20,012.6 ps of TNS). That run gives
+197,436 instances, 51.3% placed utilization and a routing estimate overflow
+of 1,632 edges (7,124 on cc99eb4), and the picture ``runs/place_pass5.png``. The worst slack
 is 21 ps beyond the bound of about -45 ps that the trial netlist has to meet
 at placement, so that bound is not yet met. The next
 changes follow from the list above: an unmerged held flag for the

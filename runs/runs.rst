@@ -33,7 +33,7 @@ Routed pass, ddc78b1   final         -1,179         -3,289     -93.3    none    
 Repair trial, c6f0ca3  placement     -143           -163       not run  2,556     no      pass cap 2,500, 50% of endpoints  rtl_timing_pass5.rst
 Placement, 8183c49     placement     -391           -546       not run  4,027     no      core 261.9 x 366.7 um, 47.9%      rtl_timing_pass5.rst
 Placement, cc99eb4     placement     -108           -86        not run  7,124     no      199,546 instances, 51.1%          rtl_timing_pass5.rst
-Placement, 39336d1     placement     -65.6          -20        not run  not run   no      162,361 cells                     rtl_timing_pass5.rst
+Placement, 39336d1     placement     -65.6          -20        not run  1,632     no      197,436 instances, 51.3%          rtl_timing_pass5.rst
 Full pass 3, c6f0ca3   clock tree    -591           -1,061     -34.0    not run   no      4,020 hold buffers                full_pass3.rst
 Full pass 3, c6f0ca3   global route  -998           -1,807     -81.6    188       no      191,350 cells, 24,567 um2         full_pass3.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -9,35 +9,35 @@ two 256-bit egress streams, with per-channel XOFF back to the transmitter and
 APB configuration and statistics. This repository holds its RTL, testbench,
 models, constraints, flow scripts, sign-off configuration and run records.
 
-![Routed block, first routed pass](runs/route.png)
+![Routed block, third full pass](runs/route_pass3.png)
 
-The block is **not signed off**. The RTL is complete and passes its
-testbench, and the flow now runs from a clean checkout through detailed
-routing, fill, extraction, GDS and the hand-off views (runs/full_pass2.rst,
-RTL of commit ddc78b1). That pass was bounded: setup misses by about 1.2 ns
-after routing and the router stopped after its first iteration with 95,032
-violations. Placed timing of the current RTL (commit c6f0ca3) misses the
-889 ps clock by 542 ps, although the same netlist meets it without wires
-(runs/rtl_timing_pass4.rst).
+The block is **not signed off**. The RTL is complete, passes its testbench
+and is frozen at commit c8fdd96, and `make signoff` runs from a clean
+checkout through detailed routing, fill, extraction, GDS, the hand-off views,
+the sign-off command and the project's own checks (runs/full_pass3.rst, RTL
+of commit c6f0ca3). Placed timing of the frozen RTL misses the 889 ps clock
+by 65.6 ps at SS with ideal clocks (runs/rtl_timing_pass5.rst), and the
+routed block, placed before the setup repair at placement existed, misses by
+about 1.1 ns with 112,496 router violations left.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate | 2.0 segments per cycle | 2.000 | testbench `+test=workload`, RTL of commit c6f0ca3 |
-| Read rate, uniform workload | at least 1.7 segments per cycle | 1.880 over the 48 channels of the reference instance (RTL of commit c6f0ca3); 1.841 with the bench built for 64 channels (`make sim64`, RTL of commit ddc78b1) | testbench `+test=workload` |
-| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of commit c6f0ca3 |
-| Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 28 of 30, 19 of 20 in control | `signoff --only mutants`, commit 2a9bf15 (RTL of c6f0ca3) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches | `signoff --only coverage`, commit 2a9bf15 |
-| Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | worst setup slack -542 ps, TNS -804 ns at placement (ideal clocks), RTL of commit c6f0ca3; -1,179 ps after routing with extracted parasitics, RTL of commit ddc78b1 | runs/rtl_timing_pass4.rst, runs/full_pass2.rst |
-| Hold at FF | no violation | -93.3 ps after routing, with one capped sweep of 3,847 hold buffers | runs/full_pass2.rst, RTL of commit ddc78b1 |
-| Size | about 50,000 cells | 168,038 cells at `CHANNELS` = 48 after synthesis (153,803 without buffers), RTL of commit c6f0ca3; 182,499 standard cells after routing, RTL of commit ddc78b1 | runs/rtl_timing_pass4.rst, runs/full_pass2.rst |
-| Outline | 1.4 times as tall as wide, 48% utilization | core 262.0 x 366.9 um, 47.9% from the netlist of commit c6f0ca3, not yet fixed | `make place`, runs/rtl_timing_pass4.rst |
-| Keep-out | 40 x 40 um, northeast, no cells, M1 to M3 blocked | placement and routing blockages in place, checked by `scripts/check_floorplan.tcl` | `make ci-flow` |
+| Write rate | 2.0 segments per cycle | 2.000 | testbench `+test=workload`, commit 3d1cbff |
+| Read rate, uniform workload | at least 1.7 segments per cycle | 1.881 over the 48 channels of the reference instance (commit 3d1cbff); 1.841 with the bench built for 64 channels (`make sim64`, RTL of commit ddc78b1) | testbench `+test=workload` |
+| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, commit 3d1cbff |
+| Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control; survivors 20 (configuration crossing), 21 (argued equivalent in tb/README.rst) and 91 (APB slave) | `make ci` (signoff --only ...,mutants,coverage), commit 5793f15 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | `make ci`, commit 5793f15 |
+| Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | worst setup slack -65.6 ps, TNS -20 ns at placement (ideal clocks, setup repair), frozen RTL; -1,093 ps after routing with extracted parasitics, RTL of commit c6f0ca3 placed without setup repair | runs/rtl_timing_pass5.rst, runs/full_pass3.rst |
+| Hold at FF | no violation | -92.1 ps after routing, with one capped sweep of 4,020 hold buffers | runs/full_pass3.rst |
+| Size | about 50,000 cells | 162,361 cells after synthesis at `CHANNELS` = 48 (150,270 without buffers and ties, 270 over the sign-off ceiling of 150,000), frozen RTL; 191,350 standard cells after routing, RTL of commit c6f0ca3 | runs/rtl_timing_pass5.rst, runs/full_pass3.rst |
+| Outline | 1.4 times as tall as wide, 48% utilization | fixed at RTL freeze: core 261.036 x 365.580 um, die 265.356 x 369.900 um (98,155 um2), 47.9% from the frozen netlist | doc/plan.rst (RTL freeze) |
+| Keep-out | 40 x 40 um, northeast, no cells, M1 to M3 blocked | placement and routing blockages in place, checked by `scripts/check_floorplan.tcl` and `scripts/check_targets.sh` | `make ci-flow`, runs/full_pass3.rst |
 | Pin edges | receive and XOFF west, scheduler and egress east, APB and scan south | placed by `flow/patuxent_pb/floorplan.tcl`, checked | `make ci-flow` |
-| SLVT share | at most 25% of cells | 0.7% of the routed standard cells | runs/full_pass2.rst, RTL of commit ddc78b1 |
-| Static IR drop | at most 3% per rail | not yet judged: the sign-off run of the routed block had not ended when this was written | runs/full_pass2.rst |
-| Modes | functional and scan shift | both constrained; 16 chains stitched and shifted in simulation on the placement of 3f7738c | `scripts/scan_shift_sim.sh` |
+| SLVT share | at most 25% of cells | 0.7% of the routed standard cells (no setup repair at placement); 3.0% after the repair at placement on commit c6f0ca3 | runs/full_pass3.rst, runs/rtl_timing_pass5.rst |
+| Static IR drop | at most 3% per rail | IR_FIGURE | runs/full_pass3.rst |
+| Modes | functional and scan shift | both constrained; 16 chains stitched and shifted in simulation | `scripts/scan_shift_sim.sh`, runs/full_pass3.rst |
 
 SRAM timing in every figure rests on the kit's typical-only views with a 10%
 derate, so SRAM-bound slack is an estimate.
@@ -47,29 +47,26 @@ derate, so SRAM-bound slack is an estimate.
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
 review table (`doc/design_review.rst`), the Murphi models of the queue and link
 protocol for the current pipeline (`make model`), the complete RTL at
-full size, the self-checking testbench with its twelve runs and a 64-channel
-build of the workload, coverage above 90%, the flow from synthesis to GDS and
-hand-off views on the designed floorplan, and the project's own sign-off
-checks.
+full size, frozen at commit c8fdd96 with the outline fixed, the self-checking
+testbench with its twelve runs, a 64-channel build of the workload and a unit
+testbench of the link bank, coverage above 90%, the flow from synthesis to GDS
+and hand-off views on the designed floorplan, `make signoff` from a clean
+checkout, and the project's own sign-off checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- Placed setup timing. Four RTL passes took the worst placed slack from
-  -1,688 to -542 ps. The fourth held the claims one edge before they reach the
-  channels, took the walk's tail copy and the link bypass off the late
-  signals, and gave the ingress its own copies of far registers
-  (runs/rtl_timing_pass4.rst). Its netlist meets the clock without wires, so
-  the rest is placement: the refill into the queue manager's heads, the
-  link-follow loop and the bank selection. Setup repair at placement helped
-  on the RTL of ddc78b1 (-667 to -306 ps) but stalls on the current RTL.
-- Size. The block is at 3.4 times the planned cell count.
-- Back end. The first routed pass (runs/full_pass2.rst) ended detailed
-  routing after one iteration with 95,032 violations, 45,000 of them on M2,
-  in 85 minutes and 45 GB; the register clock spread after routing is 133 ps
-  against the plan's 30 ps, hold misses by 93 ps at FF, and 578 slew
-  violations remain. Its sign-off run had not ended when this was written.
-- RTL freeze and the fixed outline wait for placed timing, which still needs
-  RTL and placement changes.
+- Placed setup timing. Five RTL passes and a setup repair at placement that
+  now finishes (a cap on the resizer's passes) took the worst placed slack
+  from -1,688 to -65.6 ps (runs/rtl_timing_pass5.rst). The worst paths left
+  are the allocator's held flag into the free index, the far banks' write hit
+  flags and the link read grant into the refill engine.
+- Size. The block is at 3.2 times the planned cell count, and 270 cells over
+  the sign-off ceiling.
+- Back end. The third full pass (runs/full_pass3.rst) ran on RTL placed
+  without setup repair. Detailed routing stopped after one iteration with
+  112,496 violations, the register clock spread after routing is 143.9 ps
+  against the plan's 30 ps, hold misses by 92 ps at FF with the hold buffers
+  capped, and 446 slew violations remain.
 
 ## Own sign-off checks
 
@@ -101,6 +98,7 @@ database. It takes about 20 minutes on 15 cores. Other targets:
 |---|---|
 | `make sim` | Builds the testbench with Verilator and runs all twelve runs |
 | `make sim64` | Builds the testbench for 64 channels and runs the workload |
+| `make sim-unit` | Builds and runs the link bank's unit testbench; `make sim-unit-cases` runs it on its bad input |
 | `make model` | Runs the two Murphi models (needs rumur), outside CI |
 | `make synth`, `floorplan`, `pdn`, `scan`, `gplace`, `place`, `stitch`, `cts`, `groute`, `route`, `final`, `gds`, `views` | The flow stage by stage; each stage reruns when the content of its inputs changes. Detailed routing runs on 12 threads whatever `THREADS` says, since its result depends on the count, and needs about 45 GB |
 | `make signoff` | Rebuilds everything to GDS and runs the full sign-off (hours) |
