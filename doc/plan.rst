@@ -633,8 +633,8 @@ Core size                         235.332 x 329.4 um        261.036 x 365.580 um
 Timing of the critical paths      Timing table              Placed at SS, worst -65.6 ps (runs/rtl_timing_pass5.rst)
 Routing tracks, spine and banks   About 75% and 50%         36.7% of the resource over the block at global routing (runs/full_pass3.rst)
 Scan chain lengths                About 1,320 flops         1,318 or 1,319 clk flops a chain (runs/full_pass2.rst)
-Cell power                        50 mW                     Power at the workload's activity, see runs/full_pass3.rst
-IR drop                           21 mV budget              Static IR-drop analysis, see runs/full_pass3.rst
+Cell power                        50 mW                     Power at the workload's activity, not yet judged
+IR drop                           21 mV budget              Static IR-drop analysis, not yet judged
 SLVT share                        Under 5%                  3.0% after setup repair at placement (runs/rtl_timing_pass5.rst)
 Read throughput                   1.8 segments per cycle    1.881 (testbench workload run, commit 3d1cbff)
 ================================  ========================  ==========================================================

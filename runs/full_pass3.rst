@@ -69,3 +69,38 @@ global-routing overflow. This netlist left 188 overflowed edges after global
 routing and 112,496 violations, again most of them end-of-line keep-outs
 (26,208 on M2) and shorts on M2 to M4. In the first pass the violations lay
 in the dense middle of the cell area, away from the macros.
+
+Sign-off run
+------------
+
+``make signoff`` then started ``signoff run signoff/patuxent_pb.toml`` at
+23:10. Its results in the order they were printed:
+
+============  =======  ==============================================================
+Check         Result   Figure or reason
+============  =======  ==============================================================
+lock          pass     the locked limits are unchanged
+design        pass     14 of 14
+bench         pass     16 of 16 (the twelve runs on the RTL and the bench of 04ab27e)
+antenna       n/a      the kit has no antenna rules
+size          fail     153,800 cells, buffers and ties aside, against a ceiling of
+                       150,000 (the frozen RTL has 150,270, see signoff/pending)
+structure     pass     7 of 7
+coverage      pass     3 of 3
+equiv         pass     6 of 6
+placement     pass     4 of 4
+mutants       pass     survivors 20, 31 and 91 (control)
+gatesim       pass     24 of 24
+grid          pass     7 of 7
+drc           open     3 of 22 items pass; M4 bends 2,235, M4 spacings 2,059 and
+                       1,809, M5 spacing 448, then M6, M3 and M2 items of under 100
+rtl           pass     6 of 6
+lvs           fail     4,414 shorts (VDD to VSS among them) in the traced metal, from
+                       the router's unresolved shorts; the SRAMs are black boxes
+crossings     pass     7 of 7
+============  =======  ==============================================================
+
+The timing checks (slack, clocks, electrical, corners, parasitics) ran one
+corner and mode at a time on one thread each and had not all ended when this
+record was written, nor had power and IR drop; the project's own scripts run
+after them. Their results and the verdict are not part of this record.

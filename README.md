@@ -12,10 +12,11 @@ models, constraints, flow scripts, sign-off configuration and run records.
 ![Routed block, third full pass](runs/route_pass3.png)
 
 The block is **not signed off**. The RTL is complete, passes its testbench
-and is frozen at commit c8fdd96, and `make signoff` runs from a clean
-checkout through detailed routing, fill, extraction, GDS, the hand-off views,
-the sign-off command and the project's own checks (runs/full_pass3.rst, RTL
-of commit c6f0ca3). Placed timing of the frozen RTL misses the 889 ps clock
+and is frozen at commit c8fdd96. `make signoff` from a clean checkout
+rebuilt every result through detailed routing, fill, extraction, GDS and the
+hand-off views and ran the sign-off command, whose timing, power and IR-drop
+checks had not ended when this was written (runs/full_pass3.rst, RTL of
+commit c6f0ca3). Placed timing of the frozen RTL misses the 889 ps clock
 by 65.6 ps at SS with ideal clocks (runs/rtl_timing_pass5.rst), and the
 routed block, placed before the setup repair at placement existed, misses by
 about 1.1 ns with 112,496 router violations left.
@@ -36,7 +37,7 @@ about 1.1 ns with 112,496 router violations left.
 | Keep-out | 40 x 40 um, northeast, no cells, M1 to M3 blocked | placement and routing blockages in place, checked by `scripts/check_floorplan.tcl` and `scripts/check_targets.sh` | `make ci-flow`, runs/full_pass3.rst |
 | Pin edges | receive and XOFF west, scheduler and egress east, APB and scan south | placed by `flow/patuxent_pb/floorplan.tcl`, checked | `make ci-flow` |
 | SLVT share | at most 25% of cells | 0.7% of the routed standard cells (no setup repair at placement); 3.0% after the repair at placement on commit c6f0ca3 | runs/full_pass3.rst, runs/rtl_timing_pass5.rst |
-| Static IR drop | at most 3% per rail | IR_FIGURE | runs/full_pass3.rst |
+| Static IR drop | at most 3% per rail | not yet judged: the sign-off run of the routed block had not reached it when this was written | runs/full_pass3.rst |
 | Modes | functional and scan shift | both constrained; 16 chains stitched and shifted in simulation | `scripts/scan_shift_sim.sh`, runs/full_pass3.rst |
 
 SRAM timing in every figure rests on the kit's typical-only views with a 10%
@@ -50,8 +51,8 @@ protocol for the current pipeline (`make model`), the complete RTL at
 full size, frozen at commit c8fdd96 with the outline fixed, the self-checking
 testbench with its twelve runs, a 64-channel build of the workload and a unit
 testbench of the link bank, coverage above 90%, the flow from synthesis to GDS
-and hand-off views on the designed floorplan, `make signoff` from a clean
-checkout, and the project's own sign-off checks.
+and hand-off views on the designed floorplan, and the project's own sign-off
+checks, each shown failing on its bad input.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -66,7 +67,9 @@ Open, each with its figure in `signoff/pending`:
   without setup repair. Detailed routing stopped after one iteration with
   112,496 violations, the register clock spread after routing is 143.9 ps
   against the plan's 30 ps, hold misses by 92 ps at FF with the hold buffers
-  capped, and 446 slew violations remain.
+  capped, 446 slew violations remain, and LVS finds 4,414 shorts from the
+  router's unresolved violations. A `make signoff` that reaches its verdict
+  and runs the own scripts after it is still owed.
 
 ## Own sign-off checks
 
