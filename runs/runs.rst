@@ -36,4 +36,6 @@ Placement, cc99eb4     placement     -108           -86        not run  7,124   
 Placement, 39336d1     placement     -65.6          -20        not run  1,632     no      197,436 instances, 51.3%          rtl_timing_pass5.rst
 Full pass 3, c6f0ca3   clock tree    -591           -1,061     -34.0    not run   no      4,020 hold buffers                full_pass3.rst
 Full pass 3, c6f0ca3   global route  -998           -1,807     -81.6    188       no      191,350 cells, 24,567 um2         full_pass3.rst
+Full pass 3, c6f0ca3   detail route  not timed      not timed  not run  188       112496  first iteration, 45 GB            full_pass3.rst
+Full pass 3, c6f0ca3   final         -1,093         -2,378     -92.1    188       112496  191,350 standard cells            full_pass3.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================
