@@ -98,9 +98,20 @@ rtl           pass     6 of 6
 lvs           fail     4,414 shorts (VDD to VSS among them) in the traced metal, from
                        the router's unresolved shorts; the SRAMs are black boxes
 crossings     pass     7 of 7
+electrical    open     slew over 320 ps on 446 pins at SS, 90 at TT, 56 at FF, both
+                       modes, worst 628 ps; no capacitance miss
+parasitics    pass     3 of 3
+slack         open     setup -1,092.8 ps at SS (9,124 of 43,638 endpoints, TNS
+                       -2,378 ns), -603.5 at TT, -323.6 at FF; hold -80.6 ps at SS,
+                       -88.2 at TT, -92.1 at FF (1,936 endpoints), the same in shift
+corners       pass     11 of 11
 ============  =======  ==============================================================
 
-The timing checks (slack, clocks, electrical, corners, parasitics) ran one
-corner and mode at a time on one thread each and had not all ended when this
-record was written, nor had power and IR drop; the project's own scripts run
-after them. Their results and the verdict are not part of this record.
+Sign-off's slack equals the flow's final report at SS and FF to 0.1 ps. The
+worst setup path runs from a link bank's read index register to a queue
+manager head, the refill path that the fifth timing pass registered. The
+worst hold path is a scan shift path between two bank output registers.
+
+The clock, power and IR-drop checks had not ended when this record was
+written, and the project's own scripts run after them, so their results and
+the verdict are not part of this record.
