@@ -14,7 +14,7 @@ models, constraints, flow scripts, sign-off configuration and run records.
 The block is **not signed off**. The RTL is complete, passes its testbench
 and is frozen at commit c8fdd96. `make signoff` from a clean checkout
 rebuilt every result through detailed routing, fill, extraction, GDS and the
-hand-off views and ran the sign-off command, whose timing, power and IR-drop
+hand-off views and ran the sign-off command, whose clock, power and IR-drop
 checks had not ended when this was written (runs/full_pass3.rst, RTL of
 commit c6f0ca3). Placed timing of the frozen RTL misses the 889 ps clock
 by 65.6 ps at SS with ideal clocks (runs/rtl_timing_pass5.rst), and the
