@@ -149,18 +149,46 @@ module pb_write_allocator (
     write_address <= free_index;
   end
 
+  // Held flag and index per free bank, part of the allocator register. Each bank has its own, placed
+  // beside its bitmap, instead of decoding write_valid and write_bank, which synthesis merges with
+  // the ingress's enqueue flags and address by the queue manager. The flag is taken from the one-hot
+  // picks, and the index is the bank's own free index, as for write_address. The index copy resets
+  // high, so that synthesis keeps it apart from write_address. It is read only with the flag.
+  logic [7:0] held_next;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      held_next[b] = ((store[0] || store[1]) && first_onehot[b]) || (store[0] && store[1] && second_onehot[b]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held <= '0;
+      held_index <= '1;
+    end else begin
+      held <= held_next;
+      held_index <= free_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int b = 0; b < 8; b++) begin
+        assert (held[b] == ((write_valid[0] && (write_bank[0] == 3'(b))) || (write_valid[1] && (write_bank[1] == 3'(b)))))
+          else $error("held flag of bank %0d differs from the allocator register", b);
+        for (int k = 0; k < 2; k++) begin
+          if (write_valid[k] && (write_bank[k] == 3'(b)))
+            assert (held_index[b] == write_index[k])
+              else $error("held index of bank %0d differs from writer %0d's index", b, k);
+        end
+      end
+    end
+  end
+
   // Bitmap updates: allocation from the allocator register, freeing at the data read edge
   always_comb begin
     freed = '0;
     freed_index = '0;
-    held = '0;
-    held_index = '0;
-    for (int k = 0; k < 2; k++) begin
-      if (write_valid[k]) begin
-        held[write_bank[k]] = 1'b1;
-        held_index[write_bank[k]] = write_index[k];
-      end
-    end
     for (int k = 0; k < 2; k++) begin
       if (beat_valid[k] && beat_read[k]) begin
         freed[beat_bank[k]] = 1'b1;
