@@ -309,6 +309,9 @@ module pb_ingress #(
   logic [1:0]       bypass_sop;
   logic [1:0]       bypass_append;
 
+  logic [1:0][10:0] link_address;
+  logic [1:0][6:0]  link_push_flags;
+
   // Bypass of the registered decisions, which the queue manager applies in this cycle, into a
   // lane's lookup or decision; hit marks the decided lanes on its channel, and lane 1's decision
   // is the newer one
@@ -646,17 +649,30 @@ module pb_ingress #(
 
     link_push_bank[0] <= decision0.link_target[10:8];
     link_push_index[0] <= decision0.link_target[7:0];
-    link_push_data[0] <= decision0.link_data;
+    link_push_flags[0] <= decision0.link_data[17:11];
     link_push_bank[1] <= decision0.next_packet_target[10:8];
     link_push_index[1] <= decision0.next_packet_target[7:0];
-    link_push_data[1] <= {7'd0, lane0.address};
     link_push_bank[2] <= decision1.link_target[10:8];
     link_push_index[2] <= decision1.link_target[7:0];
-    link_push_data[2] <= decision1.link_data;
+    link_push_flags[1] <= decision1.link_data[17:11];
     link_push_bank[3] <= decision1.next_packet_target[10:8];
     link_push_index[3] <= decision1.next_packet_target[7:0];
-    link_push_data[3] <= {7'd0, lane1_address};
   end
+
+  // Segment address copy for the link banks' write queues. Both link writes of a lane carry the
+  // lane's segment address, which is the same as enqueue_address, placed by the queue manager.
+  // The copy resets high, so that synthesis keeps it apart from enqueue_address and bypass_address.
+  always_ff @(posedge clk) begin
+    if (reset)
+      link_address <= '1;
+    else
+      link_address <= {lane1_address, lane0.address};
+  end
+
+  assign link_push_data[0] = {link_push_flags[0], link_address[0]};
+  assign link_push_data[1] = {7'd0, link_address[0]};
+  assign link_push_data[2] = {link_push_flags[1], link_address[1]};
+  assign link_push_data[3] = {7'd0, link_address[1]};
 
   assign link_push_next_packet = 4'b1010;
 
