@@ -786,6 +786,11 @@ module pb_ingress #(
                                             && (bypass_append[k] == enqueue_append[k]))))
             else $error("bypass copy differs from the second stage");
       end
+      for (int k = 0; k < 2; k++) begin
+        if (enqueue_valid[k])
+          assert (link_address[k] == enqueue_address[k])
+            else $error("link address copy of lane %0d differs from the second stage", k);
+      end
       assert (queue_room == room_reference) else $error("registered link queue room differs from the counts");
       for (int k = 0; k < 2; k++)
         for (int c = 0; c < CHANNELS; c++)
