@@ -576,3 +576,76 @@ under ``make model``.
        double free. A build whose flags take two held claims as one fails
        the count flag assertion in the same five runs. Neither build is kept
        in the repository
+   * - DR6-1
+     - Each free bank now takes its held flag and held index from flops of
+       its own in the allocator register, instead of decoding
+       ``write_valid``, ``write_bank`` and ``write_index``, which synthesis
+       merges with ``enqueue_valid`` and ``enqueue_address``. The flag is
+       set from the one-hot picks. When lane 0 is not stored, writer 1 takes
+       the first pick, and a flag set from the second pick in that case
+       clears the bitmap bit of a segment that is not written, while the
+       written one stays free and is handed out again. The index copies the
+       bank's free index. A copy merged by synthesis with ``write_address``
+       would be placed in the data bank channel, far from the bitmap.
+     - high
+     - The flag is set when either writer stores and the bank is the first
+       pick, or both store and it is the second pick. The writer that
+       stores into a bank always takes that bank's free index, so the index
+       flops copy it with no select. The flags reset low and the index
+       copies reset high, which keeps them apart from ``write_address``. The
+       RTL asserts that every flag equals the decode of the allocator
+       register, and that a held bank's index equals its writer's index.
+     - every bench run (assertions), ``+test=smoke``, ``+test=collisions``,
+       ``+test=full_drops``, ``+test=random``; flop names in the
+       synthesized netlist; placed timing of the free banks and the
+       precedence
+     - open: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11 pass
+       with the RTL of commit a743565. The netlist synthesized from commit
+       5897f30 (the same logic, without the link address assertion) holds the
+       72 flops as ``u_write_allocator.gen_free[b].u_free_bank.held`` and
+       ``held_index``, and no free bank register and no ``ahead`` bit starts at
+       ``enqueue_valid`` or ``enqueue_address`` any more. Without wires, the
+       worst slack into the free banks' index registers rises from 106.5 ps to
+       162.9 ps and into ``ahead`` from 144.0 ps to 269.8 ps against the
+       netlist of the frozen RTL, with the held flop as the new start of the
+       latter. The copies give every bank its own bitmap clear decode, where
+       the decode of ``write_index`` could be shared by all banks. Synthesized
+       alone, the allocator has 2,075 more cells without buffers and ties than
+       that of the frozen RTL. The block netlist of commit 5897f30 has 151,664
+       such cells against 150,271. A build with writer 1's flag always on the
+       second pick fails the new assertion in ``+test=smoke``,
+       ``+test=collisions``, ``+test=full_drops`` and ``+test=random`` (seed
+       1), and with that assertion left out fails the same four runs and
+       ``+test=latency`` on the free bitmap and segment count assertions. That
+       build is not kept in the repository. The flops have not been placed yet
+   * - DR6-2
+     - The link writes' segment address now comes from a copy of its own in
+       the ingress instead of the lower bits of ``link_push_data``, which
+       synthesis merged with ``enqueue_address`` beside the queue manager.
+       Lane 1's address depends on whether lane 0 is stored (the second
+       pick, or the first when lane 0 is not stored). A copy loaded from the
+       wrong pick links the previous tail to a segment that holds other
+       data, so a packet leaves with another packet's segments. A copy
+       merged with ``enqueue_address`` or ``bypass_address`` would bring
+       back the shared flop.
+     - high
+     - The copy is loaded with the same lane addresses as
+       ``enqueue_address`` in every cycle and resets high, while
+       ``enqueue_address`` has no reset and ``bypass_address`` resets low.
+       The RTL asserts that the copy equals ``enqueue_address`` for every
+       stored lane.
+     - every bench run (assertion), ``+test=smoke``, ``+test=collisions``,
+       ``+test=latency``, ``+test=random``; flop names in the synthesized
+       netlist; placed timing of the link write queues
+     - open: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11 pass
+       with the RTL of commit a743565. The netlist synthesized from commit
+       5897f30 holds the 22 address flops apart from the 22 of
+       ``enqueue_address``, and no link write queue starts at
+       ``enqueue_address`` any more. A build with lane 1's copy always taken
+       from the second pick fails the new assertion in ``+test=smoke``,
+       ``+test=collisions``, ``+test=full_drops`` and ``+test=random`` (seed
+       1). With that assertion left out it fails ``+test=smoke``,
+       ``+test=latency`` and ``+test=random`` (seed 1) with wrong data at the
+       egress and ``+test=collisions`` on the segment count assertion, and
+       passes ``+test=full_drops``. That build is not kept in the repository.
+       The flops have not been placed yet
