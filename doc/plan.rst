@@ -83,9 +83,15 @@ write address is held the same way, as eight address flops per bank. The
 writer that stores into a bank always takes that bank's free index, so the
 flops simply copy it, with no select in front. They can therefore be placed in
 the bank channel, and the wire is taken in the decision cycle, where the free
-index is ready at its start. The shared ``write_index`` now feeds only the
-bitmap updates. Synthesis merges it with the ingress's ``enqueue_address``,
-which is placed by the queue manager, so no bank address may be taken from it.
+index is ready at its start. Each free bitmap takes its held flag and held
+index from flops of its own in the allocator register in the same way, the
+flag from the one-hot picks and the index as a copy of the bank's free index,
+so they can be placed beside the bitmap. The shared ``write_valid`` now feeds
+only the free count and ``write_index`` nothing but checks. Synthesis merges
+them with the ingress's ``enqueue_valid`` and ``enqueue_address``, which are
+placed by the queue manager, so no bank may take its address or held flag from
+them. For the same reason the link writes' segment address has its own copy in
+the second ingress stage, which can be placed among the link write queues.
 
 A bank is eligible for the write at edge E+1 when it is not read at that edge,
 was not chosen in the previous cycle (its free index is still being refreshed)
@@ -457,8 +463,9 @@ Read schedule, bank selection     Queue heads, read pick, mask with the priority
                                   two find-first operations, index select
 Write hit flags                   Bank selection, store decision, AND-OR with the one-hot   805 ps
                                   picks, flag setup (no long wire)
-Free index search                 Allocator register, held decode, compare with each        745 ps
-                                  group's lowest from the 4-way merge tree, select, setup
+Free index search                 Held flag and index flops beside the bitmap, compare      745 ps
+                                  with each group's lowest from the 4-way merge tree,
+                                  select, setup
 Write address flops               Free index flop, 215 um to the bank channel, setup        350 ps
 Write address, farthest SRAM      Address flop in the bank channel, AND-OR with the read    200 ps
                                   addresses, SRAM setup
