@@ -102,7 +102,8 @@ module patuxent_pb #(
   logic [1:0][2:0]         pick_bank;
   logic [1:0][7:0]         pick_index;
   logic [1:0]              store;
-  logic [7:0]              read_banks;
+  logic [1:0][7:0]         read_select;
+  logic [1:0]              read_issue;
   logic [11:0]             free_count;
 
   // Enqueue and lookup
@@ -270,7 +271,8 @@ module patuxent_pb #(
   pb_write_allocator u_write_allocator (
     .clk         (clk),
     .reset       (reset),
-    .read_banks  (read_banks),
+    .read_select (read_select),
+    .read_issue  (read_issue),
     .pick_valid  (pick_valid),
     .pick_bank   (pick_bank),
     .pick_index  (pick_index),
@@ -387,7 +389,8 @@ module patuxent_pb #(
     .beat_empty        (beat_empty),
     .beat_tail         (beat_tail),
     .beat_taken        (beat_taken),
-    .read_banks        (read_banks),
+    .read_select       (read_select),
+    .read_issue        (read_issue),
     .claim_valid       (claim_valid),
     .claim_channel     (claim_channel),
     .claim_select      (claim_select),

@@ -41,7 +41,8 @@ module pb_dequeue #(
   input  logic [1:0][10:0]    enqueue_address,
   input  logic [1:0]          enqueue_sop,
 
-  output logic [7:0]          read_banks,
+  output logic [1:0][7:0]     read_select,
+  output logic [1:0]          read_issue,
 
   output logic [1:0]          beat_valid,
   output logic [1:0]          beat_read,
@@ -293,7 +294,8 @@ module pb_dequeue #(
     .queue_room   (queue_room),
     .segment_channel (segment_channel),
     .enqueue_valid   (enqueue_valid),
-    .read_banks   (read_banks),
+    .read_select  (read_select),
+    .read_issue   (read_issue),
     .beat_valid   (beat_valid),
     .beat_read    (beat_read),
     .beat_bank    (beat_bank),

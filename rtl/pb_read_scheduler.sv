@@ -27,7 +27,8 @@ module pb_read_scheduler #(
   input  logic [1:0][CW-1:0]  segment_channel,
   input  logic [1:0]          enqueue_valid,
 
-  output logic [7:0]          read_banks,
+  output logic [1:0][7:0]     read_select,
+  output logic [1:0]          read_issue,
 
   output logic [1:0]          beat_valid,
   output logic [1:0]          beat_read,
@@ -199,12 +200,18 @@ module pb_read_scheduler #(
     issue = ready;
     if (conflict)
       issue[turn ? 0 : 1] = 1'b0;
-    read_banks = '0;
-    for (int s = 0; s < 2; s++) begin
-      read_banks = read_banks | ({8{issue[s] && head_data[s]}} & head_banks[s]);
+    for (int s = 0; s < 2; s++)
       queue_room[s] = !occupied[s][DEPTH-1] || issue[s];
-    end
   end
+
+  // Banks read, as each head's bank from flops and its late issue flag, so that the allocator can
+  // take the issue flags at the end of its find-first operations
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      read_select[s] = {8{head_data[s]}} & head_banks[s];
+  end
+
+  assign read_issue = issue;
 
   always_ff @(posedge clk) begin
     if (reset)

@@ -2,12 +2,14 @@
 // A bank is eligible when it has a free segment, is not read at the write's SRAM edge and was not
 // chosen in the previous cycle, whose allocation its free index does not show yet. Eligible banks
 // are taken in a precedence registered one cycle earlier from the free counts (most free first,
-// ties to the lower bank), so the choice is a mask and two find-first operations.
+// ties to the lower bank), so the choice is a mask and two find-first operations. The read pick
+// enters only the last gates of those operations.
 module pb_write_allocator (
   input  logic             clk,
   input  logic             reset,
 
-  input  logic [7:0]       read_banks,
+  input  logic [1:0][7:0]  read_select,
+  input  logic [1:0]       read_issue,
   output logic [1:0]       pick_valid,
   output logic [1:0][2:0]  pick_bank,
   output logic [1:0][7:0]  pick_index,
@@ -30,6 +32,8 @@ module pb_write_allocator (
   logic [63:0]       ahead;
 
   logic [7:0]        chosen_last;
+  logic [7:0]        available;
+  logic [7:0]        read_banks;
   logic [7:0]        eligible;
   logic [7:0]        first_onehot;
   logic [7:0]        second_onehot;
@@ -71,28 +75,74 @@ module pb_write_allocator (
       if (chosen_valid[k])
         chosen_last[chosen_bank[k]] = 1'b1;
     end
-    eligible = free_index_valid & ~chosen_last & ~read_banks;
+    available = free_index_valid & ~chosen_last;
+    read_banks = ({8{read_issue[0]}} & read_select[0]) | ({8{read_issue[1]}} & read_select[1]);
+    eligible = available & ~read_banks;
   end
 
-  // Two find-first operations in the registered precedence
+  // Two find-first operations in the registered precedence. The read issue flags come late, so
+  // each bank counts the available banks ahead of it without the two read candidates first, and
+  // the candidates that are not read are added at the end. When both heads name one bank, at
+  // most one of them issues, and that bank is counted once, with the first stream's.
+  logic [7:0] read_second_only;
+  logic       read_shared;
+  logic       first_stream_read;
+  logic       second_stream_read;
+  logic [7:0] rest_available;
+
+  always_comb begin
+    read_second_only = read_select[1] & ~read_select[0];
+    read_shared = (read_select[0] & read_select[1]) != 8'd0;
+    first_stream_read = read_issue[0] || (read_issue[1] && read_shared);
+    second_stream_read = read_issue[1];
+    rest_available = available & ~read_select[0] & ~read_select[1];
+  end
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      logic [7:0] higher;
-      for (int c = 0; c < 8; c++)
-        higher[c] = (c != b) && eligible[c] && ahead[8*c + b];
-      first_onehot[b] = eligible[b] && (higher == 8'd0);
-      second_onehot[b] = eligible[b] && (higher != 8'd0) && ((higher & (higher - 8'd1)) == 8'd0);
+      logic [7:0] rest_higher;
+      logic       first_higher;
+      logic       second_higher;
+      logic       no_rest;
+      logic       one_rest;
+      logic       first_left;
+      logic       second_left;
+      first_higher = 1'b0;
+      second_higher = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        rest_higher[c] = (c != b) && rest_available[c] && ahead[8*c + b];
+        first_higher = first_higher || ((c != b) && available[c] && read_select[0][c] && ahead[8*c + b]);
+        second_higher = second_higher || ((c != b) && available[c] && read_second_only[c] && ahead[8*c + b]);
+      end
+      no_rest = (rest_higher == 8'd0);
+      one_rest = !no_rest && ((rest_higher & (rest_higher - 8'd1)) == 8'd0);
+
+      // Late part
+      first_left = first_higher && !first_stream_read;
+      second_left = second_higher && !second_stream_read;
+      first_onehot[b] = eligible[b] && no_rest && !first_left && !second_left;
+      second_onehot[b] = eligible[b] && ((one_rest && !first_left && !second_left)
+                                         || (no_rest && (first_left != second_left)));
     end
   end
 
+  // Room needs only the number of eligible banks, not the order. The second pick takes the
+  // available count from flops and the read candidates that hit available banks late.
+  logic [3:0] available_count;
+  logic       first_taken;
+  logic       second_taken;
+
   always_comb begin
-    // Room needs only the number of eligible banks, not the order
+    available_count = 4'($countones(available));
+    first_taken = first_stream_read && ((available & read_select[0]) != 8'd0);
+    second_taken = second_stream_read && ((available & read_second_only) != 8'd0);
+  end
+
+  always_comb begin
     pick_valid[0] = (eligible != 8'd0);
-    pick_valid[1] = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      for (int c = 0; c < b; c++)
-        pick_valid[1] = pick_valid[1] || (eligible[b] && eligible[c]);
-    end
+    pick_valid[1] = (available_count >= 4'd4)
+                 || ((available_count == 4'd3) && !(first_taken && second_taken))
+                 || ((available_count == 4'd2) && !first_taken && !second_taken);
     pick_bank = '0;
     pick_index = '0;
     for (int b = 0; b < 8; b++) begin
@@ -231,8 +281,18 @@ module pb_write_allocator (
       assert (!(store[1] && !store[0] && !pick_valid[0])) else $error("writer 1 stored without a bank");
       assert (!(store[1] && store[0] && !pick_valid[1])) else $error("writer 1 stored without a second bank");
       assert (!(store[0] && !pick_valid[0])) else $error("writer 0 stored without a bank");
+      for (int b = 0; b < 8; b++) begin
+        logic [7:0] higher;
+        for (int c = 0; c < 8; c++)
+          higher[c] = (c != b) && eligible[c] && ahead[8*c + b];
+        assert (first_onehot[b] == (eligible[b] && (higher == 8'd0)))
+          else $error("first pick of bank %0d differs from the find-first over the eligible banks", b);
+        assert (second_onehot[b] == (eligible[b] && ($countones(higher) == 1)))
+          else $error("second pick of bank %0d differs from the find-first over the eligible banks", b);
+      end
       assert (pick_valid[0] == (first_onehot != 8'd0)) else $error("first pick differs from the eligible banks");
       assert (pick_valid[1] == (second_onehot != 8'd0)) else $error("second pick differs from the eligible banks");
+      assert (pick_valid[1] == ($countones(eligible) >= 2)) else $error("second pick valid differs from the eligible count");
       assert (!(write_valid[0] && write_valid[1] && (write_bank[0] == write_bank[1])))
         else $error("two writers on one bank");
       assert (!(beat_valid[0] && beat_read[0] && beat_valid[1] && beat_read[1] && (beat_bank[0] == beat_bank[1])))
