@@ -576,3 +576,37 @@ under ``make model``.
        double free. A build whose flags take two held claims as one fails
        the count flag assertion in the same five runs. Neither build is kept
        in the repository
+   * - DR6-3
+     - The allocator now takes each head's bank from flops and the two read
+       issue flags late, and adds a read candidate back to a bank's count of
+       eligible banks ahead of it only when its stream does not issue. When
+       both heads name one bank, only one of them issues. If that bank were
+       taken as unread because stream 0 does not issue, it would stay
+       counted although stream 1 reads it, so the bank behind it would not
+       be the first pick and no bank, or the wrong one, would be stored
+       into. The second pick's valid flag now counts available banks from
+       flops and has the same case.
+     - high
+     - Stream 0's candidate counts as read when either stream issues and the
+       heads share a bank, and stream 1's candidate is taken only where it
+       differs from stream 0's. The RTL asserts in every cycle that both
+       one-hot picks equal the plain find-first over the eligible banks and
+       that the second valid flag equals their count of two or more.
+     - every bench run (assertions), ``+test=workload``, ``+test=latency``,
+       ``+test=collisions``, ``+test=random``; placed timing of the write hit
+       flags
+     - open: ``make sim`` and ``+test=random`` seeds 2, 3 and 4 pass with the
+       RTL of commit 2776766. A SAT proof in Yosys over every available mask,
+       precedence matrix, pair of heads (one bank or none each) and pair of
+       issue flags showed the new picks and valid flags equal to those of
+       commit 51767d2. A build with stream 0's candidate read only on its
+       own issue fails the pick assertion in ``+test=workload``,
+       ``+test=latency``, ``+test=collisions``, ``+test=full_drops`` and
+       ``+test=random`` (seed 1), and with the assertions left out fails
+       ``+test=workload``, ``+test=latency``, ``+test=collisions`` and
+       ``+test=random`` (seed 1) with wrong data at the egress. Neither the
+       proof nor that build is kept in the repository. Without wires
+       (synthesis of commit 2776766), the first pick arrives at 449 to
+       513 ps instead of 535 to 578 ps, and the worst path from
+       ``fill_valid`` to a write hit flag has 125.1 ps instead of 94.6 ps.
+       The flags have not been placed with this change
