@@ -95,9 +95,11 @@ registered one cycle earlier from the free counts (most free first, ties to the
 lower bank), so the choice is a mask and two find-first operations. The mask
 of banks chosen in the previous cycle comes from the allocator's own copy of
 its register, since the register itself drives the SRAM write ports and is
-placed with them. The read scheduler decides the read banks for the same edge
-in the same cycle and hands them to the allocator about 100 ps into it, so
-both decisions are registered together at E.
+placed with them. The read scheduler decides the reads for the same edge in
+the same cycle. It hands the allocator each head's bank from flops and the two
+issue flags, which come late (250 ps into the cycle without wires in the
+synthesis of commit 2776766), so the issue flags enter only the last gates of
+the find-first operations and both decisions are registered together at E.
 
 Writer 0 is lane 0, which is older. When both lanes carry one channel, lane 1
 sees lane 0's segment as its predecessor. While the channel's previous tail T
