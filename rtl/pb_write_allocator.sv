@@ -48,7 +48,6 @@ module pb_write_allocator (
   logic [1:0]        write_valid;
   logic [1:0][2:0]   write_bank;
   logic [1:0][7:0]   write_index;
-  logic [7:0][1:0]   write_hit_next;
 
   // Copies of the allocator register's valid flags and banks for the eligibility. The valid flags
   // are shared with the ingress's enqueue_valid, which drives the queue manager. The copies reset
@@ -176,20 +175,40 @@ module pb_write_allocator (
   end
 
   // Write hits per bank and writer for the banks' data and address selects and enables. Each bank
-  // has its own pair, placed in its channel, instead of decoding write_bank from flops shared by all
+  // has its own flags, placed in its channel, instead of decoding write_bank from flops shared by all
   // eight banks. They are taken from the one-hot picks, so only an AND-OR stands in front of them.
+  // Writer 1's store flag comes last in the decision cycle, so each bank registers only writer 1's
+  // pick, and the store flag is registered once and ANDed behind the flops, where the write cycle
+  // has room for the wire to the bank. The store copy is held inverted with a reset to 0, so that
+  // synthesis keeps it apart from the allocator register, the ingress's copies and chosen_valid.
+  logic [7:0] write_hit0_next;
+  logic [7:0] write_pick1_next;
+  logic [7:0] write_hit0;
+  logic [7:0] write_pick1;
+  logic       write_no_store1;
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      write_hit_next[b][0] = store[0] && first_onehot[b];
-      write_hit_next[b][1] = store[1] && (store[0] ? second_onehot[b] : first_onehot[b]);
+      write_hit0_next[b] = store[0] && first_onehot[b];
+      write_pick1_next[b] = store[0] ? second_onehot[b] : first_onehot[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
-      write_hit <= '0;
-    else
-      write_hit <= write_hit_next;
+    if (reset) begin
+      write_hit0 <= '0;
+      write_pick1 <= '0;
+      write_no_store1 <= 1'b0;
+    end else begin
+      write_hit0 <= write_hit0_next;
+      write_pick1 <= write_pick1_next;
+      write_no_store1 <= !store[1];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      write_hit[b] = {write_pick1[b] && !write_no_store1, write_hit0[b]};
   end
 
   // Write address per bank, for the same reason. The writer that stores into bank b takes the
@@ -263,11 +282,21 @@ module pb_write_allocator (
     reset_last <= reset;
   end
 
+  // The inverted store copy agrees with the register only from the first edge after a reset
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (!reset_last)
         assert ((chosen_valid == write_valid) && (chosen_bank == write_bank))
           else $error("allocator register copy differs from the register");
+      if (reset_seen && !reset_last)
+        assert (write_no_store1 == !write_valid[1]) else $error("writer 1 store copy differs from the register");
       for (int b = 0; b < 8; b++) begin
         for (int k = 0; k < 2; k++)
           assert (write_hit[b][k] == (write_valid[k] && (write_bank[k] == 3'(b))))
