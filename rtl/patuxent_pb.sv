@@ -97,6 +97,7 @@ module patuxent_pb #(
   // Write path
   logic [1:0][255:0]       write_data;
   logic [7:0][1:0]         write_hit;
+  logic [7:0][1:0]         write_select;
   logic [7:0][7:0]         write_address;
   logic [1:0]              pick_valid;
   logic [1:0][2:0]         pick_bank;
@@ -278,6 +279,7 @@ module patuxent_pb #(
     .pick_index  (pick_index),
     .store       (store),
     .write_hit   (write_hit),
+    .write_select (write_select),
     .write_address (write_address),
     .beat_valid  (beat_valid),
     .beat_read   (beat_read),
@@ -422,6 +424,7 @@ module patuxent_pb #(
     .reset       (reset),
     .scan_en     (scan_en),
     .write_hit   (write_hit),
+    .write_select (write_select),
     .write_address (write_address),
     .write_data  (write_data),
     .beat_valid  (beat_valid),

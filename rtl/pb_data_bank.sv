@@ -1,8 +1,9 @@
 // One data bank: two SRAMs sharing an address, holding the low and high halves of a segment.
 // Writes come straight from the second ingress stage, the data through a 2:1 select on the bank's
-// own two write hit flops and the address from the bank's own address flops, both in the allocator
-// register. Reads come from the read scheduler's registered beat. The read output register sits
-// behind the bank's clock gate, which is enabled in the cycle after the read.
+// own two pick flags and the address from the bank's own address flops, both in the allocator
+// register. The write enable also takes writer 1's store flag. Reads come from the read
+// scheduler's registered beat. The read output register sits behind the bank's clock gate, which
+// is enabled in the cycle after the read.
 module pb_data_bank #(
   parameter logic [2:0] BANK = 3'd0
 ) (
@@ -11,6 +12,7 @@ module pb_data_bank #(
   input  logic                  scan_en,
 
   input  logic [1:0]            write_hit,
+  input  logic [1:0]            write_select,
   input  logic [7:0]            write_address,
   input  logic [1:0][255:0]     write_data,
 
@@ -46,8 +48,8 @@ module pb_data_bank #(
                  | ({8{read_hit[0]}} & beat_index[0])
                  | ({8{read_hit[1]}} & beat_index[1]);
 
-  assign write_word = ({256{write_hit[0]}} & write_data[0])
-                    | ({256{write_hit[1]}} & write_data[1]);
+  assign write_word = ({256{write_select[0]}} & write_data[0])
+                    | ({256{write_select[1]}} & write_data[1]);
 
   // SRAM pair
   pb_sram_256x128 u_ram_low (

@@ -5,6 +5,7 @@ module pb_data_store (
   input  logic                  scan_en,
 
   input  logic [7:0][1:0]       write_hit,
+  input  logic [7:0][1:0]       write_select,
   input  logic [7:0][7:0]       write_address,
   input  logic [1:0][255:0]     write_data,
 
@@ -24,6 +25,7 @@ module pb_data_store (
       .reset       (reset),
       .scan_en     (scan_en),
       .write_hit   (write_hit[b]),
+      .write_select (write_select[b]),
       .write_address (write_address[b]),
       .write_data  (write_data),
       .beat_valid  (beat_valid),

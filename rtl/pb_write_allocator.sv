@@ -16,6 +16,7 @@ module pb_write_allocator (
   input  logic [1:0]       store,
 
   output logic [7:0][1:0]  write_hit,
+  output logic [7:0][1:0]  write_select,
   output logic [7:0][7:0]  write_address,
 
   input  logic [1:0]       beat_valid,
@@ -181,6 +182,9 @@ module pb_write_allocator (
   // pick, and the store flag is registered once and ANDed behind the flops, where the write cycle
   // has room for the wire to the bank. The store copy is held inverted with a reset to 0, so that
   // synthesis keeps it apart from the allocator register, the ingress's copies and chosen_valid.
+  // The data selects take the pick flags without the AND, which would otherwise be repeated in
+  // every select bit. Writer 0's hit and writer 1's pick never name the same bank, and a bank
+  // that is not written ignores its data.
   logic [7:0] write_hit0_next;
   logic [7:0] write_pick1_next;
   logic [7:0] write_hit0;
@@ -207,8 +211,10 @@ module pb_write_allocator (
   end
 
   always_comb begin
-    for (int b = 0; b < 8; b++)
+    for (int b = 0; b < 8; b++) begin
       write_hit[b] = {write_pick1[b] && !write_no_store1, write_hit0[b]};
+      write_select[b] = {write_pick1[b], write_hit0[b]};
+    end
   end
 
   // Write address per bank, for the same reason. The writer that stores into bank b takes the
@@ -301,6 +307,8 @@ module pb_write_allocator (
         for (int k = 0; k < 2; k++)
           assert (write_hit[b][k] == (write_valid[k] && (write_bank[k] == 3'(b))))
             else $error("write hit of bank %0d, writer %0d differs from the allocator register", b, k);
+        assert (!(write_select[b][0] && write_select[b][1])) else $error("both data selects of bank %0d set", b);
+        assert (!write_hit[b][1] || write_select[b][1]) else $error("write hit of bank %0d without its data select", b);
         for (int k = 0; k < 2; k++) begin
           if (write_hit[b][k])
             assert (write_address[b] == write_index[k])
