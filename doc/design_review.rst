@@ -585,28 +585,40 @@ under ``make model``.
        counted although stream 1 reads it, so the bank behind it would not
        be the first pick and no bank, or the wrong one, would be stored
        into. The second pick's valid flag now counts available banks from
-       flops and has the same case.
+       flops and has the same case. Writer 1's store flag is now registered
+       once and ANDed with each bank's pick flag in the write cycle. A copy
+       merged by synthesis with ``enqueue_valid`` or ``chosen_valid`` would
+       bring back a shared flop, and a copy that shows a store right after
+       reset would write a bank whose pick flag is set.
      - high
      - Stream 0's candidate counts as read when either stream issues and the
        heads share a bank, and stream 1's candidate is taken only where it
        differs from stream 0's. The RTL asserts in every cycle that both
        one-hot picks equal the plain find-first over the eligible banks and
-       that the second valid flag equals their count of two or more.
+       that the second valid flag equals their count of two or more. The
+       store copy is held inverted with a reset to 0, and the pick flags
+       reset to 0. The data selects use the pick flags without the store
+       flag, since writer 0's hit and writer 1's pick never name one bank.
+       The RTL asserts that the copy equals the allocator register from the
+       first edge after a reset, that no bank has both data selects, and
+       the existing check of every write hit against the register.
      - every bench run (assertions), ``+test=workload``, ``+test=latency``,
-       ``+test=collisions``, ``+test=random``; placed timing of the write hit
-       flags
+       ``+test=collisions``, ``+test=random``; flop names in the synthesized
+       netlist; placed timing of the pick flags and the store copy
      - open: ``make sim`` and ``+test=random`` seeds 2, 3 and 4 pass with the
-       RTL of commit 2776766. A SAT proof in Yosys over every available mask,
-       precedence matrix, pair of heads (one bank or none each) and pair of
-       issue flags showed the new picks and valid flags equal to those of
-       commit 51767d2. A build with stream 0's candidate read only on its
-       own issue fails the pick assertion in ``+test=workload``,
-       ``+test=latency``, ``+test=collisions``, ``+test=full_drops`` and
-       ``+test=random`` (seed 1), and with the assertions left out fails
-       ``+test=workload``, ``+test=latency``, ``+test=collisions`` and
-       ``+test=random`` (seed 1) with wrong data at the egress. Neither the
-       proof nor that build is kept in the repository. Without wires
-       (synthesis of commit 2776766), the first pick arrives at 449 to
-       513 ps instead of 535 to 578 ps, and the worst path from
-       ``fill_valid`` to a write hit flag has 125.1 ps instead of 94.6 ps.
-       The flags have not been placed with this change
+       RTL of commits 2776766 and 0bef4e1. A SAT proof in Yosys over every
+       available mask, precedence matrix, pair of heads (one bank or none
+       each) and pair of issue flags showed the new picks and valid flags
+       equal to those of commit 51767d2. A build with stream 0's candidate
+       read only on its own issue fails the pick assertion in
+       ``+test=workload``, ``+test=latency``, ``+test=collisions``,
+       ``+test=full_drops`` and ``+test=random`` (seed 1), and with the
+       assertions left out fails ``+test=workload``, ``+test=latency``,
+       ``+test=collisions`` and ``+test=random`` (seed 1) with wrong data at
+       the egress. Neither the proof nor that build is kept in the
+       repository. The synthesized netlist of 0bef4e1 holds
+       ``u_write_allocator.write_no_store1`` and the eight pick flags as
+       separate flops. Without wires, the worst path into a write hit or
+       pick flag has 100.8 ps (85.7 ps into writer 1's hit flags at
+       51767d2), and the store copy's path into the banks has 493.4 ps. The
+       flags have not been placed with these changes
