@@ -77,8 +77,12 @@ bank and writer, set when that writer stores into that bank. The flags are
 taken from the one-hot picks, not from the encoded bank, and each bank's
 selects and enables use only its own two flags, so no bank decodes the
 registered bank number and each flag drives only its own bank's 265 loads.
-The store decision reaches the flags late in its cycle, so they must be placed
-near the allocator, and the wire to the bank is taken in the write cycle. The
+The store decision reaches the flags late in its cycle, and writer 1's store
+flag comes last. So each bank registers only writer 1's pick, writer 1's store
+flag is registered once by the allocator, and the bank's write enable ANDs the
+two in the write cycle, which takes the wire to the bank. The bank's data
+select uses the pick flags directly, because writer 0's hit and writer 1's
+pick never name one bank and an unwritten bank ignores its data. The
 write address is held the same way, as eight address flops per bank. The
 writer that stores into a bank always takes that bank's free index, so the
 flops simply copy it, with no select in front. They can therefore be placed in
@@ -464,8 +468,8 @@ Free index search                 Allocator register, held decode, compare with 
 Write address flops               Free index flop, 215 um to the bank channel, setup        350 ps
 Write address, farthest SRAM      Address flop in the bank channel, AND-OR with the read    200 ps
                                   addresses, SRAM setup
-Write select, farthest SRAM       Hit flag by the allocator, 215 um, 265-load tree, 2:1     600 ps
-                                  select, setup
+Write select, farthest SRAM       Writer 1's store flag by the allocator, 215 um, AND       600 ps
+                                  with the pick flag, enables and address select, setup
 Write data, farthest SRAM         Second ingress stage, 215 um, 2:1 select, setup           400 ps
 ``egk_ready``                     445 ps budget, tree of 270 loads (105 ps), select         640 ps
 Queue manager update              Four updates to one channel (+2 to -2), selects           450 ps
