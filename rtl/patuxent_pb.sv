@@ -97,12 +97,14 @@ module patuxent_pb #(
   // Write path
   logic [1:0][255:0]       write_data;
   logic [7:0][1:0]         write_hit;
+  logic [7:0][1:0]         write_select;
   logic [7:0][7:0]         write_address;
   logic [1:0]              pick_valid;
   logic [1:0][2:0]         pick_bank;
   logic [1:0][7:0]         pick_index;
   logic [1:0]              store;
-  logic [7:0]              read_banks;
+  logic [1:0][7:0]         read_select;
+  logic [1:0]              read_issue;
   logic [11:0]             free_count;
 
   // Enqueue and lookup
@@ -270,12 +272,14 @@ module patuxent_pb #(
   pb_write_allocator u_write_allocator (
     .clk         (clk),
     .reset       (reset),
-    .read_banks  (read_banks),
+    .read_select (read_select),
+    .read_issue  (read_issue),
     .pick_valid  (pick_valid),
     .pick_bank   (pick_bank),
     .pick_index  (pick_index),
     .store       (store),
     .write_hit   (write_hit),
+    .write_select (write_select),
     .write_address (write_address),
     .beat_valid  (beat_valid),
     .beat_read   (beat_read),
@@ -387,7 +391,8 @@ module patuxent_pb #(
     .beat_empty        (beat_empty),
     .beat_tail         (beat_tail),
     .beat_taken        (beat_taken),
-    .read_banks        (read_banks),
+    .read_select       (read_select),
+    .read_issue        (read_issue),
     .claim_valid       (claim_valid),
     .claim_channel     (claim_channel),
     .claim_select      (claim_select),
@@ -419,6 +424,7 @@ module patuxent_pb #(
     .reset       (reset),
     .scan_en     (scan_en),
     .write_hit   (write_hit),
+    .write_select (write_select),
     .write_address (write_address),
     .write_data  (write_data),
     .beat_valid  (beat_valid),
