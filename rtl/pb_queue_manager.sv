@@ -369,7 +369,8 @@ module pb_queue_manager #(
   end
 
   // Claims for one order of the lanes; both orders are decided in parallel and the registered
-  // stamp order picks one
+  // stamp order picks one. The head goes out whether or not the claim fires, so the request lane
+  // loads it without waiting for the decision; it is used only with a fired claim.
   typedef struct packed {
     logic [1:0]       fire;
     logic [1:0]       empty;
@@ -388,13 +389,14 @@ module pb_queue_manager #(
     second_lane = !lane1_first;
     free = ~engine_active;
     result = '0;
+    result.head[first_lane] = claim_first[first_lane];
+    result.head[second_lane] = same ? claim_second[second_lane] : claim_first[second_lane];
 
     if (claim_valid[first_lane]) begin
       if (!claim_in_range[first_lane] || !claim_released_ge1[first_lane]) begin
         result.empty[first_lane] = 1'b1;
       end else if ((claim_heads[first_lane] != 2'd0) && !claim_busy[first_lane] && (free != 2'b00)) begin
         result.fire[first_lane] = 1'b1;
-        result.head[first_lane] = claim_first[first_lane];
         result.takes_engine[first_lane] = 1'b1;
         result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
       end
@@ -407,7 +409,6 @@ module pb_queue_manager #(
             result.empty[second_lane] = 1'b1;
           end else if (claim_heads[second_lane] == 2'd2) begin
             result.fire[second_lane] = 1'b1;
-            result.head[second_lane] = claim_second[second_lane];
           end
         end else if (result.empty[first_lane]) begin
           result.empty[second_lane] = 1'b1;
@@ -420,7 +421,6 @@ module pb_queue_manager #(
           result.empty[second_lane] = 1'b1;
         end else if ((claim_heads[second_lane] != 2'd0) && !claim_busy[second_lane] && (left != 2'b00)) begin
           result.fire[second_lane] = 1'b1;
-          result.head[second_lane] = claim_first[second_lane];
           result.takes_engine[second_lane] = 1'b1;
           result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
         end

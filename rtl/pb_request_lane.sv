@@ -77,12 +77,16 @@ module pb_request_lane #(
 
   // One-hot copy of the claimed channel for the queue manager's lookups; a channel number out of
   // range selects nothing. It loads without the accept term, so that the request valid input
-  // reaches none of these 48 flops; a value loaded without a request is never used.
+  // reaches none of these 48 flops; a value loaded without a request is never used. The next value
+  // does not depend on the claim, which only enables the load, so the late claim decision drives
+  // the last gate of each flop and no decoder.
+  logic [CHANNELS-1:0] select_next;
+
+  assign select_next = CHANNELS'(1) << ((request_count == 2'd2) ? request_channels[1] : request_channel);
+
   always_ff @(posedge clk) begin
-    if (claimed)
-      claim_select <= CHANNELS'(1) << ((request_count == 2'd1) ? request_channel : request_channels[1]);
-    else if (request_count == 2'd0)
-      claim_select <= CHANNELS'(1) << request_channel;
+    if (claimed || (request_count == 2'd0))
+      claim_select <= select_next;
   end
 
   always_ff @(posedge clk) begin
@@ -105,7 +109,9 @@ module pb_request_lane #(
   end
 
   // Claimed packets waiting for the walk. Each entry moves down when the walk takes the oldest,
-  // and a claim lands behind the entries that stay.
+  // and a claim lands behind the entries that stay. The first free entry is loaded with the claim
+  // lookup in every cycle, so the claim decision reaches only the count and the empty flag; without
+  // a claim the entry stays free and its value is never used.
   assign waiting_valid = (packet_count != 2'd0);
   assign waiting_empty = packet_empty[0];
   assign waiting_channel = packet_channel[0];
@@ -123,7 +129,7 @@ module pb_request_lane #(
     logic [1:0] kept;
     kept = packet_count - {1'b0, take_waiting};
     for (int e = 0; e < PACKETS; e++) begin
-      if (claimed && (kept == 2'(e))) begin
+      if (kept == 2'(e)) begin
         packet_empty[e] <= claim_empty;
         packet_channel[e] <= claim_channel;
         packet_head[e] <= claim_head;
@@ -136,13 +142,20 @@ module pb_request_lane #(
   end
 
   // Ready: room for one more request and its claim. A request and a claimed packet may wait behind
-  // the packet being walked, so that a stream of short packets leaves no idle cycle.
+  // the packet being walked, so that a stream of short packets leaves no idle cycle. A claim moves
+  // an entry from one queue to the other, so the total does not depend on it, and the claim
+  // decision only picks the request queue's limit at the last gate.
+  logic       room_total;
+  logic [2:0] requests_kept;
+
+  assign requests_kept = {1'b0, request_count} + {2'd0, accept};
+  assign room_total = (requests_kept + {1'b0, packet_count} - {2'd0, take_waiting}) <= 3'd2;
+
   always_ff @(posedge clk) begin
     if (reset)
       request_ready <= 1'b0;
     else
-      request_ready <= (request_count_next != 2'd2)
-                       && ({1'b0, request_count_next} + {1'b0, packet_count_next} <= 3'd2);
+      request_ready <= room_total && (claimed ? (requests_kept != 3'd3) : (requests_kept != 3'd2));
   end
 
   // Checks
@@ -165,6 +178,9 @@ module pb_request_lane #(
       assert (!(take_waiting && !waiting_valid)) else $error("walk took from an empty queue");
       assert (!(claimed && (packet_count == 2'(PACKETS)) && !take_waiting)) else $error("claimed packet queue overflow");
       assert (!(accept && (request_count == 2'd2) && !claimed)) else $error("request queue overflow");
+      assert ((room_total && (claimed ? (requests_kept != 3'd3) : (requests_kept != 3'd2)))
+              == ((request_count_next != 2'd2) && ({1'b0, request_count_next} + {1'b0, packet_count_next} <= 3'd2)))
+        else $error("ready differs from the queue counts");
     end
   end
 
