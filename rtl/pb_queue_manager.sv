@@ -87,6 +87,14 @@ module pb_queue_manager #(
   logic [7:0]  pending     [CHANNELS];
   logic        tail_stored [CHANNELS];
 
+  // Claim lookup flags, registered from the next state of each update: the open packet not released
+  // early, and a head of a released packet known with no claim held or with one. The framing state
+  // and the head count then reach the claim decision through one select each, not through their
+  // decoders and fan-out.
+  logic [CHANNELS-1:0] unreleased;
+  logic [CHANNELS-1:0] claimable;
+  logic [CHANNELS-1:0] claimable_second;
+
   // Packet count flags, registered beside the counts
   logic [CHANNELS-1:0] packets_ge1;
   logic [CHANNELS-1:0] packets_ge2;
@@ -307,11 +315,9 @@ module pb_queue_manager #(
 
   always_comb begin
     for (int n = 0; n < CHANNELS; n++) begin
-      logic unreleased;
-      unreleased = channel_open[n] && !early[n];
-      released_ge1[n] = unreleased ? packets_ge2[n] : packets_ge1[n];
-      released_ge2[n] = unreleased ? packets_ge3[n] : packets_ge2[n];
-      released_ge3[n] = unreleased ? packets_ge4[n] : packets_ge3[n];
+      released_ge1[n] = unreleased[n] ? packets_ge2[n] : packets_ge1[n];
+      released_ge2[n] = unreleased[n] ? packets_ge3[n] : packets_ge2[n];
+      released_ge3[n] = unreleased[n] ? packets_ge4[n] : packets_ge3[n];
       channel_known[n] = known_of(heads[n], packets_ge1[n], packets_ge2[n], packets_ge3[n]);
       unknown_ge2[n] = (heads[n] == 2'd0) ? packets_ge2[n] : (heads[n] == 2'd1) ? packets_ge3[n] : packets_ge4[n];
     end
@@ -319,6 +325,8 @@ module pb_queue_manager #(
 
   // The registered state still counts the held claims, which are taken off after the select
   logic [1:0][1:0]       claim_held;
+  logic [1:0]            claim_ready;
+  logic [1:0]            claim_ready_second;
 
   always_comb begin
     claim_busy = '0;
@@ -327,6 +335,7 @@ module pb_queue_manager #(
       logic [1:0]    heads_registered;
       logic [10:0]   first_registered;
       logic [2:0]    released_registered;
+      logic [1:0]    claimable_registered;
       logic [1:0]    held_hit;
       logic          held_none;
       logic          held_one;
@@ -335,12 +344,15 @@ module pb_queue_manager #(
       heads_registered = '0;
       first_registered = '0;
       released_registered = '0;
+      claimable_registered = '0;
       claim_second[k] = '0;
       // AND-OR selects on the one-hot channel, which selects nothing out of range
       claim_known[k] = 1'b0;
       for (int n = 0; n < CHANNELS; n++) begin
         released_registered = released_registered
                               | ({3{claim_select[k][n]}} & {released_ge3[n], released_ge2[n], released_ge1[n]});
+        claimable_registered = claimable_registered
+                               | ({2{claim_select[k][n]}} & {claimable_second[n], claimable[n]});
         heads_registered = heads_registered | ({2{claim_select[k][n]}} & heads[n]);
         first_registered = first_registered | ({11{claim_select[k][n]}} & head_first[n]);
         claim_second[k] = claim_second[k] | ({11{claim_select[k][n]}} & head_second[n]);
@@ -362,6 +374,9 @@ module pb_queue_manager #(
       claim_released_ge1[k] = (held_none && released_registered[0]) || (held_one && released_registered[1])
                               || ((held_hit == 2'b11) && released_registered[2]);
       claim_released_ge2[k] = (held_none && released_registered[1]) || (held_one && released_registered[2]);
+      // A released packet with a known head after the held claims, and the one after it
+      claim_ready[k] = (held_none && claimable_registered[0]) || (held_one && claimable_registered[1]);
+      claim_ready_second[k] = held_none && claimable_registered[1];
       // A channel is busy while an engine runs on it or its refill result waits to be written
       claim_busy[k] = (engine_active[0] && (engine_channel[0] == c)) || (engine_active[1] && (engine_channel[1] == c))
                       || (result_valid[0] && (result_channel[0] == c)) || (result_valid[1] && (result_channel[1] == c));
@@ -395,7 +410,7 @@ module pb_queue_manager #(
     if (claim_valid[first_lane]) begin
       if (!claim_in_range[first_lane] || !claim_released_ge1[first_lane]) begin
         result.empty[first_lane] = 1'b1;
-      end else if ((claim_heads[first_lane] != 2'd0) && !claim_busy[first_lane] && (free != 2'b00)) begin
+      end else if (claim_ready[first_lane] && !claim_busy[first_lane] && (free != 2'b00)) begin
         result.fire[first_lane] = 1'b1;
         result.takes_engine[first_lane] = 1'b1;
         result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
@@ -407,7 +422,7 @@ module pb_queue_manager #(
         if (result.fire[first_lane]) begin
           if (!claim_released_ge2[second_lane]) begin
             result.empty[second_lane] = 1'b1;
-          end else if (claim_heads[second_lane] == 2'd2) begin
+          end else if (claim_ready_second[second_lane]) begin
             result.fire[second_lane] = 1'b1;
           end
         end else if (result.empty[first_lane]) begin
@@ -419,7 +434,7 @@ module pb_queue_manager #(
           left[result.engine[first_lane]] = 1'b0;
         if (!claim_in_range[second_lane] || !claim_released_ge1[second_lane]) begin
           result.empty[second_lane] = 1'b1;
-        end else if ((claim_heads[second_lane] != 2'd0) && !claim_busy[second_lane] && (left != 2'b00)) begin
+        end else if (claim_ready[second_lane] && !claim_busy[second_lane] && (left != 2'b00)) begin
           result.fire[second_lane] = 1'b1;
           result.takes_engine[second_lane] = 1'b1;
           result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
@@ -1003,6 +1018,23 @@ module pb_queue_manager #(
       released = count_released + {1'b0, early_now};
     end
 
+    // Claim lookup flags for the next cycle
+    logic unreleased_next;
+
+    assign unreleased_next = open_next && !early_next;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        unreleased[c] <= 1'b0;
+        claimable[c] <= 1'b0;
+        claimable_second[c] <= 1'b0;
+      end else begin
+        unreleased[c] <= unreleased_next;
+        claimable[c] <= (unreleased_next ? flags_next[1] : flags_next[0]) && (heads_next[1:0] != 2'd0);
+        claimable_second[c] <= (unreleased_next ? flags_next[2] : flags_next[1]) && (heads_next[1:0] == 2'd2);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         count[c] <= 12'd0;
@@ -1059,6 +1091,11 @@ module pb_queue_manager #(
           else $error("channel %0d: packet count flags differ from the count", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} <= 9'd255) else $error("channel %0d: notification count overflow", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} >= {7'd0, notified}) else $error("channel %0d: notification without a release", c);
+        assert (unreleased[c] == (channel_open[c] && !early[c])) else $error("channel %0d: release flag differs from the framing state", c);
+        assert (claimable[c] == (released_ge1[c] && (heads[c] != 2'd0)))
+          else $error("channel %0d: claimable flag differs from the state", c);
+        assert (claimable_second[c] == (released_ge2[c] && (heads[c] == 2'd2)))
+          else $error("channel %0d: second claimable flag differs from the state", c);
         assert (!(refill && (claims != 2'd0))) else $error("channel %0d: refill result and claim together", c);
         assert (!(refill && (heads[c] == 2'd2))) else $error("channel %0d: refill result with both heads valid", c);
         assert (!(hit_refill0[c] && hit_refill1[c])) else $error("channel %0d: two refill results", c);
