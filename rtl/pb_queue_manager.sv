@@ -131,6 +131,25 @@ module pb_queue_manager #(
       held_fire <= claim_fire;
   end
 
+  // Copies of the held fire flags for the channel updates, one for each group of eight channels.
+  // The single flag drove every channel's claim count and reached the head rules of the far channels
+  // after a long buffer tree. Each copy holds the claim only for channels of its own group, so no two
+  // have the same input and synthesis keeps them apart.
+  localparam int GROUPS = (CHANNELS + 7) / 8;
+
+  logic [1:0][GROUPS-1:0] held_fire_group;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (reset)
+          held_fire_group[k][g] <= 1'b0;
+        else
+          held_fire_group[k][g] <= claim_fire[k] && (32'(claim_channel[k][CW-1:3]) == g);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     held_channel <= claim_channel;
     held_select <= claim_select;
@@ -147,7 +166,7 @@ module pb_queue_manager #(
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic [3:0] flags;
-      held_claims[c] = {1'b0, held_fire[0] && held_select[0][c]} + {1'b0, held_fire[1] && held_select[1][c]};
+      held_claims[c] = {1'b0, held_fire_group[0][c/8] && held_select[0][c]} + {1'b0, held_fire_group[1][c/8] && held_select[1][c]};
       heads_now[c] = heads[c] - held_claims[c];
       heads_view[c] = heads_now[c] + {1'b0, result_pending[c]};
       known_view[c] = known_of(heads[c] + {1'b0, result_pending[c]}, packets_ge1[c], packets_ge2[c], packets_ge3[c]);
@@ -791,8 +810,12 @@ module pb_queue_manager #(
   assign hit_lane1 = segment_select[1];
   assign hit_read0 = decode(beat_channel[0], beat_valid[0] && beat_read[0]);
   assign hit_read1 = decode(beat_channel[1], beat_valid[1] && beat_read[1]);
-  assign hit_claim0 = held_select[0] & {CHANNELS{held_fire[0]}};
-  assign hit_claim1 = held_select[1] & {CHANNELS{held_fire[1]}};
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      hit_claim0[c] = held_fire_group[0][c/8] && held_select[0][c];
+      hit_claim1[c] = held_fire_group[1][c/8] && held_select[1][c];
+    end
+  end
   assign hit_notify0 = first_onehot;
   assign hit_notify1 = second_onehot;
   assign hit_refill0 = decode(result_channel[0], result_valid[0]);
@@ -1091,6 +1114,8 @@ module pb_queue_manager #(
           else $error("channel %0d: packet count flags differ from the count", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} <= 9'd255) else $error("channel %0d: notification count overflow", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} >= {7'd0, notified}) else $error("channel %0d: notification without a release", c);
+        assert ((hit_claim0[c] == (held_fire[0] && held_select[0][c])) && (hit_claim1[c] == (held_fire[1] && held_select[1][c])))
+          else $error("channel %0d: group copy of a held claim differs from the held claim", c);
         assert (unreleased[c] == (channel_open[c] && !early[c])) else $error("channel %0d: release flag differs from the framing state", c);
         assert (claimable[c] == (released_ge1[c] && (heads[c] != 2'd0)))
           else $error("channel %0d: claimable flag differs from the state", c);
