@@ -744,15 +744,17 @@ module pb_queue_manager #(
   end
 
   // The pointer moves past the last pick, to channel 0 after the last channel. The positions after
-  // the last pick in round-robin order come straight from the prefixes that made the picks.
-  logic [WIDE-1:0] after_last;
+  // the last pick in round-robin order come straight from the prefixes that made the picks. The mask
+  // is made for a last pick of each kind, and the second pick's valid, which comes last out of the
+  // prefixes, only chooses between them at the last gate.
+  logic [1:0][CHANNELS-1:0] upper_after;
 
   always_comb begin
-    logic last_in_low;
-    after_last = pick_second_valid ? seen[1] : seen[0];
-    last_in_low = after_last[CHANNELS];
-    for (int c = 0; c < CHANNELS; c++)
-      upper_next[c] = last_in_low ? (!after_last[CHANNELS-1] || after_last[c]) : after_last[CHANNELS+c];
+    for (int j = 0; j < 2; j++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        upper_after[j][c] = seen[j][CHANNELS] ? (!seen[j][CHANNELS-1] || seen[j][c]) : seen[j][CHANNELS+c];
+    end
+    upper_next = pick_second_valid ? upper_after[1] : upper_after[0];
   end
 
   always_ff @(posedge clk) begin
