@@ -87,13 +87,11 @@ module pb_queue_manager #(
   logic [7:0]  pending     [CHANNELS];
   logic        tail_stored [CHANNELS];
 
-  // Claim lookup flags, registered from the next state of each update: the open packet not released
-  // early, and a head of a released packet known with no claim held or with one. The framing state
-  // and the head count then reach the claim decision through one select each, not through their
-  // decoders and fan-out.
+  // Claim lookup copies, registered from the next state of each update: the open packet not released
+  // early, and the head count. The framing state and the head count then reach the claim decision
+  // through one select each, not through their decoders and the fan-out of the head registers.
   logic [CHANNELS-1:0] unreleased;
-  logic [CHANNELS-1:0] claimable;
-  logic [CHANNELS-1:0] claimable_second;
+  logic [1:0]          claim_heads_copy [CHANNELS];
 
   // Packet count flags, registered beside the counts
   logic [CHANNELS-1:0] packets_ge1;
@@ -344,8 +342,6 @@ module pb_queue_manager #(
 
   // The registered state still counts the held claims, which are taken off after the select
   logic [1:0][1:0]       claim_held;
-  logic [1:0]            claim_ready;
-  logic [1:0]            claim_ready_second;
 
   always_comb begin
     claim_busy = '0;
@@ -354,7 +350,6 @@ module pb_queue_manager #(
       logic [1:0]    heads_registered;
       logic [10:0]   first_registered;
       logic [2:0]    released_registered;
-      logic [1:0]    claimable_registered;
       logic [1:0]    held_hit;
       logic          held_none;
       logic          held_one;
@@ -363,16 +358,13 @@ module pb_queue_manager #(
       heads_registered = '0;
       first_registered = '0;
       released_registered = '0;
-      claimable_registered = '0;
       claim_second[k] = '0;
       // AND-OR selects on the one-hot channel, which selects nothing out of range
       claim_known[k] = 1'b0;
       for (int n = 0; n < CHANNELS; n++) begin
         released_registered = released_registered
                               | ({3{claim_select[k][n]}} & {released_ge3[n], released_ge2[n], released_ge1[n]});
-        claimable_registered = claimable_registered
-                               | ({2{claim_select[k][n]}} & {claimable_second[n], claimable[n]});
-        heads_registered = heads_registered | ({2{claim_select[k][n]}} & heads[n]);
+        heads_registered = heads_registered | ({2{claim_select[k][n]}} & claim_heads_copy[n]);
         first_registered = first_registered | ({11{claim_select[k][n]}} & head_first[n]);
         claim_second[k] = claim_second[k] | ({11{claim_select[k][n]}} & head_second[n]);
         claim_known[k] = claim_known[k] | (claim_select[k][n] & channel_known[n]);
@@ -393,9 +385,6 @@ module pb_queue_manager #(
       claim_released_ge1[k] = (held_none && released_registered[0]) || (held_one && released_registered[1])
                               || ((held_hit == 2'b11) && released_registered[2]);
       claim_released_ge2[k] = (held_none && released_registered[1]) || (held_one && released_registered[2]);
-      // A released packet with a known head after the held claims, and the one after it
-      claim_ready[k] = (held_none && claimable_registered[0]) || (held_one && claimable_registered[1]);
-      claim_ready_second[k] = held_none && claimable_registered[1];
       // A channel is busy while an engine runs on it or its refill result waits to be written
       claim_busy[k] = (engine_active[0] && (engine_channel[0] == c)) || (engine_active[1] && (engine_channel[1] == c))
                       || (result_valid[0] && (result_channel[0] == c)) || (result_valid[1] && (result_channel[1] == c));
@@ -429,7 +418,7 @@ module pb_queue_manager #(
     if (claim_valid[first_lane]) begin
       if (!claim_in_range[first_lane] || !claim_released_ge1[first_lane]) begin
         result.empty[first_lane] = 1'b1;
-      end else if (claim_ready[first_lane] && !claim_busy[first_lane] && (free != 2'b00)) begin
+      end else if ((claim_heads[first_lane] != 2'd0) && !claim_busy[first_lane] && (free != 2'b00)) begin
         result.fire[first_lane] = 1'b1;
         result.takes_engine[first_lane] = 1'b1;
         result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
@@ -441,7 +430,7 @@ module pb_queue_manager #(
         if (result.fire[first_lane]) begin
           if (!claim_released_ge2[second_lane]) begin
             result.empty[second_lane] = 1'b1;
-          end else if (claim_ready_second[second_lane]) begin
+          end else if (claim_heads[second_lane] == 2'd2) begin
             result.fire[second_lane] = 1'b1;
           end
         end else if (result.empty[first_lane]) begin
@@ -453,7 +442,7 @@ module pb_queue_manager #(
           left[result.engine[first_lane]] = 1'b0;
         if (!claim_in_range[second_lane] || !claim_released_ge1[second_lane]) begin
           result.empty[second_lane] = 1'b1;
-        end else if (claim_ready[second_lane] && !claim_busy[second_lane] && (left != 2'b00)) begin
+        end else if ((claim_heads[second_lane] != 2'd0) && !claim_busy[second_lane] && (left != 2'b00)) begin
           result.fire[second_lane] = 1'b1;
           result.takes_engine[second_lane] = 1'b1;
           result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
@@ -827,6 +816,12 @@ module pb_queue_manager #(
   // A result that completes the known heads lets an SOP of the same update become the head after it.
   logic [10:0] refill_value [CHANNELS];
 
+  // First cycle after reset, for the checks
+  logic reset_last;
+
+  always_ff @(posedge clk)
+    reset_last <= reset;
+
   // Per-channel update
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
     logic        stored0;
@@ -1043,20 +1038,16 @@ module pb_queue_manager #(
       released = count_released + {1'b0, early_now};
     end
 
-    // Claim lookup flags for the next cycle
-    logic unreleased_next;
-
-    assign unreleased_next = open_next && !early_next;
-
+    // Claim lookup copies for the next cycle. The head count copy resets to three, so that synthesis
+    // keeps it apart from the head register; no claim is valid in the first cycle after reset, and
+    // every packet count flag is low in it.
     always_ff @(posedge clk) begin
       if (reset) begin
         unreleased[c] <= 1'b0;
-        claimable[c] <= 1'b0;
-        claimable_second[c] <= 1'b0;
+        claim_heads_copy[c] <= 2'd3;
       end else begin
-        unreleased[c] <= unreleased_next;
-        claimable[c] <= (unreleased_next ? flags_next[1] : flags_next[0]) && (heads_next[1:0] != 2'd0);
-        claimable_second[c] <= (unreleased_next ? flags_next[2] : flags_next[1]) && (heads_next[1:0] == 2'd2);
+        unreleased[c] <= open_next && !early_next;
+        claim_heads_copy[c] <= heads_next[1:0];
       end
     end
 
@@ -1119,10 +1110,8 @@ module pb_queue_manager #(
         assert ((hit_claim0[c] == (held_fire[0] && held_select[0][c])) && (hit_claim1[c] == (held_fire[1] && held_select[1][c])))
           else $error("channel %0d: group copy of a held claim differs from the held claim", c);
         assert (unreleased[c] == (channel_open[c] && !early[c])) else $error("channel %0d: release flag differs from the framing state", c);
-        assert (claimable[c] == (released_ge1[c] && (heads[c] != 2'd0)))
-          else $error("channel %0d: claimable flag differs from the state", c);
-        assert (claimable_second[c] == (released_ge2[c] && (heads[c] == 2'd2)))
-          else $error("channel %0d: second claimable flag differs from the state", c);
+        if (!reset_last)
+          assert (claim_heads_copy[c] == heads[c]) else $error("channel %0d: head count copy differs from the register", c);
         assert (!(refill && (claims != 2'd0))) else $error("channel %0d: refill result and claim together", c);
         assert (!(refill && (heads[c] == 2'd2))) else $error("channel %0d: refill result with both heads valid", c);
         assert (!(hit_refill0[c] && hit_refill1[c])) else $error("channel %0d: two refill results", c);
