@@ -253,6 +253,12 @@ takes a head together with its packet, so whether every head is known never
 changes with it. Seen from the lanes and the ingress, a claim therefore takes
 effect at its own edge, as before.
 
+The claim lookup does not decode the framing state, and it does not load the
+head registers. Each channel's update registers a flag for the open packet not
+released early and a copy of the head count from its next state, and the claim
+selects these. The channel updates take the held claims from a copy of the
+held fire flag for each group of eight channels.
+
 A packet is released when its EOP (or the EOP set by truncation) is stored. An
 open packet is also released early when its channel is in XOFF and either the
 channel's segment count is at least ``FC_CAP`` or no complete packet is
@@ -437,11 +443,11 @@ Path                              Steps                                         
 ================================  ========================================================  ========
 Link-follow loop                  Link SRAM clock to output, bypass, bank and half select,  510 ps
                                   stream collision check, 60 um of wire, link SRAM setup
-Claim                             Request register, 64:1 head select, held-claim            635 ps
-                                  correction, lane order, claim decision, 140 um, packet
-                                  queue write select
-Held claims applied               Held claim register, tree to 48 channels, claim count,    400 ps
-                                  update selects
+Claim                             Request register, 48:1 select of the head count copy,     635 ps
+                                  held-claim correction, lane order, claim decision, 140
+                                  um, load enable of the claim select
+Held claims applied               Held claim copy of the channel's group, tree to 8         400 ps
+                                  channels, claim count, update selects
 Enqueue applied                   Second-stage register (one-hot channel, valid, SOP),      630 ps
                                   tree to 48 channels, pick of three counts and flag sets
 Refill read                       Link SRAM clock to output, bypass, bank and half select,  520 ps
