@@ -576,3 +576,99 @@ under ``make model``.
        double free. A build whose flags take two held claims as one fails
        the count flag assertion in the same five runs. Neither build is kept
        in the repository
+   * - DR6-4
+     - The claim decision now selects a copy of every channel's head count
+       and a flag for the open packet not released early, both registered
+       from the next state of the channel's update, instead of the head
+       register and the framing state. A copy loaded from the registered
+       state instead of the next state lags one update behind what the
+       held-claim correction assumes. A claim in the cycle after a claim of
+       the same channel then counts a head that is gone or misses one that
+       was appended, and a claim after an EOP sees the packet as
+       unreleased. A copy that synthesis merged into the head register
+       would bring back the head register's fan-out.
+     - high
+     - Both load from ``heads_next``, ``open_next`` and ``early_next`` of
+       the same update, so they show exactly what the channel registers and
+       the framing state show after the edge. The head count copy resets
+       to three, which keeps it apart from the head register. No claim is
+       valid in the first cycle after reset and every packet count flag is
+       low in it, so the reset value is never used. The RTL asserts that
+       the copy equals the head register from the second cycle after reset
+       and that the flag equals the ingress's framing state and the early
+       release flag in every cycle.
+     - every bench run (assertions), ``+test=latency``,
+       ``+test=collisions``, ``+test=full_drops``, ``+test=flow_control``,
+       ``+test=random``; flop names in the synthesized netlist
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11
+       pass with the RTL of commit 2c07d81, and its synthesized netlist
+       holds the copies as ``u_queue_manager.claim_heads_copy`` and
+       ``unreleased`` flops. A build with the copy loaded from the head
+       register, its assertion left out, passes ``+test=smoke`` and
+       ``+test=xoff_midpacket`` and fails the other ten runs of
+       ``make sim`` on the existing assertion that a claim sees the heads
+       of the update. That build is not kept in the repository
+   * - DR6-5
+     - The claim decision no longer gates the request lane's packet queue
+       write or the next value of ``claim_select``, and the queue manager
+       sends the claimed head whether or not the claim fires. The first
+       free entry of the packet queue is loaded in every cycle. If that
+       entry were counted from the queue before the walk's take, a cycle
+       with a take and no claim would overwrite the entry that moves down
+       into it. A head sent with an empty reply is not zero any more, so a
+       walk that used it would read a stray list.
+     - medium
+     - The free entry is the count less the take, the same index the
+       claim was written to before, and it is free after the edge whether
+       or not a claim lands in it. The walk uses the head only for an entry
+       that is not empty. ``claim_select`` loads the channel of the request
+       that is first in the queue after a claim, and the claim only
+       enables the load. Ready now picks one of two limits with the claim
+       decision, and the RTL asserts in every cycle that it equals the
+       former expression of the counts.
+     - every bench run (assertions), ``+test=latency``,
+       ``+test=backpressure``, ``+test=collisions``, ``+test=random``
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11
+       pass with the RTL of commit 2c07d81. No failing build was made for
+       this row
+   * - DR6-6
+     - Every channel's update now takes its held claims from a copy of the
+       held fire flag per group of eight channels, loaded with the fire
+       flag and a compare of the claimed channel's upper bits with the
+       group. A copy that took the wrong bits, or that synthesis merged
+       into one flag, applies a claim to no channel or to the wrong one, or
+       brings back the 48-channel fan-out.
+     - high
+     - Each copy loads only for claims of its own group, so no two copies
+       have the same input. The claim lookup keeps the single flag. The RTL
+       asserts in every cycle that every channel's claim hit equals the one
+       made from the single flag.
+     - every bench run (assertions), ``+test=workload``,
+       ``+test=latency``, ``+test=random``; flop names in the synthesized
+       netlist
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11
+       pass with the RTL of commit 2c07d81 (``make sim`` also with commit
+       302d174 alone), and its synthesized netlist holds the 12 copies as
+       ``u_queue_manager.held_fire_group`` flops. A build of commit 207ca05
+       whose copies load for the next group up, this assertion left out,
+       passes ``+test=smoke`` and fails the other eleven runs of
+       ``make sim`` on the queue manager's segment count, claim head and
+       refill engine assertions. That build is not kept in the repository
+   * - DR6-7
+     - The notification mask for the next cycle is now made from each of
+       the two prefixes, and the second pick's valid chooses between the
+       masks at the last gate. Masks swapped between the two cases move the
+       round-robin pointer past the wrong pick, so one channel is notified
+       ahead of its turn.
+     - medium
+     - The mask for the second prefix is taken when the second pick is
+       valid, as the registered positions after the last pick were before.
+       The existing assertions compare the mask with the pointer and both
+       picks with a reference round-robin search in every cycle.
+     - every bench run (assertions), ``+test=workload``,
+       ``+test=flow_control``, ``+test=random``
+     - closed: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11
+       pass with the RTL of commit 2c07d81. A build of commit 207ca05 with
+       the two masks swapped fails every run of ``make sim`` on the
+       assertion that the mask matches the pointer. That build is not kept
+       in the repository
