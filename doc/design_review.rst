@@ -607,7 +607,11 @@ under ``make model``.
        register, its assertion left out, passes ``+test=smoke`` and
        ``+test=xoff_midpacket`` and fails the other ten runs of
        ``make sim`` on the existing assertion that a claim sees the heads
-       of the update. That build is not kept in the repository
+       of the update. That build is not kept in the repository. The
+       sign-off mutant run on the same RTL leaves the release flag stuck
+       at 0 (mutant 30) alive, because with assertions ignored no bench
+       run requests a channel whose only packet is open and not released
+       early, so only the RTL assertion guards that case
    * - DR6-5
      - The claim decision no longer gates the request lane's packet queue
        write or the next value of ``claim_select``, and the queue manager
@@ -671,4 +675,8 @@ under ``make model``.
        pass with the RTL of commit 2c07d81. A build of commit 207ca05 with
        the two masks swapped fails every run of ``make sim`` on the
        assertion that the mask matches the pointer. That build is not kept
-       in the repository
+       in the repository. The sign-off mutant run on the same RTL leaves
+       the wrap term of a mask stuck at 1 (mutant 22) alive: with
+       assertions ignored, a pointer sent back to channel 0 after a pick in
+       the upper part changes the notification order, and no bench run
+       checks that order
