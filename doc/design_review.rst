@@ -609,9 +609,9 @@ under ``make model``.
        ``make sim`` on the existing assertion that a claim sees the heads
        of the update. That build is not kept in the repository. The
        sign-off mutant run on the same RTL leaves the release flag stuck
-       at 0 (mutant 30) alive, because with assertions ignored no bench
-       run requests a channel whose only packet is open and not released
-       early, so only the RTL assertion guards that case
+       at 0 (mutant 30) alive. We read this as no bench run requesting a
+       channel whose only packet is open and not released early, so only
+       the RTL assertion, which that run ignores, guards the case
    * - DR6-5
      - The claim decision no longer gates the request lane's packet queue
        write or the next value of ``claim_select``, and the queue manager
@@ -676,7 +676,8 @@ under ``make model``.
        the two masks swapped fails every run of ``make sim`` on the
        assertion that the mask matches the pointer. That build is not kept
        in the repository. The sign-off mutant run on the same RTL leaves
-       the wrap term of a mask stuck at 1 (mutant 22) alive: with
-       assertions ignored, a pointer sent back to channel 0 after a pick in
-       the upper part changes the notification order, and no bench run
-       checks that order
+       the wrap term of a mask stuck at 1 (mutant 22) alive. That mutant
+       sends the pointer back to channel 0 after a pick at or above the
+       pointer, which changes the notification order, so we read it as no
+       bench check of that order beyond the RTL assertions, which that run
+       ignores
