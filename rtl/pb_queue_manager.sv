@@ -87,6 +87,12 @@ module pb_queue_manager #(
   logic [7:0]  pending     [CHANNELS];
   logic        tail_stored [CHANNELS];
 
+  // Claim lookup copies, registered from the next state of each update: the open packet not released
+  // early, and the head count. The framing state and the head count then reach the claim decision
+  // through one select each, not through their decoders and the fan-out of the head registers.
+  logic [CHANNELS-1:0] unreleased;
+  logic [1:0]          claim_heads_copy [CHANNELS];
+
   // Packet count flags, registered beside the counts
   logic [CHANNELS-1:0] packets_ge1;
   logic [CHANNELS-1:0] packets_ge2;
@@ -123,6 +129,25 @@ module pb_queue_manager #(
       held_fire <= claim_fire;
   end
 
+  // Copies of the held fire flags for the channel updates, one for each group of eight channels.
+  // The single flag drove every channel's claim count and reached the head rules of the far channels
+  // after a long buffer tree. Each copy holds the claim only for channels of its own group, so no two
+  // have the same input and synthesis keeps them apart.
+  localparam int GROUPS = (CHANNELS + 7) / 8;
+
+  logic [1:0][GROUPS-1:0] held_fire_group;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (reset)
+          held_fire_group[k][g] <= 1'b0;
+        else
+          held_fire_group[k][g] <= claim_fire[k] && (32'(claim_channel[k][CW-1:3]) == g);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     held_channel <= claim_channel;
     held_select <= claim_select;
@@ -139,7 +164,7 @@ module pb_queue_manager #(
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic [3:0] flags;
-      held_claims[c] = {1'b0, held_fire[0] && held_select[0][c]} + {1'b0, held_fire[1] && held_select[1][c]};
+      held_claims[c] = {1'b0, held_fire_group[0][c/8] && held_select[0][c]} + {1'b0, held_fire_group[1][c/8] && held_select[1][c]};
       heads_now[c] = heads[c] - held_claims[c];
       heads_view[c] = heads_now[c] + {1'b0, result_pending[c]};
       known_view[c] = known_of(heads[c] + {1'b0, result_pending[c]}, packets_ge1[c], packets_ge2[c], packets_ge3[c]);
@@ -307,11 +332,9 @@ module pb_queue_manager #(
 
   always_comb begin
     for (int n = 0; n < CHANNELS; n++) begin
-      logic unreleased;
-      unreleased = channel_open[n] && !early[n];
-      released_ge1[n] = unreleased ? packets_ge2[n] : packets_ge1[n];
-      released_ge2[n] = unreleased ? packets_ge3[n] : packets_ge2[n];
-      released_ge3[n] = unreleased ? packets_ge4[n] : packets_ge3[n];
+      released_ge1[n] = unreleased[n] ? packets_ge2[n] : packets_ge1[n];
+      released_ge2[n] = unreleased[n] ? packets_ge3[n] : packets_ge2[n];
+      released_ge3[n] = unreleased[n] ? packets_ge4[n] : packets_ge3[n];
       channel_known[n] = known_of(heads[n], packets_ge1[n], packets_ge2[n], packets_ge3[n]);
       unknown_ge2[n] = (heads[n] == 2'd0) ? packets_ge2[n] : (heads[n] == 2'd1) ? packets_ge3[n] : packets_ge4[n];
     end
@@ -341,7 +364,7 @@ module pb_queue_manager #(
       for (int n = 0; n < CHANNELS; n++) begin
         released_registered = released_registered
                               | ({3{claim_select[k][n]}} & {released_ge3[n], released_ge2[n], released_ge1[n]});
-        heads_registered = heads_registered | ({2{claim_select[k][n]}} & heads[n]);
+        heads_registered = heads_registered | ({2{claim_select[k][n]}} & claim_heads_copy[n]);
         first_registered = first_registered | ({11{claim_select[k][n]}} & head_first[n]);
         claim_second[k] = claim_second[k] | ({11{claim_select[k][n]}} & head_second[n]);
         claim_known[k] = claim_known[k] | (claim_select[k][n] & channel_known[n]);
@@ -369,7 +392,8 @@ module pb_queue_manager #(
   end
 
   // Claims for one order of the lanes; both orders are decided in parallel and the registered
-  // stamp order picks one
+  // stamp order picks one. The head goes out whether or not the claim fires, so the request lane
+  // loads it without waiting for the decision; it is used only with a fired claim.
   typedef struct packed {
     logic [1:0]       fire;
     logic [1:0]       empty;
@@ -388,13 +412,14 @@ module pb_queue_manager #(
     second_lane = !lane1_first;
     free = ~engine_active;
     result = '0;
+    result.head[first_lane] = claim_first[first_lane];
+    result.head[second_lane] = same ? claim_second[second_lane] : claim_first[second_lane];
 
     if (claim_valid[first_lane]) begin
       if (!claim_in_range[first_lane] || !claim_released_ge1[first_lane]) begin
         result.empty[first_lane] = 1'b1;
       end else if ((claim_heads[first_lane] != 2'd0) && !claim_busy[first_lane] && (free != 2'b00)) begin
         result.fire[first_lane] = 1'b1;
-        result.head[first_lane] = claim_first[first_lane];
         result.takes_engine[first_lane] = 1'b1;
         result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
       end
@@ -407,7 +432,6 @@ module pb_queue_manager #(
             result.empty[second_lane] = 1'b1;
           end else if (claim_heads[second_lane] == 2'd2) begin
             result.fire[second_lane] = 1'b1;
-            result.head[second_lane] = claim_second[second_lane];
           end
         end else if (result.empty[first_lane]) begin
           result.empty[second_lane] = 1'b1;
@@ -420,7 +444,6 @@ module pb_queue_manager #(
           result.empty[second_lane] = 1'b1;
         end else if ((claim_heads[second_lane] != 2'd0) && !claim_busy[second_lane] && (left != 2'b00)) begin
           result.fire[second_lane] = 1'b1;
-          result.head[second_lane] = claim_first[second_lane];
           result.takes_engine[second_lane] = 1'b1;
           result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
         end
@@ -710,15 +733,17 @@ module pb_queue_manager #(
   end
 
   // The pointer moves past the last pick, to channel 0 after the last channel. The positions after
-  // the last pick in round-robin order come straight from the prefixes that made the picks.
-  logic [WIDE-1:0] after_last;
+  // the last pick in round-robin order come straight from the prefixes that made the picks. The mask
+  // is made for a last pick of each kind, and the second pick's valid, which comes last out of the
+  // prefixes, only chooses between them at the last gate.
+  logic [1:0][CHANNELS-1:0] upper_after;
 
   always_comb begin
-    logic last_in_low;
-    after_last = pick_second_valid ? seen[1] : seen[0];
-    last_in_low = after_last[CHANNELS];
-    for (int c = 0; c < CHANNELS; c++)
-      upper_next[c] = last_in_low ? (!after_last[CHANNELS-1] || after_last[c]) : after_last[CHANNELS+c];
+    for (int j = 0; j < 2; j++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        upper_after[j][c] = seen[j][CHANNELS] ? (!seen[j][CHANNELS-1] || seen[j][c]) : seen[j][CHANNELS+c];
+    end
+    upper_next = pick_second_valid ? upper_after[1] : upper_after[0];
   end
 
   always_ff @(posedge clk) begin
@@ -776,8 +801,12 @@ module pb_queue_manager #(
   assign hit_lane1 = segment_select[1];
   assign hit_read0 = decode(beat_channel[0], beat_valid[0] && beat_read[0]);
   assign hit_read1 = decode(beat_channel[1], beat_valid[1] && beat_read[1]);
-  assign hit_claim0 = held_select[0] & {CHANNELS{held_fire[0]}};
-  assign hit_claim1 = held_select[1] & {CHANNELS{held_fire[1]}};
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      hit_claim0[c] = held_fire_group[0][c/8] && held_select[0][c];
+      hit_claim1[c] = held_fire_group[1][c/8] && held_select[1][c];
+    end
+  end
   assign hit_notify0 = first_onehot;
   assign hit_notify1 = second_onehot;
   assign hit_refill0 = decode(result_channel[0], result_valid[0]);
@@ -786,6 +815,12 @@ module pb_queue_manager #(
   // Values a channel can append this cycle, in list order: a refill result, lane 0's segment, lane 1's.
   // A result that completes the known heads lets an SOP of the same update become the head after it.
   logic [10:0] refill_value [CHANNELS];
+
+  // First cycle after reset, for the checks
+  logic reset_last;
+
+  always_ff @(posedge clk)
+    reset_last <= reset;
 
   // Per-channel update
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
@@ -1003,6 +1038,19 @@ module pb_queue_manager #(
       released = count_released + {1'b0, early_now};
     end
 
+    // Claim lookup copies for the next cycle. The head count copy resets to three, so that synthesis
+    // keeps it apart from the head register; no claim is valid in the first cycle after reset, and
+    // every packet count flag is low in it.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        unreleased[c] <= 1'b0;
+        claim_heads_copy[c] <= 2'd3;
+      end else begin
+        unreleased[c] <= open_next && !early_next;
+        claim_heads_copy[c] <= heads_next[1:0];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         count[c] <= 12'd0;
@@ -1059,6 +1107,11 @@ module pb_queue_manager #(
           else $error("channel %0d: packet count flags differ from the count", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} <= 9'd255) else $error("channel %0d: notification count overflow", c);
         assert ({1'b0, pending[c]} + {7'd0, released_held} >= {7'd0, notified}) else $error("channel %0d: notification without a release", c);
+        assert ((hit_claim0[c] == (held_fire[0] && held_select[0][c])) && (hit_claim1[c] == (held_fire[1] && held_select[1][c])))
+          else $error("channel %0d: group copy of a held claim differs from the held claim", c);
+        assert (unreleased[c] == (channel_open[c] && !early[c])) else $error("channel %0d: release flag differs from the framing state", c);
+        if (!reset_last)
+          assert (claim_heads_copy[c] == heads[c]) else $error("channel %0d: head count copy differs from the register", c);
         assert (!(refill && (claims != 2'd0))) else $error("channel %0d: refill result and claim together", c);
         assert (!(refill && (heads[c] == 2'd2))) else $error("channel %0d: refill result with both heads valid", c);
         assert (!(hit_refill0[c] && hit_refill1[c])) else $error("channel %0d: two refill results", c);
