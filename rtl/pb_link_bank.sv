@@ -41,6 +41,7 @@ module pb_link_bank (
   entry_t             retired;
   logic               retired_valid;
   logic [7:0]         read_index_q;
+  logic               read_upper;
 
   logic               pop;
   logic [3:0]         base;
@@ -185,6 +186,15 @@ module pb_link_bank (
     read_index_q <= read_index;
   end
 
+  // The half select has its own copy of index bit 0, so that the compare flops drive only the nine
+  // slot compares. The copy resets high to keep synthesis from merging it with read_index_q[0].
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_upper <= 1'b1;
+    else
+      read_upper <= read_index[0];
+  end
+
   // The hits come from flops only and are exclusive, so the bypass is one AND-OR formed while
   // the SRAM reads, and the SRAM word passes a half select and one final select
   entry_t [DEPTH:0] slot;
@@ -208,16 +218,24 @@ module pb_link_bank (
       next_packet_bypass = next_packet_bypass | ({11{next_packet_hit[s]}} & slot[s].data[10:0]);
     end
 
-    ram_half = read_index_q[0] ? ram_read_data[60:32] : ram_read_data[28:0];
+    ram_half = read_upper ? ram_read_data[60:32] : ram_read_data[28:0];
     read_data[17:0] = (link_hit != '0) ? link_bypass : ram_half[17:0];
     read_data[28:18] = (next_packet_hit != '0) ? next_packet_bypass : ram_half[28:18];
   end
 
   // Checks
+  logic reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= reset;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert ({1'b0, base} + {2'd0, push_count} <= 5'(DEPTH))
         else $error("link write queue overflow");
+      if (!reset_last)
+        assert (read_upper == read_index_q[0]) else $error("link half select copy differs from the read index");
       assert ($onehot0(link_hit) && $onehot0(next_packet_hit)) else $error("link bypass hits more than one entry");
       for (int s = 1; s <= DEPTH; s++)
         assert (!(link_visible[s] || next_packet_visible[s]) || (4'(s - 1) < count))
