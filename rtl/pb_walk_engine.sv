@@ -90,10 +90,16 @@ module pb_walk_engine #(
 
   // Next link read, as a flat select so that the returning link entry passes few gates
   logic        is_run;
-  logic        idle;
   logic        want_new;
   logic        take_new;
+  logic        select_new;
+  logic        select_follow;
   logic        select_hand;
+  logic        select_keep;
+  logic        idle;
+  logic        claim_ready;
+  logic        start_new;
+  logic        hold;
 
   always_comb begin
     is_run = (state == RUN);
@@ -101,38 +107,34 @@ module pb_walk_engine #(
     want_new = (is_run && fill_eop) || idle;
     // Next packet: the oldest registered claim
     take_new = want_new && waiting_valid;
+    claim_ready = waiting_valid && !waiting_empty;
+    select_new = take_new && !waiting_empty;
+    select_follow = is_run && !fill_eop && !at_tail;
     select_hand = (state == WAIT) && hand_valid && !hand_sop;
+    select_keep = !(select_new || select_follow || select_hand);
+    // The bank of the next read, decoded from each source before the select
+    read_bank_select = ({8{select_new}} & (8'd1 << waiting_head[10:8])) | ({8{select_follow}} & (8'd1 << read_data[10:8]))
+                     | ({8{select_hand}} & (8'd1 << hand_address[10:8])) | ({8{select_keep}} & (8'd1 << current[10:8]));
     channel_next = take_new ? waiting_channel : channel;
     take_waiting = take_new;
-  end
 
-  // The read is formed for both values of the returning entry's eop bit, which then picks one of
-  // the two in front of the link store. Only the case without eop depends on the rest of the entry.
-  logic [1:0]        want_read_if;
-  logic [1:0]        first_if;
-  logic [1:0][10:0]  address_if;
-  logic [1:0][7:0]   bank_if;
-
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic select_new;
-      logic select_follow;
-      logic select_keep;
-      select_new = ((is_run && (e == 1)) || idle) && waiting_valid && !waiting_empty;
-      select_follow = is_run && (e == 0) && !at_tail;
-      select_keep = !(select_new || select_follow || select_hand);
-      want_read_if[e] = select_new || select_follow || select_hand || (state == PEND);
-      first_if[e] = select_new || (first && select_keep);
-      address_if[e] = ({11{select_new}} & waiting_head) | ({11{select_follow}} & read_data[10:0])
-                    | ({11{select_hand}} & hand_address) | ({11{select_keep}} & current);
-      // The bank of the next read, decoded from each source before the select
-      bank_if[e] = ({8{select_new}} & (8'd1 << waiting_head[10:8])) | ({8{select_follow}} & (8'd1 << read_data[10:8]))
-                 | ({8{select_hand}} & (8'd1 << hand_address[10:8])) | ({8{select_keep}} & (8'd1 << current[10:8]));
+    // In RUN the request, address and first flag are formed for both values of the returning eop
+    // bit, which picks one of each pair, so it does not wait for the selects above and their fan-out
+    start_new = idle && claim_ready;
+    hold = !(start_new || select_hand);
+    if (!is_run) begin
+      want_read = start_new || select_hand || (state == PEND);
+      current_next = ({11{start_new}} & waiting_head) | ({11{select_hand}} & hand_address) | ({11{hold}} & current);
+      first_next = start_new || (first && hold);
+    end else if (fill_eop) begin
+      want_read = claim_ready;
+      current_next = claim_ready ? waiting_head : current;
+      first_next = claim_ready || first;
+    end else begin
+      want_read = !at_tail;
+      current_next = at_tail ? current : read_data[10:0];
+      first_next = first && at_tail;
     end
-    want_read = want_read_if[fill_eop];
-    first_next = first_if[fill_eop];
-    current_next = address_if[fill_eop];
-    read_bank_select = bank_if[fill_eop];
   end
 
   // State and the queue entries that carry no link read
