@@ -576,3 +576,54 @@ under ``make model``.
        double free. A build whose flags take two held claims as one fails
        the count flag assertion in the same five runs. Neither build is kept
        in the repository
+   * - DR6-7
+     - In RUN the walk now forms its link read request, address and first
+       flag twice, once for a returning entry with eop set (the waiting
+       claim's head, or no read) and once without (the entry's next
+       pointer, or no read at the tail), and the entry's eop bit picks one
+       of each pair. The bank select still comes from the shared selects.
+       A pair built for the wrong case, or a first flag dropped in the eop
+       case, sends a packet's first read as a follow read, so it loses its
+       precedence over a refill and its address queue entry carries no SOP.
+       A bank select that disagrees with the new address reads the wrong
+       link SRAM.
+     - high
+     - Outside RUN the request, address and first flag use their own terms,
+       which do not depend on the eop bit, and in RUN the two cases are the
+       old selects with the eop bit fixed at 1 and at 0. The existing
+       assertion checks in every cycle that the bank select equals the
+       decode of the read address.
+     - every bench run (assertion), ``+test=workload``, ``+test=latency``,
+       ``+test=random``; wire-free timing of the synthesized netlist; placed
+       timing of the link-follow loop
+     - open: ``make sim`` and ``+test=random`` seeds 2, 3, 5, 7 and 11 pass
+       with the RTL of commit c3da5ac. A build whose eop case keeps the old
+       first flag instead of setting it for a new claim passes
+       ``+test=smoke`` and fails ``+test=workload``, ``+test=latency`` and
+       ``+test=random`` (seed 1) with first beats seen without SOP. That
+       build is not kept in the repository. Wire-free at SS, the worst path through walk 0's
+       first flag has +101.8 ps (+36.1 ps on the frozen RTL) and the block
+       +53.8 ps with no failing endpoint (synthesis of commit c3da5ac). The
+       change has not been placed yet
+   * - DR6-8
+     - The half select of each link bank's SRAM word now takes its own copy
+       of read index bit 0, and ``read_index_q`` drives only the nine slot
+       compares of the bypass. A copy that misses a read edge selects the
+       wrong half of the word whenever two reads in a row differ in bit 0,
+       and a copy merged by synthesis with ``read_index_q[0]`` brings back
+       the 70-load net in front of the compares.
+     - high
+     - The copy is loaded from the read index at every edge, like
+       ``read_index_q``, and resets high so that it stays a flop of its
+       own. The RTL asserts that the copy equals ``read_index_q[0]`` from
+       the second cycle after reset.
+     - every bench run and ``make sim-unit`` (assertion); flop names in the
+       synthesized netlist
+     - open: ``make sim``, ``+test=random`` seeds 2, 3, 5, 7 and 11 and
+       ``make sim-unit`` pass with the RTL of commit cb89086. A unit bench
+       build whose copy is loaded from ``read_index_q[0]``, one read late,
+       ends in UNIT FAIL with 5,601 errors with the assertions left out.
+       That build is not kept in the repository. The synthesized netlist of
+       commit c3da5ac holds the eight copies as
+       ``u_link_store.gen_bank[b].u_bank.read_upper``. The change has not
+       been placed yet
