@@ -603,8 +603,13 @@ under ``make model``.
        ``+test=random`` (seed 1) with first beats seen without SOP. That
        build is not kept in the repository. Wire-free at SS, the worst path through walk 0's
        first flag has +101.8 ps (+36.1 ps on the frozen RTL) and the block
-       +53.8 ps with no failing endpoint (synthesis of commit c3da5ac). The
-       change has not been placed yet
+       +53.8 ps with no failing endpoint (synthesis of commit c3da5ac). That
+       netlist has 151,284 cells without buffers and ties, 1,013 more than a
+       rerun of the frozen RTL's synthesis (150,271, as before). A build
+       that split the first flag alone, which adds no logic of its own, gave
+       151,664, so most of the rise comes from the remapping of the flat
+       netlist rather than from the split. The change has not been placed
+       yet
    * - DR6-8
      - The half select of each link bank's SRAM word now takes its own copy
        of read index bit 0, and ``read_index_q`` drives only the nine slot
