@@ -96,26 +96,45 @@ module pb_walk_engine #(
   logic        select_follow;
   logic        select_hand;
   logic        select_keep;
+  logic        idle;
+  logic        claim_ready;
+  logic        start_new;
+  logic        hold;
 
   always_comb begin
     is_run = (state == RUN);
-    want_new = (is_run && fill_eop) || !(is_run || (state == PEND) || (state == WAIT) || (state == CLOSING)
-                                         || (state == EMPTY));
+    idle = !(is_run || (state == PEND) || (state == WAIT) || (state == CLOSING) || (state == EMPTY));
+    want_new = (is_run && fill_eop) || idle;
     // Next packet: the oldest registered claim
     take_new = want_new && waiting_valid;
+    claim_ready = waiting_valid && !waiting_empty;
     select_new = take_new && !waiting_empty;
     select_follow = is_run && !fill_eop && !at_tail;
     select_hand = (state == WAIT) && hand_valid && !hand_sop;
     select_keep = !(select_new || select_follow || select_hand);
-    want_read = select_new || select_follow || select_hand || (state == PEND);
-    current_next = ({11{select_new}} & waiting_head) | ({11{select_follow}} & read_data[10:0])
-                 | ({11{select_hand}} & hand_address) | ({11{select_keep}} & current);
     // The bank of the next read, decoded from each source before the select
     read_bank_select = ({8{select_new}} & (8'd1 << waiting_head[10:8])) | ({8{select_follow}} & (8'd1 << read_data[10:8]))
                      | ({8{select_hand}} & (8'd1 << hand_address[10:8])) | ({8{select_keep}} & (8'd1 << current[10:8]));
-    first_next = select_new || (first && select_keep);
     channel_next = take_new ? waiting_channel : channel;
     take_waiting = take_new;
+
+    // In RUN the request, address and first flag are formed for both values of the returning eop
+    // bit, which picks one of each pair, so it does not wait for the selects above and their fan-out
+    start_new = idle && claim_ready;
+    hold = !(start_new || select_hand);
+    if (!is_run) begin
+      want_read = start_new || select_hand || (state == PEND);
+      current_next = ({11{start_new}} & waiting_head) | ({11{select_hand}} & hand_address) | ({11{hold}} & current);
+      first_next = start_new || (first && hold);
+    end else if (fill_eop) begin
+      want_read = claim_ready;
+      current_next = claim_ready ? waiting_head : current;
+      first_next = claim_ready || first;
+    end else begin
+      want_read = !at_tail;
+      current_next = at_tail ? current : read_data[10:0];
+      first_next = first && at_tail;
+    end
   end
 
   // State and the queue entries that carry no link read
