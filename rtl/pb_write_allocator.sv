@@ -50,31 +50,8 @@ module pb_write_allocator (
   logic [1:0][2:0]   write_bank;
   logic [1:0][7:0]   write_index;
 
-  // Copies of the allocator register's valid flags and banks for the eligibility. The valid flags
-  // are shared with the ingress's enqueue_valid, which drives the queue manager. The copies reset
-  // high, so that synthesis keeps them apart from the register and from the ingress's address
-  // copies. This masks bank 7 only in the first cycle after reset, when nothing is stored.
-  logic [1:0]      chosen_valid;
-  logic [1:0][2:0] chosen_bank;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      chosen_valid <= 2'b11;
-      chosen_bank <= '1;
-    end else begin
-      chosen_valid <= store;
-      for (int k = 0; k < 2; k++)
-        chosen_bank[k] <= pick_bank[writer_bank_sel[k]];
-    end
-  end
-
   // Eligibility
   always_comb begin
-    chosen_last = '0;
-    for (int k = 0; k < 2; k++) begin
-      if (chosen_valid[k])
-        chosen_last[chosen_bank[k]] = 1'b1;
-    end
     available = free_index_valid & ~chosen_last;
     read_banks = ({8{read_issue[0]}} & read_select[0]) | ({8{read_issue[1]}} & read_select[1]);
     eligible = available & ~read_banks;
@@ -181,7 +158,7 @@ module pb_write_allocator (
   // Writer 1's store flag comes last in the decision cycle, so each bank registers only writer 1's
   // pick, and the store flag is registered once and ANDed behind the flops, where the write cycle
   // has room for the wire to the bank. The store copy is held inverted with a reset to 0, so that
-  // synthesis keeps it apart from the allocator register, the ingress's copies and chosen_valid.
+  // synthesis keeps it apart from the allocator register, the ingress's copies and the chosen banks.
   // The data selects take the pick flags without the AND, which would otherwise be repeated in
   // every select bit. Writer 0's hit and writer 1's pick never name the same bank, and a bank
   // that is not written ignores its data.
@@ -244,6 +221,18 @@ module pb_write_allocator (
       held <= held_next;
       held_index <= free_index;
     end
+  end
+
+  // Banks chosen in the previous cycle, for the eligibility. This is the held flags' value in a
+  // register of its own beside the find-first. A copy of write_valid and write_bank here was merged
+  // by synthesis with the ingress's link address copy, which sits by the link banks. The mask
+  // resets high, so that synthesis keeps it apart from the held flags. It masks every bank in the
+  // first cycle after reset, when no segment can be decided yet.
+  always_ff @(posedge clk) begin
+    if (reset)
+      chosen_last <= '1;
+    else
+      chosen_last <= held_next;
   end
 
   always_ff @(posedge clk) begin
@@ -327,8 +316,9 @@ module pb_write_allocator (
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (!reset_last)
-        assert ((chosen_valid == write_valid) && (chosen_bank == write_bank))
-          else $error("allocator register copy differs from the register");
+        for (int b = 0; b < 8; b++)
+          assert (chosen_last[b] == ((write_valid[0] && (write_bank[0] == 3'(b))) || (write_valid[1] && (write_bank[1] == 3'(b)))))
+            else $error("chosen bank %0d differs from the allocator register", b);
       if (reset_seen && !reset_last)
         assert (write_no_store1 == !write_valid[1]) else $error("writer 1 store copy differs from the register");
       for (int b = 0; b < 8; b++) begin
