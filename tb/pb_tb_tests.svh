@@ -1792,6 +1792,15 @@
     // Round-robin position at channel 0 after a notification of the last channel
     open_channels = '{0, 2, 32, 34, 35, 36, 38, 40, 46};
     notification_order_case(47, 0, open_channels, -1);
+
+    // Every channel waits, the blocker's own open packet included. The first pair lies above the
+    // round-robin position and every later channel up to the blocker below it, so a channel left in the
+    // mask after that pair is notified out of turn.
+    open_channels.delete();
+    for (int c = 0; c < channels; c++)
+      if (c != 44)
+        open_channels.push_back(c);
+    notification_order_case(44, 1, open_channels, -1);
   endtask
 
   // twice names a channel that gets a second packet once the burst has started. Its notifications may
