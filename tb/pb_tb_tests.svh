@@ -898,6 +898,7 @@
 
     model_checking_cases();
     every_channel_cases();
+    open_packet_cases();
     reused_link_cases();
     end_checks();
   endtask
@@ -1009,6 +1010,55 @@
       wait_notified(c, 1, 100);
       request(1, c, cycle + 2);
       wait_streams_idle(200);
+    end
+  endtask
+
+  // Requests for a channel whose newest packet is open and not released early, since no channel holding
+  // one or two segments reaches the threshold. Round 0 gives every channel only its open packet and one
+  // request. Round 1 puts a complete packet ahead of it and requests twice, on both lanes in one cycle
+  // (even channels) or lane 0 and then lane 1 a cycle later (odd channels). Each request that finds no
+  // complete packet must get an empty reply.
+  task open_packet_cases();
+    int t;
+    sched_on = 0;
+    for (int round = 0; round < 2; round++) begin
+      t = cycle + 2;
+      for (int c = 0; c < channels; c++) begin
+        if (round == 0) begin
+          serial[c]++;
+          rx_queue[c % 2].push_back(segment(c, 0, 1, 0, t + c / 2));
+        end else begin
+          send_packet(0, c, 1, 1, t + c);
+          serial[c]++;
+          rx_queue[1].push_back(segment(c, 0, 1, 0, t + c));
+        end
+      end
+      wait_rx_idle();
+      if (round == 1)
+        for (int c = 0; c < channels; c++)
+          wait_notified(c, 1, 100);
+      wait_cycles(8);
+
+      // Requests
+      t = cycle + 2;
+      for (int c = 0; c < channels; c++) begin
+        if (round == 0) begin
+          request(c % 2, c, t + c / 2);
+        end else begin
+          request(0, c, t + 2 * c);
+          request(1, c, t + 2 * c + c % 2);
+        end
+      end
+      wait_streams_idle(400);
+
+      // Close the open packets and send them
+      t = cycle + 2;
+      for (int c = 0; c < channels; c++)
+        rx_queue[c % 2].push_back(segment(c, 1, 0, 1, t + c / 2));
+      wait_rx_idle();
+      sched_on = 1;
+      drain(3000);
+      sched_on = 0;
     end
   endtask
 
