@@ -20,7 +20,10 @@ kept with the queue, and rows DR4-5 to DR4-7 its write-path changes, each
 worked against its RTL change for the case that would break it. Rows DR5-1 to
 DR5-5 cover the refill result register, the write hit and address flops, the
 free-index search and the one-hot enqueue channel of the fifth timing pass in
-the same way. A row is closed only when the test or run named in it passes.
+the same way, and rows DR6-1 to DR6-10 the register copies, late selects and
+split decisions of the sixth timing pass, which came after the RTL freeze with
+the placed path report as their reason. A row is closed only when the test or
+run named in it passes.
 
 Testbench runs are named by their ``+test=`` argument. The Murphi models run
 under ``make model``.
@@ -491,7 +494,9 @@ under ``make model``.
        ``+test=random`` (seed 1), and with the assertions left out fails
        ``+test=smoke``, ``+test=collisions``, ``+test=full_drops`` and
        ``+test=random`` (seed 1) with wrong data at the egress. That build is
-       not kept in the repository. The flags have not been placed yet
+       not kept in the repository. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the worst
+       path into a write hit or data select flag is -31.3 ps, from the
+       ingress's store copy
    * - DR5-3
      - Each bank's free index search is now a tree of 4-way merges (bits,
        nibbles, groups of 16, quarters), each taking the lowest and next
@@ -545,7 +550,8 @@ under ``make model``.
        address taken from writer 0's pick fails ``+test=collisions``,
        ``+test=full_drops`` and ``+test=random`` (seed 1), with and without
        the new assertion, and passes ``+test=smoke``. That build is not kept
-       in the repository. The flops have not been placed yet
+       in the repository. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the data write
+       class has +151.9 ps
    * - DR5-5
      - Every channel's update now takes its enqueue hits from a one-hot copy
        of the segment's channel in the second ingress stage. A copy loaded
@@ -617,7 +623,9 @@ under ``make model``.
        ``+test=collisions``, ``+test=full_drops`` and ``+test=random`` (seed
        1), and with that assertion left out fails the same four runs and
        ``+test=latency`` on the free bitmap and segment count assertions. That
-       build is not kept in the repository. The flops have not been placed yet
+       build is not kept in the repository. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the
+       worst path into a held flag is -22.3 ps and the bank selection class
+       -30.2 ps (a read's freed bit into a bitmap)
    * - DR6-2
      - The link writes' segment address now comes from a copy of its own in
        the ingress instead of the lower bits of ``link_push_data``, which
@@ -648,7 +656,9 @@ under ``make model``.
        ``+test=latency`` and ``+test=random`` (seed 1) with wrong data at the
        egress and ``+test=collisions`` on the segment count assertion, and
        passes ``+test=full_drops``. That build is not kept in the repository.
-       The flops have not been placed yet
+       Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), no path from the
+       copy is worse than -15 ps, and the worst into a link write queue is
+       -26.6 ps, from ``link_push_bank``
    * - DR6-3
      - The allocator now takes each head's bank from flops and the two read
        issue flags late, and adds a read candidate back to a bank's count of
@@ -694,7 +704,10 @@ under ``make model``.
        separate flops. Without wires, the worst path into a write hit or
        pick flag has 100.8 ps (85.7 ps into writer 1's hit flags at
        51767d2), and the store copy's path into the banks has 493.4 ps. The
-       flags have not been placed with these changes
+       flags have not been placed with these changes alone. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), no
+       path from ``fill_valid`` is worse than -15 ps, and the worst into a
+       write hit or data select flag is -31.3 ps, from the ingress's store
+       copy
    * - DR6-4
      - The claim decision now selects a copy of every channel's head count
        and a flag for the open packet not released early, both registered
@@ -730,7 +743,13 @@ under ``make model``.
        sign-off mutant run on the same RTL leaves the release flag stuck
        at 0 (mutant 30) alive. We read this as no bench run requesting a
        channel whose only packet is open and not released early, so only
-       the RTL assertion, which that run ignores, guards the case
+       the RTL assertion, which that run ignores, guards the case. The
+       bench now requests channels whose newest packet is open in
+       ``+test=collisions`` (bad input tb_open_packet_claim_channel1), and
+       sign-off's mutant run on the merged RTL of commit f0e365e with that
+       bench catches mutant 30. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), no path into
+       ``claim_select`` or the request lanes' packet queues is worse than
+       -15 ps
    * - DR6-5
      - The claim decision no longer gates the request lane's packet queue
        write or the next value of ``claim_select``, and the queue manager
@@ -776,7 +795,10 @@ under ``make model``.
        whose copies load for the next group up, this assertion left out,
        passes ``+test=smoke`` and fails the other eleven runs of
        ``make sim`` on the queue manager's segment count, claim head and
-       refill engine assertions. That build is not kept in the repository
+       refill engine assertions. That build is not kept in the repository.
+       Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the group copies start the
+       worst paths of the block, -34.0 ps into the second heads and -33.9 ps
+       into the newest packets' first segments
    * - DR6-7
      - The notification mask for the next cycle is now made from each of
        the two prefixes, and the second pick's valid chooses between the
@@ -799,7 +821,12 @@ under ``make model``.
        sends the pointer back to channel 0 after a pick at or above the
        pointer, which changes the notification order, so we read it as no
        bench check of that order beyond the RTL assertions, which that run
-       ignores
+       ignores. The bench now checks that order after a pair picked above
+       the pointer in ``+test=flow_control`` (bad input
+       tb_notify_mask_wrap_channel40), and sign-off's mutant run on the
+       merged RTL of commit f0e365e with that bench catches mutant 22.
+       Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the worst path into ``upper``
+       is -27.9 ps
    * - DR6-8
      - In RUN the walk now forms its link read request, address and first
        flag twice, once for a returning entry with eop set (the waiting
@@ -832,8 +859,8 @@ under ``make model``.
        rerun of the frozen RTL's synthesis (150,271, as before). A build
        that split the first flag alone, which adds no logic of its own, gave
        151,664, so most of the rise comes from the remapping of the flat
-       netlist rather than from the split. The change has not been placed
-       yet
+       netlist rather than from the split. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the
+       link-follow loop has +9.4 ps
    * - DR6-9
      - The half select of each link bank's SRAM word now takes its own copy
        of read index bit 0, and ``read_index_q`` drives only the nine slot
@@ -854,5 +881,30 @@ under ``make model``.
        ends in UNIT FAIL with 5,601 errors with the assertions left out.
        That build is not kept in the repository. The synthesized netlist of
        commit c3da5ac holds the eight copies as
-       ``u_link_store.gen_bank[b].u_bank.read_upper``. The change has not
-       been placed yet
+       ``u_link_store.gen_bank[b].u_bank.read_upper``. Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), the
+       worst path from a read index into a link SRAM read address is
+       -30.5 ps
+   * - DR6-10
+     - The allocator's eligibility now takes the banks chosen in the
+       previous cycle from an 8-bit mask register loaded with the held
+       flags' next value, instead of copies of the register's valid flags
+       and banks. Those copies reset high and had the same next value as
+       the bank bits of the ingress's link address copy (DR6-2), so
+       synthesis merged them and the eligibility's copy sat by the link
+       banks (-54.6 ps into bank 3's held flag on the first placement of
+       this pass). A mask that misses a bank lets a free index be given out
+       twice (DR-1).
+     - high
+     - The mask resets high and the held flags low, so synthesis keeps them
+       apart. It masks every bank in the first cycle after reset, when no
+       segment can be decided yet, since a segment needs its capture and
+       lookup stages first. The RTL asserts that every bit equals the
+       decode of the allocator register from the first edge after a reset.
+     - every bench run (assertion), ``+test=core_reset`` (traffic right
+       after the reset), ``+test=collisions``; placed timing of the
+       bank selection
+     - closed: ``make sim`` passes with the RTL of commit 7298c76, and
+       sign-off's bench, coverage and mutant checks pass on it (28 of 30,
+       19 of 20 in control). Placed with the RTL of commit 7298c76 (make place, 4 threads, runs/rtl_timing_pass6.rst), no path from
+       ``link_push_data`` reaches the allocator, the worst path into a held
+       flag is -22.3 ps, and the block's worst slack is -34.0 ps

@@ -649,7 +649,7 @@ Channels                          64                        48, the allowed sett
 Cell count                        about 50,000              162,361 after synthesis at 48 channels, RTL of commit c8fdd96 (runs/rtl_timing_pass5.rst)
 Cell area and flop count          12,500 um2, 20,000 flops  20,580 um2 at scan size and 20,410 flops, same netlist
 Core size                         235.332 x 329.4 um        261.036 x 365.580 um, fixed at RTL freeze (below)
-Timing of the critical paths      Timing table              Placed at SS, worst -65.6 ps (runs/rtl_timing_pass5.rst)
+Timing of the critical paths      Timing table              Placed at SS, worst -34.0 ps (runs/rtl_timing_pass6.rst)
 Routing tracks, spine and banks   About 75% and 50%         36.7% of the resource over the block at global routing (runs/full_pass3.rst)
 Scan chain lengths                About 1,320 flops         1,318 or 1,319 clk flops a chain (runs/full_pass2.rst)
 Cell power                        50 mW                     Power at the workload's activity, not yet judged
@@ -668,6 +668,15 @@ synthesis of that RTL: 20,580 um2 of cells at scan size, 404 um2 of taps and
 24,719 um2 of macros at 48% give a core of 261.036 x 365.580 um (1.400 times
 as tall as wide, 95,430 um2), and with the 2.16 um margin a die of 265.356 x
 369.900 um (98,155 um2). The flow takes these figures from the block's
-settings, so later netlists no longer move the outline. The placed design
-still misses the clock by 65.6 ps at SS, so further RTL changes for timing
-are expected, each with its path report as the reason.
+settings, so later netlists no longer move the outline.
+
+The frozen RTL placed 65.6 ps short of the clock at SS. The sixth timing
+pass changed it for every path class worse than -45 ps, each change with the
+placed path report as its reason and a row of its own in the design review
+(DR6-1 to DR6-10). Most of them keep a register copy apart from another that
+synthesis had merged with it, or take a late decision to the last gate. With
+them the block places at -34.0 ps (commit 7298c76,
+runs/rtl_timing_pass6.rst). The netlist grew to 155,985 cells without
+buffers and ties (150,271 at the freeze), which fills 48.4% of the fixed
+core at the floorplan of that run. No port behaviour or cycle rule of the
+specification changed.
