@@ -116,7 +116,9 @@ Egress ready input                -38.3 ps      -26.8 ps      -23.7 ps
 Cells after synthesis             162,361       166,458       168,219
 Without buffers and ties          150,271       154,303       155,985
 Flops                             20,410        20,655        20,658
-Routing estimate overflow         1,632         474           see below
+Instances after placement         197,436       200,647       203,949
+Placed utilization                51.3%         51.4%         51.9%
+Routing estimate overflow         1,632         474           1,231
 ================================  ============  ============  ============
 
 The classes are those of ``reports/place_paths.txt``, each its worst
@@ -129,6 +131,12 @@ read address (-32.9 ps). A listing of every endpoint worse than -15 ps
 (``report_checks -format summary``, grouped by start and end register) has
 no path from ``enqueue_valid``, ``enqueue_address``, ``fill_valid`` or
 ``link_push_data`` any more.
+
+The routing estimate at placement (10 congestion iterations, clock nets
+left out) moves a lot between netlists: 1,632, 474 and 1,231 overflowed
+edges. On the frozen RTL the full global routing of the fourth full pass
+ended at 77 (runs/full_pass4.rst). The picture of the placement of 7298c76
+is ``runs/place_pass6.png``.
 
 The changes cost cells. Each change synthesized alone added 700 to 2,100
 cells without buffers and ties, and the synthesis of the merged RTL moves by

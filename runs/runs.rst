@@ -38,4 +38,9 @@ Full pass 3, c6f0ca3   clock tree    -591           -1,061     -34.0    not run 
 Full pass 3, c6f0ca3   global route  -998           -1,807     -81.6    188       no      191,350 cells, 24,567 um2         full_pass3.rst
 Full pass 3, c6f0ca3   detail route  not timed      not timed  not run  188       112496  first iteration, 45 GB            full_pass3.rst
 Full pass 3, c6f0ca3   final         -1,093         -2,378     -92.1    188       112496  191,350 standard cells            full_pass3.rst
+Placement, f0e365e     placement     -54.6          -6.0       not run  474       no      200,647 instances, 51.4%          rtl_timing_pass6.rst
+Placement, 7298c76     placement     -34.0          -5.9       not run  1,231     no      203,949 instances, 51.9%          rtl_timing_pass6.rst
+Full pass 4, c8fdd96   placement     -65.6          -20        not run  1,632     no      197,436 instances, 51.3%          full_pass4.rst
+Full pass 4, c8fdd96   clock tree    -159           -128       -97.3    not run   no      3,931 hold buffers                full_pass4.rst
+Full pass 4, c8fdd96   global route  -275           -359       -132.1   77        no      186,636 cells, 24,502 um2         full_pass4.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================
