@@ -9,17 +9,18 @@ two 256-bit egress streams, with per-channel XOFF back to the transmitter and
 APB configuration and statistics. This repository holds its RTL, testbench,
 models, constraints, flow scripts, sign-off configuration and run records.
 
-![Routed block, third full pass](runs/route_pass3.png)
+![Routed block, fourth full pass](runs/route_pass4.png)
 
 The block is **not signed off**. The RTL is complete, passes its testbench
-and is frozen at commit c8fdd96. `make signoff` from a clean checkout
-rebuilt every result through detailed routing, fill, extraction, GDS and the
-hand-off views and ran the sign-off command, whose clock, power and IR-drop
-checks had not ended when this was written (runs/full_pass3.rst, RTL of
-commit c6f0ca3). Placed timing of the frozen RTL misses the 889 ps clock
-by 65.6 ps at SS with ideal clocks (runs/rtl_timing_pass5.rst), and the
-routed block, placed before the setup repair at placement existed, misses by
-about 1.1 ns with 112,496 router violations left.
+and was frozen at commit c8fdd96; the sixth timing pass changed it after the
+freeze, each change with its placed path report as the reason, and it now
+places within 34.0 ps of the 889 ps clock at SS with ideal clocks (commit
+7298c76, runs/rtl_timing_pass6.rst). `make signoff` from a clean checkout
+of the frozen RTL rebuilt every result through detailed routing, fill,
+extraction, GDS and the hand-off views (runs/full_pass4.rst): the routed
+block misses setup by 382 ps at SS after one iteration of the router, which
+left 100,342 violations. Its sign-off run had not reached a verdict when this
+was written.
 
 ## Targets and results
 
@@ -28,17 +29,17 @@ about 1.1 ns with 112,496 router violations left.
 | Write rate | 2.0 segments per cycle | 2.000 | testbench `+test=workload`, commit 3d1cbff |
 | Read rate, uniform workload | at least 1.7 segments per cycle | 1.881 over the 48 channels of the reference instance (commit 3d1cbff); 1.841 with the bench built for 64 channels (`make sim64`, RTL of commit ddc78b1) | testbench `+test=workload` |
 | Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, commit 3d1cbff |
-| Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control; survivors 20 (configuration crossing), 21 (argued equivalent in tb/README.rst) and 91 (APB slave) | `make ci` (signoff --only ...,mutants,coverage), commit 5793f15 |
-| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | `make ci`, commit 5793f15 |
-| Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | worst setup slack -65.6 ps, TNS -20 ns at placement (ideal clocks, setup repair), frozen RTL; -1,093 ps after routing with extracted parasitics, RTL of commit c6f0ca3 placed without setup repair | runs/rtl_timing_pass5.rst, runs/full_pass3.rst |
-| Hold at FF | no violation | -92.1 ps after routing, with one capped sweep of 4,020 hold buffers | runs/full_pass3.rst |
-| Size | about 50,000 cells | 162,361 cells after synthesis at `CHANNELS` = 48 (150,270 without buffers and ties, 270 over the sign-off ceiling of 150,000), frozen RTL; 191,350 standard cells after routing, RTL of commit c6f0ca3 | runs/rtl_timing_pass5.rst, runs/full_pass3.rst |
+| Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control; survivors 20 (configuration crossing), 21 (argued equivalent in tb/README.rst) and 91 (APB slave) | `signoff run --only lock,design,bench,mutants,coverage`, commit 9bf84fa |
+| Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | the same run, commit 9bf84fa |
+| Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | worst setup slack -34.0 ps, TNS -5.9 ns at placement (ideal clocks, setup repair), RTL of commit 7298c76; -382.2 ps after routing with extracted parasitics, frozen RTL placed at -65.6 ps | runs/rtl_timing_pass6.rst, runs/full_pass4.rst |
+| Hold at FF | no violation | -145.8 ps after routing, with one capped sweep of 3,931 hold buffers and a register clock spread of 206.6 ps, frozen RTL | runs/full_pass4.rst |
+| Size | about 50,000 cells | 168,219 cells after synthesis at `CHANNELS` = 48 (155,985 without buffers and ties, 5,985 over the sign-off ceiling of 150,000), RTL of commit 7298c76; 150,271 without buffers and ties on the frozen RTL | runs/rtl_timing_pass6.rst, runs/rtl_timing_pass5.rst |
 | Outline | 1.4 times as tall as wide, 48% utilization | fixed at RTL freeze: core 261.036 x 365.580 um, die 265.356 x 369.900 um (98,155 um2), 47.9% from the frozen netlist | doc/plan.rst (RTL freeze) |
 | Keep-out | 40 x 40 um, northeast, no cells, M1 to M3 blocked | placement and routing blockages in place, checked by `scripts/check_floorplan.tcl` and `scripts/check_targets.sh` | `make ci-flow`, runs/full_pass3.rst |
 | Pin edges | receive and XOFF west, scheduler and egress east, APB and scan south | placed by `flow/patuxent_pb/floorplan.tcl`, checked | `make ci-flow` |
-| SLVT share | at most 25% of cells | 0.7% of the routed standard cells (no setup repair at placement); 3.0% after the repair at placement on commit c6f0ca3 | runs/full_pass3.rst, runs/rtl_timing_pass5.rst |
-| Static IR drop | at most 3% per rail | not yet judged: the sign-off run of the routed block had not reached it when this was written | runs/full_pass3.rst |
-| Modes | functional and scan shift | both constrained; 16 chains stitched and shifted in simulation | `scripts/scan_shift_sim.sh`, runs/full_pass3.rst |
+| SLVT share | at most 25% of cells | 2.5% of the routed standard cells, frozen RTL | runs/full_pass4.rst |
+| Static IR drop | at most 3% per rail | not yet judged: no sign-off run of a routed block has reached it | runs/full_pass4.rst |
+| Modes | functional and scan shift | both constrained; 16 chains of 1,353 or 1,354 flops stitched; chains shifted in simulation on the routed block of the second pass | `scripts/scan_shift_sim.sh`, runs/full_pass3.rst, runs/full_pass4.rst |
 
 SRAM timing in every figure rests on the kit's typical-only views with a 10%
 derate, so SRAM-bound slack is an estimate.
@@ -56,20 +57,21 @@ checks, each shown failing on its bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- Placed setup timing. Five RTL passes and a setup repair at placement that
-  now finishes (a cap on the resizer's passes) took the worst placed slack
-  from -1,688 to -65.6 ps (runs/rtl_timing_pass5.rst). The worst paths left
-  are the allocator's held flag into the free index, the far banks' write hit
-  flags and the link read grant into the refill engine.
-- Size. The block is at 3.2 times the planned cell count, and 270 cells over
-  the sign-off ceiling.
-- Back end. The third full pass (runs/full_pass3.rst) ran on RTL placed
-  without setup repair. Detailed routing stopped after one iteration with
-  112,496 violations, the register clock spread after routing is 143.9 ps
-  against the plan's 30 ps, hold misses by 92 ps at FF with the hold buffers
-  capped, 446 slew violations remain, and LVS finds 4,414 shorts from the
-  router's unresolved violations. A `make signoff` that reaches its verdict
-  and runs the own scripts after it is still owed.
+- Routed timing. Six RTL passes and a setup repair at placement took the
+  worst placed slack from -1,688 to -34.0 ps (runs/rtl_timing_pass6.rst).
+  After the tree and routing the frozen RTL misses by 382 ps at SS
+  (runs/full_pass4.rst), and setup repair after the tree and after global
+  routing is still bounded to keep the pass short.
+- Size. The block is at 3.4 times the planned cell count, and 5,985 cells
+  over the sign-off ceiling after the sixth pass.
+- Back end. Detailed routing stops after one iteration (100,342 violations
+  on the frozen RTL, most of them end-of-line keep-outs on M2), the register
+  clock spread after routing is 206.6 ps against the plan's 30 ps, which
+  makes the scan shift paths into the bank output registers miss hold by up
+  to 146 ps at FF, and 217 slew violations remain. On the third pass, LVS
+  found 4,414 shorts from the router's unresolved violations. The sign-off
+  run of the fourth pass, its verdict and the own scripts after it had not
+  ended when this was written.
 
 ## Own sign-off checks
 
