@@ -49,7 +49,9 @@ derate, so SRAM-bound slack is an estimate.
 Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
 review table (`doc/design_review.rst`), the Murphi models of the queue and link
 protocol for the current pipeline (`make model`), the complete RTL at
-full size, frozen at commit c8fdd96 with the outline fixed, the self-checking
+full size, frozen at commit c8fdd96 with the outline fixed and changed since
+only for placed timing (design review rows DR6-1 to DR6-10), placed within the
+trial bound of about -45 ps (-34.0 ps, runs/rtl_timing_pass6.rst), the self-checking
 testbench with its twelve runs, a 64-channel build of the workload and a unit
 testbench of the link bank, coverage above 90%, the flow from synthesis to GDS
 and hand-off views on the designed floorplan, and the project's own sign-off
