@@ -70,8 +70,14 @@ not more hold buffers.
 Register clock latency at SS after the tree (``reports/cts_tree.txt``) runs
 from 416.9 to 552.1 ps, a spread of 135.2 ps against the plan's 30 ps, and
 182.1 ps with the global routes' parasitics. The latest registers are in the
-group that the report calls other (up to 552.1 ps after the tree), which holds
-the registers outside the named regions.
+group that the report calls other (up to 552.1 ps after the tree). A listing
+of every register's clock arrival on the tree's database (slow corner,
+placement parasitics) has 252 registers later than 500 ps, and every one of
+them is a bit of ``bank_data[255:0]``, the output register of bank 0,
+which synthesis names after its top-level net, so the report's regions miss
+it. These registers are clocked behind the bank's clock gate, and the tree builder
+did not balance that gated branch against the free ones. The same registers
+take the worst hold misses below.
 
 The router's table after its first iteration::
 
