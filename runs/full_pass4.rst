@@ -98,9 +98,30 @@ The picture of the routed block is ``runs/route_pass4.png``.
 Sign-off run
 ------------
 
-``make signoff`` went on to the hand-off views and then to ``signoff run
-signoff/patuxent_pb.toml``. The run and the project's own scripts after it
-had not ended when this record was written, so the verdict of this pass is
-not part of it. Since every stage is stamped by the content of its inputs, a
+``make signoff`` went on to the hand-off views and started ``signoff run
+signoff/patuxent_pb.toml`` at about 06:21. By 07:13 it had printed:
+
+============  =======  ==============================================================
+Check         Result   Figure or reason
+============  =======  ==============================================================
+frozen        n/a      the configuration freezes nothing
+rebuilt       n/a      no rebuilt view is listed
+lock          pass     the locked limits are unchanged
+design        pass     14 of 14
+antenna       n/a      the kit has no antenna rules
+bench         pass     16 of 16
+size          open     150,270 cells, buffers and ties aside, against the ceiling of
+                       150,000, on the pending list
+structure     pass     7 of 7
+coverage      pass     3 of 3
+equiv         pass     6 of 6
+gatesim       pass     24 of 24
+mutants       pass     2 of 2
+rtl           pass     6 of 6, 1,653 s
+============  =======  ==============================================================
+
+The layout, timing, power and IR-drop checks, the verdict and the project's
+own scripts after them had not ended when this record was written, so the
+verdict of this pass is not part of it. Since every stage is stamped by the content of its inputs, a
 ``make signoff`` on a clean checkout of commit 51767d2 with this build folder
 goes straight to the sign-off run.

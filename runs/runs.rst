@@ -43,4 +43,6 @@ Placement, 7298c76     placement     -34.0          -5.9       not run  1,231   
 Full pass 4, c8fdd96   placement     -65.6          -20        not run  1,632     no      197,436 instances, 51.3%          full_pass4.rst
 Full pass 4, c8fdd96   clock tree    -159           -128       -97.3    not run   no      3,931 hold buffers                full_pass4.rst
 Full pass 4, c8fdd96   global route  -275           -359       -132.1   77        no      186,636 cells, 24,502 um2         full_pass4.rst
+Full pass 4, c8fdd96   detail route  not timed      not timed  not run  77        100342  first iteration, 44.5 GB          full_pass4.rst
+Full pass 4, c8fdd96   final         -382           -639       -145.8   77        100342  186,636 standard cells            full_pass4.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================
