@@ -45,4 +45,11 @@ Full pass 4, c8fdd96   clock tree    -159           -128       -97.3    not run 
 Full pass 4, c8fdd96   global route  -275           -359       -132.1   77        no      186,636 cells, 24,502 um2         full_pass4.rst
 Full pass 4, c8fdd96   detail route  not timed      not timed  not run  77        100342  first iteration, 44.5 GB          full_pass4.rst
 Full pass 4, c8fdd96   final         -382           -639       -145.8   77        100342  186,636 standard cells            full_pass4.rst
+Full pass 5, 9824b7d   placement     -34.0          -5.9       not run  1,317     no      203,949 instances, 51.9%          full_pass5.rst
+Full pass 5, 9824b7d   clock tree    -210           -94        -113.4   not run   no      4,059 hold buffers                full_pass5.rst
+Full pass 5, 9824b7d   global route  -418           -475       -220.3   72        no      193,236 cells, 25,019 um2         full_pass5.rst
+Full pass 5, 9824b7d   detail route  not timed      not timed  not run  72        93730   first iteration, 45.0 GB          full_pass5.rst
+Full pass 5, 9824b7d   final         -471           -741       -217.1   72        93730   193,236 standard cells            full_pass5.rst
+Gate feed trial        clock tree    -206           -96        -46.2    not run   no      spread 59.0 ps at SS              full_pass5.rst
+Gate feed trial        global route  -433           -440       -247.2   48        no      spread 281.2 ps at SS             full_pass5.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -9,18 +9,18 @@ two 256-bit egress streams, with per-channel XOFF back to the transmitter and
 APB configuration and statistics. This repository holds its RTL, testbench,
 models, constraints, flow scripts, sign-off configuration and run records.
 
-![Routed block, fourth full pass](runs/route_pass4.png)
+![Routed block, fifth full pass](runs/route_pass5.png)
 
 The block is **not signed off**. The RTL is complete, passes its testbench
 and was frozen at commit c8fdd96; the sixth timing pass changed it after the
 freeze, each change with its placed path report as the reason, and it now
 places within 34.0 ps of the 889 ps clock at SS with ideal clocks (commit
 7298c76, runs/rtl_timing_pass6.rst). `make signoff` from a clean checkout
-of the frozen RTL rebuilt every result through detailed routing, fill,
-extraction, GDS and the hand-off views (runs/full_pass4.rst): the routed
-block misses setup by 382 ps at SS after one iteration of the router, which
-left 100,342 violations. Its sign-off run had not reached a verdict when this
-was written.
+of commit 9824b7d, which holds that RTL, rebuilt every result through
+detailed routing, fill, extraction, GDS and the hand-off views
+(runs/full_pass5.rst): the routed block misses setup by 471 ps at SS after
+one iteration of the router, which left 93,730 violations, and its register
+clock spread is 280 ps. Its sign-off run failed the IR-drop check (3.009% on VDD) and left slack, clocks, electrical, DRC, LVS and size open; its verdict line and the own scripts after it had not been printed when this was written.
 
 ## Targets and results
 
@@ -31,15 +31,15 @@ was written.
 | Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, commit 3d1cbff |
 | Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control; survivors 20 (configuration crossing), 21 (argued equivalent in tb/README.rst) and 91 (APB slave) | `signoff run --only lock,design,bench,mutants,coverage`, commit 9bf84fa |
 | Coverage | 90% of lines and branches | 99.8% of lines, 98.9% of branches | the same run, commit 9bf84fa |
-| Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | worst setup slack -34.0 ps, TNS -5.9 ns at placement (ideal clocks, setup repair), RTL of commit 7298c76; -382.2 ps after routing with extracted parasitics, frozen RTL placed at -65.6 ps | runs/rtl_timing_pass6.rst, runs/full_pass4.rst |
-| Hold at FF | no violation | -145.8 ps after routing, with one capped sweep of 3,931 hold buffers and a register clock spread of 206.6 ps, frozen RTL | runs/full_pass4.rst |
+| Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | worst setup slack -34.0 ps, TNS -5.9 ns at placement (ideal clocks, setup repair), RTL of commit 7298c76; -471.3 ps at SS and -57.6 ps at FF after routing with extracted parasitics, the same RTL (sign-off's slack check) | runs/rtl_timing_pass6.rst, runs/full_pass5.rst |
+| Hold at FF | no violation | -217.1 ps after routing, with one capped sweep of 4,059 hold buffers and a register clock spread of 280.4 ps, RTL of commit 7298c76 | runs/full_pass5.rst |
 | Size | about 50,000 cells | 168,219 cells after synthesis at `CHANNELS` = 48 (155,985 without buffers and ties, 5,985 over the sign-off ceiling of 150,000), RTL of commit 7298c76; 150,271 without buffers and ties on the frozen RTL | runs/rtl_timing_pass6.rst, runs/rtl_timing_pass5.rst |
 | Outline | 1.4 times as tall as wide, 48% utilization | fixed at RTL freeze: core 261.036 x 365.580 um, die 265.356 x 369.900 um (98,155 um2), 47.9% from the frozen netlist | doc/plan.rst (RTL freeze) |
 | Keep-out | 40 x 40 um, northeast, no cells, M1 to M3 blocked | placement and routing blockages in place, checked by `scripts/check_floorplan.tcl` and `scripts/check_targets.sh` | `make ci-flow`, runs/full_pass3.rst |
 | Pin edges | receive and XOFF west, scheduler and egress east, APB and scan south | placed by `flow/patuxent_pb/floorplan.tcl`, checked | `make ci-flow` |
-| SLVT share | at most 25% of cells | 2.5% of the routed standard cells, frozen RTL | runs/full_pass4.rst |
-| Static IR drop | at most 3% per rail | not yet judged: no sign-off run of a routed block has reached it | runs/full_pass4.rst |
-| Modes | functional and scan shift | both constrained; 16 chains of 1,353 or 1,354 flops stitched; chains shifted in simulation on the routed block of the second pass | `scripts/scan_shift_sim.sh`, runs/full_pass3.rst, runs/full_pass4.rst |
+| SLVT share | at most 25% of cells | 2.4% of the routed standard cells, RTL of commit 7298c76 | runs/full_pass5.rst |
+| Static IR drop | at most 3% per rail | VDD 3.009% (21.1 mV) at link SRAM 1, VSS within the limit, with the SRAM power at the specification's figures (an estimate) | sign-off's ir check, runs/full_pass5.rst |
+| Modes | functional and scan shift | both constrained; 16 chains of 1,369 or 1,370 flops stitched; chains shifted in simulation on the routed block of the second pass | `scripts/scan_shift_sim.sh`, runs/full_pass5.rst |
 
 SRAM timing in every figure rests on the kit's typical-only views with a 10%
 derate, so SRAM-bound slack is an estimate.
@@ -61,19 +61,23 @@ Open, each with its figure in `signoff/pending`:
 
 - Routed timing. Six RTL passes and a setup repair at placement took the
   worst placed slack from -1,688 to -34.0 ps (runs/rtl_timing_pass6.rst).
-  After the tree and routing the frozen RTL misses by 382 ps at SS
-  (runs/full_pass4.rst), and setup repair after the tree and after global
+  After the tree and routing the same RTL misses by 471 ps at SS
+  (runs/full_pass5.rst). After the tree the worst endpoint is the enable of
+  egress stream 1's output clock gate (-209.7 ps), reached 184 ps before the
+  stream's registers, and setup repair after the tree and after global
   routing is still bounded to keep the pass short.
 - Size. The block is at 3.4 times the planned cell count, and 5,985 cells
   over the sign-off ceiling after the sixth pass.
-- Back end. Detailed routing stops after one iteration (100,342 violations
-  on the frozen RTL, most of them end-of-line keep-outs on M2), the register
-  clock spread after routing is 206.6 ps against the plan's 30 ps, which
-  makes the scan shift paths into the bank output registers miss hold by up
-  to 146 ps at FF, and 217 slew violations remain. On the third pass, LVS
-  found 4,414 shorts from the router's unresolved violations. The sign-off
-  run of the fourth pass, its verdict and the own scripts after it had not
-  ended when this was written.
+- Back end. Detailed routing stops after one iteration (93,730 violations,
+  most of them end-of-line keep-outs on M2), which leaves 19 of sign-off's
+  22 DRC items failing and 3,947 shorts in LVS. The register clock spread
+  after routing is 280.4 ps against the plan's 30 ps, with bank 0's output
+  register latest, which makes the scan shift paths into the bank output
+  registers miss hold by up to 228 ps. Feeding late clock gates from higher
+  in the tree took the spread after the tree from 134.4 to 59.0 ps in a
+  trial, but it was 281.2 ps again after global routing, so the change was
+  not kept.
+  589 slew violations remain, and the static drop on VDD is 3.009%.
 
 ## Own sign-off checks
 
