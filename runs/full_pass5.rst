@@ -181,7 +181,17 @@ constrained   pass     19 of 19
 clocks        open     port skew 175.7 ps at SS against 44.5 ps (``bank_data``),
                        clock slew 99.3 ps at TT on 13 pins
 sdc           pass     23 of 23
+routing       fail     41 of 45 rule items fail on the router's unresolved
+                       violations (corner spacing on M2 to M5 among them), 13,110 s
+faults        n/a      no fault is listed
+record        error    runs/signoff.csv has no row for the block yet
 ============  =======  ==============================================================
+
+The last line::
+
+    SIGNOFF FAIL patuxent_pb (not signed off): 20 passed; failed: routing, ir, record;
+    open: size, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 Sign-off's slack equals the flow's final report at SS and FF (-471.3 and
 -57.6 ps of setup, -227.7 and -217.1 ps of hold). The worst setup path runs
@@ -193,8 +203,9 @@ The worst hold path is the scan shift path from ``segment_count[449]`` into
 What was not run
 ----------------
 
-The sign-off run had printed the results above but not yet its verdict line
-when the session's window closed, and the project's own scripts, which
-``make signoff`` runs after it, had not started. Since the ir check failed
-with no row on the pending list, the verdict of this run can only be SIGNOFF
-FAIL. The ir row has been added to the pending list since.
+The verdict line came at 18:45, after 13,110 s of the routing check. The
+project's own scripts, which ``make signoff`` runs after it, had not ended
+when this record was written, so their results are not part of it. The
+ir, routing and record misses have rows on the pending list since. The
+record check needs a run with ``--record`` whose row is committed in
+runs/signoff.csv, which has not been done.

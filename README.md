@@ -20,7 +20,7 @@ of commit 9824b7d, which holds that RTL, rebuilt every result through
 detailed routing, fill, extraction, GDS and the hand-off views
 (runs/full_pass5.rst): the routed block misses setup by 471 ps at SS after
 one iteration of the router, which left 93,730 violations, and its register
-clock spread is 280 ps. Its sign-off run failed the IR-drop check (3.009% on VDD) and left slack, clocks, electrical, DRC, LVS and size open; its verdict line and the own scripts after it had not been printed when this was written.
+clock spread is 280 ps. Its sign-off run ended in SIGNOFF FAIL: routing (the router's unresolved violations), IR drop (3.009% on VDD) and the run record failed, and slack, clocks, electrical, DRC, LVS and size are open. The own scripts after it had not ended when this was written.
 
 ## Targets and results
 
