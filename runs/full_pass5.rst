@@ -204,8 +204,13 @@ What was not run
 ----------------
 
 The verdict line came at 18:45, after 13,110 s of the routing check. The
-project's own scripts, which ``make signoff`` runs after it, had not ended
-when this record was written, so their results are not part of it. The
-ir, routing and record misses have rows on the pending list since. The
+project's own scripts then ran and ``make signoff`` ended at 19:04 with
+exit 2. ``scan_shift_sim.sh`` shifted its pattern through all 16 chains
+(``SCAN-SHIFT PASS``), ``check_targets.sh`` passed every target (aspect
+ratio 1.400, starting utilization 48.6%, keep-out, 1,255 of 1,255 pins on
+their edge, SLVT 2.39%, dequeue latency 7 for every bank and lane), and
+``xprop_sim.sh`` failed with ``XPROP FAIL: simulation stopped with status
+124``, its time-out, which has not been looked into yet. The ir, routing,
+record and xprop misses have rows on the pending list since. The
 record check needs a run with ``--record`` whose row is committed in
 runs/signoff.csv, which has not been done.

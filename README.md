@@ -20,7 +20,7 @@ of commit 9824b7d, which holds that RTL, rebuilt every result through
 detailed routing, fill, extraction, GDS and the hand-off views
 (runs/full_pass5.rst): the routed block misses setup by 471 ps at SS after
 one iteration of the router, which left 93,730 violations, and its register
-clock spread is 280 ps. Its sign-off run ended in SIGNOFF FAIL: routing (the router's unresolved violations), IR drop (3.009% on VDD) and the run record failed, and slack, clocks, electrical, DRC, LVS and size are open. The own scripts after it had not ended when this was written.
+clock spread is 280 ps. Its sign-off run ended in SIGNOFF FAIL: routing (the router's unresolved violations), IR drop (3.009% on VDD) and the run record failed, and slack, clocks, electrical, DRC, LVS and size are open. Of the own scripts after it, the scan shift simulation and the target check passed and the four-state simulation timed out.
 
 ## Targets and results
 
