@@ -626,8 +626,13 @@ root, through a chain of trunk buffers along the spine and the channel, and
 arrive 80 to 180 ps early. Delay buffers in front of each gate then bring its
 registers to the mean arrival of the ungated registers, within half a delay
 buffer. The FIFO entry gates of the egress hang on the main tree and are
-balanced the same way. The tree's leaves are sized so that no register clock
-pin sees more than 60 ps of slew at the slow corner.
+balanced the same way. The arrivals used for this balancing come from a
+global route of the block made right after the tree, with the settings of
+the global-route stage, because the placement estimate does not know on which
+layers the router will lay the tree. The router weighs each layer's
+resistance for the clock nets, which takes the leaf nets from M2 and M3 to
+M5 to M7 (runs/closure_pass2.rst). The tree's leaves are sized so that no
+register clock pin sees more than 60 ps of slew at the slow corner.
 
 Power grid
 ----------

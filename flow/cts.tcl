@@ -22,6 +22,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 report_tree $reports/cts_tree.txt
 report_stage $reports/cts_before_repair.txt
+# Tree before repair, for reading it again on global-route parasitics
+save_stage $build/6_2_cts_tree.odb
 
 # Setup at the slow corner on every failing endpoint within a bound of passes, then hold at both corners, in the functional
 # mode and with the scan enables held at 1 as in shift

@@ -8,6 +8,19 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $placement_dont_use
 
+# Weak drivers of long nets. On global-route parasitics the worst paths ran through gates under the
+# kit's slew limit on long nets (a BUFx2 driving 44 fF at 215 ps), which the placement stage's repair,
+# with the average wire of all layers, had left. So the nets are sized and buffered again against
+# that limit with every wire estimated on M2 and M3, the layers of highest resistance. The limit is
+# set in this session only, so that sign-off keeps the kit's. The same repair on global-route
+# parasitics routes the block again after each buffer, and had not ended after 40 minutes.
+set_wire_rc -signal -layers {M2 M3}
+estimate_parasitics -placement
+set_max_transition $place_max_transition [current_design]
+repair_design
+set_max_transition 320 [current_design]
+detailed_placement
+
 # Routing resources
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -17,6 +30,7 @@ foreach {layer adjustment} $layer_adjustments {
 # be read from the congestion report.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  {*}$global_route_args \
   -congestion_report_file $reports/grt_congestion.rpt -verbose
 
 # Electrical repair with margin, then setup and hold repair to completion; moved cells are routed

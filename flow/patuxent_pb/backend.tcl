@@ -37,7 +37,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_trunk_buffer BUFx12f_ASAP7_75t_L
 set clock_trunk_spacing 60.0
 set clock_root_clearance 4.0
-set clock_wire_layers {M5 M6}
+# Resistance-aware global routing puts the tree's nets on the upper layers (on the tree of the second
+# closure pass, 25 of 38 mm of the leaf nets' guides on M6 and M7 and 8 on M5, and 13 of 14 mm of
+# the other clock nets' on M6 and M7), so the tree's wires are estimated on M6 and M7
+set clock_wire_layers {M6 M7}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
 set gate_delay_buffer BUFx4_ASAP7_75t_L
@@ -65,6 +68,10 @@ set clock_regions {
 # quarter, detailed routing left half of its 119,915 first-pass violations on M2.
 set layer_adjustments {M2 0.5 M3 0.25 M4 0.0 M5 0.25 M6 0.0 M7 0.25}
 set congestion_iterations 12
+# Layer assignment weighs each layer's resistance for the clock nets and the worst 30% of the signal
+# nets. Without it the router keeps long nets and the tree's leaf nets on M2 and M3, which have two
+# to four times the resistance of M4 to M7 (runs/closure_pass2.rst).
+set global_route_args {-resistance_aware -critical_nets_percentage 30}
 set grt_hold_repair_sweeps 4
 set grt_shift_hold_sweeps 2
 set signal_layers M2-M7

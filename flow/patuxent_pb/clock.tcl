@@ -122,6 +122,15 @@ clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list $clock_buffers -
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 
+# The branches are balanced on global-route parasitics, with the global route of the next stage.
+# After the tree of the first closure pass the register spread was 39.8 ps on the placement estimate
+# and 200.9 ps on global-route parasitics, with the bank registers 90 ps early (runs/closure_pass1.rst).
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_iterations $congestion_iterations -allow_congestion {*}$global_route_args
+
 # The clock gate above a clock net, or none
 proc clock_gate_of {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -149,7 +158,7 @@ proc register_clock_pins {} {
 proc branch_means {} {
   set ::gate_cache {}
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   sta::worst_slack_cmd max
   set sums {}
   foreach pin [register_clock_pins] {
@@ -171,6 +180,7 @@ for {set round 0} {$round < $gate_balance_rounds} {incr round} {
   set means [branch_means]
   set ungated [dict get $means ungated]
   set added 0
+  global_route -start_incremental
   dict for {gate mean} $means {
     if {$gate eq "ungated"} continue
     set early [expr {$ungated - $mean}]
@@ -193,6 +203,7 @@ for {set round 0} {$round < $gate_balance_rounds} {incr round} {
     }
     incr added
   }
+  global_route -end_incremental -allow_congestion
   if {!$added} break
 }
 
@@ -244,7 +255,7 @@ dict for {sram members} $groups {
 # Leaves sized for slew: the driver of any register clock pin over the target at the slow corner
 # takes the next larger buffer of the tree's list
 for {set round 0} {$round < 3} {incr round} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   set slow_drivers {}
   foreach pin [register_clock_pins] {
     if {[get_property $pin slew_max] <= $clock_slew_target} continue
@@ -253,6 +264,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$driver ne "NULL"} { dict set slow_drivers [[$driver getInst] getName] 1 }
   }
   set resized 0
+  global_route -start_incremental
   foreach name [dict keys $slow_drivers] {
     set inst [$block findInst $name]
     set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
@@ -260,6 +272,7 @@ for {set round 0} {$round < 3} {incr round} {
     $inst swapMaster [$db findMaster [lindex $clock_buffers [expr {$index + 1}]]]
     incr resized
   }
+  global_route -end_incremental -allow_congestion
   puts [format "leaf sizing round %d: %d drivers over %d ps, %d resized" $round [dict size $slow_drivers] $clock_slew_target $resized]
   if {!$resized} break
 }
