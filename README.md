@@ -38,6 +38,18 @@ of 39.8 ps, but on global-route parasitics setup fell to -408.8 ps with 175
 overflow left, so the router was not started. No sign-off figure of this
 README comes from it.
 
+The second closure pass (runs/closure_pass2.rst) balances the tree on a global
+route made in the tree stage, and routes globally with the router's
+resistance-aware layer assignment, which lifts the tree's leaf nets and the
+critical nets from M2 and M3 to M5 to M7. On the same placement, the tree
+before repair reads -259.9 ps of setup and a register spread of 66.9 ps on
+global-route parasitics, against -390.9 ps and 125.1 ps with the first pass's
+settings. The global-route stage of the first trial of this pass (a tree
+balanced before the resistance-aware route) started its setup repair at -252.9
+ps with 169 overflow and reached -191.6 ps (runs/closure_pass2.rst), far from
+the 5% of the period at which detailed routing may start. The router was not
+started.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -82,16 +94,20 @@ Open, each with its figure in `signoff/pending`:
   at SS. The closure pass has removed its two causes (an unrepaired weak
   gate in the ingress lookup, and the crossbar select, now registered in the
   banks) and is at -91.5 ps after the tree, on the link-follow loop across
-  the link cluster, which the spread placement lengthened, and at -408.8 ps
-  on global-route parasitics. Two causes of that step are known: global
-  routing puts the tree's leaf nets on M2 and M3 while the tree was balanced
-  with its wires on M5 and M6 (register spread 200.9 ps on global-route
-  parasitics against 39.8 ps on the estimate), and long nets near the banks
-  hang on weak gates that the repair at global routing does not reach.
+  the link cluster, which the spread placement lengthened. On global-route
+  parasitics the tree of the second closure pass reads -259.9 ps before
+  repair (-390.9 ps with the first pass's settings). What is left is clock
+  skew (a spread of 66.9 ps, about 55 ps on the worst path) and long logic
+  paths of 1,000 ps and more at global routing, between the link write queues,
+  the queue manager and the walk engines, with weak gates on long nets.
+  The setup repair at global routing gains about 60 ps in 150 passes on
+  the worst tenth of the endpoints and then loses 30 ps of it again while it
+  takes the rest of its share one pass each (-252.9, -191.6, -221.9 ps).
 - Clock. After routing the register spread was 115.0 ps and 12 clock pins saw
-  over 60 ps of slew at TT; the bank branches were 35 to 50 ps late. In the
-  closure pass the spread is 39.8 ps after the tree, with the bank registers
-  balanced; its routed figures are not yet known.
+  over 60 ps of slew at TT; the bank branches were 35 to 50 ps late. On
+  global-route parasitics the tree of the second closure pass spreads 66.9 ps
+  at SS, with the bank registers about 30 ps later than the mean; its routed
+  figures are not yet known.
 - Back end. Detailed routing ran one iteration on the routed layouts so far;
   routing, DRC and LVS have not been judged on a finished route. 252 slew
   violations and one capacitance violation remain on that layout, and the
