@@ -98,7 +98,7 @@ The tree built for the resistance-aware route
 
 The tree stage then ran again from the same stitched database with the
 tree's wires estimated on M6 and M7 and the balancing on the
-resistance-aware route (``make cts THREADS=6``). The bank gates came out
+resistance-aware route (``make cts THREADS=6``), with the commands of commit 45eed2a, whose two comment lines were written while it ran. The bank gates came out
 132 to 265 ps early after the tree builder and within 5.5 ps late and
 17.0 ps early after three rounds. No leaf driver was over 60 ps of clock
 slew. Probe 5 routed its saved tree database with the flow's settings:
@@ -128,6 +128,16 @@ over the kit's limit, which the stage's electrical repair fixes::
     1354.6  _176596_/Y (OR3x1), 27.7 fF, 360.0 ps slew
     1612.5  refill_read_address[16]/D
      477.7  capture clock (early), -259.9 slack
+
+The stage then repaired the tree on the placement estimate, with the
+tree's wires on M6 and M7, in 77 minutes (12:01 to 13:18 on six threads,
+against 125 minutes for the first trial on eight): setup from -143.2 to
+-86.8 ps at SS, worst again on the link-follow loop into link SRAM 4's read
+address, and hold to +19.6 ps at SS and +10.0 ps at FF with 12,453 hold
+buffers (18,373 in the first trial, 12,866 in the first pass). On that
+estimate the register spread reads 106.8 ps, because the estimate rates the
+main tree faster than global routing does, where the gated branches were
+balanced.
 
 Overflow east of the link cluster
 ---------------------------------
@@ -188,8 +198,33 @@ Best during the repair          -282.8 ps           -191.6 ps
 
 As in the first pass, the setup repair gains in its first passes and then
 gives part of it back while it takes the rest of its share one pass each.
-The stage was still repairing when this record was written, so its final
-figures, its hold repair and its run time are not known.
+It ended at -216.1 ps. Hold repair on global-route parasitics then took
+about 30 minutes for 984 endpoints. The stage ran 80 minutes (12:46 to
+14:06, eight threads) and ended at -218.1 ps and -308 ns of setup at SS,
+hold +15.5 ps at SS and +7.8 ps at FF, 19,692 hold buffers, 20 slew misses,
+3.8% SLVT and a register spread of 76.2 ps at SS and 84.1 ps at FF.
+
+The same stage then ran on the second build's tree (estimated on M6 and M7,
+balanced on the resistance-aware route), started by hand with the stage's
+script on the repaired tree database::
+
+    Total  12438300  4707213  37.84%  6 / 10 / 150
+       0* | ... | -214.578 | -270417.8 | -298883.0 | 5953 | u_dequeue.gen_lane\[1\].u_walk_engine.tail_bytes\[3\]
+     150* | ... | -142.396 | -250763.2 | -272651.4 | 5953 | refill_read_address\[12\]
+     final| ... | -135.158 | -223258.8 | -225091.4 | 5653 | u_dequeue.gen_lane\[1\].u_walk_engine.tail_bytes\[3\]
+
+==============================  ============  ===========  ============
+Global-route stage, SS          first pass    first trial  second build
+==============================  ============  ===========  ============
+Overflow after the route        175           169          150
+Setup before its repair         -408.8 ps     -252.9 ps    -214.6 ps
+Total before its repair         -659 ns       -410 ns      -299 ns
+Setup after its setup repair    -404.7 ps     -216.1 ps    -135.2 ps
+Total after its setup repair    not kept      -304 ns      -225 ns
+==============================  ============  ===========  ============
+
+Its hold repair (2,096 endpoints) was still running when this record was
+written, so the second build has no final stage figure.
 
 Run times
 ---------
@@ -207,7 +242,8 @@ Not run
 -------
 
 Detailed routing, the ECO and final stages, the views and sign-off were not
-run in this pass. The tree stage of the second build (tree on M6 and M7)
-was still in its repair when this record was written, so it has no
-global-route stage. Whether more congestion iterations clear the overflow
-under link SRAM 3 was not found out.
+run in this pass: the best setup at global routing, -135.2 ps, is three
+times the 5% of the period at which the router may start, and 150 overflow
+is left. A probe of the second build's tree with 50 congestion iterations
+in place of 12 was still running when this record was written, so whether
+more iterations clear the overflow under link SRAM 3 is not known.

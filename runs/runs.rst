@@ -64,7 +64,9 @@ Closure 1, 61f543e     placement     -80.2          -26        not run  2,851   
 Closure 1, 61f543e     clock tree    -91.5          -108       +10.0    not run   no      12,866 hold buffers, 39.8 ps      closure_pass1.rst
 Closure 1, 61f543e     global route  -408.8 first   -659       not run  175       no      before repair, stage unfinished   closure_pass1.rst
 Closure 2 trial        clock tree    -102.7         -166       +10.0    not run   no      18,373 hold buffers, 93.0 ps      closure_pass2.rst
-Closure 2 trial        global route  -252.9 first   -410       not run  169       no      repair best -191.6, unfinished    closure_pass2.rst
+Closure 2 trial        global route  -218.1         -308       +7.8     169       no      19,692 hold buffers, 76.2 ps      closure_pass2.rst
+Closure 2, 45eed2a     clock tree    -86.8          -118       +10.0    not run   no      12,453 hold buffers               closure_pass2.rst
+Closure 2, 45eed2a     global route  -135.2         -225       not run  150       no      setup repair only, unfinished     closure_pass2.rst
 Closure 2 probe 1      global route  -390.9 first   -793       -94.2    not kept  no      tree before repair, 125.1 ps      closure_pass2.rst
 Closure 2 probe 3      global route  -323.2 first   -434       -119.6   181       no      resistance-aware, 89.7 ps         closure_pass2.rst
 Closure 2 probe 5      global route  -259.9 first   -460       -78.5    143       no      tree on M6/M7, 66.9 ps            closure_pass2.rst

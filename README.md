@@ -44,11 +44,10 @@ resistance-aware layer assignment, which lifts the tree's leaf nets and the
 critical nets from M2 and M3 to M5 to M7. On the same placement, the tree
 before repair reads -259.9 ps of setup and a register spread of 66.9 ps on
 global-route parasitics, against -390.9 ps and 125.1 ps with the first pass's
-settings. The global-route stage of the first trial of this pass (a tree
-balanced before the resistance-aware route) started its setup repair at -252.9
-ps with 169 overflow and reached -191.6 ps (runs/closure_pass2.rst), far from
-the 5% of the period at which detailed routing may start. The router was not
-started.
+settings. Its global-route stage starts its setup repair at -214.6 ps with 150
+overflow (the first pass: -408.8 ps, 175) and ends it at -135.2 ps, three
+times the 5% of the period at which detailed routing may start, so the router
+was not started.
 
 ## Targets and results
 
@@ -94,15 +93,14 @@ Open, each with its figure in `signoff/pending`:
   at SS. The closure pass has removed its two causes (an unrepaired weak
   gate in the ingress lookup, and the crossbar select, now registered in the
   banks) and is at -91.5 ps after the tree, on the link-follow loop across
-  the link cluster, which the spread placement lengthened. On global-route
-  parasitics the tree of the second closure pass reads -259.9 ps before
-  repair (-390.9 ps with the first pass's settings). What is left is clock
-  skew (a spread of 66.9 ps, about 55 ps on the worst path) and long logic
-  paths of 1,000 ps and more at global routing, between the link write queues,
-  the queue manager and the walk engines, with weak gates on long nets.
-  The setup repair at global routing gains about 60 ps in 150 passes on
-  the worst tenth of the endpoints and then loses 30 ps of it again while it
-  takes the rest of its share one pass each (-252.9, -191.6, -221.9 ps).
+  the link cluster, which the spread placement lengthened. At global routing
+  the second closure pass reaches -135.2 ps after its setup repair
+  (-214.6 ps before it). What is left is clock skew (a spread of 66.9 ps on
+  the tree before repair, about 55 ps on its worst path) and long logic
+  paths of 1,000 ps and more at global routing between the link write
+  queues, the queue manager and the walk engines. The setup repair at global
+  routing gains about 70 ps in 150 passes on the worst tenth of the
+  endpoints and little after that.
 - Clock. After routing the register spread was 115.0 ps and 12 clock pins saw
   over 60 ps of slew at TT; the bank branches were 35 to 50 ps late. On
   global-route parasitics the tree of the second closure pass spreads 66.9 ps
