@@ -89,6 +89,15 @@ foreach row [$block getRows] {
 }
 puts "Taps added to untapped rows: $added"
 
+# Soft blockages of the block's floorplan, after the taps so that no row loses its tap
+set soft_blockages [expr {[info exists soft_blockages] ? $soft_blockages : {}}]
+foreach area $soft_blockages {
+  lassign [lmap value $area { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  puts [format "soft placement blockage %.2f %.2f %.2f %.2f um" {*}$area]
+}
+
 # Utilization: cells, taps and macros over the core, flops at scan size
 set tap_total 0.0
 foreach inst [$block getInsts] {

@@ -95,6 +95,26 @@ foreach bank [lsort -integer [dict keys $link_rams]] {
   place_sram [dict get $link_rams $bank {}] $x $y $orient
 }
 
+# Routing room around the south link row. Nets from the south spine to the logic east of the
+# cluster climb past the row's southeast corner, where the SRAMs leave only M5 to M7, and the
+# placer packed cells against the row's edges, so global routing overflowed over link SRAM 3's
+# lower corner (runs/closure_pass3.rst). Soft blockages keep global placement out of a band below
+# the row and a band along its east side, while the resizer and the legalizer may still use them.
+# They are made once the taps are in.
+set cluster_x1 $cluster_x0
+set south_link_y0 $core_y1
+set south_link_y1 $core_y0
+foreach bank {0 1 2 3} {
+  set box [[dict get $link_rams $bank {}] getBBox]
+  set cluster_x1 [expr {max($cluster_x1, [$box xMax] / double($dbu))}]
+  set south_link_y0 [expr {min($south_link_y0, [$box yMin] / double($dbu))}]
+  set south_link_y1 [expr {max($south_link_y1, [$box yMax] / double($dbu))}]
+}
+set band_x1 [expr {$cluster_x1 + $link_band_height}]
+set soft_blockages [list \
+  [list $cluster_x0 [expr {$south_link_y0 - $link_band_height}] $band_x1 $south_link_y0] \
+  [list $cluster_x1 $south_link_y0 $band_x1 $south_link_y1]]
+
 # Keep-out for the process monitor: no rows, cells or M1-M3 wires
 odb::dbBlockage_create $block [expr {round($keepout_x0 * $dbu)}] [expr {round($keepout_y0 * $dbu)}] \
   [expr {round($die_x1 * $dbu)}] [expr {round($die_y1 * $dbu)}]

@@ -23,6 +23,7 @@ set bank_channel 12.0
 set south_gap 20.0
 set link_channel 10.0
 set link_row_gap 10.0
+set link_band_height 5.4
 set keepout_size 40.0
 set keepout_clearance 5.0
 set macro_halo {1.08 0.54}
