@@ -7,8 +7,12 @@ spine between them carries the two 256-bit write buses from the receive pins
 on the west edge and the read crossbar to the egress pins on the east edge.
 The link SRAMs form a cluster in the middle of the spine, with the queue
 manager and the walks beside them. The floorplan below is the one built and
-routed at commit f1bc827 (RTL of commit 565ca1e). The block is not signed
-off, and its open items are listed at the end.
+routed at commit f1bc827 (RTL of commit 565ca1e), the latest routed layout.
+The floorplan script has not changed since, so the outline, the SRAM places,
+the pins and the keep-out are still what the flow builds. Placement, the power
+grid, the clock tree and the crossbar select flags have changed, and where a
+figure of that layout no longer describes the current flow, the section says
+so. The block is not signed off, and its open items are listed at the end.
 
 Unless a section names another run, the coordinates and counts come from
 ``scripts/floorplan_report.tcl`` on the final database of commit f1bc827
@@ -45,8 +49,8 @@ because the west and east edges take the two receive lanes and the two
 egress streams, over 1,100 pins between them. The target check
 (``scripts/check_targets.sh``) measured 48.6% on the scan database of the
 f1bc827 build, which holds the netlist at scan size with its taps and SRAMs
-before any repair. With the repair buffers and the clock tree the routed
-block is at 53.1% without fill.
+before any repair. With its repair buffers and clock tree the routed block
+of that build is at 53.1% without fill.
 
 Bank rows
 ---------
@@ -77,14 +81,18 @@ to 113.24), which takes the south pins and the clock entry. The north row
 ends at x = 184.23, 41.1 um west of the keep-out.
 
 The channel holds the bank's write select, its 256 read output registers,
-their clock gate and the gate's enable flop. Its width is set by wiring, not
-by cells. The flow fixes the output registers and the gate in the channel
-before global placement, each register in the free row nearest its SRAM's
-read data pin, because the placer otherwise pulls the registers toward the
-crossbar and the gated clock branch ends up far from its sinks. The
-registers are released again after global placement, so that timing repair
-can resize them and the legalizer can move them by a few sites. The gates
-stay fixed.
+their clock gate, the gate's enable flop and the bank's two crossbar select
+flags, one for each stream. Its width is set by wiring, not by cells. The
+flow fixes the output registers and the gate in the channel before global
+placement, each register in the free row nearest its SRAM's read data pin,
+because the placer otherwise pulls the registers toward the crossbar and the
+gated clock branch ends up far from its sinks. The select flags go in the
+rows just above and below the gate, because each of them drives a select
+gate beside every register of the bank. Registers and flags are released
+again after global placement, so that timing repair can resize them and the
+legalizer can move them by a few sites. The gates stay fixed. In the layout
+of commit f1bc827 the select flags were still registered in the egress
+streams (see Bank read path).
 
 Spine
 -----
@@ -99,7 +107,8 @@ logic sit.
 
 Synthesis keeps the hierarchy only in the register names, so we locate the
 units by their flops. The table gives where the middle 80% of each unit's
-flops lie.
+flops lie on the placement of commit f1bc827, which packed the spine to a
+target density of 0.60.
 
 ==============  =====  ================  ================  =========================================
 Unit            Flops  x, 10% to 90%     y, 10% to 90%     Where
@@ -122,6 +131,13 @@ write control flops beside them. The egress strip is the part of the core
 east of the bank rows, from x = 204.26 by the south row and from x = 184.23
 by the north row, below the keep-out. It holds the crossbar registers, the
 FIFOs and the output registers next to the east pins.
+
+Global placement now targets a density of 0.50 and leaves one site of
+padding right of every cell. The router's first iteration on the layout of
+commit f1bc827 left nine tenths of its 89,484 violations in the packed
+spine, mostly on M2, while rows along the bank rows stayed empty. The new
+settings spread the spine logic over those rows (run record Closure pass 1,
+Placement). The table above has not been made again on that placement.
 
 Pins
 ----
@@ -154,59 +170,113 @@ northeast corner (x = 225.356 to 265.356, y = 329.900 to 369.900). It has no
 rows, a placement blockage and routing blockages on M1 to M3, so it contains
 no cell of the block. ``scripts/keepout_wires.py`` on the final DEF of the
 same build found no signal wire of the block inside it on any layer. The
-power grid does cross it, with straps and vias on M5 to M9 (112 on M5, 63 on
-M6, 17 on M7, 7 on M8 and 2 on M9, counted as routing statements of the DEF).
-The east pins stop at y = 327.61, 2.3 um below it.
+power grid of that layout does cross it, with straps and vias on M5 to M9
+(112 on M5, 63 on M6, 17 on M7, 7 on M8 and 2 on M9, counted as routing
+statements of the DEF). The current grid has its M8 and M9 straps at half
+that pitch, and its wires in the keep-out have not been counted. The east
+pins stop at y = 327.61, 2.3 um below it.
 
 Power grid
 ----------
 
-The grid is one VDD and VSS pair for the whole block, SRAMs included:
+The grid is one VDD and VSS pair for the whole block, SRAMs included. The
+flow builds it with these layers (``flow/patuxent_pb/pdn.tcl``):
 
-=====  =====================================  =============
-Layer  Shape                                  Pitch per net
-=====  =====================================  =============
-M1     Rails on the cell rows, 0.018 um wide  0.54 um
-M2     Rails on the cell rows, 0.018 um wide  0.54 um
-M5     Vertical straps, 0.12 um wide          5.4 um
-M6     Horizontal straps, 0.288 um wide       5.4 um
-M7     Vertical straps, 0.544 um wide         10.8 um
-M8     Horizontal straps, 1.6 um wide         21.6 um
-M9     Vertical straps, 1.6 um wide           21.6 um
-=====  =====================================  =============
+=====================  =====================================  =============
+Layer                  Shape                                  Pitch per net
+=====================  =====================================  =============
+M1                     Rails on the cell rows, 0.018 um wide  0.54 um
+M2                     Rails on the cell rows, 0.018 um wide  0.54 um
+M5                     Vertical straps, 0.12 um wide          5.4 um
+M5 over link SRAMs     Vertical straps, 0.12 um wide          1.35 um
+M6                     Horizontal straps, 0.288 um wide       5.4 um
+M7                     Vertical straps, 0.544 um wide         10.8 um
+M8                     Horizontal straps, 1.6 um wide         10.8 um
+M9                     Vertical straps, 1.6 um wide           10.8 um
+=====================  =====================================  =============
 
-The M5 straps cross the SRAMs and reach their M4 supply rails through vias.
-The M9 straps are the block's supply pins: 12 for VDD and 12 for VSS, each
-running the full core height (y = 2.151 to 367.749). Sign-off's grid check
-found both nets fed and every pin and shape connected. The static drop and
-the block's supply connections are covered in the integration notes
-(Patuxent-PB integration notes, Supplies).
+The core's M5 straps cross the data SRAMs and reach their M4 supply rails
+through vias. A link SRAM is only 8.4 um wide, so the core's M5 straps
+cross it only once or twice for each net. Each link SRAM therefore has a
+grid of its own with four times as many M5 straps, connected to its M4
+supply pins and to M6.
+The M9 straps are the block's supply pins.
 
-The flow has since changed the grid for the next layout: the M8 and M9 straps
-are at 10.8 um, so there are about twice as many supply pins, and the link
-SRAMs get M5 straps of their own at 1.35 um, since one of them is only 8.4 um
-wide. On the routed layout of commit f1bc827 that grid cuts the worst VDD
-drop from 21.3 to 12.7 mV in the project's own grid comparison
-(runs/power_grid.rst); no layout with it has been routed yet.
+The layout of commit f1bc827 was built with the older grid, which had the M8
+and M9 straps at 21.6 um and no grid over the link SRAMs. Its M9 straps are
+12 for VDD and 12 for VSS, each running the full core height (y = 2.151 to
+367.749), and sign-off's grid check found both nets fed and every pin and
+shape connected. The current grid has about twice as many M9 straps.
+
+No layout with the current grid has been routed, so sign-off has not judged
+its drop. The project's own grid comparison built both grids on the routed
+database of commit f1bc827 and solved them with a flat input activity of 0.2
+and the SRAMs at the specification's power (run record Power grid over the
+link cluster, Trials). Its figures compare the grids and are estimates, not
+sign-off figures. For the older grid it comes within 0.2 mV of sign-off's
+21.1 mV.
+
+===================================  ===============
+Grid, on the layout of f1bc827       Worst VDD drop
+===================================  ===============
+Older grid, as built                 21.3 mV (3.04%)
+Current grid                         12.7 mV (1.82%)
+===================================  ===============
+
+Sign-off's drop figures and the block's supply connections are covered in
+the integration notes (Patuxent-PB integration notes, Supplies).
 
 Clock
 -----
 
 ``clk`` enters at the south gap (x = 97.0) and runs north through two
 ``BUFx12f`` trunk buffers to a ``BUFx16f`` root at (97.0, 142.3), 4 um below
-the link cluster. The tree is built from the root, and each clock gate (the
-eight bank gates and the 16 egress FIFO gates) drives a subtree of its own.
-Because the tree builder does not balance the gated subtrees against the
-rest, the flow puts a delay buffer in front of a gate whose registers arrive
-early. In this build that applied to the FIFO gates that were about 40 ps
-early, and to none of the bank gates, whose branches came out 34 to 50 ps
-late. Each SRAM clock pin gets its own leaf buffer, a copy of the nearest
-leaf that drives ungated registers, so the SRAMs sit on the register tree
-without a gate. ``pclk`` has a small tree of its own in the south gap, where
-the APB registers are placed.
+the link cluster. The eight bank clock gates branch off at the root's input,
+ahead of the root. Each is fed through a chain of ``BUFx12f`` buffers, about
+one per 60 um, that runs along the spine and then along its bank channel
+(three to five buffers over 149 to 280 um, run record Closure pass 1, Bank
+clock branches). The tree builder then builds the tree below the root and
+below each clock gate (the eight bank gates and the 16 egress FIFO gates).
+``pclk`` has a small tree of its own in the south gap, where the APB
+registers are placed.
 
-The flow's final report of commit f1bc827, with extracted parasitics, gives
-these insertion delays from the ``clk`` pin:
+The tree builder does not balance the gated subtrees against the rest. So
+the flow routes the block globally right after the tree, with the settings
+of the global-route stage, and puts ``BUFx4`` delay buffers in front of
+every gate whose registers arrive early, as many in each round as fit in the
+difference, for up to five rounds. A bank gate starts early because it
+branches off ahead of the root, so its branch can be delayed to the rest. The arrivals come from global-route parasitics because the placement
+estimate does not know on which layers the router lays the tree. The router
+weighs each layer's resistance for the clock nets and the worst 30% of the
+signal nets, which lifts the leaf nets from M2 and M3 to M5 to M7, and the
+tree's wires are estimated on M6 and M7 to match (run record Closure pass 2,
+Resistance-aware global routing). Each SRAM clock pin gets its own leaf
+buffer, a copy of the nearest leaf that drives ungated registers, so the
+SRAMs sit on the register tree without a gate. Last, every leaf that drives
+a register clock pin at more than 60 ps of slew at the slow corner takes the
+next larger buffer.
+
+No layout with this tree has been routed. Its figures so far come from the
+tree stage of commit 45eed2a on the placement of commit 61f543e, and from
+the global-route stage of the third closure pass on that tree. None of them
+is a sign-off figure.
+
+==============================================  ============================  =======================
+Figure, at SS unless noted                      Value                         Run record
+==============================================  ============================  =======================
+Bank gates after the tree builder               132 to 265 ps early           Closure pass 2
+Bank gates after balancing                      5.5 ps late to 17.0 ps early  Closure pass 2
+Leaf drivers over 60 ps of clock slew           none                          Closure pass 2
+Register spread on global route, before repair  66.9 ps                       Closure pass 2, probe 5
+Register spread at the end of global routing    71.1 ps, 56.0 ps at FF        Closure pass 3
+==============================================  ============================  =======================
+
+The layout of commit f1bc827 has the older tree. Its bank gates hung on
+leaves of the main tree, and the balancing added one delay buffer a round on
+the placement estimate. The FIFO gates came out about 40 ps early and were
+delayed, but the bank branches came out 34 to 50 ps late, which added delay
+cannot correct. The flow's final report of that layout, with extracted
+parasitics, gives these insertion delays from the ``clk`` pin:
 
 ======  ==========  ==========  ==========  ===============
 Corner  Minimum     Mean        Maximum     Register spread
@@ -215,17 +285,9 @@ SS      456.7 ps    489.6 ps    571.7 ps    115.0 ps
 FF      294.0 ps    321.7 ps    398.5 ps    104.4 ps
 ======  ==========  ==========  ==========  ===============
 
-The plan's target for the spread is 30 ps, so the tree is one of the open
-items. The late bank branches set it, since the gate balancing can only
-delay early gates. Sign-off's clock check also finds a clock slew of 123.9
-ps at TT on 12 pins against 60 ps.
-
-The flow now branches the eight bank gates off at the root's input, ahead of
-the root, through trunk buffers along the spine and the channel, so that they
-start early and the balancing can delay them to the rest. After the tree of
-the closure pass the bank registers arrive at 492.7 to 518.6 ps at SS and the
-register spread is 39.8 ps (runs/closure_pass1.rst); that layout is not yet
-routed.
+The plan's target for the spread is 30 ps. On that layout the late bank
+branches set the spread. Sign-off's clock check on that layout also finds a clock slew of
+123.9 ps at TT on 12 pins against 60 ps, from before the leaves were sized.
 
 Bank read path
 --------------
@@ -233,10 +295,14 @@ Bank read path
 A read takes the same register stages in every bank. The SRAM is read at
 edge 4, the bank's output register in its channel captures at edge 5, and
 the crossbar register of the stream in the egress strip captures at edge 6.
-The table gives, for each bank and stream, the dequeue latency and the
-routed setup slack at SS of the two read path stages of that bank.
+The stream's select flag for the bank is registered twice, at the SRAM read
+edge and with the output register. Since commit 5a4baac the bank does this
+beside its output register. The RTL of the layout of commit f1bc827 did it
+in the egress stream, at the same edges.
 
-The latency is from the testbench's latency run (``make sim
+The table gives, for each bank and stream, the dequeue latency and the
+routed setup slack at SS of the two read path stages of that bank. The
+latency is from the testbench's latency run (``make sim
 SIM_TESTS=latency``) at commit 95054a3, whose RTL is that of commit 565ca1e,
 counted in edges from the accepted request to the launch of the first beat.
 The run passed and printed its table of banks and lanes, the lane being the
@@ -272,8 +338,14 @@ problem. Bank 0's register is clocked 146 ps after the crossbar register,
 because its gated branch is late, and the data passes the first crossbar
 gates beside the bank and then five repeaters (about 310 ps) on its way to
 the egress strip. The crossbar register's own worst path is its select from
-``bank_select``, which misses by 391.5 ps in the flow's final report, so
-both must close before the crossbar meets timing.
+``bank_select``, which misses by 391.5 ps in the flow's final report.
+
+The current flow changes both causes. The select flags are registered in the
+banks and fixed beside the clock gate, which took the crossbar class from
++171.8 to +198.3 ps at placement with ideal clocks (run record Closure
+pass 1, Crossbar select), and the bank gates branch off ahead of the root
+(see Clock). The table has not been made again, since no layout of the
+current flow has been routed.
 
 To regenerate the table on a new layout, run the latency bench and the
 script (it reads ``SLACK_DB``, ``SLACK_SPEF`` and ``SLACK_SDC`` if given)::
@@ -326,8 +398,13 @@ Specification's SRAM power     96.0 mW                      96.0 mW
 Total                          279.7 mW     83.4 mW         196.3 mW
 =============================  ===========  ==============  ===========
 
-The standard cells draw 83.4 mW against the plan's estimate of 50 mW. The SRAM figures rest on the kit's abstract views
-and on the stated figures, so the SRAM power and the total are estimates.
+The standard cells draw 83.4 mW against the plan's estimate of 50 mW. The
+SRAM figures rest on the kit's abstract views and on the stated figures, so
+the SRAM power and the total are estimates. The layout had 1.58% SLVT cells
+in the target check. The current flow swaps the failing paths to SLVT before
+the setup repair at global routing (15.6% of the cells at the end of that
+stage, run record Closure pass 3, Global-route stage) and builds another
+clock tree, and no power figure exists for it.
 
 Status
 ------
@@ -340,3 +417,11 @@ fifth full pass's failures). The misses that touch the floorplan are the
 crossbar stage above, the late bank branches of the clock, the scan shift
 hold paths into the bank output registers (-72.6 ps at FF), and the static
 drop on VDD of 3.0097% at link SRAM 1 against the specification's 3%.
+
+The current flow acts on each of them: the select flags sit in the banks,
+the bank gates branch off ahead of the root, hold is repaired in the shift
+mode as well, and the grid is denser. None of these has been judged on a
+routed layout. The third closure pass took the current flow through global
+routing, with setup at -129.7 ps at SS at the end of that stage, and started
+the router, which had not ended when its record was written (run record
+Closure pass 3).

@@ -3,12 +3,14 @@ Patuxent-PB integration notes
 
 Patuxent-PB is delivered as one hard block of 265.356 x 369.900 um with a
 single VDD and VSS pair, two clocks (``clk`` at 1.125 GHz and ``pclk`` at
-100 MHz), 1,255 signal pins on the west, east and south edges, and 24 supply
-straps on M9. The chip carries four instances of it. The figures are for
-the layout of commit f1bc827 (RTL of commit 565ca1e), which is not signed
-off (see Status). The floorplan itself is described in the Patuxent-PB
-floorplan, and the behaviour at the ports in the Patuxent-PB interface
-specification.
+100 MHz), 1,255 signal pins on the west, east and south edges, and its
+supply pins as straps on M9. The chip carries four instances of it. The
+figures are for the layout of commit f1bc827 (RTL of commit 565ca1e), which
+is not signed off (see Status). The power grid, the clock tree, the repair
+steps and the hand-off views have changed since, and where that changes what
+the chip sees, the section says so. The floorplan itself is described in the
+Patuxent-PB floorplan, and the behaviour at the ports in the Patuxent-PB
+interface specification.
 
 Ports and budgets
 -----------------
@@ -19,10 +21,12 @@ and the FIFO pop in the cycle it arrives. The budget is the part of the
 cycle that belongs to the chip, which is the input delay before an input
 pin and the output delay after an output pin. It is counted from the
 block's own clock at its port registers, whose mean arrival at SS is
-456.5 ps after the ``clk`` pin (see Clocks). The block was built with a ``BUFx2`` driving
-every input and 5 fF on every output, so a longer chip wire needs a buffer
-near the pin. Pin edges, layers and spans are from
-``scripts/floorplan_report.tcl`` on the final database.
+456.5 ps after the ``clk`` pin on that layout (see Clocks). The block was
+built with a ``BUFx2`` driving every input and 5 fF on every output, so a
+longer chip wire needs a buffer near the pin. Pin edges, layers and spans
+are from ``scripts/floorplan_report.tcl`` on the final database. The
+floorplan script has not changed since, so a layout of the current flow
+has the same pins.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +117,20 @@ interface specification gives in Receive and framing, Dequeue requests and
 Flow control. The RTL was also run at 64 channels in the testbench
 (``make sim64``), but no layout at 64 channels exists.
 
-The hand-off views come from the same build (``make views``): a LEF
-abstract and Liberty timing models at SS and FF, made with the flow's own
-extraction. There is no TT view.
+``make handoff`` (the same as ``make views``) puts every hand-off view in
+``build/patuxent_pb/views``: the GDS, the LEF abstract, Liberty timing models
+at SS, FF and TT, the netlist with and without supply pins, SPEF for each
+corner and the constraints of both modes. The kit's extraction rules hold
+one corner, so both SPEF files come from one extraction and the TT model
+reads the slow one. The models are written without the constraints'
+derates, so the chip's STA must add its own on-chip variation. The two SRAMs
+are empty cells in the GDS, because the kit ships no layout for them.
+``make check-views`` reads each view back in a fresh tool. On the views of
+the layout of commit f1bc827 the LEF, both netlists, the SPEF with both
+modes' constraints and the GDS agree with the layout, but the Liberty check
+fails at ``eg1_data[7]``, where the models are 11.5 to 13.3 ps faster than
+the block's timing of the same path (run record Hand-off views and their
+read-back).
 
 Clocks
 ------
@@ -147,10 +162,16 @@ FF      300.5 ps    57.1 ps
 ======  ==========  ==========
 
 Over all registers the ``clk`` insertion delay at SS runs from 456.7 to
-571.7 ps in the flow's final report. The chip's clock to the registers that
-talk to the block must be balanced against these arrivals, not against the
-``clk`` pin, because the budgets above count from them. The port registers
-are within 44.4 ps of their mean at SS.
+571.7 ps in the flow's final report of that layout. The chip's clock to the
+registers that talk to the block must be balanced against these arrivals,
+not against the ``clk`` pin, because the budgets above count from them. The
+port registers are within 44.4 ps of their mean at SS.
+
+The current flow builds another tree, with the bank clock gates branching
+off ahead of the root and the balancing done on a global route (Patuxent-PB
+floorplan, Clock). Its port register arrivals have not been recorded, so the
+table holds for the layout of commit f1bc827 only, and a new layout's
+budgets count from its own mean arrival.
 
 Resets
 ------
@@ -198,14 +219,17 @@ After power-up we expect the chip to do the following:
 The block has no power switch, retention or isolation. The four-state reset
 run (``scripts/xprop_sim.sh``) starts the RTL from unknown values, goes through
 both resets and light traffic, and finds every control output known from
-the end of reset. It passes on the RTL of commit 565ca1e.
+the end of reset. It passes on the RTL of commit 565ca1e, and no run of it
+on the current RTL (commit 5a4baac) is recorded.
 
 Scan
 ----
 
-Every one of the 20,658 flops is an ``SDFH`` scan flop, stitched into 16
-chains by the flow, ``scan_in[i]`` to ``scan_out[i]``. The RTL ties
-``scan_out`` to 0, so only the netlist has the chains. A chain holds flops
+In the netlist of commit f1bc827 every one of the 20,658 flops is an
+``SDFH`` scan flop, stitched into 16 chains by the flow, ``scan_in[i]`` to
+``scan_out[i]``. The RTL has since moved the crossbar select flags into the
+banks, and the flop count of a build of it has not been recorded. The RTL
+ties ``scan_out`` to 0, so only the netlist has the chains. A chain holds flops
 of one clock only, and each chain starts and ends on a flop outside the
 clock gates.
 
@@ -227,15 +251,20 @@ its own and no test pattern generation was run.
 stitched netlist in Icarus with the kit's cell models, and it passes on the
 f1bc827 build. Shift timing is not met yet. Sign-off finds the shift setup
 at +119.0 ps at SS, but hold at -56.2 ps at SS and -72.6 ps at FF on the
-paths from the free bitmaps into the bank output registers' scan inputs.
+paths from the free bitmaps into the bank output registers' scan inputs. The
+flow of that commit repaired hold in the functional mode only, in one sweep
+capped at 2% of the instances. The current flow also repairs hold with the
+scan enables held at 1, after the tree and again in the ECO stage on the
+routed block's extracted parasitics. The ECO stage has not run on any
+layout yet, so there is no routed shift hold figure for it.
 
 Supplies
 --------
 
 The block has one VDD and VSS pair at 0.7 V (typical), which also supplies
-the 24 SRAMs. The chip's grid connects to the 24 M9 straps that are the
-block's supply pins. They are 1.6 um wide and run the full core height,
-y = 2.151 to 367.749:
+the 24 SRAMs. The chip's grid connects to the M9 straps that are the block's
+supply pins. They are 1.6 um wide and run the full core height. On the
+layout of commit f1bc827 there are 24, from y = 2.151 to 367.749:
 
 =====  ======================================  ======
 Net    x of the straps                         Count
@@ -244,9 +273,9 @@ VDD    7.560 + n x 21.6 um, n = 0 to 11         12
 VSS    4.360 + n x 21.6 um, n = 0 to 11         12
 =====  ======================================  ======
 
-These are the straps of the layout of commit f1bc827. The flow has since
-halved the M8 and M9 pitch to 10.8 um (runs/power_grid.rst), so the next
-layout has about twice as many; the LEF abstract of each build lists them.
+The flow now builds the M8 and M9 straps at 10.8 um per net
+(``flow/patuxent_pb/pdn.tcl``), so a new layout has about twice as many M9
+straps, at the places that its LEF abstract lists.
 
 Sign-off's power check puts the block at 279.7 mW at TT for the workload
 (Patuxent-PB floorplan, Power), about 400 mA in each rail. Its static IR
@@ -268,6 +297,14 @@ package must stay within what is left. Against the specification's 3% for
 the block, VDD misses by 0.07 mV. The figures are estimates, because the
 SRAM power rests on the stated figures and the kit's abstract views.
 
+These figures are for the older grid of that layout. The project's own grid
+comparison on the same routed database gives a worst VDD drop of 12.7 mV
+(1.82%) for the current grid, against 21.3 mV (3.04%) for the older one
+(run record Power grid over the link cluster). It uses a flat input activity
+and is not a sign-off figure. Sign-off has not run on a layout with the
+current grid, so the sign-off figures above stay the block's share until it
+has.
+
 Process monitor keep-out
 ------------------------
 
@@ -276,14 +313,16 @@ The block leaves a 40 x 40 um keep-out in its northeast corner
 monitor. It has no rows and no cells of the block, and routing blockages on
 M1 to M3. In the final DEF of commit f1bc827 no signal wire of the block
 enters it on any layer, and M4 is empty there. The block's grid crosses it
-on M5 to M9, two of its M9 straps among them. The keep-out touches the
-north and east die edges, so the monitor's wires can leave the block there
-on M1 to M4.
+on M5 to M9, two of its M9 straps among them on that layout. The current
+grid's M8 and M9 straps are at half that pitch, so more of them cross it.
 
-Note that the LEF abstract of commit f1bc827 covers the whole block on every
-layer from M1 to M9, keep-out included. A chip tool that places from this
-view will see no room for the monitor, so the view needs a cut-out before
-the keep-out can be used.
+The LEF abstract that the flow writes has obstructions over the die less
+the keep-out on M1 to M3, over the whole die on M4 to M8, and none on M9,
+where the supply pins are. A chip tool that places from it therefore sees the keep-out open on M1
+to M3 only, and the monitor's wires must leave across the north and east die
+edges on those layers. The abstract of the layout of commit f1bc827, written
+again with these obstructions, passes the read-back check
+(``scripts/check_lef.tcl``), which requires the keep-out to be open there.
 
 Instances on the chip
 ---------------------
@@ -318,11 +357,22 @@ on its pending list that matter for the chip are these:
 
 - Setup misses by 407.0 ps at SS, 169.6 ps at TT and 43.6 ps at FF, so the
   block does not yet run at 1.125 GHz at any corner. Hold misses by 72.6 ps
-  at FF on the scan shift paths above.
+  at FF on the scan shift paths above. The current flow ends its
+  global-route stage at -129.7 ps of setup at SS, before routing (run record
+  Closure pass 3, Global-route stage).
 - The register clock spread is 115.0 ps against the plan's 30 ps, and the
-  clock slew exceeds 60 ps on 12 pins at TT.
+  clock slew exceeds 60 ps on 12 pins at TT. With the current tree the
+  spread is 71.1 ps at SS at the end of the global-route stage, in the same
+  run.
 - 252 pins miss the slew limit and one the capacitance limit at SS.
-- The static drop on VDD is 3.0097% against 3%.
+- The static drop on VDD is 3.0097% against 3%. The current grid gives 1.82%
+  in the project's own comparison, not in sign-off (see Supplies).
 - Routing, DRC and LVS were not run on this layout. The router left 89,484
   violations after one iteration, and the layout of the fifth full pass,
-  routed the same way, failed DRC and LVS (run record Fifth full pass).
+  routed the same way, failed DRC and LVS (run record Fifth full pass). The
+  router now runs its iterations to the end. In the third closure pass it
+  went from 89,804 violations after its first iteration to 1,497 after 13,
+  and had not ended when its record was written (run record Closure pass 3,
+  Detailed routing).
+- The Liberty models fail their read-back at ``eg1_data[7]`` (see Ports and
+  budgets).
