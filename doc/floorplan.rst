@@ -139,6 +139,20 @@ spine, mostly on M2, while rows along the bank rows stayed empty. The new
 settings spread the spine logic over those rows (run record Closure pass 1,
 Placement). The table above has not been made again on that placement.
 
+Two soft placement blockages, 5.4 um wide, keep global placement out of a
+band below the south link row (y = 140.93 to 146.33) and a band along its
+east side (x = 130.02 to 135.42). Nets from the south spine to the logic
+east of the cluster turn at that corner, where the SRAMs leave only M5 to M7,
+and with cells packed against the row's edges global routing overflowed
+there. The resizer and the legalizer may still use the bands. On the
+placement of the fourth closure pass the routing estimate fell from 2,737 to
+1,738 overflow with them (run record Closure pass 4, Placement).
+
+Every port buffer is held at its pin during global placement and released to
+the legalizer afterwards, so that a port's long wire lies inside the block,
+where repair reaches it. Without this, 71 ports had a pin more than 20 um
+from their buffer, the XOFF slot outputs over 250 um (same record).
+
 Pins
 ----
 

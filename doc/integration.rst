@@ -219,8 +219,9 @@ After power-up we expect the chip to do the following:
 The block has no power switch, retention or isolation. The four-state reset
 run (``scripts/xprop_sim.sh``) starts the RTL from unknown values, goes through
 both resets and light traffic, and finds every control output known from
-the end of reset. It passes on the RTL of commit 565ca1e, and no run of it
-on the current RTL (commit 5a4baac) is recorded.
+the end of reset. It passes on the RTL of commit 5a4baac, the current RTL
+(745 core and 78 APB samples, run with the scripts of the fourth closure
+pass, runs/closure_pass4.rst).
 
 Scan
 ----

@@ -73,4 +73,8 @@ Closure 2 probe 5      global route  -259.9 first   -460       -78.5    143     
 Closure 3 SLVT probe   global route  -197.4         -94        not run  not kept  no      trial's stage db, 15.6% SLVT      closure_pass3.rst
 Closure 3, 203b8e5     global route  -129.7         -59        -41.6    150       no      203,383 cells, 15.6% SLVT         closure_pass3.rst
 Closure 3, 203b8e5     detail route  not timed      not timed  not run  150       1497    13 iterations, unfinished         closure_pass3.rst
+Closure 4 B, e1d48d3   placement     -80.2          -26        not run  2,737     no      204,775 instances, 52.6%          closure_pass4.rst
+Closure 4 A, c19434a   placement     -84.8          -44        not run  1,738     no      205,047 instances, 52.6%          closure_pass4.rst
+Closure 4 C, f96c856   placement     -71.1          -27        not run  1,513     no      205,048 instances, 52.6%          closure_pass4.rst
+Closure 4 A, c19434a   clock tree    -108.8         -110       +10.0    not run   no      12,358 hold buffers, 89.3 ps      closure_pass4.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

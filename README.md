@@ -60,6 +60,17 @@ layouts: 89,804 violations after its first iteration, 8,191 after the
 fourth and 1,497 after the 13th, three and a half hours after its start,
 when this status was written.
 
+The fourth closure pass (runs/closure_pass4.rst) rebuilt the block from
+synthesis and changes the placement at two causes. Soft placement blockages
+keep a 5.4 um band below and east of the south link row free, where global
+routing overflowed, and every port buffer is held at its pin during global
+placement, where 71 ports had a buffer more than 20 um from the pin. At
+placement the routing estimate falls from 2,737 to 1,513 overflow and the
+worst slack from -80.2 to -71.1 ps. With the bands alone the tree stage ends
+at -108.8 ps of setup at SS with hold met at both corners. Its global-route
+stage was still running when this status was written, so the overflow after
+global routing is not yet known, and no stage after it has run.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -122,7 +133,11 @@ Open, each with its figure in `signoff/pending`:
   finished route. 252 slew
   violations and one capacitance violation remain on that layout, and the
   static drop on VDD is 3.0097%; the new grid gives 1.82% in the project's own
-  comparison (runs/power_grid.rst), not yet in sign-off.
+  comparison (runs/power_grid.rst), not yet in sign-off. A clean
+  `make signoff` does not fit in one session yet: on the fourth closure pass
+  the tree stage took 166 minutes, most of it in setup and hold repair, and
+  the router took over three and a half hours on the third
+  (runs/closure_pass4.rst, Stage times).
 - Hand-off. `make check-views` fails on its Liberty check: the models are
   11.5 to 13.3 ps optimistic at `eg1_data[7]` (runs/handoff_views.rst).
 - Testbench. Mutant 91 survives. A probe across an APB reset shows that it
