@@ -114,9 +114,30 @@ spread of 89.3 ps comes mostly from the allocator and the egress strip.
 Global-route stage
 ------------------
 
-A's global-route stage started at 02:09 and had not ended when this record
-was written, so neither its overflow nor its slack is known here. B was
-stopped before it, and C was in its tree stage's setup repair.
+A's global route left 49 overflow after its congestion iterations, against
+150 in the third pass, in 23 minutes::
+
+    M2   1 / 0 / 1     M3   0 / 3 / 10    M4   2 / 0 / 4
+    M5   0 / 3 / 18    M6   1 / 1 / 7     M7   0 / 2 / 9
+    Total              4 / 9 / 49
+
+The bands took two thirds of the overflow away, but not its place. The
+congestion report puts 26 of its 34 regions on vertical tracks, nearly all
+within x = 127.1 to 135.1 um and y = 144.8 to 147.6 um, which is where the
+band below the row meets the band along its east side, at link SRAM 3's
+lower east corner. With no cells there, what is left is through traffic
+climbing past the corner, so the next step is more vertical room along the
+east side of the row rather than a lower density below it. The stage's own
+congestion report, written again after its electrical repair, held 37
+regions with 52 overflow.
+
+The two SLVT rounds swapped 23,870 and 1,283 cells, and the bounded setup
+repair then started at -171.8 ps with 2,602 failing endpoints (third pass:
+-201.4 ps, 1,927). After 120 of its 150 passes it was at -118.9 ps (third
+pass: -117.4 ps at the end of the repair). The stage had not ended when this
+record was written, so its end figures, hold and SLVT share are not given
+here. B was stopped before this stage, and C was in its tree stage's setup
+repair.
 
 Stage times
 -----------
@@ -133,7 +154,7 @@ Global placement                    3 min
 Placement and its reports           56 min
 Scan stitching                      2 min
 Tree stage                          166 min
-Global-route stage                  not ended
+Global-route stage                  over 60 min, not ended
 ==================================  ==========
 
 The placement stage saves its database after 22 minutes, and its reports
@@ -152,10 +173,9 @@ Not run
 -------
 
 The router, the ECO and final stages, the views and sign-off did not run on
-this pass. A's global-route stage was running, and C's tree stage was in
-its setup repair, when this record was written. Whether the bands remove the
-overflow at global routing, and what they cost in setup there, is therefore
-not known. The cells placed in the bands by the resizer and the legalizer
+this pass. A's global-route stage was in its setup repair, and C's tree
+stage in its own, when this record was written, so the setup that the bands
+leave at the end of global routing is not known. The cells placed in the bands by the resizer and the legalizer
 were not counted after the placement stage. The port buffers' effect on the
 port timing and slew is known only at placement, where the worst input and
 output slack are both met with ideal clocks in all three builds.

@@ -77,4 +77,5 @@ Closure 4 B, e1d48d3   placement     -80.2          -26        not run  2,737   
 Closure 4 A, c19434a   placement     -84.8          -44        not run  1,738     no      205,047 instances, 52.6%          closure_pass4.rst
 Closure 4 C, f96c856   placement     -71.1          -27        not run  1,513     no      205,048 instances, 52.6%          closure_pass4.rst
 Closure 4 A, c19434a   clock tree    -108.8         -110       +10.0    not run   no      12,358 hold buffers, 89.3 ps      closure_pass4.rst
+Closure 4 A, c19434a   global route  -118.9 repair  -91        not run  49        no      120 of 150 passes, unfinished     closure_pass4.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

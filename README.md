@@ -67,9 +67,10 @@ routing overflowed, and every port buffer is held at its pin during global
 placement, where 71 ports had a buffer more than 20 um from the pin. At
 placement the routing estimate falls from 2,737 to 1,513 overflow and the
 worst slack from -80.2 to -71.1 ps. With the bands alone the tree stage ends
-at -108.8 ps of setup at SS with hold met at both corners. Its global-route
-stage was still running when this status was written, so the overflow after
-global routing is not yet known, and no stage after it has run.
+at -108.8 ps of setup at SS with hold met at both corners, and its global
+route leaves 49 overflow (150 before), still at link SRAM 3's lower east
+corner. Its setup repair at global routing was at -118.9 ps after 120 of its
+150 passes when this status was written, and no stage after it has run.
 
 ## Targets and results
 
