@@ -181,12 +181,20 @@ CASE_LOGS     := $(BUILD_DIR)/signoff_cases
 LATENCY_BENCH := $(BUILD_DIR)/targets_bench
 
 .PHONY: check-signoff-cases
-check-signoff-cases: $(BUILD_DIR)/6_1_stitch.odb
+check-signoff-cases: $(BUILD_DIR)/6_final.odb
 	@mkdir -p $(CASE_LOGS)
-	@for case in tests/cases/scan_shift_*.tcl; do \
+	@for case in tests/cases/scan_shift_swapped_inputs.tcl; do \
 	  SCAN_EDIT=$$case SCAN_WORK=$(CASE_LOGS)/scan_shift scripts/expect_failure.sh $$case \
 	    $(CASE_LOGS)/$$(basename $$case .tcl).log scripts/scan_shift_sim.sh || exit 1; \
 	done
+	@case=tests/cases/scan_shift_final_only.tcl; dir=$(CASE_LOGS)/final_only; \
+	rm -rf $$dir; mkdir -p $$dir/reports $$dir/logs; \
+	ln -f $(BUILD_DIR)/6_1_stitch.odb $$dir/6_1_stitch.odb; \
+	cp $(BUILD_DIR)/reports/scan_chains.txt $$dir/reports/; \
+	CASE_DB=$(BUILD_DIR)/6_final.odb CASE_OUT=$$dir/6_final.odb $(OPENROAD) $$case > $$dir/logs/edit.log 2>&1 \
+	  || { tail -5 $$dir/logs/edit.log; exit 1; }; \
+	env -u SCAN_DB -u SCAN_REPORT -u SCAN_EDIT BUILD_DIR=$$dir SCAN_WORK=$$dir/scan_shift \
+	  scripts/expect_failure.sh $$case $(CASE_LOGS)/scan_shift_final_only.log scripts/scan_shift_sim.sh || exit 1
 	@for case in tests/cases/xprop_*.patch; do \
 	  XPROP_PATCH=$$case XPROP_WORK=$(CASE_LOGS)/xprop scripts/expect_failure.sh $$case \
 	    $(CASE_LOGS)/$$(basename $$case .patch).log scripts/xprop_sim.sh || exit 1; \

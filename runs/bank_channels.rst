@@ -223,7 +223,8 @@ ir            open     VDD 3.0097% (21.1 mV) at link SRAM 1 against 3%, as on th
 
 Sign-off's slack equals the flow's final report at SS and FF. The own scripts
 ran by hand on the same build: ``SCAN-SHIFT PASS: 16 chains shift their
-pattern through``, ``XPROP PASS``, and ``TARGETS PASS`` (SLVT 1.58%, dequeue
+pattern through``, on the stitched database (``6_1_stitch.odb``, the script's
+default at the time, so not on the routed netlist), ``XPROP PASS``, and ``TARGETS PASS`` (SLVT 1.58%, dequeue
 latency 7 at every bank and lane, keep-out, 1,255 of 1,255 pins on their
 edge).
 

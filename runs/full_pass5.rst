@@ -206,7 +206,8 @@ What was not run
 The verdict line came at 18:45, after 13,110 s of the routing check. The
 project's own scripts then ran and ``make signoff`` ended at 19:04 with
 exit 2. ``scan_shift_sim.sh`` shifted its pattern through all 16 chains
-(``SCAN-SHIFT PASS``), ``check_targets.sh`` passed every target (aspect
+(``SCAN-SHIFT PASS``) of the stitched database (``6_1_stitch.odb``, the
+script's default at the time, not the routed netlist), ``check_targets.sh`` passed every target (aspect
 ratio 1.400, starting utilization 48.6%, keep-out, 1,255 of 1,255 pins on
 their edge, SLVT 2.39%, dequeue latency 7 for every bank and lane), and
 ``xprop_sim.sh`` failed with ``XPROP FAIL: simulation stopped with status

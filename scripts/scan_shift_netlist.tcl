@@ -1,4 +1,4 @@
-# Gate netlist and chain table for the scan shift simulation, written from a stitched database.
+# Gate netlist and chain table for the scan shift simulation, written from the final database.
 # Run in openroad from the project root; SCAN_EDIT names a script that alters the design first.
 set database $::env(SCAN_DB)
 set report_file $::env(SCAN_REPORT)

@@ -1,9 +1,11 @@
 #!/bin/sh
-# Scan shift simulation of the stitched netlist. SCAN_DB and SCAN_REPORT override the database and its
-# stitch report, and SCAN_EDIT names a Tcl script that alters the design before the netlist is written.
+# Scan shift simulation of the final database, from which the hand-off netlist is written. Hold repair
+# in shift mode, design repair and the ECO's rerouting all change chain nets after stitching, so the
+# stitched database is not enough. SCAN_DB and SCAN_REPORT override the database and the stitch
+# report, and SCAN_EDIT names a Tcl script that alters the design before the netlist is written.
 set -eu
 BUILD_DIR=${BUILD_DIR:-build/patuxent_pb}
-SCAN_DB=${SCAN_DB:-$BUILD_DIR/6_1_stitch.odb}
+SCAN_DB=${SCAN_DB:-$BUILD_DIR/6_final.odb}
 SCAN_REPORT=${SCAN_REPORT:-$BUILD_DIR/reports/scan_chains.txt}
 SCAN_WORK=${SCAN_WORK:-$BUILD_DIR/scan_shift}
 export SCAN_DB SCAN_REPORT SCAN_WORK
