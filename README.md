@@ -89,7 +89,7 @@ corner. Its setup repair at global routing was at -118.9 ps after 120 of its
 | Pin edges | receive and XOFF west, scheduler and egress east, APB and scan south | placed by `flow/patuxent_pb/floorplan.tcl`, checked | `make ci-flow` |
 | SLVT share | at most 25% of cells | 1.58% of the routed standard cells, commit f1bc827 | `scripts/check_targets.sh`, runs/bank_channels.rst |
 | Static IR drop | at most 3% per rail | VDD 3.0097% (21.1 mV) at link SRAM 1, VSS 2.74%, with the SRAM power at the specification's figures (an estimate), commit f1bc827; the grid of the closure pass gave 1.82% against 3.04% for the old grid on that layout in the project's own grid comparison, not a sign-off figure | sign-off's ir check, runs/bank_channels.rst; runs/power_grid.rst |
-| Modes | functional and scan shift | both constrained; 15 chains of 1,369 or 1,370 `clk` flops and one chain of 110 `pclk` flops, each starting and ending outside the clock gates; chains shifted in simulation on the routed block of commit f1bc827 | `scripts/scan_shift_sim.sh`, runs/bank_channels.rst |
+| Modes | functional and scan shift | both constrained; 15 chains of 1,369 or 1,370 `clk` flops and one chain of 110 `pclk` flops, each starting and ending outside the clock gates; chains shifted in simulation on the stitched database of the build of commit f1bc827, not on its routed netlist; `make signoff` now shifts the final database | `scripts/scan_shift_sim.sh`, runs/bank_channels.rst |
 | Power | not specified; SRAMs at 5 mW and 2 mW for the drop | 279.7 mW at TT at the workload's activity: internal 143.2, switching 37.1, leakage 3.4 and 96.0 mW that sign-off adds for the SRAMs at the specification's figures; by part, clock network 16.8, registers 26.5, combinational cells 40.2 and SRAMs 196.3 mW (an estimate, typical-only SRAM views), commit f1bc827 | sign-off's power check, doc/floorplan.rst |
 
 SRAM timing in every figure rests on the kit's typical-only views with a 10%
@@ -152,15 +152,18 @@ Open, each with its figure in `signoff/pending`:
 
 ## Own sign-off checks
 
-After `signoff run`, `make signoff` runs the project's own checks:
-`scripts/scan_shift_sim.sh` shifts a pattern through the 16 scan chains of the
-stitched netlist in Icarus with the kit's cell models, `scripts/xprop_sim.sh`
-runs the RTL four-state in Icarus through both resets, idle cycles and light
-traffic and requires every control output to be known from the end of reset,
-and `scripts/check_targets.sh` holds the final database to the outline,
-keep-out, pin edges and SLVT share, the scan database (the netlist at scan size
-with taps and macros, before any repair) to the starting utilization, and the
-bench's latency run to one latency of at most 7 for every bank. `make check-signoff-cases` runs each of
+After `signoff run`, `make signoff` runs the project's own checks, each on the
+data named here:
+
+| Check | Reads | What it requires |
+|---|---|---|
+| `scripts/scan_shift_sim.sh` | the final database (`6_final.odb`), from which the hand-off netlist is written, and the stitch report | a pattern shifted through each of the 16 scan chains in Icarus with the kit's cell models arrives intact after as many edges as the chain has flops |
+| `scripts/xprop_sim.sh` | the RTL | every control output known from the end of reset, four-state in Icarus, through both resets, idle cycles and light traffic |
+| `scripts/check_targets.sh` | the final database, the scan database (the netlist at scan size with taps and macros, before any repair) and a fresh latency run of the bench | outline, keep-out, pin edges and SLVT share on the final database, the starting utilization on the scan database, one latency of at most 7 for every bank |
+
+Hold repair in shift mode, design repair and the ECO's rerouting all change
+chain nets after stitching, which is why the scan shift reads the final
+database. `make check-signoff-cases` runs each of
 them on its bad input in `tests/cases/` and expects it to fail.
 
 ## Using the repository
