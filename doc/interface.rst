@@ -10,8 +10,10 @@ it. The design plan explains how the block is built.
 
 The parameter ``CHANNELS`` sets the number of channels, from 48 to 96. The
 reference instance is built with 48, the setting nearest its planned size.
-Channel ports are ``CW = $clog2(CHANNELS)`` bits wide. Throughput and latency
-do not depend on ``CHANNELS``.
+Channel ports are ``CW = $clog2(CHANNELS)`` bits wide. Latency does not depend
+on ``CHANNELS``. The read rate of the Throughput section holds up to 64
+channels. At 96 channels, with channels interleaved in bursts, it falls to about
+1.2 to 1.5 segments per cycle.
 
 Clocks and resets
 -----------------
@@ -31,6 +33,7 @@ synchronous resets. ``presetn`` must be held for at least four ``pclk`` cycles.
 ``pclk`` period, because the APB side sees the core reset through its own
 synchronizer and resends the configuration when it ends. A shorter core reset
 can fall between two ``pclk`` edges and leave the core on its defaults.
+``pclk`` may stop between APB accesses, except during a core reset.
 
 Let edge A be the first rising ``clk`` edge at which ``rst_n`` is sampled low.
 The reset takes effect at edge A+2. Everything stored or in flight is lost at
@@ -148,7 +151,8 @@ in order:
 
 A segment that cannot be stored is dropped, counted by cause: ``DROP_NO_ROOM``
 when no eligible bank has a free segment, ``DROP_LINK_QUEUE`` when its link
-update cannot be queued. When both lanes need room and only one segment can be
+update cannot be queued. When both causes hold, the drop counts as
+``DROP_NO_ROOM``. When both lanes need room and only one segment can be
 placed, lane 0 is stored and lane 1 is dropped. A segment with ``rxk_error``
 set is stored like any other and leaves with ``egk_error`` set.
 
@@ -190,7 +194,8 @@ Packets, release and notification
 ---------------------------------
 
 A packet is released to the scheduler when its EOP (or the EOP set by
-truncation) is stored. An open packet is released earlier when its channel is
+truncation) is stored. A packet is released at edge C+3, where C is the edge
+that captured its last segment or the segment that truncated it. An open packet is released earlier when its channel is
 in XOFF and either the channel holds at least ``FC_CAP`` segments, or no
 complete packet is unclaimed anywhere in the buffer. This is checked in every
 cycle, so it also applies to a packet whose SOP arrives after its channel
@@ -210,7 +215,9 @@ Dequeue requests
 
 A request is accepted at an edge where ``sch_reqk_valid`` and
 ``sch_reqk_ready`` are both high. It names a channel and claims that channel's
-oldest released packet not yet claimed. The packets of lane k's requests leave
+oldest released packet not yet claimed. A request accepted at edge t claims
+from the packets released by edge t. A claim that waits for a lookup claims
+from those released by the edge at which it is made. The packets of lane k's requests leave
 on stream k, whole and in the order of the requests. Packets of one channel
 leave in the order in which they were stored, across both lanes.
 
@@ -220,8 +227,10 @@ channel of ``CHANNELS`` or more) is answered, in its place in the lane's order,
 by one empty beat. A lane's ready is registered. It is high when the lane
 holds at most one request not yet claimed and at most two requests and claimed
 packets not yet started by the walk, taken together, so ready can stay high
-for a few cycles while the walk or the output buffer is busy. A claim waits at
-most 8 cycles for the channel's next packet to be looked up.
+for a few cycles while the walk or the output buffer is busy. While its stream
+is stalled a lane may take several more requests, and how many is free. A
+request may be withdrawn, or its channel changed, before it is accepted. A
+claim waits at most 8 cycles for the channel's next packet to be looked up.
 
 Egress
 ------
@@ -255,7 +264,9 @@ and empty replies alike, when the lane is idle, the stream's output is empty and
 ready, the packet is released and its first segment's bank is not read by the
 other stream in the same cycle. In bench terms, a request accepted at sampling
 edge t gives ``egk_valid`` high at sampling edge t+8. Back-to-back packets on one
-stream leave no idle cycle when their requests are waiting.
+stream leave no idle cycle when their requests are waiting, while the other
+stream does not read the same link or data bank. Otherwise a packet start can
+lose a cycle.
 
 Flow control
 ------------
@@ -268,7 +279,10 @@ where ``free`` is the number of free segments. A channel enters XOFF when its
 segment count (stored segments not yet read for egress) is at least the
 threshold, and leaves it when the count is below
 ``max(1, threshold - FC_HYST)``. An empty channel therefore always leaves XOFF.
-XOFF follows the counts with a delay of at most 4 cycles.
+XOFF follows the counts with a delay of at most 4 cycles. A segment captured
+at edge C enters its channel's count and the free count at edge C+3, and
+leaves them when it is read, 3 or more edges before its beat is launched.
+``fc_xoff`` shows the XOFF state of the edge before.
 
 The calendar shows slot ``fc_slot`` in each cycle, counting from 0 to
 ``ceil(CHANNELS/16) - 1`` and wrapping. Bit i of ``fc_xoff`` is the XOFF state
@@ -283,7 +297,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Reserved bits read 0 and ignore
 writes. An access to an address not listed, or a write to a read-only register,
-completes with ``pslverr`` set and changes nothing, and a read then returns 0.
+completes with no wait state and ``pslverr`` set, changes nothing, and a read
+then returns 0.
 Configuration accesses complete with no wait state (``pready`` high in the first
 access-phase cycle).
 
@@ -292,7 +307,7 @@ Offset  Name                   Access  Reset          Contents
 ======  =====================  ======  =============  ===========================================
 0x000   ``ID``                 RO      0x5042_0001    Block identifier
 0x004   ``PARAMS``             RO      see contents   [7:0] CHANNELS, [11:8] 8 banks, [27:16] 2048 segments
-0x008   ``STATUS``             RO      0              [0] core in reset, [1] configuration transfer in flight
+0x008   ``STATUS``             RO      0              [0] core in reset, [1] configuration transfer in flight, also set during a core reset and until the core has taken the resend
 0x010   ``FC_CAP``             RW      256            [11:0] static per-channel cap, in segments
 0x014   ``FC_SHIFT``           RW      2              [3:0] free-segment fraction, as a right shift
 0x018   ``FC_HYST``            RW      8              [11:0] XOFF hysteresis, in segments
@@ -310,7 +325,8 @@ Offset  Name                   Access  Reset          Contents
 ======  =====================  ======  =============  ===========================================
 
 The statistics (0x100 to 0x128) are counted in the core domain, wrap at 2^32,
-and are cleared by a core reset only. Reading one sends a snapshot request to
+and are cleared by a core reset only. A counter counts an event within 4
+cycles of the port edge that shows it. Reading one sends a snapshot request to
 the core, and ``pready`` stays low until the value is back, at most 8 ``pclk``
 cycles. The value is the counter at some instant during the wait.
 
@@ -337,7 +353,12 @@ complete normally during a core reset.
 An APB reset alone returns ``FC_CAP``, ``FC_SHIFT`` and ``FC_HYST`` to their
 defaults, and the core takes up the defaults within 3 ``pclk`` cycles after the
 reset ends, whatever configuration writes came before. Traffic continues. An
-access started during an APB reset completes only after it ends.
+access whose setup phase is sampled before edge A+2 of ``pclk`` completes, and
+a write among them is then replaced by the defaults. One set up during the
+reset completes after it ends and takes effect. While ``presetn`` is asserted
+the core may run on the configuration from before the reset, also one from
+before a write that completed in the last 3 ``pclk`` cycles before edge A+2,
+and also after a core reset that ends meanwhile.
 
 Where requests meet
 -------------------
@@ -365,5 +386,6 @@ Throughput
 
 Writes sustain two segments per cycle (576 Gb/s) while the buffer has room.
 Under a workload uniform over every channel, with packet lengths uniform from 1
-to 47 segments, both egress streams always ready and the scheduler requesting
+to 47 segments, sent in Interlaken bursts of 64 bytes or more by a transmitter
+that obeys XOFF, both egress streams always ready and the scheduler requesting
 from its notifications, reads average at least 1.7 segments per cycle.
