@@ -141,14 +141,18 @@ Open, each with its figure in `signoff/pending`:
   (runs/closure_pass4.rst, Stage times).
 - Hand-off. `make check-views` fails on its Liberty check: the models are
   11.5 to 13.3 ps optimistic at `eg1_data[7]` (runs/handoff_views.rst).
-- Testbench. Mutant 91 survives. A probe across an APB reset shows that it
-  changes the ports only when an APB reset follows an `FC_CAP` write within
-  two `pclk` edges after a resend, where the specification leaves the
-  outcome open and the RTL's own outcome depends on the resends, so no check
-  separates it (tb/README.rst, mutant 91 across an APB reset). With both resets
-  overlapping, the RTL takes the configuration from before the APB reset when
-  the core reset ends within three `clk` edges of the APB reset's clearing of
-  the toggle, which the specification does not cover (tb/README.rst).
+- Testbench. Mutant 91 survives. It changes the ports only when an APB reset
+  follows an `FC_CAP` write within two `pclk` edges after a resend, and the core
+  then runs on the word from before that write until the defaults arrive. The
+  specification allows this (Resets alone: while `presetn` is asserted the core
+  may run on the configuration from before a write that completed in the last 3
+  `pclk` cycles before edge A+2), so no check can separate the mutant there
+  (tb/README.rst, mutant 91 across an APB reset). With both resets overlapping,
+  the RTL takes the configuration from before the APB reset when the core reset
+  ends within three `clk` edges of the APB reset's clearing of the toggle, which
+  the same rule allows. The bench's model is stricter there and allows only the
+  defaults, so its overlapping-reset case places the end of the core reset
+  outside that window (tb/README.rst, Overlapping resets).
 
 ## Own sign-off checks
 
