@@ -106,6 +106,10 @@ module patuxent_pb #(
   logic [1:0][7:0]         read_select;
   logic [1:0]              read_issue;
   logic [11:0]             free_count;
+  logic [1:0]              tail_link;
+  logic [1:0][7:0]         tail_link_bank;
+  logic                    tail_follow;
+  logic [1:0]              tail_superseded;
 
   // Enqueue and lookup
   logic [1:0][CW-1:0]      lookup_channel;
@@ -256,6 +260,10 @@ module patuxent_pb #(
     .pick_bank             (pick_bank),
     .pick_index            (pick_index),
     .link_queue_count      (link_queue_count),
+    .tail_link             (tail_link),
+    .tail_link_bank        (tail_link_bank),
+    .tail_follow           (tail_follow),
+    .tail_superseded       (tail_superseded),
     .lookup_nonempty       (lookup_nonempty),
     .lookup_tail           (lookup_tail),
     .lookup_tail_eop       (lookup_tail_eop),
@@ -266,11 +274,15 @@ module patuxent_pb #(
     .lookup_known          (lookup_known),
     .beat_valid            (beat_valid),
     .beat_read             (beat_read),
+    .beat_bank             (beat_bank),
+    .beat_index            (beat_index),
     .beat_channel          (beat_channel),
     .beat_tail             (beat_tail)
   );
 
-  pb_write_allocator u_write_allocator (
+  pb_write_allocator #(
+    .CHANNELS (CHANNELS)
+  ) u_write_allocator (
     .clk         (clk),
     .reset       (reset),
     .read_select (read_select),
@@ -279,6 +291,10 @@ module patuxent_pb #(
     .pick_bank   (pick_bank),
     .pick_index  (pick_index),
     .store       (store),
+    .tail_link   (tail_link),
+    .tail_link_bank (tail_link_bank),
+    .tail_follow (tail_follow),
+    .tail_superseded (tail_superseded),
     .write_hit   (write_hit),
     .write_select (write_select),
     .write_address (write_address),
@@ -286,6 +302,7 @@ module patuxent_pb #(
     .beat_read   (beat_read),
     .beat_bank   (beat_bank),
     .beat_index  (beat_index),
+    .beat_tail   (beat_tail),
     .free_count  (free_count)
   );
 

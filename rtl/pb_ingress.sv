@@ -63,6 +63,11 @@ module pb_ingress #(
   input  logic [1:0][7:0]         pick_index,
   input  logic [7:0][3:0]         link_queue_count,
 
+  output logic [1:0]              tail_link,
+  output logic [1:0][7:0]         tail_link_bank,
+  output logic                    tail_follow,
+  output logic [1:0]              tail_superseded,
+
   input  logic [1:0]              lookup_nonempty,
   input  logic [1:0][10:0]        lookup_tail,
   input  logic [1:0]              lookup_tail_eop,
@@ -74,6 +79,8 @@ module pb_ingress #(
 
   input  logic [1:0]              beat_valid,
   input  logic [1:0]              beat_read,
+  input  logic [1:0][2:0]         beat_bank,
+  input  logic [1:0][7:0]         beat_index,
   input  logic [1:0][CW-1:0]      beat_channel,
   input  logic [1:0]              beat_tail
 );
@@ -601,6 +608,40 @@ module pb_ingress #(
   // The allocator registers the bank choice of the stored lanes itself
   assign store = {decision1.store, decision0.store};
 
+  // Tail moves for the allocator's tail counts. A stored lane takes its channel's tail off the
+  // count of the tail's bank, unless it links behind lane 0's new segment or that tail is read at
+  // the end of this cycle, which the read takes off instead.
+  logic [1:0] tail_read_now;
+
+  function automatic logic read_now(input logic [10:0] address);
+    read_now = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      if (beat_valid[s] && beat_read[s] && beat_tail[s] && ({beat_bank[s], beat_index[s]} == address))
+        read_now = 1'b1;
+    end
+  endfunction
+
+  always_comb begin
+    tail_read_now[0] = read_now(lane0.tail);
+    tail_read_now[1] = read_now(lane1_own.tail);
+    tail_link[0] = decision0.link_valid && !tail_read_now[0];
+    tail_link[1] = decision1.link_valid && !(same_channel && decision0.store) && !tail_read_now[1];
+    tail_link_bank = {banks1[0], banks0[0]};
+    tail_follow = same_channel;
+  end
+
+  // A tail read in a cycle in which the second stage holds a segment of its channel was already
+  // linked behind by that segment
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      tail_superseded[s] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (enqueue_valid[k] && (segment_channel[k] == beat_channel[s]))
+          tail_superseded[s] = 1'b1;
+      end
+    end
+  end
+
   // Second ingress stage: the decisions, applied by the queue manager, the walks and the link
   // store in the next cycle
   always_ff @(posedge clk) begin
@@ -792,6 +833,12 @@ module pb_ingress #(
             else $error("link address copy of lane %0d differs from the second stage", k);
       end
       assert (queue_room == room_reference) else $error("registered link queue room differs from the counts");
+      if (tail_link[0])
+        assert (tail_link_bank[0] == bank_of(decision0.link_target[10:8]))
+          else $error("lane 0 tail move differs from its link");
+      if (tail_link[1])
+        assert ((tail_link_bank[1] == bank_of(decision1.link_target[10:8])) && (decision1.link_target == lane1_own.tail))
+          else $error("lane 1 tail move differs from its link");
       for (int k = 0; k < 2; k++)
         for (int c = 0; c < CHANNELS; c++)
           if (reset_seen)

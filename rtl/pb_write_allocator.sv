@@ -1,10 +1,14 @@
 // Write allocator: the bank choice for two writers over eight free bitmaps (pb_free_bank).
 // A bank is eligible when it has a free segment, is not read at the write's SRAM edge and was not
 // chosen in the previous cycle, whose allocation its free index does not show yet. Eligible banks
-// are taken in a precedence registered one cycle earlier from the free counts (most free first,
-// ties to the lower bank), so the choice is a mask and two find-first operations. The read pick
-// enters only the last gates of those operations.
-module pb_write_allocator (
+// are taken in a precedence registered one cycle earlier from the tail and free counts (fewest
+// channel tails first, then most free, ties to the lower bank, with nearly full banks last), so the
+// choice is a mask and two find-first operations. The read pick enters only the last gates of
+// those operations.
+module pb_write_allocator #(
+  parameter  int CHANNELS = 64,
+  localparam int TW = $clog2(CHANNELS + 1)
+) (
   input  logic             clk,
   input  logic             reset,
 
@@ -15,6 +19,11 @@ module pb_write_allocator (
   output logic [1:0][7:0]  pick_index,
   input  logic [1:0]       store,
 
+  input  logic [1:0]       tail_link,
+  input  logic [1:0][7:0]  tail_link_bank,
+  input  logic             tail_follow,
+  input  logic [1:0]       tail_superseded,
+
   output logic [7:0][1:0]  write_hit,
   output logic [7:0][1:0]  write_select,
   output logic [7:0][7:0]  write_address,
@@ -23,6 +32,7 @@ module pb_write_allocator (
   input  logic [1:0]       beat_read,
   input  logic [1:0][2:0]  beat_bank,
   input  logic [1:0][7:0]  beat_index,
+  input  logic [1:0]       beat_tail,
 
   output logic [11:0]      free_count
 );
@@ -286,15 +296,92 @@ module pb_write_allocator (
       free_count <= free_count + {10'd0, freed_total} - {11'd0, write_valid[0]} - {11'd0, write_valid[1]};
   end
 
-  // Precedence for the next cycle: ahead[8c+b] when bank c has more free segments, or as many and a lower number
+  // Tail counts: the channels whose tail lies in the bank and has not been read for egress. A stored
+  // segment adds one in its own bank and takes one off the bank of the tail it links behind. Writer
+  // 0's segment is no tail when writer 1 follows it on the same channel. A tail read counts only
+  // when no segment of its channel was decided in the cycle before, whose link already took it off.
+  logic [7:0]          tail_arrive;
+  logic [7:0][1:0]     tail_leave;
+  logic [7:0]          tail_read;
+  logic [7:0]          tail_arrived;
+  logic [7:0][1:0]     tail_left;
+  logic [7:0][TW-1:0]  tails_lagging;
+  logic [7:0][TW-1:0]  tails;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      tail_arrive[b] = ((store[0] || store[1]) && first_onehot[b] && !(store[0] && store[1] && tail_follow))
+                    || (store[0] && store[1] && second_onehot[b]);
+      tail_leave[b] = {1'b0, tail_link[0] && tail_link_bank[0][b]} + {1'b0, tail_link[1] && tail_link_bank[1][b]};
+      tail_read[b] = 1'b0;
+      for (int k = 0; k < 2; k++) begin
+        if (beat_valid[k] && beat_read[k] && beat_tail[k] && !tail_superseded[k] && (beat_bank[k] == 3'(b)))
+          tail_read[b] = 1'b1;
+      end
+    end
+  end
+
+  // The decision's moves are registered as flags, like the held flags, and applied to the count one
+  // edge late, so the late store flags reach no adder. The count seen by the precedence adds them
+  // back, which makes it exact at the same edge as the free counts.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_arrived <= '0;
+      tail_left <= '0;
+    end else begin
+      tail_arrived <= tail_arrive;
+      tail_left <= tail_leave;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      tails[b] = tails_lagging[b] + TW'(tail_arrived[b]) - TW'(tail_left[b]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (reset)
+        tails_lagging[b] <= '0;
+      else
+        tails_lagging[b] <= tails[b] - TW'(tail_read[b]);
+    end
+  end
+
+  // Precedence for the next cycle: ahead[8c+b] when bank c holds fewer tails, or as many and more
+  // free segments, or as many of both and has a lower number. A bank with fewer than LOW_FREE free
+  // segments goes behind every other, and among such banks the free count alone decides. We keep
+  // this guard because the tail order alone lets the reads drain the banks apart, and two eligible
+  // banks then run out of room while the buffer still has plenty (workload bench run). The order
+  // is total, so each pair is compared once and the opposite bit is its inverse.
+  localparam logic [8:0] LOW_FREE = 9'd16;
+
+  logic [7:0] low_free;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      low_free[b] = (bank_free[b] < LOW_FREE);
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
-      for (int b = 0; b < 8; b++) begin
-        if (reset)
-          ahead[8*c + b] <= (c < b);
+      for (int b = c + 1; b < 8; b++) begin
+        logic wins;
+        if (low_free[c] != low_free[b])
+          wins = low_free[b];
+        else if (!low_free[c] && (tails[c] != tails[b]))
+          wins = (tails[c] < tails[b]);
         else
-          ahead[8*c + b] <= (bank_free[c] > bank_free[b]) || ((bank_free[c] == bank_free[b]) && (c < b));
+          wins = (bank_free[c] >= bank_free[b]);
+        if (reset) begin
+          ahead[8*c + b] <= 1'b1;
+          ahead[8*b + c] <= 1'b0;
+        end else begin
+          ahead[8*c + b] <= wins;
+          ahead[8*b + c] <= !wins;
+        end
       end
+      ahead[8*c + c] <= 1'b0;
     end
   end
 
@@ -360,5 +447,46 @@ module pb_write_allocator (
       end
     end
   end
+
+  // Tail count checks. No count may leave 0 to CHANNELS, before or after this cycle's reads. Each
+  // count must equal the channels whose tail the queue manager holds unread in the bank, with the
+  // segments of the second ingress stage applied on top, since those are counted here one edge
+  // earlier. The reference reaches the queue manager and the ingress by their instance names, so it
+  // is built in simulation only.
+`ifndef SYNTHESIS
+  int tails_reference [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++)
+      tails_reference[b] = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic       holds;
+      logic [2:0] bank;
+      holds = u_queue_manager.tail_stored[c];
+      bank = u_queue_manager.tail[c][10:8];
+      for (int k = 0; k < 2; k++) begin
+        if (u_ingress.enqueue_valid[k] && (32'(u_ingress.segment_channel[k]) == c)) begin
+          holds = 1'b1;
+          bank = u_ingress.enqueue_address[k][10:8];
+        end
+      end
+      if (holds)
+        tails_reference[bank]++;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int b = 0; b < 8; b++) begin
+        int count;
+        count = int'(tails_lagging[b]) + int'(tail_arrived[b]) - int'(tail_left[b]);
+        assert ((count >= int'(tail_read[b])) && (count <= CHANNELS))
+          else $error("tail count of bank %0d leaves its range (%0d)", b, count);
+        assert (int'(tails[b]) == tails_reference[b])
+          else $error("tail count of bank %0d is %0d, the channels hold %0d", b, tails[b], tails_reference[b]);
+      end
+    end
+  end
+`endif
 
 endmodule
