@@ -151,6 +151,7 @@ module patuxent_pb #(
 
   // Claims and walks
   logic [1:0]              claim_valid;
+  logic [1:0]              claim_skip;
   logic [1:0][CW-1:0]      claim_channel;
   logic [1:0][CHANNELS-1:0] claim_select;
   logic [1:0]              beat_tail;
@@ -345,6 +346,7 @@ module patuxent_pb #(
     .lookup_heads        (lookup_heads),
     .lookup_known        (lookup_known),
     .claim_valid         (claim_valid),
+    .claim_skip          (claim_skip),
     .claim_channel       (claim_channel),
     .claim_select        (claim_select),
     .claim_lane1_first   (claim_lane1_first),
@@ -395,6 +397,7 @@ module patuxent_pb #(
     .read_select       (read_select),
     .read_issue        (read_issue),
     .claim_valid       (claim_valid),
+    .claim_skip        (claim_skip),
     .claim_channel     (claim_channel),
     .claim_select      (claim_select),
     .claim_lane1_first (claim_lane1_first),

@@ -14,6 +14,7 @@ module pb_dequeue #(
   output logic                sch_req1_ready,
 
   output logic [1:0]          claim_valid,
+  output logic [1:0]          claim_skip,
   output logic [1:0][CW-1:0]  claim_channel,
   output logic [1:0][CHANNELS-1:0] claim_select,
   output logic                claim_lane1_first,
@@ -74,11 +75,12 @@ module pb_dequeue #(
   end
 
   assign stamp_difference = claim_stamp[0] - claim_stamp[1];
-  assign claim_lane1_first = claim_valid[0] && claim_valid[1] && lane1_older;
+  assign claim_lane1_first = lane_claim_valid[0] && lane_claim_valid[1] && lane1_older;
 
-  // A lane holds back its claim while the other lane's second request is older and names the same
-  // channel. Only the heads of the two lanes meet in the queue manager, so without this a newer head
-  // could take a packet ahead of an older request queued behind the other head. Lane 0 wins a tie.
+  // A lane's claim is skipped while the other lane's second request is older and names the same
+  // channel. Only the heads of the two lanes meet in the queue manager, so the skipped claim may take
+  // only the channel's second head and leaves the first for that older request. Holding it back
+  // instead would add the wait of the other lane's head to its own. Lane 0 wins a tie.
   logic [1:0]          lane_claim_valid;
   logic [1:0]          second_valid;
   logic [1:0][CW-1:0]  second_channel;
@@ -95,6 +97,7 @@ module pb_dequeue #(
   end
 
   assign claim_valid = lane_claim_valid & ~claim_blocked;
+  assign claim_skip = lane_claim_valid & claim_blocked;
 
   // Stamp orders for the next cycle. A lane's next claim stamp is its claim stamp, its second
   // request's stamp or the stamp of a request accepted now, and its next second stamp is its own or
@@ -319,7 +322,7 @@ module pb_dequeue #(
         assert (second_older_by_valid[k][sch_req1_valid][sch_req0_valid]
                 == later(claim_stamp_next[k], second_stamp_next[1-k], k == 1))
           else $error("selected order against the second request differs from the next stamps");
-      if (claim_valid[0] && claim_valid[1])
+      if (lane_claim_valid[0] && lane_claim_valid[1])
         assert (lane1_older == ((stamp_difference != 5'd0) && !stamp_difference[4]))
           else $error("registered claim order differs from the stamps");
       for (int k = 0; k < 2; k++) begin

@@ -3,7 +3,8 @@
 // in the second ingress stage (lane 0 first) and the two claims decided in the cycle before, and lowers
 // segment counts for the data reads registered one edge earlier. Each channel keeps the first segments
 // of its two oldest unclaimed packets; when a claim leaves fewer known heads than unclaimed packets, one
-// of two refill engines follows the next_packet fields through the link store until both heads are known.
+// of two refill engines follows the next_packet fields through the link store until both heads are known,
+// and claims take its results as they land while it runs on.
 // Whether an SOP becomes a head is decided again here, because claims may have taken a head since
 // the ingress lookup; the ingress then has written a next_packet field that is never read.
 module pb_queue_manager #(
@@ -45,6 +46,7 @@ module pb_queue_manager #(
   output logic [1:0]                     lookup_known,
 
   input  logic [1:0]                     claim_valid,
+  input  logic [1:0]                     claim_skip,
   input  logic [1:0][CW-1:0]             claim_channel,
   input  logic [1:0][CHANNELS-1:0]       claim_select,
   input  logic                           claim_lane1_first,
@@ -106,6 +108,7 @@ module pb_queue_manager #(
   // the channel as it stands after them: the heads less the held claims, and the packet count flags
   // read that many steps up.
   logic [1:0]               held_fire;
+  logic [1:0]               held_skip;
   logic [1:0][CW-1:0]       held_channel;
   logic [1:0][CHANNELS-1:0] held_select;
   logic [1:0]               held_claims [CHANNELS];
@@ -113,8 +116,8 @@ module pb_queue_manager #(
 
   // Refill results. The link read's data is registered here and written into the channel's heads in
   // the next update, so the link store's output and bypass end at these flops. While a result waits,
-  // the write-lane lookups and the update's head rule count it as a head, and claims of its channel
-  // wait, so it never meets a claim.
+  // the lookups and the update's head rule count it as the channel's newest head. A claim that takes
+  // it is held and applied in the following update, when the result is already in the heads.
   logic [1:0]               result_valid;
   logic [1:0][CW-1:0]       result_channel;
   logic [1:0][10:0]         result_address;
@@ -123,10 +126,13 @@ module pb_queue_manager #(
   logic [CHANNELS-1:0]      known_view;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       held_fire <= '0;
-    else
+      held_skip <= '0;
+    end else begin
       held_fire <= claim_fire;
+      held_skip <= claim_fire & claim_skip;
+    end
   end
 
   // Copies of the held fire flags for the channel updates, one for each group of eight channels.
@@ -136,14 +142,18 @@ module pb_queue_manager #(
   localparam int GROUPS = (CHANNELS + 7) / 8;
 
   logic [1:0][GROUPS-1:0] held_fire_group;
+  logic [1:0][GROUPS-1:0] held_skip_group;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (reset)
+        if (reset) begin
           held_fire_group[k][g] <= 1'b0;
-        else
+          held_skip_group[k][g] <= 1'b0;
+        end else begin
           held_fire_group[k][g] <= claim_fire[k] && (32'(claim_channel[k][CW-1:3]) == g);
+          held_skip_group[k][g] <= claim_fire[k] && claim_skip[k] && (32'(claim_channel[k][CW-1:3]) == g);
+        end
       end
     end
   end
@@ -268,8 +278,6 @@ module pb_queue_manager #(
   logic [1:0]            engine_waited;
   logic [1:0][CW-1:0]    engine_channel;
   logic [1:0][10:0]      engine_address;
-  logic [1:0][1:0]       engine_heads;
-  logic [1:0][1:0]       engine_unknown;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -282,10 +290,6 @@ module pb_queue_manager #(
   // Enqueue events seen from one channel
   function automatic logic [1:0] count_of(input logic a, input logic b);
     return {1'b0, a} + {1'b0, b};
-  endfunction
-
-  function automatic logic [1:0] saturate(input logic [2:0] value);
-    return (value > 3'd2) ? 2'd2 : value[1:0];
   endfunction
 
   // Appends as decided again at the update, gathered from the channels for the checks
@@ -318,10 +322,19 @@ module pb_queue_manager #(
   logic [1:0][10:0]      claim_first;
   logic [1:0][10:0]      claim_second;
   logic [1:0]            claim_known;
-  logic [1:0]            claim_busy;
   logic                  claim_same;
   logic [1:0]            claim_engine;
   logic [1:0]            claim_takes_engine;
+
+  // Claim view with a waiting refill result counted as the channel's newest head
+  logic [1:0]            claim_result_hit;
+  logic [1:0][1:0]       claim_view_heads;
+  logic [1:0][10:0]      claim_view_first;
+  logic [1:0][10:0]      claim_view_second;
+  logic [1:0]            claim_engine_here;
+  logic [1:0]            claim_need_engine;
+  logic [1:0][1:0]       claim_appends;
+  logic [1:0]            claim_writes;
 
   // Per-channel terms of the claim lookups
   logic [CHANNELS-1:0] released_ge1;
@@ -340,185 +353,7 @@ module pb_queue_manager #(
     end
   end
 
-  // The registered state still counts the held claims, which are taken off after the select
-  logic [1:0][1:0]       claim_held;
-
-  always_comb begin
-    claim_busy = '0;
-    for (int k = 0; k < 2; k++) begin
-      logic [CW-1:0] c;
-      logic [1:0]    heads_registered;
-      logic [10:0]   first_registered;
-      logic [2:0]    released_registered;
-      logic [1:0]    held_hit;
-      logic          held_none;
-      logic          held_one;
-      c = claim_channel[k];
-      claim_in_range[k] = (32'(c) < CHANNELS);
-      heads_registered = '0;
-      first_registered = '0;
-      released_registered = '0;
-      claim_second[k] = '0;
-      // AND-OR selects on the one-hot channel, which selects nothing out of range
-      claim_known[k] = 1'b0;
-      for (int n = 0; n < CHANNELS; n++) begin
-        released_registered = released_registered
-                              | ({3{claim_select[k][n]}} & {released_ge3[n], released_ge2[n], released_ge1[n]});
-        heads_registered = heads_registered | ({2{claim_select[k][n]}} & claim_heads_copy[n]);
-        first_registered = first_registered | ({11{claim_select[k][n]}} & head_first[n]);
-        claim_second[k] = claim_second[k] | ({11{claim_select[k][n]}} & head_second[n]);
-        claim_known[k] = claim_known[k] | (claim_select[k][n] & channel_known[n]);
-      end
-      if (claim_select[k] == '0)
-        claim_known[k] = 1'b1;
-
-      // The held claims on this channel come from flops and are ready before the selects, so each
-      // correction is one AND-OR. A second head is left only when no claim is held, and two held
-      // claims leave no head.
-      held_hit[0] = held_fire[0] && (held_channel[0] == c);
-      held_hit[1] = held_fire[1] && (held_channel[1] == c);
-      claim_held[k] = count_of(held_hit[0], held_hit[1]);
-      held_none = (held_hit == 2'b00);
-      held_one = (held_hit == 2'b01) || (held_hit == 2'b10);
-      claim_heads[k] = ({2{held_none}} & heads_registered) | {1'b0, held_one && heads_registered[1]};
-      claim_first[k] = held_none ? first_registered : claim_second[k];
-      claim_released_ge1[k] = (held_none && released_registered[0]) || (held_one && released_registered[1])
-                              || ((held_hit == 2'b11) && released_registered[2]);
-      claim_released_ge2[k] = (held_none && released_registered[1]) || (held_one && released_registered[2]);
-      // A channel is busy while an engine runs on it or its refill result waits to be written
-      claim_busy[k] = (engine_active[0] && (engine_channel[0] == c)) || (engine_active[1] && (engine_channel[1] == c))
-                      || (result_valid[0] && (result_channel[0] == c)) || (result_valid[1] && (result_channel[1] == c));
-    end
-  end
-
-  // Claims for one order of the lanes; both orders are decided in parallel and the registered
-  // stamp order picks one. The head goes out whether or not the claim fires, so the request lane
-  // loads it without waiting for the decision; it is used only with a fired claim.
-  typedef struct packed {
-    logic [1:0]       fire;
-    logic [1:0]       empty;
-    logic [1:0][10:0] head;
-    logic [1:0]       engine;
-    logic [1:0]       takes_engine;
-  } claim_t;
-
-  function automatic claim_t claim_decide(input logic lane1_first, input logic same);
-    claim_t     result;
-    logic       first_lane;
-    logic       second_lane;
-    logic [1:0] free;
-    logic [1:0] left;
-    first_lane = lane1_first;
-    second_lane = !lane1_first;
-    free = ~engine_active;
-    result = '0;
-    result.head[first_lane] = claim_first[first_lane];
-    result.head[second_lane] = same ? claim_second[second_lane] : claim_first[second_lane];
-
-    if (claim_valid[first_lane]) begin
-      if (!claim_in_range[first_lane] || !claim_released_ge1[first_lane]) begin
-        result.empty[first_lane] = 1'b1;
-      end else if ((claim_heads[first_lane] != 2'd0) && !claim_busy[first_lane] && (free != 2'b00)) begin
-        result.fire[first_lane] = 1'b1;
-        result.takes_engine[first_lane] = 1'b1;
-        result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
-      end
-    end
-
-    if (claim_valid[second_lane]) begin
-      if (same) begin
-        if (result.fire[first_lane]) begin
-          if (!claim_released_ge2[second_lane]) begin
-            result.empty[second_lane] = 1'b1;
-          end else if (claim_heads[second_lane] == 2'd2) begin
-            result.fire[second_lane] = 1'b1;
-          end
-        end else if (result.empty[first_lane]) begin
-          result.empty[second_lane] = 1'b1;
-        end
-      end else begin
-        left = free;
-        if (result.takes_engine[first_lane])
-          left[result.engine[first_lane]] = 1'b0;
-        if (!claim_in_range[second_lane] || !claim_released_ge1[second_lane]) begin
-          result.empty[second_lane] = 1'b1;
-        end else if ((claim_heads[second_lane] != 2'd0) && !claim_busy[second_lane] && (left != 2'b00)) begin
-          result.fire[second_lane] = 1'b1;
-          result.takes_engine[second_lane] = 1'b1;
-          result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
-        end
-      end
-    end
-    return result;
-  endfunction
-
-  claim_t claim_lane0_order;
-  claim_t claim_lane1_order;
-  claim_t claim_result;
-
-  always_comb begin
-    claim_same = claim_valid[0] && claim_valid[1] && claim_in_range[0] && claim_in_range[1]
-                 && (claim_channel[0] == claim_channel[1]);
-    claim_lane0_order = claim_decide(1'b0, claim_same);
-    claim_lane1_order = claim_decide(1'b1, claim_same);
-    claim_result = claim_lane1_first ? claim_lane1_order : claim_lane0_order;
-    claim_fire = claim_result.fire;
-    claim_empty = claim_result.empty;
-    claim_head = claim_result.head;
-    claim_engine = claim_result.engine;
-    claim_takes_engine = claim_result.takes_engine;
-  end
-
-  // Refill engine start. A claim that leaves an unclaimed packet without a known head takes its
-  // engine at the claim's edge with the channel and the chain end, which come from the claim lookup
-  // and this cycle's SOPs only. The engine counts its heads and unknown packets in the next cycle
-  // from the registered state, so the late claim decision reaches no adder of the engine.
-  logic [1:0]                start_valid;
-  logic [1:0][CW-1:0]        start_channel;
-  logic [1:0][10:0]          start_address;
-  logic [1:0][1:0]           claim_appends;
-
-  always_comb begin
-    start_valid = '0;
-    start_channel = '0;
-    start_address = '0;
-    for (int k = 0; k < 2; k++) begin
-      logic [CW-1:0] c;
-      logic          sop0;
-      logic          sop1;
-      logic          open_head;
-      logic          writes;
-      logic [10:0]   chain_end;
-      c = claim_channel[k];
-
-      // This cycle's appends on the claimed channel, by the rule of the channel update but from the
-      // claim lookup, which keeps the OR of every channel's appends off the engine start
-      sop0 = enqueue_valid[0] && enqueue_sop[0] && (segment_channel[0] == c);
-      sop1 = enqueue_valid[1] && enqueue_sop[1] && (segment_channel[1] == c);
-      open_head = claim_known[k] && (claim_heads[k] != 2'd2);
-      claim_appends[k][0] = sop0 && open_head;
-      claim_appends[k][1] = sop1 && (claim_appends[k][0] ? (claim_heads[k] == 2'd0) : (!sop0 && open_head));
-      writes = (sop0 && !claim_appends[k][0]) || (sop1 && !claim_appends[k][1]);
-
-      // The newest known head after the claims, or the younger claimed head when none is left
-      if (claim_appends[k][1])
-        chain_end = enqueue_address[1];
-      else if (claim_appends[k][0])
-        chain_end = enqueue_address[0];
-      else if (claim_heads[k] == 2'd2)
-        chain_end = claim_second[k];
-      else
-        chain_end = claim_first[k];
-
-      if (claim_takes_engine[k] && (!claim_known[k] || writes)) begin
-        start_valid[claim_engine[k]] = 1'b1;
-        start_channel[claim_engine[k]] = c;
-        start_address[claim_engine[k]] = chain_end;
-      end
-    end
-  end
-
-  // Counts of a starting engine's channel, after the claims of its start
+  // Counts of an engine's channel from the registered state, after the held claims
   logic [1:0][CHANNELS-1:0] engine_select;
   logic [1:0][1:0]       look_heads;
   logic [1:0]            look_known;
@@ -538,9 +373,294 @@ module pb_queue_manager #(
     end
   end
 
+  // An engine in the cycle of its link data stops at this edge when no claim names its channel and
+  // it has a head left or nothing more to look up, so a claim of another channel can take it at once.
+  // Without this every engine start would cost three cycles of the engine instead of two.
+  logic [1:0] engine_free;
+  logic       engine_wanted;
+  logic [1:0] engine_repeat;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic named;
+      named = 1'b0;
+      for (int k = 0; k < 2; k++)
+        named = named || ((claim_valid[k] || claim_skip[k]) && (claim_channel[k] == engine_channel[e]));
+      engine_free[e] = !engine_active[e]
+                       || (engine_data[e] && !named
+                           && ((look_heads[e] != 2'd0) || !(look_unknown_ge2[e] || (next_packet_writes[e] != 2'd0))
+                               || (engine_wanted && engine_repeat[e])));
+    end
+  end
+
+  // The registered state still counts the held claims, which are taken off after the select
+  logic [1:0][1:0]       claim_held;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [CW-1:0] c;
+      logic [1:0]    heads_registered;
+      logic [10:0]   first_registered;
+      logic [2:0]    released_registered;
+      logic [1:0]    held_hit;
+      logic          held_none;
+      logic          held_one;
+      logic          held_first_kept;
+      logic [10:0]   result_head;
+      logic          sop0;
+      logic          sop1;
+      logic          open_head;
+      c = claim_channel[k];
+      claim_in_range[k] = (32'(c) < CHANNELS);
+      heads_registered = '0;
+      first_registered = '0;
+      released_registered = '0;
+      claim_second[k] = '0;
+      // AND-OR selects on the one-hot channel, which selects nothing out of range
+      claim_known[k] = 1'b0;
+      for (int n = 0; n < CHANNELS; n++) begin
+        released_registered = released_registered
+                              | ({3{claim_select[k][n]}} & {released_ge3[n], released_ge2[n], released_ge1[n]});
+        heads_registered = heads_registered | ({2{claim_select[k][n]}} & claim_heads_copy[n]);
+        first_registered = first_registered | ({11{claim_select[k][n]}} & head_first[n]);
+        claim_second[k] = claim_second[k] | ({11{claim_select[k][n]}} & head_second[n]);
+        claim_known[k] = claim_known[k] | (claim_select[k][n] & known_view[n]);
+      end
+      if (claim_select[k] == '0)
+        claim_known[k] = 1'b1;
+
+      // The held claims on this channel come from flops and are ready before the selects, so each
+      // correction is one AND-OR. A second head is left only when no claim is held, and two held
+      // claims leave no head. A held claim of the second head leaves the first in place.
+      held_hit[0] = held_fire[0] && (held_channel[0] == c);
+      held_hit[1] = held_fire[1] && (held_channel[1] == c);
+      claim_held[k] = count_of(held_hit[0], held_hit[1]);
+      held_none = (held_hit == 2'b00);
+      held_one = (held_hit == 2'b01) || (held_hit == 2'b10);
+      held_first_kept = held_none || ((held_hit & held_skip) != 2'b00);
+      claim_heads[k] = ({2{held_none}} & heads_registered) | {1'b0, held_one && heads_registered[1]};
+      claim_first[k] = held_first_kept ? first_registered : claim_second[k];
+      claim_released_ge1[k] = (held_none && released_registered[0]) || (held_one && released_registered[1])
+                              || ((held_hit == 2'b11) && released_registered[2]);
+      claim_released_ge2[k] = (held_none && released_registered[1]) || (held_one && released_registered[2]);
+
+      // A result registered at the last edge is written into the heads in this cycle's update, so the
+      // claim can already take it. The result channels are flops, so the compare is ready early.
+      claim_result_hit[k] = (result_valid[0] && (result_channel[0] == c)) || (result_valid[1] && (result_channel[1] == c));
+      result_head = (result_valid[1] && (result_channel[1] == c)) ? result_address[1] : result_address[0];
+      claim_view_heads[k] = claim_heads[k] + {1'b0, claim_result_hit[k]};
+      claim_view_first[k] = (claim_heads[k] == 2'd0) ? result_head : claim_first[k];
+      claim_view_second[k] = (claim_heads[k] == 2'd1) ? result_head : claim_second[k];
+
+      // This cycle's appends on the claimed channel, by the rule of the channel update but from the
+      // claim lookup, which keeps the OR of every channel's appends off the claim decision
+      sop0 = enqueue_valid[0] && enqueue_sop[0] && (segment_channel[0] == c);
+      sop1 = enqueue_valid[1] && enqueue_sop[1] && (segment_channel[1] == c);
+      open_head = claim_known[k] && (claim_view_heads[k] != 2'd2);
+      claim_appends[k][0] = sop0 && open_head;
+      claim_appends[k][1] = sop1 && (claim_appends[k][0] ? (claim_view_heads[k] == 2'd0) : (!sop0 && open_head));
+      claim_writes[k] = (sop0 && !claim_appends[k][0]) || (sop1 && !claim_appends[k][1]);
+
+      // A claim needs an engine of its own only when it leaves a head to look up and no engine runs on
+      // its channel; a running engine goes on for the claims of its channel
+      claim_engine_here[k] = (engine_active[0] && (engine_channel[0] == c)) || (engine_active[1] && (engine_channel[1] == c));
+      claim_need_engine[k] = (!claim_known[k] || claim_writes[k]) && !claim_engine_here[k];
+    end
+  end
+
+  // Claims for one order of the lanes; both orders are decided in parallel and the registered
+  // stamp order picks one. The head goes out whether or not the claim fires, so the request lane
+  // loads it without waiting for the decision; it is used only with a fired claim.
+  typedef struct packed {
+    logic [1:0]       fire;
+    logic [1:0]       empty;
+    logic [1:0][10:0] head;
+    logic [1:0]       engine;
+    logic [1:0]       takes_engine;
+    logic [1:0]       starved;
+  } claim_t;
+
+  // A skipped claim (claim_skip) comes from a lane whose head request is newer than the other lane's
+  // queued request for the same channel. It may take the second head only, which leaves the first
+  // for that older request, and the other lane then always goes first.
+  function automatic claim_t claim_decide(input logic lane1_first, input logic same);
+    claim_t     result;
+    logic       first_lane;
+    logic       second_lane;
+    logic [1:0] free;
+    logic [1:0] left;
+    first_lane = lane1_first;
+    second_lane = !lane1_first;
+    free = engine_free;
+    result = '0;
+    result.head[first_lane] = claim_view_first[first_lane];
+    result.head[second_lane] = (same || claim_skip[second_lane]) ? claim_view_second[second_lane] : claim_view_first[second_lane];
+
+    if (claim_valid[first_lane]) begin
+      if (!claim_in_range[first_lane] || !claim_released_ge1[first_lane]) begin
+        result.empty[first_lane] = 1'b1;
+      end else if (claim_view_heads[first_lane] != 2'd0) begin
+        if (!claim_need_engine[first_lane]) begin
+          result.fire[first_lane] = 1'b1;
+        end else if (free != 2'b00) begin
+          result.fire[first_lane] = 1'b1;
+          result.takes_engine[first_lane] = 1'b1;
+          result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
+        end else begin
+          result.starved[first_lane] = 1'b1;
+        end
+      end
+    end
+
+    if (claim_valid[second_lane] && same) begin
+      if (result.fire[first_lane]) begin
+        if (!claim_released_ge2[second_lane]) begin
+          result.empty[second_lane] = 1'b1;
+        end else if (claim_view_heads[second_lane] == 2'd2) begin
+          result.fire[second_lane] = 1'b1;
+        end
+      end else if (result.empty[first_lane]) begin
+        result.empty[second_lane] = 1'b1;
+      end
+    end else if (claim_valid[second_lane] || claim_skip[second_lane]) begin
+      left = free;
+      if (result.takes_engine[first_lane])
+        left[result.engine[first_lane]] = 1'b0;
+      if (claim_skip[second_lane]) begin
+        // Nothing while the other lane's older head names the same channel
+        if (!(claim_valid[first_lane] && (claim_channel[first_lane] == claim_channel[second_lane]))) begin
+          if (!claim_in_range[second_lane] || !claim_released_ge2[second_lane]) begin
+            result.empty[second_lane] = 1'b1;
+          end else if (claim_view_heads[second_lane] == 2'd2) begin
+            if (!claim_need_engine[second_lane]) begin
+              result.fire[second_lane] = 1'b1;
+            end else if (left != 2'b00) begin
+              result.fire[second_lane] = 1'b1;
+              result.takes_engine[second_lane] = 1'b1;
+              result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
+            end else begin
+              result.starved[second_lane] = 1'b1;
+            end
+          end else if ((claim_view_heads[second_lane] == 2'd1) && !claim_known[second_lane] && !claim_engine_here[second_lane]) begin
+            // Its channel was left with one head and no engine, which only a claim of that head would
+            // start. The skipped claim starts the lookup itself, from the known head, and waits for it.
+            if (left != 2'b00) begin
+              result.takes_engine[second_lane] = 1'b1;
+              result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
+            end else begin
+              result.starved[second_lane] = 1'b1;
+            end
+          end
+        end
+      end else if (!claim_in_range[second_lane] || !claim_released_ge1[second_lane]) begin
+        result.empty[second_lane] = 1'b1;
+      end else if (claim_view_heads[second_lane] != 2'd0) begin
+        if (!claim_need_engine[second_lane]) begin
+          result.fire[second_lane] = 1'b1;
+        end else if (left != 2'b00) begin
+          result.fire[second_lane] = 1'b1;
+          result.takes_engine[second_lane] = 1'b1;
+          result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
+        end else begin
+          result.starved[second_lane] = 1'b1;
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  claim_t claim_lane0_order;
+  claim_t claim_lane1_order;
+  claim_t claim_result;
+  logic [1:0] claim_starved;
+
+  always_comb begin
+    claim_same = claim_valid[0] && claim_valid[1] && claim_in_range[0] && claim_in_range[1]
+                 && (claim_channel[0] == claim_channel[1]);
+    claim_lane0_order = claim_decide(1'b0, claim_same);
+    claim_lane1_order = claim_decide(1'b1, claim_same);
+    claim_result = claim_lane1_first ? claim_lane1_order : claim_lane0_order;
+    claim_fire = claim_result.fire;
+    claim_empty = claim_result.empty;
+    claim_head = claim_result.head;
+    claim_engine = claim_result.engine;
+    claim_takes_engine = claim_result.takes_engine;
+    claim_starved = claim_result.starved;
+  end
+
+  // Refill engine start. A claim that leaves an unclaimed packet without a known head, on a channel
+  // with no engine, takes its engine at the claim's edge with the channel and the chain end, which
+  // come from the claim lookup and this cycle's SOPs only.
+  logic [1:0]                start_valid;
+  logic [1:0][CW-1:0]        start_channel;
+  logic [1:0][10:0]          start_address;
+
+  always_comb begin
+    start_valid = '0;
+    start_channel = '0;
+    start_address = '0;
+    for (int k = 0; k < 2; k++) begin
+      logic [10:0] chain_end;
+
+      // The newest known head after the claims, or the younger claimed head when none is left
+      if (claim_appends[k][1])
+        chain_end = enqueue_address[1];
+      else if (claim_appends[k][0])
+        chain_end = enqueue_address[0];
+      else if (claim_view_heads[k] == 2'd2)
+        chain_end = claim_view_second[k];
+      else
+        chain_end = claim_view_first[k];
+
+      if (claim_takes_engine[k]) begin
+        start_valid[claim_engine[k]] = 1'b1;
+        start_channel[claim_engine[k]] = claim_channel[k];
+        start_address[claim_engine[k]] = chain_end;
+      end
+    end
+  end
+
+  // A claim held back for lack of an engine makes the running engines stop at their next result
+  // once they have looked up two heads, so that no channel keeps an engine for long. A stop at a
+  // result always leaves its channel a known head.
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      engine_wanted <= 1'b0;
+    else
+      engine_wanted <= (claim_starved != 2'b00);
+  end
+
+  // Claims of this cycle on each engine's channel
+  logic [1:0][1:0] engine_claims;
+  logic [1:0]      engine_continue;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [1:0] hit;
+      for (int k = 0; k < 2; k++)
+        hit[k] = claim_fire[k] && (claim_channel[k] == engine_channel[e]);
+      engine_claims[e] = count_of(hit[0], hit[1]);
+    end
+  end
+
+  // In the cycle of its link data the engine sees its channel with every earlier result written, so
+  // the registered heads less the held claims and this cycle's claims are the known heads besides the
+  // result. It reads on while they are none and a packet is left to look up after the result; the
+  // late claims only pick the last gate.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic more;
+      more = look_unknown_ge2[e] || (next_packet_writes[e] != 2'd0);
+      engine_continue[e] = more && !(engine_wanted && engine_repeat[e])
+                           && ((look_heads[e] == 2'd0)
+                               || ((look_heads[e] == 2'd1) && (engine_claims[e] != 2'd0))
+                               || ((look_heads[e] == 2'd2) && (engine_claims[e] == 2'd2)));
+    end
+  end
+
   // Refill engines: read the chain end's next_packet field, pass it on as a head, repeat while needed.
-  // The first read goes out in the engine's first cycle, while the counts are taken. The counts follow
-  // the engine's own results, so a result still waiting in its register changes nothing here.
+  // The first read goes out in the engine's first cycle.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (reset) begin
@@ -548,11 +668,13 @@ module pb_queue_manager #(
         engine_starting[e] <= 1'b0;
         engine_data[e] <= 1'b0;
         engine_waited[e] <= 1'b0;
+        engine_repeat[e] <= 1'b0;
       end else if (start_valid[e]) begin
         engine_active[e] <= 1'b1;
         engine_starting[e] <= 1'b1;
         engine_data[e] <= 1'b0;
         engine_waited[e] <= 1'b0;
+        engine_repeat[e] <= 1'b0;
       end else begin
         engine_starting[e] <= 1'b0;
         if (engine_active[e] && !engine_data[e]) begin
@@ -560,8 +682,9 @@ module pb_queue_manager #(
           engine_waited[e] <= !refill_read_grant[e];
         end else if (engine_active[e] && engine_data[e]) begin
           engine_data[e] <= 1'b0;
-          engine_active[e] <= (engine_heads[e] == 2'd0)
-                              && (saturate({1'b0, engine_unknown[e]} - 3'd1 + {1'b0, next_packet_writes[e]}) != 2'd0);
+          engine_waited[e] <= 1'b0;
+          engine_repeat[e] <= 1'b1;
+          engine_active[e] <= engine_continue[e];
         end
       end
     end
@@ -596,23 +719,6 @@ module pb_queue_manager #(
   always_ff @(posedge clk) begin
     result_channel <= engine_channel;
     result_address <= refill_read_data;
-  end
-
-  // The counts change only while the engine runs, and only an idle engine starts, so their loads
-  // do not wait for the claim decision
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (engine_starting[e]) begin
-        engine_heads[e] <= look_heads[e];
-        engine_unknown[e] <= saturate({1'b0, look_known[e] ? 2'd0 : (look_unknown_ge2[e] ? 2'd2 : 2'd1)}
-                                      + {1'b0, next_packet_writes[e]});
-      end else if (engine_active[e] && engine_data[e]) begin
-        engine_heads[e] <= engine_heads[e] + 2'd1;
-        engine_unknown[e] <= saturate({1'b0, engine_unknown[e]} - 3'd1 + {1'b0, next_packet_writes[e]});
-      end else if (engine_active[e]) begin
-        engine_unknown[e] <= saturate({1'b0, engine_unknown[e]} + {1'b0, next_packet_writes[e]});
-      end
-    end
   end
 
   // Notification picks, round-robin from the pointer; both may name one channel
@@ -833,6 +939,7 @@ module pb_queue_manager #(
     logic        refill;
     logic [1:0]  reads;
     logic [1:0]  claims;
+    logic        skipped;
     logic [1:0]  notified;
 
     logic [10:0] appended;
@@ -862,6 +969,7 @@ module pb_queue_manager #(
     assign refill = result_pending[c];
     assign reads = count_of(hit_read0[c], hit_read1[c]);
     assign claims = count_of(hit_claim0[c], hit_claim1[c]);
+    assign skipped = (held_skip_group[0][c/8] && held_select[0][c]) || (held_skip_group[1][c/8] && held_select[1][c]);
     assign notified = count_of(hit_notify0[c], hit_notify1[c]);
 
     // Counts: the reads and notifications are taken first, and the late enqueue results pick one of
@@ -970,7 +1078,8 @@ module pb_queue_manager #(
       end
       heads_next = ({3{claims == 2'd0}} & heads_by_claims[0]) | ({3{claims == 2'd1}} & heads_by_claims[1])
                  | ({3{claims == 2'd2}} & heads_by_claims[2]);
-      first_next = ({11{claims == 2'd0}} & first_by_claims[0]) | ({11{claims == 2'd1}} & first_by_claims[1])
+      // A claim of the second head keeps the first; both heads are valid then
+      first_next = ({11{(claims == 2'd0) || skipped}} & first_by_claims[0]) | ({11{(claims == 2'd1) && !skipped}} & first_by_claims[1])
                  | ({11{claims == 2'd2}} & first_by_claims[2]);
       second_next = ({11{claims == 2'd0}} & second_by_claims[0]) | ({11{claims == 2'd1}} & second_by_claims[1])
                   | ({11{claims == 2'd2}} & second_by_claims[2]);
@@ -1112,14 +1221,15 @@ module pb_queue_manager #(
         assert (unreleased[c] == (channel_open[c] && !early[c])) else $error("channel %0d: release flag differs from the framing state", c);
         if (!reset_last)
           assert (claim_heads_copy[c] == heads[c]) else $error("channel %0d: head count copy differs from the register", c);
-        assert (!(refill && (claims != 2'd0))) else $error("channel %0d: refill result and claim together", c);
+        if (skipped)
+          assert ((claims == 2'd1) && (heads[c] == 2'd2)) else $error("channel %0d: second head claimed without both heads", c);
         assert (!(refill && (heads[c] == 2'd2))) else $error("channel %0d: refill result with both heads valid", c);
         assert (!(hit_refill0[c] && hit_refill1[c])) else $error("channel %0d: two refill results", c);
         assert (refill == (hit_refill0[c] || hit_refill1[c])) else $error("channel %0d: refill flag differs from the results", c);
         if (claims != 2'd0)
           assert ({1'b0, heads[c]} >= {1'b0, claims}) else $error("channel %0d: claim without a head", c);
         if (!((engine_active[0] && (32'(engine_channel[0]) == c)) || (engine_active[1] && (32'(engine_channel[1]) == c))))
-          assert (!((heads_view[c] != 2'd2) && !known_view[c])) else $error("channel %0d: unknown head with no refill", c);
+          assert (!((heads_view[c] == 2'd0) && !known_view[c])) else $error("channel %0d: unknown head with no refill", c);
       end
     end
   end
@@ -1157,20 +1267,27 @@ module pb_queue_manager #(
         if (claim_valid[k] && claim_in_range[k]) begin
           assert (claim_heads[k] == heads_now[claim_channel[k]])
             else $error("lane %0d: claim sees other heads than the update", k);
+          assert (claim_view_heads[k] == heads_view[claim_channel[k]])
+            else $error("lane %0d: claim counts other heads than the write-lane lookups", k);
           assert (claim_held[k] == held_claims[claim_channel[k]])
             else $error("lane %0d: held claims differ from the update's", k);
           assert (claim_held[k] <= heads[claim_channel[k]]) else $error("lane %0d: more claims held than heads", k);
         end
-        if (claim_valid[k] && claim_in_range[k])
+        // The appends seen by a claim decide whether it takes an engine, so they are checked for the
+        // claims that fire on a channel without a running engine
+        if (claim_fire[k] && !claim_engine_here[k])
           for (int j = 0; j < 2; j++)
             assert (claim_appends[k][j] == (append_applied[j] && (segment_channel[j] == claim_channel[k])))
               else $error("lane %0d: appends seen by the claim differ from the update's", k);
+        if (claim_skip[k])
+          assert (!claim_valid[k] && claim_valid[1-k] && (claim_lane1_first == (k == 0)))
+            else $error("lane %0d: skipped claim without an older claim on the other lane", k);
         if (enqueue_valid[k] && enqueue_append[k])
           assert (append_applied[k]) else $error("lane %0d: head taken at the lookup but not at the update", k);
       end
       for (int e = 0; e < 2; e++) begin
         if (start_valid[e])
-          assert (!engine_active[e]) else $error("refill engine %0d started while busy", e);
+          assert (!engine_active[e] || (engine_data[e] && !engine_continue[e])) else $error("refill engine %0d started while busy", e);
         if (engine_starting[e]) begin
           assert ((look_heads[e] != 2'd2) && !look_known[e])
             else $error("refill engine %0d started with every head known", e);
