@@ -239,19 +239,30 @@ flag sets, and no flag waits for an adder.
 A claim takes the head and moves the second head up. The second head is then
 refilled from the new head's ``next_packet`` field with one link read, or by
 the next SOP. Two claims on one channel in one cycle take the head and the
-second head in lane order. A third claim that comes before the refill waits in
-its lane, at most 8 cycles.
+second head in lane order. A claim that finds no known head waits in its lane
+for the next lookup.
 
 The refill engine's link read is registered in the queue manager, with its
 channel and a flag for that channel, and written into the channel's heads in
 the update of the next cycle. The link SRAM output and the write queue's bypass therefore end at a
 register and reach none of the 48 channels' head registers. While a result
-waits in that register, the write-lane lookups and the update's head rule count
-it as a head, so an SOP applied in the same update can become the head behind
-it. Claims of the channel wait for that cycle, so a result is never applied
-together with a claim. The engine itself takes its next read address straight
-from the link data and counts heads from its own results, so its reads follow
-each other as before.
+waits in that register, every lookup counts it as the channel's newest head.
+An SOP applied in the same update can therefore become the head behind it, and
+a waiting claim takes it in the cycle it lands. That claim is held and applied
+in the next update, when the result is already in the heads. The engine takes
+its next read address straight from the link data.
+
+An engine stays on its channel while claims take the heads it finds. In the
+cycle of its link data it sees the registered heads less the held claims and
+that cycle's claims, and it reads again while none of them is left and a
+packet without a known head remains. One engine thus delivers a head every two
+cycles when it wins its link bank, and a claim needs an engine of its own only
+when it leaves a head to look up on a channel that has none. An engine that
+stops in the cycle of its link data can be taken in that cycle by a claim of
+another channel, so a run of one lookup occupies it for two cycles. A claim
+held back because both engines are busy makes every engine that has already
+looked up two heads stop at its next result. A stop at a result always leaves
+the channel a known head, and the next claim of that head starts a new engine.
 
 The claim decision is registered in the queue manager (the held claims) and
 applied to its channel's heads and packet count in the update of the next
@@ -292,7 +303,12 @@ thus gets exactly one notification however many are released in one cycle.
 The ordering rules of this section are model-checked under ``make model`` by
 ``model/messages.m`` (messages between ingress, queue manager, link store and
 walks) and ``model/pipeline.m`` (the pipeline cycle by cycle, at two channels,
-two banks and both request lanes on one channel).
+two banks and both request lanes on one channel). The models still hold claims
+of a channel while its refill result waits and while its engine runs, and they
+have no claim of the second head for a newer lane head. The refill protocol of
+commit 5d3ffc9 (claims of a landed result, an engine that runs on with the
+claims or stops for another channel, second-head claims) is therefore not yet
+model-checked.
 
 Dequeue path
 ------------
@@ -314,18 +330,23 @@ registered and is high while the lane holds at most one request and at most
 two requests and claims together, so a request taken in the next cycle and its
 claim always find room. With one packet being walked, one claim waiting and
 one request, a stream of one-segment packets keeps its walk busy in every
-cycle. A claim that leaves a packet of its channel without a known head starts
-a refill engine at the claim's edge with the channel and the chain end only.
-The engine takes its counts from the registered state in its first cycle,
-while its first read is already out. While it runs, its channel has a packet
+cycle. A claim that leaves a packet of its channel without a known head, on a
+channel without an engine, starts a refill engine at the claim's edge with the
+channel and the chain end only. While it runs, its channel has a packet
 without a known head, so every SOP of the channel writes a ``next_packet``
-field and adds one to the engine's count of packets to look up. After a same-channel pair, that first
-read asks for the same link entry as the first read of lane 1's walk, which
-has priority, so it loses one cycle, and its result spends one more in the
-queue manager's result register before a claim can take it. The third claim
-of a triple therefore waits 4 cycles (its first beat leaves 11 cycles after it
-was presented, ``+test=latency`` on the RTL of commit f56297b), still within
-the specification's 8 cycles.
+field, which the engine finds in the registered packet count. After a
+same-channel pair, that first read asks for the same link entry as the first
+read of lane 1's walk, which has priority, so it loses one cycle. The third
+claim of a triple takes the result in the cycle it lands and waits 3 cycles
+(its first beat leaves 10 cycles after it was presented, ``+test=latency`` on
+the RTL of commit 5d3ffc9, against 11 on commit 5683bc1).
+
+Only the heads of the two request lanes meet in the queue manager. When one
+lane's second request is older than the other lane's head and names the same
+channel, the head may claim only the channel's second head, which leaves the
+first for that older request. It takes an empty reply when no more than one
+released packet is left. Holding it back instead would add the wait of the
+older request's own lane head, on another channel, to its own.
 
 A walk compares every segment it reads with its channel's tail. The queue
 manager keeps a registered copy of that tail and its metadata for each walk.
