@@ -180,11 +180,27 @@ Bank assignment after reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The buffer is eight banks of 256 segments. Segments are given to banks with
-the most free segments first, ties going to the lower bank number, among the
-banks that are not read and were not chosen in the previous cycle. So after a
-core reset, with no reads in progress and stored segments at least two cycles
-apart, the n-th stored segment (n = 0, 1, 2, ...) is in bank ``n mod 8``. The
-latency test relies on this rule.
+the fewest tails first, then the most free segments, ties going to the lower
+bank number, among the banks that are not read and were not chosen in the
+previous cycle. A bank's tails are the channels whose last stored segment lies
+in that bank and has not yet been read for egress. These are the channels whose
+next stored segment needs an entry in that bank's link write queue. Both counts
+include every segment decided in an earlier cycle.
+
+After a core reset, with no reads in progress and stored segments at least two
+cycles apart, the bank of every stored segment therefore follows from the
+counts of all earlier segments. The n-th stored segment (n = 0, 1, 2, ...) is
+in bank ``n mod 8`` when every segment starts a channel that holds nothing
+else, or when all of them are on one channel. In mixed patterns it is not. With
+channel A's segment in bank 0 and channel B's in banks 1 to 7, the next new
+channel goes to bank 1, which holds no tail, and not to bank 0.
+
+Because tails are spread over the banks, ``DROP_LINK_QUEUE`` remains a guard
+that is not expected while several banks have room. It can still occur near
+full, when free room is confined to one or two banks. For example, with free
+segments only in banks 0 and 1, new channels put their tails in both banks, and
+when room then appears elsewhere, both lanes carry channels whose tails lie in
+bank 0 for 16 cycles.
 
 Packets, release and notification
 ---------------------------------

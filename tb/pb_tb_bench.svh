@@ -16,6 +16,13 @@
   } req_item_t;
 
   typedef struct {
+    int channel;
+    int index;
+    bit sop;
+    bit eop;
+  } plan_item_t;
+
+  typedef struct {
     int          id;
     bit          write;
     logic [11:0] address;
@@ -145,10 +152,22 @@
     real          apb_reset_rise_ns;
     int           link_peak_seen;
 
+    // Bank plan of the directed layouts. Fill channel p (one of the last eight channels) takes the
+    // segments that the plan puts at an index of bank p with bit 3 set, in packets of eight, and the
+    // base channel, the ninth last, the other fill segments of every bank. Reading a packet of fill
+    // channel p frees room in bank p alone, and only at indexes with bit 3 set. Both kinds of packet are
+    // complete at the end of every layout.
+    pb_bank_plan  plan;
+    int           plan_at;
+    int           fill_open [8];
+    int           fill_packets [8][$];
+    int           base_open;
+
     function new(virtual pb_tb_if vif, real period_ns);
       this.vif = vif;
       this.period_ns = period_ns;
       model = new();
+      plan = new();
       cycle = 0;
       watchdog_cycles = 200000;
       prng_state = 32'h1234_5678;
@@ -791,6 +810,207 @@
         avail[channel]--;
     endfunction
 
+    // Bank plan
+    function void plan_clear();
+      plan.clear();
+      plan_at = 0;
+      for (int b = 0; b < 8; b++) begin
+        fill_open[b] = 0;
+        fill_packets[b].delete();
+      end
+      base_open = 0;
+    endfunction
+
+    function int fill_channel(int bank);
+      return channels - 8 + bank;
+    endfunction
+
+    function int base_channel();
+      return channels - 9;
+    endfunction
+
+    // Lane 0, two cycles after the slot before
+    function int plan_slot();
+      if (plan_at < cycle + 2)
+        plan_at = cycle + 2;
+      plan_at += 2;
+      return plan_at - 2;
+    endfunction
+
+    // One segment in the next quiet slot, which the plan must put in a bank of mask. Returns its address.
+    function int plan_place(plan_item_t item, bit [7:0] mask, string what);
+      int address;
+      if (item.sop)
+        serial[item.channel]++;
+      address = plan.store(item.channel);
+      if (address < 0 || !mask[address / 256])
+        fail($sformatf("bench: layout of %s: the bank plan puts channel %0d in %s", what, item.channel,
+                       (address < 0) ? "no bank" : $sformatf("bank %0d", address / 256)));
+      rx_queue[0].push_back(segment(item.channel, item.index, item.sop, item.eop, plan_slot()));
+      return address;
+    endfunction
+
+    // A segment driven by the test itself in quiet conditions, which the plan must put in bank
+    function void plan_expect(int channel, int bank, string what);
+      int address;
+      address = plan.store(channel);
+      if (address < 0 || address / 256 != bank)
+        fail($sformatf("bench: %s: the bank plan puts channel %0d in %s, not bank %0d", what, channel,
+                       (address < 0) ? "no bank" : $sformatf("bank %0d", address / 256), bank));
+    endfunction
+
+    function plan_item_t plan_item(int channel, int index, bit sop, bit eop);
+      plan_item_t item;
+      item.channel = channel;
+      item.index = index;
+      item.sop = sop;
+      item.eop = eop;
+      return item;
+    endfunction
+
+    // Quiet layout: every slot that the plan gives to bank b takes the next item of in_bank, and every
+    // other slot the next item of elsewhere (at an index with bit 3 set) or else a fill segment, until the
+    // plan finds no room or, without fill_target, gives a slot to bank b with in_bank placed. Bank b gets
+    // a slot only while it holds no more tails than every other bank with room, so most in_bank items
+    // follow once the other banks are full. An in_bank item must not precede an elsewhere item of its
+    // channel.
+    task plan_layout(int b, plan_item_t in_bank [$], plan_item_t elsewhere [$], bit fill_target, string what);
+      plan_item_t order [$];
+      bit from_fill [$];
+      int last [8];
+      int last_base;
+      int bank;
+      for (int p = 0; p < 8; p++)
+        last[p] = -1;
+      last_base = -1;
+      bank = plan.next_bank();
+      while (bank >= 0) begin
+        plan_item_t item;
+        bit filler;
+        filler = 0;
+        if (bank == b && in_bank.size() > 0) begin
+          item = in_bank.pop_front();
+          foreach (elsewhere[i])
+            if (elsewhere[i].channel == item.channel)
+              fail($sformatf("bench: layout of %s: channel %0d reaches bank %0d before its segment for another bank",
+                             what, item.channel, b));
+        end else if (bank != b && elsewhere.size() > 0 && plan.next_index(bank) % 16 >= 8)
+          item = elsewhere.pop_front();
+        else if (bank == b && !fill_target)
+          break;
+        else if (plan.next_index(bank) % 16 >= 8) begin
+          item = plan_item(fill_channel(bank), 0, 0, 0);
+          filler = 1;
+          last[bank] = order.size();
+        end else begin
+          item = plan_item(base_channel(), 0, 0, 0);
+          filler = 1;
+          last_base = order.size();
+        end
+        from_fill.push_back(filler);
+        void'(plan.store(item.channel));
+        order.push_back(item);
+        bank = plan.next_bank();
+      end
+      if (in_bank.size() != 0 || elsewhere.size() != 0)
+        fail($sformatf("bench: layout of %s: %0d items for bank %0d and %0d for the other banks left unplaced", what,
+                       in_bank.size(), b, elsewhere.size()));
+
+      // Drive in the planned order, each fill channel's last segment ending its packet
+      foreach (order[i]) begin
+        plan_item_t item;
+        item = order[i];
+        if (from_fill[i] && item.channel == base_channel()) begin
+          item.index = base_open;
+          item.sop = base_open == 0;
+          item.eop = i == last_base || base_open == 31;
+          base_open = item.eop ? 0 : base_open + 1;
+        end else if (from_fill[i]) begin
+          int p;
+          p = item.channel - fill_channel(0);
+          item.index = fill_open[p];
+          item.sop = fill_open[p] == 0;
+          item.eop = i == last[p] || fill_open[p] == 7;
+          fill_open[p]++;
+          if (item.eop) begin
+            fill_packets[p].push_back(fill_open[p]);
+            fill_open[p] = 0;
+          end
+        end
+        if (item.sop)
+          serial[item.channel]++;
+        rx_queue[0].push_back(segment(item.channel, item.index, item.sop, item.eop, plan_slot()));
+      end
+      wait_rx_idle();
+      wait_cycles(8);
+    endtask
+
+    // Reads the oldest packets of the fill channels of mask until each of their banks has at least
+    // count free segments. The newest packet stays, so that every fill channel keeps its tail.
+    task free_banks(bit [7:0] mask, int count);
+      int lane;
+      lane = 0;
+      for (int p = 0; p < 8; p++)
+        while (mask[p] && plan.free[p] < count) begin
+          if (fill_packets[p].size() < 2) begin
+            fail($sformatf("bench: fill channel of bank %0d has too few packets to free %0d segments", p, count));
+            break;
+          end
+          wait_notified(fill_channel(p), 1, 400);
+          request(lane, fill_channel(p), cycle + 2);
+          lane = 1 - lane;
+          void'(plan.read(fill_channel(p), fill_packets[p].pop_front()));
+        end
+      wait_streams_idle(4000);
+      wait_cycles(4);
+    endtask
+
+    // Requests every packet of the listed channels as it is notified, until all have left
+    task drain_channels(int list [$], int limit);
+      int waited;
+      int lane;
+      bit left;
+      waited = 0;
+      lane = 0;
+      left = 1;
+      while ((left || streams_busy()) && waited < limit) begin
+        left = 0;
+        foreach (list[i]) begin
+          while (avail[list[i]] > 0) begin
+            request(lane, list[i], cycle + 2);
+            lane = 1 - lane;
+          end
+          if (model.queue[list[i]].size() != 0)
+            left = 1;
+        end
+        wait_cycles(4);
+        waited += 4;
+      end
+      foreach (list[i])
+        if (model.queue[list[i]].size() != 0) begin
+          fail($sformatf("bench: channel %0d still holds %0d packets after %0d cycles (first %s, notified %0d, complete %0d, segments %0d, claimed %0d)",
+                         list[i], model.queue[list[i]].size(), limit, model.queue[list[i]][0].name(),
+                         model.queue[list[i]][0].notified, model.queue[list[i]][0].complete,
+                         model.queue[list[i]][0].tag.size(), model.queue[list[i]][0].claimed));
+          break;
+        end
+      if (streams_busy())
+        fail($sformatf("bench: streams still busy after %0d cycles", limit));
+      wait_cycles(4);
+      foreach (list[i])
+        plan.read_all(list[i]);
+    endtask
+
+    // Every packet of the fill channels and the base channel
+    task drain_fill();
+      int list [$];
+      for (int p = 0; p < 8; p++)
+        list.push_back(fill_channel(p));
+      list.push_back(base_channel());
+      drain_channels(list, 8000);
+      plan_clear();
+    endtask
+
     task core_reset(int length);
       @(negedge vif.clk);
       d_rst_n = 1'b0;
@@ -798,6 +1018,7 @@
       wait_cycles(length);
       d_rst_n = 1'b1;
       reset_rise_ns = $realtime;
+      plan_clear();
     endtask
 
     // APB: the top performs the accesses that the tests queue, one at a time, and calls these two

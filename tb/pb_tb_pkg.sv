@@ -1125,6 +1125,121 @@ package pb_tb_pkg;
     endfunction
   endclass
 
+  // Bank and index of every stored segment by the allocator's bank rule, in quiet conditions (no reads
+  // in progress, stored segments at least two cycles apart). The index is the lowest free one, which is
+  // the RTL's order and not the specification's. A segment stored where the plan cannot follow it is
+  // held as unplaced, and no bank is predicted until every such segment has been read again.
+  class pb_bank_plan;
+    int tails [8];
+    int free [8];
+    bit used [8][256];
+    int tail_address [MAX_CHANNELS];
+    int held [MAX_CHANNELS][$];
+    int unplaced;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int b = 0; b < 8; b++) begin
+        tails[b] = 0;
+        free[b] = 256;
+        for (int i = 0; i < 256; i++)
+          used[b][i] = 0;
+      end
+      for (int c = 0; c < MAX_CHANNELS; c++) begin
+        tail_address[c] = -1;
+        held[c].delete();
+      end
+      unplaced = 0;
+    endfunction
+
+    // Fewest tails, then most free segments, then the lower bank
+    function int next_bank();
+      int best;
+      best = -1;
+      if (unplaced != 0)
+        return -1;
+      for (int b = 0; b < 8; b++)
+        if (free[b] > 0)
+          if (best < 0 || tails[b] < tails[best] || (tails[b] == tails[best] && free[b] > free[best]))
+            best = b;
+      return best;
+    endfunction
+
+    function int free_total();
+      int total;
+      total = 0;
+      for (int b = 0; b < 8; b++)
+        total += free[b];
+      return total;
+    endfunction
+
+    function int next_index(int bank);
+      for (int i = 0; i < 256; i++)
+        if (!used[bank][i])
+          return i;
+      return -1;
+    endfunction
+
+    // Address (bank * 256 + index) of the channel's next stored segment, or -1 if it cannot be told
+    function int store(int channel);
+      int bank;
+      int index;
+      bank = next_bank();
+      if (bank < 0)
+        return -1;
+      index = next_index(bank);
+      used[bank][index] = 1;
+      free[bank]--;
+      if (tail_address[channel] >= 0)
+        tails[tail_address[channel] / 256]--;
+      tail_address[channel] = 256 * bank + index;
+      tails[bank]++;
+      held[channel].push_back(256 * bank + index);
+      return 256 * bank + index;
+    endfunction
+
+    // A segment stored in a cycle that the plan does not follow (two a cycle, or beside reads). Its
+    // channel's old tail is taken as linked, which is what a stored segment does.
+    function void store_unplaced(int channel);
+      if (tail_address[channel] >= 0)
+        tails[tail_address[channel] / 256]--;
+      tail_address[channel] = -2;
+      held[channel].push_back(-1);
+      unplaced++;
+    endfunction
+
+    // The channel's oldest count segments have been read for egress
+    function bit read(int channel, int count);
+      for (int i = 0; i < count; i++) begin
+        int address;
+        if (held[channel].size() == 0)
+          return 0;
+        address = held[channel].pop_front();
+        if (address < 0) begin
+          unplaced--;
+          if (held[channel].size() == 0)
+            tail_address[channel] = -1;
+          continue;
+        end
+        used[address / 256][address % 256] = 0;
+        free[address / 256]++;
+        if (address == tail_address[channel]) begin
+          tails[address / 256]--;
+          tail_address[channel] = -1;
+        end
+      end
+      return 1;
+    endfunction
+
+    // Every segment the channel holds has left
+    function void read_all(int channel);
+      void'(read(channel, held[channel].size()));
+    endfunction
+  endclass
+
 `include "pb_tb_bench.svh"
 
 endpackage

@@ -92,14 +92,16 @@
     int worst_pair;
     int worst_triple;
     int t;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     low = 1000;
     high = -1;
     for (int lane = 0; lane < 2; lane++) begin
       fresh_core();
       t = cycle + 2;
-      for (int b = 0; b < 8; b++)
+      for (int b = 0; b < 8; b++) begin
+        plan_expect(b, b, "latency table");
         send_packet(0, b, 1, 1, t + 3 * b);
+      end
       wait_rx_idle();
       for (int b = 0; b < 8; b++)
         wait_notified(b, 1, 100);
@@ -319,10 +321,14 @@
       int l;
       fresh_core();
       t = cycle + 2;
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 3; i++) begin
+        plan_expect(44, i, "queued-request rounds");
         send_packet(0, 44, 1, 1, t + 3 * i);
-      for (int i = 0; i < 2; i++)
+      end
+      for (int i = 0; i < 2; i++) begin
+        plan_expect(45, 3 + i, "queued-request rounds");
         send_packet(0, 45, 1, 1, t + 9 + 3 * i);
+      end
       wait_rx_idle();
       wait_notified(44, 3, 100);
       wait_notified(45, 2, 100);
@@ -460,8 +466,10 @@
     c = 36;
     fresh_core();
     t = cycle + 2;
-    for (int i = 0; i < count; i++)
+    for (int i = 0; i < count; i++) begin
+      plan_expect(c, i, "refill latency cases");
       send_packet(0, c, 1, 1, t + 3 * i);
+    end
     wait_rx_idle();
     wait_notified(c, count, 100);
     wait_cycles(4);
@@ -579,107 +587,61 @@
   endfunction
 
   // Same-channel pairs and triples while the next-packet write that gives the claimed channel's next
-  // packet still waits in the link write queue, aimed at each bank b in turn. By the bank rule after a
-  // reset, the newest packet (one segment) of every probe channel and every filler tail lie in bank b,
-  // so the SOP of the channel's next packet writes its next-packet field into bank b's queue behind the
-  // probe's entries, and the head refill after the pair reads the field while the write is queued (a
-  // triple's refill reads it one link read later). The probes sweep the queue position that the read
-  // meets, from the entry that retired at the read edge to the fourth entry. With the lowest free index
-  // first, segments read during the probes are at indexes 8 to 15 and 24 to 31 of their banks and fresh
-  // ones start at 40, so every next-packet value has index bit 3 set, with the other low bits and the
-  // bank varying. With newest_two the newest packet gets a second segment in the next bank, so the SOP's
-  // link goes there and one entry fewer queues in bank b. We need that case because the SOP's link carries
-  // the next-packet value as its next address, and a fault that shows the link entry as a next-packet
-  // write would otherwise return the right value.
+  // packet still waits in the link write queue, aimed at each bank b in turn. The newest packet (one
+  // segment) of every probe channel and every filler tail lie in bank b, so the SOP of the channel's
+  // next packet writes its next-packet field into bank b's queue behind the probe's entries, and the
+  // head refill after the pair reads the field while the write is queued (a triple's refill reads it
+  // one link read later). The probes sweep the queue position that the read meets, from the entry that
+  // retired at the read edge to the fourth entry. The other banks have room only at indexes with bit 3
+  // set, so every next-packet value has index bit 3 set, with the other low bits and the bank varying.
+  // With newest_two the newest packet gets a second segment in another bank, so the SOP's link goes
+  // there and one entry fewer queues in bank b. We need that case because the SOP's link carries the
+  // next-packet value as its next address, and a fault that shows the link entry as a next-packet write
+  // would otherwise return the right value.
   task next_packet_bypass_cases(int probe_ahead [$], int probe_offset [$], bit probe_triple [$], bit newest_two);
     int probe_channel [$];
     int probe_fillers [$];
-    int newest [$];
-    int filler_role [$];
-    int older [$];
-    int spare [3];
-    int spare_count [3];
+    int list [$];
+    plan_item_t in_bank [$];
+    plan_item_t elsewhere [$];
     int next_channel;
-    int spare_turn;
-    int tail_channel;
-    int t;
-    for (int c = 0; c < 3; c++)
-      spare[c] = channels - 1 - c;
+    fresh_core();
+    sched_on = 0;
     for (int b = 0; b < 8; b++) begin
-      fresh_core();
-      sched_on = 0;
-
       // Channels: probe channels, then fillers
       next_channel = 0;
       probe_channel.delete();
       probe_fillers.delete();
-      newest.delete();
-      older.delete();
-      filler_role.delete();
+      list.delete();
+      in_bank.delete();
+      elsewhere.delete();
       foreach (probe_ahead[p]) begin
         probe_channel.push_back(next_channel);
-        newest.push_back(next_channel);
-        older.push_back(next_channel);
+        elsewhere.push_back(plan_item(next_channel, 0, 1, 1));
         if (probe_triple[p])
-          older.push_back(next_channel);
+          elsewhere.push_back(plan_item(next_channel, 0, 1, 1));
         next_channel++;
       end
       foreach (probe_ahead[p]) begin
         probe_fillers.push_back(next_channel);
         for (int i = 0; i < bypass_fillers(probe_ahead[p]); i++)
-          filler_role.push_back(next_channel++);
+          in_bank.push_back(plan_item(next_channel++, 0, 1, 0));
       end
+      foreach (probe_channel[p])
+        in_bank.push_back(plan_item(probe_channel[p], 0, 1, !newest_two));
+      for (int c = 0; c < next_channel; c++)
+        list.push_back(c);
 
-      // 40 segments per bank, one every two cycles, so the n-th lands at index n / 8 of bank n mod 8.
-      // Probe packets take indexes 8 to 15 and 24 to 31 (the older ones in other banks, the newest in
-      // bank b), fillers take bank b elsewhere, and three open spare packets fill the rest.
-      for (int c = 0; c < 3; c++) begin
-        serial[spare[c]]++;
-        spare_count[c] = 0;
+      // The older packets take other banks, the newest ones and the fillers bank b
+      free_banks(8'(1 << b), in_bank.size());
+      plan_layout(b, in_bank, elsewhere, 0, $sformatf("the next-packet bypass probes on bank %0d", b));
+      free_banks(~8'(1 << b), 32);
+      if (newest_two) begin
+        foreach (probe_channel[p])
+          void'(plan_place(plan_item(probe_channel[p], 1, 0, 1), ~8'(1 << b),
+                           $sformatf("the next-packet bypass probes on bank %0d", b)));
+        wait_rx_idle();
       end
-      spare_turn = 0;
-      tail_channel = -1;
-      t = cycle + 2;
-      for (int n = 0; n < 8 * 40; n++) begin
-        bit probe_index;
-        bit is_newest;
-        int c;
-        probe_index = (n / 8) % 16 >= 8;
-        c = -1;
-        is_newest = 0;
-        if (tail_channel >= 0) begin
-          rx_queue[0].push_back(segment(tail_channel, 1, 0, 1, t + 2 * n));
-          tail_channel = -1;
-          continue;
-        end
-        if (probe_index && n % 8 == b) begin
-          if (newest.size() > 0 && (older.size() == 0 || older[0] != newest[0])) begin
-            c = newest.pop_front();
-            is_newest = 1;
-          end
-        end else if (probe_index && older.size() > 0)
-          c = older.pop_front();
-        if (c >= 0) begin
-          serial[c]++;
-          // A second segment in the next bank takes the SOP's tail link out of bank b
-          if (is_newest && newest_two)
-            tail_channel = c;
-          rx_queue[0].push_back(segment(c, 0, 1, tail_channel != c, t + 2 * n));
-        end else if (n % 8 == b && filler_role.size() > 0) begin
-          c = filler_role.pop_front();
-          serial[c]++;
-          rx_queue[0].push_back(segment(c, 0, 1, 0, t + 2 * n));
-        end else begin
-          c = spare_turn % 3;
-          rx_queue[0].push_back(segment(spare[c], spare_count[c], spare_count[c] == 0, 0, t + 2 * n));
-          spare_count[c]++;
-          spare_turn++;
-        end
-      end
-      wait_rx_idle();
-      if (newest.size() != 0 || filler_role.size() != 0)
-        fail($sformatf("bench: bypass layout on bank %0d left %0d probe channels and %0d fillers unplaced", b,
-                       newest.size(), filler_role.size()));
       foreach (probe_channel[p])
         wait_notified(probe_channel[p], probe_triple[p] ? 3 : 2, 100);
       wait_cycles(16);
@@ -687,14 +649,11 @@
       foreach (probe_ahead[p])
         next_packet_bypass_probe(probe_channel[p], probe_fillers[p], probe_triple[p], probe_ahead[p],
                                  probe_offset[p]);
-
-      for (int c = 0; c < 3; c++)
-        rx_queue[0].push_back(segment(spare[c], spare_count[c], 0, 1, cycle + 2 + c));
-      wait_rx_idle();
-      sched_on = 1;
-      drain(3000);
-      sched_on = 0;
+      foreach (list[i])
+        plan.store_unplaced(list[i]);
+      drain_channels(list, 3000);
     end
+    drain_fill();
   endtask
 
   // Requests meeting on one channel
@@ -904,45 +863,25 @@
   endtask
 
   // Two queued writes of a reused segment's link field (see the bench notes). Bank b holds T (the
-  // one-segment packet of channel 0), the open packets of 2k fillers and the runner's first segment. The
-  // runner's packet is released early (FC_CAP 1) and claimed at once, so its walk follows the list as it
-  // grows, and near offset 0 a runner segment takes T while T's old link write still waits.
+  // one-segment packet of channel 0), the open packets of 2k fillers and the runner's first segment, and
+  // every other bank is full until four of them get room. The runner's packet is released early (FC_CAP
+  // 1) and claimed at once, so its walk follows the list as it grows, and near offset 0 a runner segment
+  // takes T while T's old link write still waits.
   task reused_link_probe(int b, int k, int offset);
-    int roles [$];
+    plan_item_t in_bank [$];
+    plan_item_t none [$];
+    int list [$];
     int runner;
-    int spare [3];
-    int spare_count [3];
-    int spare_turn;
     int index;
     int t;
-    fresh_core();
-    sched_on = 0;
     runner = 2 * k + 1;
-    for (int c = 0; c < 3; c++) begin
-      spare[c] = channels - 1 - c;
-      spare_count[c] = 0;
-      serial[spare[c]]++;
+    for (int c = 0; c <= runner; c++) begin
+      in_bank.push_back(plan_item(c, 0, 1, c == 0));
+      list.push_back(c);
     end
-
-    // Layout, one segment every two cycles
-    for (int c = 0; c <= runner; c++)
-      roles.push_back(c);
-    spare_turn = 0;
-    t = cycle + 2;
-    for (int n = 0; n < 8 * (runner + 2); n++) begin
-      int c;
-      if (n % 8 == b && roles.size() > 0) begin
-        c = roles.pop_front();
-        serial[c]++;
-        rx_queue[0].push_back(segment(c, 0, 1, c == 0, t + 2 * n));
-      end else begin
-        c = spare_turn % 3;
-        rx_queue[0].push_back(segment(spare[c], spare_count[c], spare_count[c] == 0, 0, t + 2 * n));
-        spare_count[c]++;
-        spare_turn++;
-      end
-    end
-    wait_rx_idle();
+    free_banks(8'(1 << b), in_bank.size());
+    plan_layout(b, in_bank, none, 0, "the reused-link probes");
+    free_banks(~8'(1 << b), 32);
     wait_notified(0, 1, 100);
     wait_notified(runner, 1, 100);
     request(1, runner, cycle + 2);
@@ -964,22 +903,23 @@
       rx_queue[1].push_back(segment(runner, index++, 0, j == 6, t + k + j));
     end
     wait_rx_idle();
-
-    for (int c = 0; c < 3; c++)
-      rx_queue[0].push_back(segment(spare[c], spare_count[c], 0, 1, cycle + 2 + c));
-    wait_rx_idle();
-    sched_on = 1;
-    drain(3000);
-    sched_on = 0;
+    foreach (list[i])
+      plan.store_unplaced(list[i]);
+    drain_channels(list, 3000);
   endtask
 
-  // On the RTL of commit c6f0ca3 offsets -1 to 2 reach the case, and the others are margin for a pipeline
-  // change. Under make sim the link cover module counts what was reached.
+  // Eight filler links reach the push at the old write's retirement and four more the read between the
+  // two writes. Under make sim the link cover module counts what was reached.
   task reused_link_cases();
     configure(1, 2, 8);
     wait_config_settled();
+    fresh_core();
+    sched_on = 0;
     for (int offset = -2; offset <= 4; offset++)
       reused_link_probe(3, 4, offset);
+    for (int offset = 0; offset <= 3; offset++)
+      reused_link_probe(3, 5, offset);
+    drain_fill();
     configure(256, 2, 8);
     wait_config_settled();
   endtask
@@ -1154,10 +1094,12 @@
     int singles;
     int last;
     logic [31:0] value;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 80000;
 
     // Fill exactly 2,048 segments with no reads: 32-segment packets, then one-segment packets on the
-    // last channel
+    // last channel. The bank rule does not keep the banks' free counts level, so two segments a cycle
+    // could meet a cycle with fewer than two eligible banks near full. Only the first half of the fill
+    // comes two a cycle, and the rest one every two cycles, which any bank with room can take.
     fresh_core();
     model.room_exact = 1;
     full = (channels - 1 < 63) ? channels - 1 : 63;
@@ -1170,10 +1112,12 @@
         serial[c]++;
         for (int i = 0; i < 32; i++)
           rx_queue[i % 2].push_back(segment(c, i, i == 0, 0, t + 16 * c + i / 2));
-      end else
+      end else if (c < 32)
         send_packet_both(c, 32, t + 16 * c);
+      else
+        send_packet(0, c, 32, 2, t + 16 * 32 + 64 * (c - 32));
     for (int i = 0; i < singles; i++)
-      send_packet(i % 2, last, 1, 1, t + 16 * full + i / 2);
+      send_packet(0, last, 1, 2, t + 16 * 32 + 64 * (full - 32) + 2 * i);
     wait_rx_idle();
     wait_cycles(20);
     apb_check(12'h124);
@@ -1262,142 +1206,153 @@
     drain(2000);
     check_statistics();
 
-    // Worst link-queue pattern, aimed at each bank b in turn: by the bank rule after a reset, 32
-    // channel tails land in bank b, then two links into bank b every cycle for 16 cycles
+    // Link-queue cases, aimed at each bank b in turn after a core reset
     for (int b = 0; b < 8; b++) begin
-      int index;
       fresh_core();
       sched_on = 0;
-      t = cycle + 2;
-      serial[last]++;
-      index = 0;
-      for (int n = 0; n < 256; n++) begin
-        if (n % 8 == b) begin
-          serial[n / 8]++;
-          rx_queue[0].push_back(segment(n / 8, 0, 1, 0, t + 2 * n));
-        end else begin
-          rx_queue[0].push_back(segment(last, index, index == 0, 0, t + 2 * n));
-          index++;
-        end
-      end
-      wait_rx_idle();
-      wait_cycles(4);
-      model.link_drop_possible = 1;
-      t = cycle + 2;
-      for (int j = 0; j < 16; j++) begin
-        rx_queue[0].push_back(segment(2 * j, 1, 0, 1, t + j));
-        rx_queue[1].push_back(segment(2 * j + 1, 1, 0, 1, t + j));
-      end
-      rx_queue[0].push_back(segment(last, index, 0, 1, t + 20));
-      wait_rx_idle();
-      wait_cycles(8);
-      model.link_drop_possible = 0;
-      sched_on = 1;
-      drain(4000);
-      sched_on = 0;
-      apb_read(12'h128, value);
-      peak = int'(value);
-      drops = model.stat[ST_DROP_LINK_QUEUE];
-      $display("full_drops: worst link-queue pattern on bank %0d: LINK_QUEUE_PEAK %0d, link-queue drops %0d, packets truncated %0d",
-               b, peak, drops, model.stat[ST_TRUNCATED]);
-      // 32 links into one bank in 16 cycles overflow its eight-entry queue, which retires one a cycle.
-      if (peak != 8 || drops == 0)
-        fail($sformatf("link-queue pattern on bank %0d: LINK_QUEUE_PEAK %0d with %0d link-queue drops, expected 8 with drops",
-                       b, peak, drops));
-      apb_check(12'h10C);
+      worst_link_queue_case(b);
+      next_packet_full_queue_case(b);
+      link_room_cases(b);
     end
-
-    // Next-packet write into a full link queue, aimed at each bank b in turn. Channel 40 holds two
-    // complete packets, the newer one starting in bank b and ending in bank b + 1, while 25 channel
-    // tails in bank b take two links a cycle. An SOP on channel 40 on lane 1, behind a link into bank b
-    // on lane 0, must then be dropped on DROP_LINK_QUEUE, and the channel's next two packets must leave.
-    for (int b = 0; b < 8; b++) begin
-      int index;
-      int first;
-      int stored;
-      bit reached;
-      string outcome;
-      pb_packet sop_packet;
-      fresh_core();
-      sched_on = 0;
-      t = cycle + 2;
-      serial[last]++;
-      index = 0;
-      first = (b == 0) ? 1 : 0;
-      for (int n = 0; n <= 8 * 25 + b + 1; n++) begin
-        if (n % 8 == b && n / 8 < 25) begin
-          serial[n / 8]++;
-          rx_queue[0].push_back(segment(n / 8, 0, 1, 0, t + 2 * n));
-        end else if (n == first) begin
-          serial[40]++;
-          rx_queue[0].push_back(segment(40, 0, 1, 1, t + 2 * n));
-        end else if (n == 8 * 25 + b) begin
-          serial[40]++;
-          rx_queue[0].push_back(segment(40, 0, 1, 0, t + 2 * n));
-        end else if (n == 8 * 25 + b + 1) begin
-          rx_queue[0].push_back(segment(40, 1, 0, 1, t + 2 * n));
-        end else begin
-          rx_queue[0].push_back(segment(last, index, index == 0, 0, t + 2 * n));
-          index++;
-        end
-      end
-      wait_rx_idle();
-      wait_cycles(16);
-
-      // Twelve cycles of two links into bank b fill its queue before the SOP's cycle.
-      model.link_drop_possible = 1;
-      t = cycle + 2;
-      for (int j = 0; j < 12; j++) begin
-        rx_queue[0].push_back(segment(2 * j, 1, 0, 1, t + j));
-        rx_queue[1].push_back(segment(2 * j + 1, 1, 0, 1, t + j));
-      end
-      rx_queue[0].push_back(segment(24, 1, 0, 1, t + 12));
-      serial[40]++;
-      rx_queue[1].push_back(segment(40, 0, 1, 0, t + 12));
-      rx_queue[1].push_back(segment(40, 1, 0, 1, t + 14));
-      rx_queue[0].push_back(segment(last, index, 0, 1, t + 20));
-      wait_rx_idle();
-      sop_packet = null;
-      if (model.queue[40].size() == 3)
-        if (model.queue[40][2].tag[0] == make_tag(40, serial[40], 0))
-          sop_packet = model.queue[40][2];
-      if (sop_packet == null)
-        fail($sformatf("next-packet case on bank %0d: the model holds %0d packets of channel 40, expected 3 with the new SOP last",
-                       b, model.queue[40].size()));
-      wait_cycles(8);
-      model.link_drop_possible = 0;
-      send_packet(0, 40, 2, 1, cycle + 2);
-      send_packet(0, 40, 1, 1, cycle + 6);
-      wait_rx_idle();
-
-      // Channel 40 is requested one packet at a time, so that the model learns whether the SOP was
-      // stored before it assigns the next claim.
-      wait_notified(40, 4, 400);
-      for (int i = 0; i < 4; i++) begin
-        request(i % 2, 40, cycle + 2);
-        wait_streams_idle(400);
-      end
-      sched_on = 1;
-      drain(4000);
-      sched_on = 0;
-
-      // The SOP's packet was dropped whole when the channel's next packet left in its place. The model
-      // then counts that drop on DROP_LINK_QUEUE, together with the tail drops that it learned.
-      apb_read(12'h10C, value);
-      drops = model.stat[ST_DROP_LINK_QUEUE];
-      stored = (sop_packet == null) ? -1 : sop_packet.tag.size();
-      reached = stored == 0 && int'(value) == drops;
-      outcome = reached ? "reached" : "NOT reached";
-      $display("full_drops: next-packet write into a full link queue on bank %0d: %s (segments of the SOP's packet stored %0d, DROP_LINK_QUEUE %0d read, %0d expected with the SOP dropped)",
-               b, outcome, stored, value, drops + (stored == 0 ? 0 : 1));
-      if (!reached)
-        fail($sformatf("next-packet case on bank %0d: the SOP behind a full link queue was not dropped on DROP_LINK_QUEUE (its packet's segments stored %0d, DROP_LINK_QUEUE %0d)",
-                       b, stored, value));
-      apb_check(12'h10C);
-    end
-
-    link_room_cases();
+    drain_fill();
+    sched_on = 1;
+    drain(4000);
+    sched_on = 0;
     end_checks();
+  endtask
+
+  // Banks that get room for the segments of a link-queue case on bank b. Four banks keep two of them
+  // eligible in every cycle of two stores.
+  function bit [7:0] room_banks(int b);
+    bit [7:0] mask;
+    mask = '0;
+    for (int i = 1; i <= 4; i++)
+      mask[(b + i) % 8] = 1'b1;
+    return mask;
+  endfunction
+
+  // Worst link-queue pattern on bank b: 32 channels whose tails lie in bank b end their packets two a
+  // cycle for 16 cycles, each a link into bank b. The tails are placed while the other banks are full,
+  // and four of those banks then get room for the new segments.
+  task worst_link_queue_case(int b);
+    plan_item_t tails [$];
+    plan_item_t none [$];
+    int list [$];
+    int peak;
+    int drops;
+    int t;
+    logic [31:0] value;
+    for (int c = 0; c < 32; c++) begin
+      tails.push_back(plan_item(c, 0, 1, 0));
+      list.push_back(c);
+    end
+    plan_layout(b, tails, none, 0, $sformatf("the link-queue pattern on bank %0d", b));
+    free_banks(room_banks(b), 32);
+
+    model.link_drop_possible = 1;
+    t = cycle + 2;
+    for (int j = 0; j < 16; j++) begin
+      rx_queue[0].push_back(segment(2 * j, 1, 0, 1, t + j));
+      rx_queue[1].push_back(segment(2 * j + 1, 1, 0, 1, t + j));
+      plan.store_unplaced(2 * j);
+      plan.store_unplaced(2 * j + 1);
+    end
+    wait_rx_idle();
+    wait_cycles(8);
+    model.link_drop_possible = 0;
+    drain_channels(list, 4000);
+
+    apb_read(12'h128, value);
+    peak = int'(value);
+    drops = model.stat[ST_DROP_LINK_QUEUE];
+    $display("full_drops: worst link-queue pattern on bank %0d: LINK_QUEUE_PEAK %0d, link-queue drops %0d, packets truncated %0d",
+             b, peak, drops, model.stat[ST_TRUNCATED]);
+    // 32 links into one bank in 16 cycles overflow its eight-entry queue, which retires one a cycle.
+    if (peak != 8 || drops == 0)
+      fail($sformatf("link-queue pattern on bank %0d: LINK_QUEUE_PEAK %0d with %0d link-queue drops, expected 8 with drops",
+                     b, peak, drops));
+    apb_check(12'h10C);
+  endtask
+
+  // Next-packet write into a full link queue on bank b. The owner channel holds two complete packets, the
+  // newer one starting in bank b and ending in another bank, while 25 channel tails in bank b take two
+  // links a cycle. An SOP on the owner on lane 1, behind a link into bank b on lane 0, must then be
+  // dropped on DROP_LINK_QUEUE, and the channel's next two packets must leave.
+  task next_packet_full_queue_case(int b);
+    plan_item_t in_bank [$];
+    plan_item_t elsewhere [$];
+    int list [$];
+    int owner;
+    int drops;
+    int stored;
+    int t;
+    bit reached;
+    string outcome;
+    logic [31:0] value;
+    pb_packet sop_packet;
+    owner = 30;
+    for (int c = 0; c < 25; c++) begin
+      in_bank.push_back(plan_item(c, 0, 1, 0));
+      list.push_back(c);
+    end
+    in_bank.push_back(plan_item(owner, 0, 1, 0));
+    elsewhere.push_back(plan_item(owner, 0, 1, 1));
+    list.push_back(owner);
+    plan_layout(b, in_bank, elsewhere, 0, $sformatf("the next-packet case on bank %0d", b));
+    free_banks(room_banks(b), 32);
+    void'(plan_place(plan_item(owner, 1, 0, 1), ~8'(1 << b), $sformatf("the next-packet case on bank %0d", b)));
+    wait_rx_idle();
+    wait_cycles(16);
+
+    // Twelve cycles of two links into bank b fill its queue before the SOP's cycle.
+    model.link_drop_possible = 1;
+    t = cycle + 2;
+    for (int j = 0; j < 12; j++) begin
+      rx_queue[0].push_back(segment(2 * j, 1, 0, 1, t + j));
+      rx_queue[1].push_back(segment(2 * j + 1, 1, 0, 1, t + j));
+    end
+    rx_queue[0].push_back(segment(24, 1, 0, 1, t + 12));
+    serial[owner]++;
+    rx_queue[1].push_back(segment(owner, 0, 1, 0, t + 12));
+    rx_queue[1].push_back(segment(owner, 1, 0, 1, t + 14));
+    for (int c = 0; c < 25; c++)
+      plan.store_unplaced(c);
+    wait_rx_idle();
+    sop_packet = null;
+    if (model.queue[owner].size() == 3)
+      if (model.queue[owner][2].tag[0] == make_tag(owner, serial[owner], 0))
+        sop_packet = model.queue[owner][2];
+    if (sop_packet == null)
+      fail($sformatf("next-packet case on bank %0d: the model holds %0d packets of channel %0d, expected 3 with the new SOP last",
+                     b, model.queue[owner].size(), owner));
+    wait_cycles(8);
+    model.link_drop_possible = 0;
+    send_packet(0, owner, 2, 1, cycle + 2);
+    send_packet(0, owner, 1, 1, cycle + 6);
+    wait_rx_idle();
+
+    // The owner is requested one packet at a time, so that the model learns whether the SOP was
+    // stored before it assigns the next claim.
+    wait_notified(owner, 4, 400);
+    for (int i = 0; i < 4; i++) begin
+      request(i % 2, owner, cycle + 2);
+      wait_streams_idle(400);
+    end
+    drain_channels(list, 4000);
+
+    // The SOP's packet was dropped whole when the channel's next packet left in its place. The model
+    // then counts that drop on DROP_LINK_QUEUE, together with the tail drops that it learned.
+    apb_read(12'h10C, value);
+    drops = model.stat[ST_DROP_LINK_QUEUE];
+    stored = (sop_packet == null) ? -1 : sop_packet.tag.size();
+    reached = stored == 0 && int'(value) == drops;
+    outcome = reached ? "reached" : "NOT reached";
+    $display("full_drops: next-packet write into a full link queue on bank %0d: %s (segments of the SOP's packet stored %0d, DROP_LINK_QUEUE %0d read, %0d expected with the SOP dropped)",
+             b, outcome, stored, value, drops + (stored == 0 ? 0 : 1));
+    if (!reached)
+      fail($sformatf("next-packet case on bank %0d: the SOP behind a full link queue was not dropped on DROP_LINK_QUEUE (its packet's segments stored %0d, DROP_LINK_QUEUE %0d)",
+                     b, stored, value));
+    apb_check(12'h10C);
   endtask
 
   // Both lanes in cycles with no free segment anywhere. Lane 1 meets every framing state, on a channel
@@ -1495,24 +1450,21 @@
     kept1 = (kept0 ? 2 : 0) + need1 <= room;
   endfunction
 
-  // Link-queue room of lane 1, aimed at each bank b in turn. By the bank rule counts_out a reset, the newest
-  // packet (one segment) of each owner channel, the open packet of each partner channel and every filler
-  // tail lie in bank b. A probe runs k cycles of two filler links into bank b and then, in one cycle,
-  // starts a packet on an owner on lane 0 (a link and a next-packet write, both into bank b) while lane
-  // 1 ends the partner's packet (one link into bank b) or starts a packet on a second owner (two).
-  task link_room_cases();
+  // Link-queue room of lane 1 on bank b. The newest packet (one segment) of each owner channel, the open
+  // packet of each partner channel and every filler tail lie in bank b, and the owners' older packets in
+  // other banks. A probe runs k cycles of two filler links into bank b and then, in one cycle, starts a
+  // packet on an owner on lane 0 (a link and a next-packet write, both into bank b) while lane 1 ends
+  // the partner's packet (one link into bank b) or starts a packet on a second owner (two).
+  task link_room_cases(int b);
     int probe_cycles [3];
     int probe_need [3];
     int owner [3];
     int partner [3];
     int filler [3];
-    int b_role [$];
-    bit b_eop [$];
-    int older [$];
-    int spare [2];
+    plan_item_t in_bank [$];
+    plan_item_t elsewhere [$];
+    int list [$];
     int next_channel;
-    int slots_total;
-    int spare_turn;
     int t;
     bit kept0;
     bit kept1;
@@ -1521,115 +1473,75 @@
     string outcome;
     probe_cycles = '{5, 6, 5};
     probe_need = '{1, 1, 2};
-    spare[0] = channels - 1;
-    spare[1] = channels - 2;
-    for (int b = 0; b < 8; b++) begin
-      fresh_core();
-      sched_on = 0;
 
-      // Roles in bank b: fillers first, then the owners' newest packets and the partners' open ones
-      next_channel = 0;
-      b_role.delete();
-      b_eop.delete();
-      older.delete();
-      for (int p = 0; p < 3; p++) begin
-        filler[p] = next_channel;
-        next_channel += 2 * probe_cycles[p];
-        for (int i = 0; i < 2 * probe_cycles[p]; i++) begin
-          b_role.push_back(filler[p] + i);
-          b_eop.push_back(0);
-        end
-      end
-      for (int p = 0; p < 3; p++) begin
-        owner[p] = next_channel++;
-        partner[p] = next_channel++;
-        older.push_back(owner[p]);
-        b_role.push_back(owner[p]);
-        b_eop.push_back(1);
-        if (probe_need[p] == 2) begin
-          older.push_back(partner[p]);
-          b_role.push_back(partner[p]);
-          b_eop.push_back(1);
-        end else begin
-          b_role.push_back(partner[p]);
-          b_eop.push_back(0);
-        end
-      end
-
-      // One segment every two cycles, so the n-th lands in bank n mod 8; older packets and two open
-      // spare packets take the other banks.
-      slots_total = 8 * b_role.size();
-      spare_turn = 0;
-      for (int c = 0; c < 2; c++)
-        serial[spare[c]]++;
-      t = cycle + 2;
-      for (int n = 0; n < slots_total; n++) begin
-        int c;
-        if (n % 8 == b) begin
-          c = b_role.pop_front();
-          serial[c]++;
-          rx_queue[0].push_back(segment(c, 0, 1, b_eop.pop_front(), t + 2 * n));
-        end else if (older.size() > 0) begin
-          c = older.pop_front();
-          serial[c]++;
-          rx_queue[0].push_back(segment(c, 0, 1, 1, t + 2 * n));
-        end else begin
-          c = spare[spare_turn % 2];
-          rx_queue[0].push_back(segment(c, spare_turn / 2, spare_turn < 2, 0, t + 2 * n));
-          spare_turn++;
-        end
-      end
-      wait_rx_idle();
-      wait_cycles(16);
-
-      // Probes, each from an empty queue
-      outcome = "";
-      for (int p = 0; p < 3; p++) begin
-        int k;
-        rx_item_t item0;
-        rx_item_t item1;
-        k = probe_cycles[p];
-        t = cycle + 2;
-        for (int j = 0; j < k; j++) begin
-          rx_queue[0].push_back(segment(filler[p] + 2 * j, 1, 0, 1, t + j));
-          rx_queue[1].push_back(segment(filler[p] + 2 * j + 1, 1, 0, 1, t + j));
-        end
-        serial[owner[p]]++;
-        item0 = segment(owner[p], 0, 1, 1, t + k);
-        if (probe_need[p] == 2) begin
-          serial[partner[p]]++;
-          item1 = segment(partner[p], 0, 1, 1, t + k);
-        end else
-          item1 = segment(partner[p], 1, 0, 1, t + k);
-        link_room_outcome(k, probe_need[p], kept0, kept1);
-        word0 = kept0 ? "stored" : "dropped";
-        word1 = kept1 ? "stored" : "dropped";
-        if (!kept0)
-          model.link_drop_due[item0.tag] = 1;
-        if (!kept1)
-          model.link_drop_due[item1.tag] = 1;
-        rx_queue[0].push_back(item0);
-        rx_queue[1].push_back(item1);
-        wait_rx_idle();
-        wait_cycles(12);
-        outcome = {outcome, $sformatf(" %0d free for %0d, lane 0 %s and lane 1 %s;", 8 - k, 2 + probe_need[p],
-                                      word0, word1)};
-      end
-      if (model.link_drop_due.size() != 0)
-        fail($sformatf("link-room probes on bank %0d: %0d segments meant for a link-queue drop never reached the model",
-                       b, model.link_drop_due.size()));
-      model.link_drop_due.delete();
-
-      for (int c = 0; c < 2; c++)
-        rx_queue[0].push_back(segment(spare[c], (spare_turn + 1 - c) / 2, 0, 1, cycle + 2 + c));
-      wait_rx_idle();
-      sched_on = 1;
-      drain(4000);
-      sched_on = 0;
-      $display("full_drops: link-queue room on bank %0d, lane 1 after lane 0:%s", b, outcome);
-      apb_check(12'h10C);
-      apb_check(12'h114);
+    // Roles in bank b: fillers first, then the owners' newest packets and the partners' open ones
+    next_channel = 0;
+    for (int p = 0; p < 3; p++) begin
+      filler[p] = next_channel;
+      next_channel += 2 * probe_cycles[p];
+      for (int i = 0; i < 2 * probe_cycles[p]; i++)
+        in_bank.push_back(plan_item(filler[p] + i, 0, 1, 0));
     end
+    for (int p = 0; p < 3; p++) begin
+      owner[p] = next_channel++;
+      partner[p] = next_channel++;
+      elsewhere.push_back(plan_item(owner[p], 0, 1, 1));
+      in_bank.push_back(plan_item(owner[p], 0, 1, 1));
+      if (probe_need[p] == 2) begin
+        elsewhere.push_back(plan_item(partner[p], 0, 1, 1));
+        in_bank.push_back(plan_item(partner[p], 0, 1, 1));
+      end else
+        in_bank.push_back(plan_item(partner[p], 0, 1, 0));
+    end
+    for (int c = 0; c < next_channel; c++)
+      list.push_back(c);
+    plan_layout(b, in_bank, elsewhere, 0, $sformatf("the link-room probes on bank %0d", b));
+    free_banks(room_banks(b), 32);
+    wait_cycles(16);
+
+    // Probes, each from an empty queue
+    outcome = "";
+    for (int p = 0; p < 3; p++) begin
+      int k;
+      rx_item_t item0;
+      rx_item_t item1;
+      k = probe_cycles[p];
+      t = cycle + 2;
+      for (int j = 0; j < k; j++) begin
+        rx_queue[0].push_back(segment(filler[p] + 2 * j, 1, 0, 1, t + j));
+        rx_queue[1].push_back(segment(filler[p] + 2 * j + 1, 1, 0, 1, t + j));
+      end
+      serial[owner[p]]++;
+      item0 = segment(owner[p], 0, 1, 1, t + k);
+      if (probe_need[p] == 2) begin
+        serial[partner[p]]++;
+        item1 = segment(partner[p], 0, 1, 1, t + k);
+      end else
+        item1 = segment(partner[p], 1, 0, 1, t + k);
+      link_room_outcome(k, probe_need[p], kept0, kept1);
+      word0 = kept0 ? "stored" : "dropped";
+      word1 = kept1 ? "stored" : "dropped";
+      if (!kept0)
+        model.link_drop_due[item0.tag] = 1;
+      if (!kept1)
+        model.link_drop_due[item1.tag] = 1;
+      rx_queue[0].push_back(item0);
+      rx_queue[1].push_back(item1);
+      wait_rx_idle();
+      wait_cycles(12);
+      outcome = {outcome, $sformatf(" %0d free for %0d, lane 0 %s and lane 1 %s;", 8 - k, 2 + probe_need[p],
+                                    word0, word1)};
+    end
+    if (model.link_drop_due.size() != 0)
+      fail($sformatf("link-room probes on bank %0d: %0d segments meant for a link-queue drop never reached the model",
+                     b, model.link_drop_due.size()));
+    model.link_drop_due.delete();
+    for (int c = 0; c < next_channel; c++)
+      plan.store_unplaced(c);
+    drain_channels(list, 4000);
+    $display("full_drops: link-queue room on bank %0d, lane 1 after lane 0:%s", b, outcome);
+    apb_check(12'h10C);
+    apb_check(12'h114);
   endtask
 
   // Flow control: thresholds, hysteresis, fraction, early release
