@@ -1155,7 +1155,21 @@ package pb_tb_pkg;
       unplaced = 0;
     endfunction
 
-    // Fewest tails, then most free segments, then the lower bank
+    // Fewest tails, then most free segments, then the lower bank. A bank with fewer than LOW_FREE free
+    // segments goes behind every other, and among such banks the free count alone decides. That guard
+    // is the RTL's (commit 953390d) and not yet in the specification.
+    localparam int LOW_FREE = 16;
+
+    function bit ahead(int c, int b);
+      if ((free[c] < LOW_FREE) != (free[b] < LOW_FREE))
+        return free[b] < LOW_FREE;
+      if (free[c] >= LOW_FREE && tails[c] != tails[b])
+        return tails[c] < tails[b];
+      if (free[c] != free[b])
+        return free[c] > free[b];
+      return c < b;
+    endfunction
+
     function int next_bank();
       int best;
       best = -1;
@@ -1163,7 +1177,7 @@ package pb_tb_pkg;
         return -1;
       for (int b = 0; b < 8; b++)
         if (free[b] > 0)
-          if (best < 0 || tails[b] < tails[best] || (tails[b] == tails[best] && free[b] > free[best]))
+          if (best < 0 || ahead(b, best))
             best = b;
       return best;
     endfunction

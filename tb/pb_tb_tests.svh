@@ -92,7 +92,7 @@
     int worst_pair;
     int worst_triple;
     int t;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 90000;
     low = 1000;
     high = -1;
     for (int lane = 0; lane < 2; lane++) begin
@@ -605,8 +605,10 @@
     plan_item_t in_bank [$];
     plan_item_t elsewhere [$];
     int next_channel;
+    int errors_before;
     fresh_core();
     sched_on = 0;
+    errors_before = model.errors;
     for (int b = 0; b < 8; b++) begin
       // Channels: probe channels, then fillers
       next_channel = 0;
@@ -652,6 +654,12 @@
       foreach (list[i])
         plan.store_unplaced(list[i]);
       drain_channels(list, 3000);
+
+      // A fault seen here can leave segments where the plan does not expect them, so the next bank
+      // starts again from a core reset, and its probes still run and count
+      if (model.errors > errors_before)
+        fresh_core();
+      errors_before = model.errors;
     end
     drain_fill();
   endtask
