@@ -75,7 +75,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=xoff_midpacket",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=link_load",
+      "+test=claim_wait",
+      "+test=three_channels +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

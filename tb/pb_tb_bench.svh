@@ -1093,11 +1093,15 @@
         "apb_reset":      test_apb_reset();
         "xoff_midpacket": test_xoff_midpacket();
         "random":         test_random();
+        "link_load":      test_link_load();
+        "claim_wait":     test_claim_wait();
+        "three_channels": test_three_channels();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
     endtask
 
 `include "pb_tb_tests.svh"
+`include "pb_tb_tests_load.svh"
 
   endclass
