@@ -78,7 +78,7 @@
       "+test=random +seed=1",
       "+test=link_load",
       "+test=claim_wait",
-      "+test=three_channels +seed=1"
+      "+test=three_channels"
     ],
     "timescale": "1ns/1ps"
   },

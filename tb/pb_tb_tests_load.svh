@@ -247,9 +247,15 @@
     int chosen [3];
     bit open [3];
     int index [3];
+    int draw;
     watchdog_cycles = 30000;
     if (!$value$plusargs("load_cycles=%d", length))
       length = 4000;
+    if (!$value$plusargs("channel_seed=%d", draw))
+      draw = 40;
+    prng_state = mix32(draw);
+    if (prng_state == 0)
+      prng_state = 1;
     chosen[0] = 3;
     chosen[1] = 17;
     chosen[2] = 30;
@@ -283,5 +289,6 @@
     wait_rx_idle();
     drain(4000);
     sched_on = 0;
+    $display("three_channels: draw %0d, %0d cycles", draw, length);
     end_checks();
   endtask

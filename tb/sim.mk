@@ -16,7 +16,7 @@ $(SIM_BIN): $(SIM_RTL) $(SIM_TB) tb/pb_tb_bench.svh tb/pb_tb_tests.svh tb/pb_tb_
 .PHONY: sim
 sim: $(SIM_BIN)
 	@fail=0; for t in $(SIM_TESTS); do \
-	  seed=; case $$t in random|three_channels) seed=+seed=$(SIM_SEED);; esac; \
+	  seed=; [ $$t = random ] && seed=+seed=$(SIM_SEED); \
 	  $(SIM_BIN) +test=$$t $$seed +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$t.log 2>&1; \
 	  last=$$(grep -v "^- " $(SIM_DIR)/$$t.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ]; then echo "PASS $$t"; else echo "FAIL $$t"; fail=1; fi; \
