@@ -1102,6 +1102,6 @@
     endtask
 
 `include "pb_tb_tests.svh"
-`include "pb_tb_tests_load.svh"
+`include "pb_tb_load.svh"
 
   endclass
