@@ -3,7 +3,8 @@
 // the lookup stage. In the next cycle both lanes are decided in order, lane 0 first, against that
 // register, the allocator's bank picks and the link write queues. A stored segment links the
 // channel's previous tail and, when its packet's first segment cannot become a head, writes the
-// next_packet field of the newest packet; both link writes are reserved here or the segment drops.
+// next_packet field of the newest packet, unless that packet's only segment is the tail it links;
+// both link writes are reserved here or the segment drops.
 // The decisions are registered in the second stage and applied by the queue manager and the link
 // store one edge later, so the lookup and the decision each see the decisions registered at the
 // start of their cycle through a bypass.
@@ -100,6 +101,7 @@ module pb_ingress #(
     logic [4:0]  tail_bytes;
     logic        tail_error;
     logic [10:0] newest;
+    logic        newest_is_tail;
     logic [1:0]  heads;
     logic        known;
   } lookup_t;
@@ -116,6 +118,7 @@ module pb_ingress #(
     logic [4:0]  tail_bytes;
     logic        tail_error;
     logic [10:0] newest;
+    logic        newest_is_tail;
     logic [1:0]  heads;
     logic        known;
     logic        room;
@@ -247,14 +250,23 @@ module pb_ingress #(
     endcase
   endfunction
 
+  // An SOP that cannot become a head names its packet in the newest packet's first segment. When
+  // that segment is the tail we link, the packet has one segment and the tail's own link entry, which
+  // carries the EOP, already points at the SOP, so the refill takes the next pointer there and we
+  // queue no second write.
+  function automatic logic next_packet_needed(input logic nonempty, input logic sop, input logic known,
+                                              input logic [1:0] heads, input logic newest_is_tail);
+    return sop && !(known && (heads != 2'd2)) && !(nonempty && newest_is_tail);
+  endfunction
+
   // Link queue reservations of a lane that stores, against the room left by the lanes before it
   function automatic logic queued_of(input logic nonempty, input logic [7:0] tail_bank, input logic sop,
-                                     input logic known, input logic [1:0] heads, input logic [7:0] newest_bank,
-                                     input logic [7:0][3:0] room, input logic [7:0][1:0] used);
+                                     input logic known, input logic [1:0] heads, input logic newest_is_tail,
+                                     input logic [7:0] newest_bank, input logic [7:0][3:0] room,
+                                     input logic [7:0][1:0] used);
     logic [7:0][1:0] needs;
-    logic            append;
-    append = sop && known && (heads != 2'd2);
-    needs = lane_needs(nonempty, tail_bank, sop && !append, newest_bank);
+    needs = lane_needs(nonempty, tail_bank, next_packet_needed(nonempty, sop, known, heads, newest_is_tail),
+                       newest_bank);
     queued_of = 1'b1;
     for (int b = 0; b < 8; b++) begin
       if (!fits(needs[b], used[b], room[b]))
@@ -285,7 +297,8 @@ module pb_ingress #(
       end else begin
         decision.link_valid = lane.nonempty;
         decision.append = lane.sop && lane.known && (lane.heads != 2'd2);
-        decision.next_packet_valid = lane.sop && !decision.append;
+        decision.next_packet_valid = next_packet_needed(lane.nonempty, lane.sop, lane.known, lane.heads,
+                                                        lane.newest_is_tail);
         if (lane.sop && (lane.frame == OPEN))
           decision.truncate = 1'b1;
         decision.frame_write = 1'b1;
@@ -339,6 +352,7 @@ module pb_ingress #(
           view.tail_eop = enqueue_eop[k];
           view.tail_bytes = enqueue_bytes[k];
           view.tail_error = enqueue_error[k];
+          view.newest_is_tail = bypass_sop[k];
           if (bypass_sop[k]) begin
             view.newest = bypass_address[k];
             if (bypass_append[k])
@@ -383,6 +397,7 @@ module pb_ingress #(
     lane.tail_bytes = lookup.tail_bytes;
     lane.tail_error = lookup.tail_error;
     lane.newest = lookup.newest;
+    lane.newest_is_tail = lookup.newest_is_tail;
     lane.heads = lookup.heads;
     lane.known = lookup.known;
     lane.room = room;
@@ -417,6 +432,9 @@ module pb_ingress #(
       lane.tail_bytes = lookup_tail_bytes[k];
       lane.tail_error = lookup_tail_error[k];
       lane.newest = lookup_newest[k];
+      // The compare also matches a newest first segment that was read and reused as the tail. An SOP
+      // behind that tail ends its packet, so the tail's link entry still names the SOP.
+      lane.newest_is_tail = (lookup_tail[k] == lookup_newest[k]);
       lane.heads = lookup_heads[k];
       lane.known = lookup_known[k];
       for (int s = 0; s < 2; s++) begin
@@ -471,7 +489,8 @@ module pb_ingress #(
     lane0 = lane_of(looked_valid[0], bypass(looked_lane[0], looked_behind[0]), 1'b1,
                     {pick_bank[0], pick_index[0]});
     banks0 = bypass_banks(looked_lane[0].tail[10:8], looked_lane[0].newest[10:8], looked_behind[0]);
-    queued0 = queued_of(lane0.nonempty, banks0[0], lane0.sop, lane0.known, lane0.heads, banks0[1], queue_room, '0);
+    queued0 = queued_of(lane0.nonempty, banks0[0], lane0.sop, lane0.known, lane0.heads, lane0.newest_is_tail,
+                        banks0[1], queue_room, '0);
     decision0_banked = decide(lane0, queued0);
   end
 
@@ -483,7 +502,9 @@ module pb_ingress #(
     stored0_append = lane0.sop && lane0.known && (lane0.heads != 2'd2);
     stored0_truncate = lane0.sop && (lane0.frame == OPEN);
     stored0_frame = lane0.eop ? CLOSED : OPEN;
-    needs0 = lane_needs(lane0.nonempty, banks0[0], lane0.sop && !stored0_append, banks0[1]);
+    needs0 = lane_needs(lane0.nonempty, banks0[0],
+                        next_packet_needed(lane0.nonempty, lane0.sop, lane0.known, lane0.heads, lane0.newest_is_tail),
+                        banks0[1]);
     lane0_dropped = lane0;
     lane0_dropped.room = 1'b0;
     decision0_dropped = decide(lane0_dropped, 1'b0);
@@ -508,6 +529,7 @@ module pb_ingress #(
         view.tail_eop = older_eop;
         view.tail_bytes = looked_bytes[0];
         view.tail_error = looked_error[0];
+        view.newest_is_tail = older_sop;
         if (older_sop) begin
           view.newest = older_address;
           if (earlier_append)
@@ -559,7 +581,7 @@ module pb_ingress #(
 
     // Lane 1 on a channel of its own needs no candidate
     queued1_own = queued_of(lane1_own.nonempty, banks1[0], lane1_own.sop, lane1_own.known, lane1_own.heads,
-                            banks1[1], room_after0, '0);
+                            lane1_own.newest_is_tail, banks1[1], room_after0, '0);
     for (int b = 0; b < 8; b++) begin
       // Only the fields of the queue test are used
       /* verilator lint_off UNUSEDSIGNAL */
@@ -568,8 +590,8 @@ module pb_ingress #(
       candidate = follow(lane1_own, {3'(b), pick_index[0]}, lane0.sop, lane0.eop, lane0.heads,
                          stored0_frame, stored0_truncate, 1'b1, stored0_append, 1'b1);
       queued1_by_bank[b] = same_channel ? queued_of(candidate.nonempty, 8'd1 << b, candidate.sop, candidate.known,
-                                                    candidate.heads, lane0.sop ? 8'd1 << b : banks1[1],
-                                                    room_after0, '0)
+                                                    candidate.heads, candidate.newest_is_tail,
+                                                    lane0.sop ? 8'd1 << b : banks1[1], room_after0, '0)
                                         : queued1_own;
     end
     queued1_kept = queued1_by_bank[pick_bank[0]];
@@ -583,7 +605,7 @@ module pb_ingress #(
     lane1_dropped = follow(lane1_own, lane0.address, lane0.sop, lane0.eop, lane0.heads,
                            decision0_dropped.frame, decision0_dropped.truncate, 1'b0, 1'b0, same_channel);
     queued1_dropped = queued_of(lane1_dropped.nonempty, banks1[0], lane1_dropped.sop, lane1_dropped.known,
-                                lane1_dropped.heads, banks1[1], queue_room, '0);
+                                lane1_dropped.heads, lane1_dropped.newest_is_tail, banks1[1], queue_room, '0);
     decision1_dropped = decide(lane1_dropped, queued1_dropped);
     lane1_unbanked = lane1_dropped;
     lane1_unbanked.room = 1'b0;
@@ -816,8 +838,8 @@ module pb_ingress #(
           else $error("lane 0 as stored differs from its decision");
       if (decision0.store)
         assert (queued1_kept == queued_of(lane1_kept.nonempty, bank_of(lane1_kept.tail[10:8]), lane1_kept.sop,
-                                          lane1_kept.known, lane1_kept.heads, bank_of(lane1_kept.newest[10:8]),
-                                          queue_room, needs0))
+                                          lane1_kept.known, lane1_kept.heads, lane1_kept.newest_is_tail,
+                                          bank_of(lane1_kept.newest[10:8]), queue_room, needs0))
           else $error("lane 1 queue test after lane 0 differs from the combined reservation");
       for (int k = 0; k < 2; k++) begin
         if (reset_seen)
@@ -833,6 +855,22 @@ module pb_ingress #(
             else $error("link address copy of lane %0d differs from the second stage", k);
       end
       assert (queue_room == room_reference) else $error("registered link queue room differs from the counts");
+      for (int k = 0; k < 2; k++) begin
+        /* verilator lint_off UNUSEDSIGNAL */
+        lane_in_t  view;
+        lane_out_t decision;
+        /* verilator lint_on UNUSEDSIGNAL */
+        view = (k == 0) ? lane0 : decision0_banked.store ? lane1_kept : lane1_dropped;
+        decision = (k == 0) ? decision0 : decision1;
+        if (view.valid && view.newest_is_tail)
+          assert (view.tail == view.newest) else $error("lane %0d: newest packet taken as the tail's own", k);
+        if (decision.store && view.sop && !decision.append && !decision.next_packet_valid)
+          assert (decision.link_valid && decision.link_data[11] && (decision.link_target == view.newest))
+            else $error("lane %0d: SOP named by a tail link without EOP instead of a next_packet write", k);
+        if (decision.store && view.sop && !decision.append && !view.nonempty)
+          assert (!view.newest_is_tail)
+            else $error("lane %0d: next_packet write into a read one-segment packet", k);
+      end
       if (tail_link[0])
         assert (tail_link_bank[0] == bank_of(decision0.link_target[10:8]))
           else $error("lane 0 tail move differs from its link");

@@ -225,14 +225,26 @@ module pb_link_store (
       reader_select[i] <= 8'd1 << reader_bank[i];
   end
 
+  // A refill reads a packet's first segment for the packet after it. When that segment is also its
+  // packet's EOP, the ingress wrote no next_packet field and the next pointer names the packet
+  // instead, so the refill result is a 2:1 select on the EOP bit.
+  logic [1:0][10:0]  refill_next;
+  logic [1:0]        refill_eop;
+  logic [1:0][10:0]  refill_next_packet;
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       walk_read_data[k] = '0;
-      refill_read_data[k] = '0;
+      refill_next[k] = '0;
+      refill_eop[k] = 1'b0;
+      refill_next_packet[k] = '0;
       for (int b = 0; b < 8; b++) begin
         walk_read_data[k] = walk_read_data[k] | ({18{reader_select[k][b]}} & bank_read_data[b][17:0]);
-        refill_read_data[k] = refill_read_data[k] | ({11{reader_select[k+2][b]}} & bank_read_data[b][28:18]);
+        refill_next[k] = refill_next[k] | ({11{reader_select[k+2][b]}} & bank_read_data[b][10:0]);
+        refill_eop[k] = refill_eop[k] | (reader_select[k+2][b] & bank_read_data[b][11]);
+        refill_next_packet[k] = refill_next_packet[k] | ({11{reader_select[k+2][b]}} & bank_read_data[b][28:18]);
       end
+      refill_read_data[k] = refill_eop[k] ? refill_next[k] : refill_next_packet[k];
     end
   end
 
