@@ -1069,6 +1069,8 @@
           fail($sformatf("channel %0d: XOFF still set with the buffer drained", c));
       if (model.free_now() != SEGMENTS)
         fail($sformatf("model: %0d segments free after the drain", model.free_now()));
+      if (model.total_maybe != 0)
+        fail($sformatf("model: %0d segments of unknown outcome after the drain", model.total_maybe));
     endfunction
 
     // Final checks after a drain

@@ -221,7 +221,10 @@ package pb_tb_pkg;
     int          lane;
     int          accept_time;
     bit          started;
+    bit          owed;
   endclass
+
+  typedef pb_claim pb_claim_list[$];
 
   class pb_model;
     int          now;
@@ -269,6 +272,7 @@ package pb_tb_pkg;
     int          last_notify_time;
     int          none_complete_time;
     pb_claim     stream[2][$];
+    pb_packet    passed[MAX_CHANNELS][$];
     int          stat[ST_COUNT];
     int          reset_end;
 
@@ -329,6 +333,7 @@ package pb_tb_pkg;
         framing[c] = CLOSED;
         open_packet[c] = null;
         queue[c].delete();
+        passed[c].delete();
         notified_unclaimed[c] = 0;
         notify_owed[c] = 0;
         xoff_seen[c] = 1;
@@ -711,6 +716,181 @@ package pb_tb_pkg;
       end
     endfunction
 
+    // Claims and packets of one channel in stored order
+    function int serial_of(pb_packet p);
+      return (p == null || p.tag.size() == 0) ? -1 : int'(p.tag[0][24:9]);
+    endfunction
+
+    function int claim_rank(pb_claim cl);
+      return 2 * cl.accept_time + cl.lane;
+    endfunction
+
+    function pb_claim_list channel_claims(int c);
+      pb_claim_list order;
+      for (int k = 0; k < 2; k++)
+        foreach (stream[k][i])
+          if (stream[k][i].kind == CLAIM_PACKET && stream[k][i].channel == c)
+            order.push_back(stream[k][i]);
+      order.sort() with (claim_rank(item));
+      return order;
+    endfunction
+
+    // The first beat of claim cl shows the packet whose first segment is tag, a later one than the model
+    // bound to it. The claims of a channel take its stored packets in claim order, so cl takes that
+    // packet, every younger claim still waiting for its first beat moves up to the next candidate after
+    // the claim before it, and the candidates left in between go to the passed list. Nothing is changed
+    // when no such order exists, and the data check then reports the beat.
+    function void rebind_claims(pb_claim cl, logic [31:0] tag);
+      pb_claim_list order;
+      pb_packet line[$];
+      pb_packet bound[$];
+      pb_packet target;
+      int c;
+      int older;
+      int sure;
+      int last;
+      int top;
+      c = cl.channel;
+      order = channel_claims(c);
+      foreach (order[n])
+        if (!order[n].started || order[n] == cl)
+          line.push_back(order[n].packet);
+      foreach (passed[c][n])
+        line.push_back(passed[c][n]);
+      foreach (queue[c][n])
+        line.push_back(queue[c][n]);
+      line.sort() with (serial_of(item));
+
+      // Shown packet against the claim order
+      target = null;
+      foreach (line[n])
+        if (line[n].tag.size() > 0 && line[n].tag[0] == tag)
+          target = line[n];
+      if (target == null || serial_of(target) < serial_of(cl.packet))
+        return;
+      older = 0;
+      foreach (order[n]) begin
+        if (order[n] == cl)
+          continue;
+        if (order[n].started) begin
+          if (claim_rank(order[n]) < claim_rank(cl) && serial_of(order[n].packet) >= serial_of(target))
+            return;
+          if (claim_rank(order[n]) > claim_rank(cl) && serial_of(order[n].packet) <= serial_of(target))
+            return;
+        end else if (claim_rank(order[n]) < claim_rank(cl))
+          older++;
+      end
+
+      // Stored packets ahead of it must fit the older claims
+      sure = 0;
+      foreach (line[n])
+        if (serial_of(line[n]) < serial_of(target) && line[n].maybe.size() > 0 && !line[n].maybe[0])
+          sure++;
+      if (sure > older)
+        return;
+
+      // New binding
+      cl.packet = target;
+      cl.packet.claim_time = cl.accept_time;
+      last = serial_of(target);
+      foreach (order[n]) begin
+        pb_claim u;
+        u = order[n];
+        if (claim_rank(u) <= claim_rank(cl))
+          continue;
+        if (u.started || serial_of(u.packet) > last) begin
+          if (serial_of(u.packet) > last)
+            last = serial_of(u.packet);
+          continue;
+        end
+        u.packet = null;
+        foreach (line[m])
+          if (u.packet == null && serial_of(line[m]) > last)
+            u.packet = line[m];
+        if (u.packet != null) begin
+          u.packet.claim_time = u.accept_time;
+          last = serial_of(u.packet);
+        end else if (u.owed && notify_owed[c] > 0) begin
+          // Taken for released by age alone, while the packet it stood for was dropped whole and no later
+          // one was released. The reply is empty, and no notification follows for it.
+          u.kind = CLAIM_EMPTY;
+          notify_owed[c]--;
+        end else begin
+          fail($sformatf("eg%0d channel %0d: the claim accepted at cycle %0d has no stored packet left after %s, so more packets were notified than stored",
+                         u.lane, c, u.accept_time, target.name()));
+          u.kind = CLAIM_EMPTY;
+        end
+      end
+
+      // Candidates between the bound ones are passed over
+      top = -1;
+      foreach (order[n])
+        if (order[n].kind == CLAIM_PACKET && (!order[n].started || order[n] == cl)) begin
+          bound.push_back(order[n].packet);
+          if (serial_of(order[n].packet) > top)
+            top = serial_of(order[n].packet);
+        end
+      passed[c].delete();
+      foreach (line[n]) begin
+        pb_packet x;
+        bit taken;
+        x = line[n];
+        taken = 0;
+        foreach (bound[m])
+          if (bound[m] == x)
+            taken = 1;
+        if (!x.claimed && (taken || serial_of(x) < top)) begin
+          if (x.complete)
+            complete_unclaimed--;
+          x.claimed = 1;
+          void'(queue[c].pop_front());
+        end
+        if (x.claimed)
+          x.notified = 1;
+        if (!taken && x.claimed)
+          passed[c].push_back(x);
+      end
+      // The block notifies only stored packets, so the notifications not yet claimed belong to the first
+      // packets left in the queue.
+      for (int n = 0; n < notified_unclaimed[c] && n < queue[c].size(); n++)
+        queue[c][n].notified = 1;
+    endfunction
+
+    // A passed-over packet that no claim still waiting for its first beat can take was dropped whole, and
+    // learn_drop fails it if it was certainly stored. A waiting claim can take the packets from its own
+    // one on, up to the first one taken by a younger claim that has started.
+    function void settle_passed(int c);
+      pb_claim_list order;
+      int n;
+      if (passed[c].size() == 0)
+        return;
+      order = channel_claims(c);
+      n = 0;
+      while (n < passed[c].size()) begin
+        pb_packet x;
+        bit open;
+        x = passed[c][n];
+        open = 0;
+        foreach (order[i])
+          if (!order[i].started && serial_of(order[i].packet) < serial_of(x)) begin
+            bit blocked;
+            blocked = 0;
+            foreach (order[j])
+              if (order[j].started && claim_rank(order[j]) > claim_rank(order[i])
+                  && serial_of(order[j].packet) < serial_of(x))
+                blocked = 1;
+            if (!blocked)
+              open = 1;
+          end
+        if (open) begin
+          n++;
+        end else begin
+          passed[c].delete(n);
+          learn_drop(x, 0);
+        end
+      end
+    endfunction
+
     function void resolve_stored(pb_packet p, int index);
       if (p.maybe[index]) begin
         p.maybe[index] = 0;
@@ -772,6 +952,7 @@ package pb_tb_pkg;
       cl.channel = c;
       cl.accept_time = now;
       cl.started = 0;
+      cl.owed = 0;
       cl.kind = CLAIM_EMPTY;
       cl.packet = null;
       if (c < channels) begin
@@ -784,6 +965,7 @@ package pb_tb_pkg;
           if (head.complete && head.complete_time <= now - RELEASE_SURE) begin
             p = queue[c].pop_front();
             notify_owed[c]++;
+            cl.owed = 1;
           end else if (head.complete || early_release_possible(c, head)) begin
             fail($sformatf("bench: lane %0d request for channel %0d has no outcome fixed by the specification (packet %s may or may not be released)",
                            k, c, head.name()));
@@ -850,6 +1032,22 @@ package pb_tb_pkg;
       end
 
       p = cl.packet;
+      if (empty && cl.owed && p.sent == 0 && p.maybe.size() > 0 && p.maybe[0] && notify_owed[cl.channel] > 0) begin
+        // A claim taken for released by its packet's age alone gets an empty reply when that packet was
+        // dropped whole and no later one was released. The packet is passed over, and the notification
+        // owed for the claim never comes.
+        if (sop || eop || error || bytes != 0 || data != 0)
+          fail($sformatf("eg%0d channel %0d: expected an empty reply or packet %s, seen %s", k, cl.channel, p.name(), seen));
+        notify_owed[cl.channel]--;
+        cl.kind = CLAIM_EMPTY;
+        p.notified = 1;
+        passed[cl.channel].push_back(p);
+        passed[cl.channel].sort() with (serial_of(item));
+        settle_passed(cl.channel);
+        stat[ST_EMPTY_REPLIES]++;
+        void'(stream[k].pop_front());
+        return;
+      end
       if (empty) begin
         fail($sformatf("eg%0d channel %0d: empty reply, expected packet %s segment %0d", k, cl.channel, p.name(), p.sent));
         void'(stream[k].pop_front());
@@ -858,27 +1056,12 @@ package pb_tb_pkg;
       closing = eop && error && !sop && bytes == 0 && data == 0;
       tag = data[255:224];
 
-      // A packet that may have been dropped whole is replaced by the next one of its channel.
-      if (p.sent == 0 && !closing && p.tag.size() > 0 && tag != p.tag[0] && p.maybe[0]) begin
-        pb_packet q;
-        q = (queue[p.channel].size() > 0) ? queue[p.channel][0] : null;
-        if (q == null)
-          q = p;
-        if (q != p && q.tag.size() > 0 && q.tag[0] == tag) begin
-          learn_drop(p, 0);
-          // The block never notifies a packet that it did not store, so every notification counted from
-          // p on belonged to the packet after it: q takes p's, and the last notified packet moves up one.
-          q.notified = p.notified;
-          void'(queue[p.channel].pop_front());
-          if (notified_unclaimed[p.channel] > 0 && notified_unclaimed[p.channel] <= queue[p.channel].size())
-            queue[p.channel][notified_unclaimed[p.channel] - 1].notified = 1;
-          q.claimed = 1;
-          q.claim_time = p.claim_time;
-          if (q.complete)
-            complete_unclaimed--;
-          cl.packet = q;
-          p = q;
-        end
+      // A packet that may have been dropped whole gives way to a later one of its channel.
+      if (p.sent == 0 && !closing) begin
+        if (p.tag.size() > 0 && tag != p.tag[0])
+          rebind_claims(cl, tag);
+        settle_passed(cl.channel);
+        p = cl.packet;
       end
 
       i = p.sent;
@@ -1025,9 +1208,39 @@ package pb_tb_pkg;
       return 0;
     endfunction
 
+    // A complete packet that may have been dropped whole, still not notified after the round robin would
+    // have served its channel, was dropped whole. This is the only way to learn it when no later packet
+    // of the channel is claimed in its place. Only the channel's first packet not notified is taken,
+    // and only while no notification that the model gave to another packet can have been its own.
+    function void settle_unnotified();
+      foreach (pending_notify[i]) begin
+        pb_packet x;
+        int c;
+        int since;
+        x = pending_notify[i];
+        c = x.channel;
+        if (x.notified || x.claimed || x.maybe.size() == 0 || !x.maybe[0])
+          continue;
+        since = x.complete_time;
+        if (last_notify_channel[c] > since)
+          since = last_notify_channel[c];
+        if (now - since <= NOTIFY_MAX + 16 + channels)
+          continue;
+        if (notified_unclaimed[c] >= queue[c].size() || queue[c][notified_unclaimed[c]] != x)
+          continue;
+        if (notify_owed[c] > 0 || passed[c].size() > 0 || notification_may_be_taken(x))
+          continue;
+        queue[c].delete(notified_unclaimed[c]);
+        complete_unclaimed--;
+        x.notified = 1;
+        learn_drop(x, 0);
+      end
+    endfunction
+
     // Called once per edge after the port events
     function void tick(bit notified_this_edge);
       int h;
+      settle_unnotified();
       if (complete_unclaimed - completions_after(now - 12) <= 0)
         none_complete_time = now;
       // Notification liveness

@@ -1194,6 +1194,10 @@
     full_buffer_cases();
     check_statistics();
 
+    // Packets dropped whole behind a request
+    whole_drop_cases();
+    check_statistics();
+
     // One free segment, both lanes want it
     wait_notified(last, singles, 400);
     request(0, last, cycle + 2);
@@ -1483,6 +1487,104 @@
       if (counts_out[i] - counts_in[i] != expected[i])
         fail($sformatf("full buffer: the model's %s count rose by %0d, expected %0d", names[i],
                        counts_out[i] - counts_in[i], expected[i]));
+  endtask
+
+  // Lane 0 requests the full buffer's packet of channel c, and a three-segment packet follows on c in
+  // the next cycle. The read frees a segment only some cycles after the request, so the new packet is
+  // dropped whole for lack of room.
+  task drop_behind_request(int c);
+    int t;
+    wait_notified(c, 1, 400);
+    t = cycle + 4;
+    request(0, c, t);
+    serial[c]++;
+    rx_queue[0].push_back(segment(c, 0, 1, 0, t + 1));
+    rx_queue[1].push_back(segment(c, 1, 0, 0, t + 1));
+    rx_queue[0].push_back(segment(c, 2, 0, 1, t + 2));
+    wait_rx_idle();
+    wait_streams_idle(400);
+    wait_cycles(10);
+  endtask
+
+  // Packets dropped whole on channel 2 that the model cannot see at the receive side. It learns the
+  // drop from the claims of the channel's later packets, from empty replies, or from a notification
+  // that never comes when the dropped packet stays the channel's last. The buffer is full again at the
+  // end, with channels 2 and 4 each holding one 32-segment packet as before.
+  task whole_drop_cases();
+    int t;
+    int learned;
+    int waited;
+    learned = model.learned_drops;
+    model.room_exact = 0;
+
+    // Both lanes claim channel 2 in one cycle behind the dropped packet: lane 0 takes the next one
+    drop_behind_request(2);
+    send_packet(0, 2, 1, 1, cycle + 2);
+    send_packet(0, 2, 1, 1, cycle + 4);
+    wait_rx_idle();
+    wait_notified(2, 2, 100);
+    t = cycle + 2;
+    request(0, 2, t);
+    request(1, 2, t);
+    wait_streams_idle(400);
+
+    // Again with lane 0 busy with channel 4's packet, so that lane 1's younger claim starts first
+    send_packet_both(2, 32, cycle + 2);
+    wait_rx_idle();
+    drop_behind_request(2);
+    send_packet(0, 2, 1, 1, cycle + 2);
+    send_packet(0, 2, 1, 1, cycle + 4);
+    wait_rx_idle();
+    wait_notified(2, 2, 100);
+    t = cycle + 6;
+    request(0, 4, t - 4);
+    request(0, 2, t);
+    request(1, 2, t + 3);
+    wait_streams_idle(400);
+
+    // The channel's last packet dropped whole, never notified
+    send_packet_both(2, 32, cycle + 2);
+    send_packet_both(4, 32, cycle + 20);
+    wait_rx_idle();
+    drop_behind_request(2);
+    waited = 0;
+    while (model.queue[2].size() != 0 && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model.queue[2].size() != 0)
+      fail($sformatf("whole drops: channel 2 still holds %0d packets %0d cycles after its last packet was dropped whole",
+                     model.queue[2].size(), waited));
+
+    // Again, then a request with no notification, which finds no released packet
+    send_packet_both(2, 32, cycle + 2);
+    wait_rx_idle();
+    drop_behind_request(2);
+    request(0, 2, cycle + 2);
+    wait_streams_idle(100);
+
+    // Again, then one later packet and both lanes in one cycle: lane 0 takes it, and lane 1's request,
+    // which has no notification, gets an empty reply
+    send_packet_both(2, 32, cycle + 2);
+    wait_rx_idle();
+    drop_behind_request(2);
+    send_packet(0, 2, 1, 1, cycle + 2);
+    wait_rx_idle();
+    wait_notified(2, 1, 100);
+    wait_cycles(10);
+    t = cycle + 2;
+    request(0, 2, t);
+    request(1, 2, t);
+    wait_streams_idle(100);
+    if (model.learned_drops - learned != 5)
+      fail($sformatf("whole drops: %0d packets learned as dropped whole behind a request, expected 5",
+                     model.learned_drops - learned));
+
+    // Full again
+    model.room_exact = 1;
+    send_packet_both(2, 32, cycle + 2);
+    wait_rx_idle();
+    wait_cycles(20);
   endtask
 
   // Reservation rule of the link write queues for one probe: k cycles of two links into an empty queue
