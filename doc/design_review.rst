@@ -25,7 +25,17 @@ split decisions of the sixth timing pass, which came after the RTL freeze with
 the placed path report as their reason. Row DR6-11 covers the walk address
 reset that the failing four-state reset run called for, row DR6-12 the egress
 output register's load select that the timing after the clock tree called for,
-and row DR6-13 the crossbar select flags that the routed timing called for. A row is closed only
+and row DR6-13 the crossbar select flags that the routed timing called for. Rows DR7-1 and
+DR7-2 cover the bank order by channel tails of commit 953390d. The refill
+changes of commit 5d3ffc9 (claims of a landed result, engines that read on or
+are taken at their link data, second-head claims of a newer lane head) were
+worked through same-channel pairs on both lanes, a claim beside an SOP of its
+channel, two busy engines under a starved claim, an engine stopping while its
+own channel is claimed, a skip beside an empty reply, channels out of range and
+a core reset, and held in each case. Recounted by hand at SS, the claim path of
+that change grows from the plan's 635 ps to about 780 ps, and the tail move
+flags of commit 953390d add one gate to the store decision (about 830 ps), both
+under 862 ps but not yet in a timing run. A row is closed only
 when the test or run named in it passes.
 
 Testbench runs are named by their ``+test=`` argument. The Murphi models run
@@ -981,3 +991,49 @@ under ``make model``.
        (survivors 21 and 91 with the bench of commit ab6695a); the crossbar
        class is at +198.3 ps at placement (runs/closure_pass1.rst), and its
        routed timing is not yet judged
+   * - DR7-1
+     - After a core reset, with no reads and one segment every two cycles,
+       channels 0 to 7 store one segment each (banks 0 to 7), then channel 0
+       stores two more and channel 8 one. The eleventh segment goes to bank 0,
+       which has lost its tail, instead of bank 2, so the bank rule after reset
+       in the interface specification no longer holds. The probes of
+       ``latency``, ``collisions`` and ``full_drops`` place segments by that
+       rule, so the link coverage checks fail and the link-queue probes of
+       ``full_drops`` never fill a queue (``LINK_QUEUE_PEAK`` 1 in every bank).
+     - high
+     - The interface specification states the tail order with its guard as
+       the bank rule, with a placement after reset that a test can rely on,
+       and the bench places its probe segments by a model of that order. The
+       change lands only when these runs pass again.
+     - ``+test=latency``, ``+test=collisions``, ``+test=full_drops`` (probes
+       reached in every bank); a directed run of the eleven segments above
+     - open: ``make sim`` on commit eb585c0 fails ``latency``,
+       ``collisions`` and ``full_drops`` and passes the other nine runs
+       (``workload`` 2.000 written, 1.882 read per cycle). A scratch
+       stimulus, not kept in the repository, stores the eleventh segment in
+       bank 0 with the RTL of commit eb585c0 and in bank 2 with that of
+       commit b20b74e
+   * - DR7-2
+     - The exact fill of ``full_drops`` (no reads, 47 packets of 32 segments
+       on both lanes, then one-segment packets on channel 47) no longer
+       stores 2,048 segments. The tail order keeps bank 3 back until every
+       other bank is under 16 free. At the
+       1,901st stored segment the other banks have 15 free each and bank 3
+       has 42. Only the free count decides from there, and bank 3, eligible
+       every other cycle, takes every fourth segment, so the others fill
+       first and the last segments find bank 3 alone. Five segments are
+       dropped on ``DROP_NO_ROOM`` with bank 3 still holding 7 free, and
+       the bench reports packet 540 of channel 47 as never notified.
+     - high
+     - Keep the banks within a bounded spread of free counts: a bank 16 or
+       more below the most free bank goes behind every other, as a bank
+       under 16 free does now, so no bank can enter the last 128 segments
+       with a surplus that its every-other-cycle eligibility cannot use.
+       ``full_drops`` and the no-room count of ``workload`` decide the bound.
+     - ``+test=full_drops`` (``FREE_SEGMENTS`` 0 after the exact fill),
+       ``+test=workload`` (no-room drops with room left)
+     - open: ``full_drops`` fails on commit eb585c0 from cycle 1,182 with
+       15,522 errors and passes with the RTL of commit b20b74e, which has
+       the refill changes but not the tail order. The bank of every stored segment was taken from a
+       scratch monitor of that run (figures above), which is not kept in
+       the repository
