@@ -325,10 +325,16 @@ under ``make model``.
      - The plan had the allocator prefer banks that hold few channel tails.
        The RTL orders banks by free count only.
      - low
-     - The plan now says so. The link-queue worst case measures the drops
-       without the preference.
-     - ``+test=full_drops``
-     - open: the preference is not implemented
+     - The allocator orders banks by channel tails (commit 953390d), and an
+       SOP behind a one-segment newest packet needs one link queue entry
+       instead of two (commit 1af7547).
+     - ``+test=link_load`` (the tails pattern, 248 of 248 stored, and
+       one-segment traffic without link-queue drops), ``+test=full_drops``
+     - closed: link_load passes, and with load seeds 1 to 16 over 22,000
+       cycles its traffic drops no segment on the link queue on the RTL of
+       commit cf5fbc6. The same seeds drop 0 to 10 segments a seed on the RTL
+       of commit 5683bc1, and on commit eb585c0 (tail order without the one
+       entry rule) every seed drops, 1 to 14 in the twelve that ran to the end
    * - DR4-1
      - The walk takes a claim in a cycle in which a segment is stored on the
        claim's channel, or keeps its packet while a segment is stored on its

@@ -103,8 +103,17 @@ A bank is eligible for the write at edge E+1 when it is not read at that edge,
 was not chosen in the previous cycle (its free index is still being refreshed)
 and has a free segment. Two banks read and two just chosen leave at least four
 for two writers. The eligible banks are taken in a priority order that was
-registered one cycle earlier from the free counts (most free first, ties to the
-lower bank), so the choice is a mask and two find-first operations. The mask
+registered one cycle earlier (the bank rule of the interface specification:
+fewest channel tails first, then most free segments, ties to the lower bank,
+with nearly full banks last), so the choice is a mask and two find-first
+operations. The tail order spreads the channels' tails, and with them the link
+writes of their next segments, over the eight link write queues. Each bank
+keeps a tail count in the allocator. A stored segment adds one in its own bank
+and takes one off the bank of the tail it links behind, and a tail read for
+egress takes one off its bank, unless a segment of its channel has already
+linked behind it. The counts move at the same edges as the free counts, and the
+RTL checks each one against a count over the queue manager's unread tails in
+simulation. The mask
 of banks chosen in the previous cycle comes from the allocator's own copy of
 its register, since the register itself drives the SRAM write ports and is
 placed with them. The read scheduler decides the reads for the same edge in
@@ -183,11 +192,15 @@ An SOP that cannot become a head at once (both heads of its channel valid, or a
 head still being looked up after a claim) also writes its own address into the
 ``next_packet`` field of the newest packet's first segment, so it reserves one
 entry in that segment's bank as well (two entries when both are in one bank).
-If any reservation fails the segment is dropped as a link-queue drop and its
-packet is truncated. The first plan also had the allocator prefer banks that
-hold few channel tails, to spread later link writes. The allocator orders the
-banks by free count only, and the link-queue worst case (``+test=full_drops``)
-measures the drops without that preference.
+When the newest packet has one segment and that segment is the tail T, the
+next-packet write is left out: T's own link entry names the SOP with EOP set,
+and the refill engine takes the next pointer instead of the ``next_packet``
+field from an entry with EOP set. One-segment packets on a busy channel then
+need one entry a segment instead of two, which halves the queue load of that
+traffic. If any reservation fails the segment is dropped as a link-queue drop
+and its packet is truncated. With the tails spread this needs free room
+confined to one or two banks, as in the link-queue worst case of
+``+test=full_drops``.
 
 Framing and drop causes follow the interface specification. A drop truncates
 the packet by setting EOP and error on its stored tail in the queue manager.
@@ -465,6 +478,15 @@ per cycle. About half of the packet starts also lose a cycle to a link-read
 collision with the other walk, which costs 0.5 cycle in 24.5 per stream. Both
 together give about 1.8 segments per cycle (estimate) against the required
 1.7.
+
+The estimate holds while the open packets leave most of the buffer free, which
+is the case up to 64 channels. At 96 channels, with channels interleaved in
+bursts, the open packets fill most of the buffer, XOFF stops their
+transmitters, and the streams wait on packets released early. The workload
+built for 96 channels reads 1.468 segments per cycle (``make sim64
+SIM64_CHANNELS=96``, RTL of commit 5683bc1 with the bench of commit 6b8006c),
+against 1.881 at 48 and 1.841 at 64 channels in the same runs. The reference
+instance has 48 channels.
 
 Timing budgets
 --------------
