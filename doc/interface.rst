@@ -247,6 +247,12 @@ for a few cycles while the walk or the output buffer is busy. While its stream
 is stalled a lane may take several more requests, and how many is free. A
 request may be withdrawn, or its channel changed, before it is accepted. A
 claim waits at most 8 cycles for the channel's next packet to be looked up.
+A claim that leaves its channel with an unclaimed packet whose first segment is
+not yet known starts one of two lookups, unless one already runs on the
+channel, and such a claim waits while both run on other channels. With three
+or more packets on every requested channel the two lanes together therefore
+take about 0.75 to 0.8 requests a cycle, and about 0.5 when both request one
+channel.
 
 Egress
 ------

@@ -231,6 +231,19 @@ lookup and its decision.
 Rules for the RTL
 -----------------
 
+Three later RTL changes are not in the models, and ``make model`` has not been
+run since. Commit 5d3ffc9 lets a claim take a refill result in the cycle it
+lands, lets claims of a channel go ahead while its refill engine runs, keeps
+the engine reading while claims use up the heads, hands an engine to another
+channel's claim at its link-data cycle, and lets a newer lane head take the
+second head ahead of the other lane's queued request of the same channel. Rule
+12 describes the protocol before that change. Commit 1af7547 leaves out the
+next-packet write when the newest packet's only segment is the tail that the
+SOP links behind, and the refill then takes the next pointer from an entry with
+EOP set. Commit 953390d changes only the bank order, which the models do not
+hold. Until the models follow, these changes rest on the RTL's assertions and
+the testbench.
+
 Link store
 ~~~~~~~~~~
 

@@ -488,6 +488,13 @@ SIM64_CHANNELS=96``, RTL of commit 5683bc1 with the bench of commit 6b8006c),
 against 1.881 at 48 and 1.841 at 64 channels in the same runs. The reference
 instance has 48 channels.
 
+Requests that need lookups are slower than reads. With both lanes requesting
+every cycle, one-segment packets and both streams ready, a stimulus outside
+the testbench (not kept in the repository) measured 0.77 to 0.81 claims a
+cycle with three to eight channels each holding three or more packets, 0.93
+with two channels and 0.50 with one, on the RTL of commit 5d3ffc9 (0.60 to
+0.67, 0.57 and 0.29 on commit 5683bc1).
+
 Timing budgets
 --------------
 
