@@ -163,7 +163,9 @@ egress (always the case when the channel is empty, and possible before then
 when the other lane's walk reads a newer packet of the channel first). An SOP
 that cannot become a head at once, because two unclaimed packets' heads are
 held on its channel or a head is still being looked up after a claim, also
-needs one entry in the queue of the newest packet's first segment. A segment decided in the cycle
+needs one entry in the queue of the newest packet's first segment. When the
+newest packet's only segment is the tail that the SOP links behind, that
+tail's own entry names the SOP, so the SOP needs no second entry. A segment decided in the cycle
 that ends at edge E has its entries enter at edge E+1, one edge after those of
 the cycle before. It is dropped as ``DROP_LINK_QUEUE`` when the queue would
 then hold more than 8 entries, counting the entries that entered at E, those of

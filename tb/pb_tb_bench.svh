@@ -1309,6 +1309,7 @@
         "latency":        test_latency();
         "collisions":     test_collisions();
         "full_drops":     test_full_drops();
+        "full_fill":      test_full_fill();
         "flow_control":   test_flow_control();
         "apb":            test_apb();
         "backpressure":   test_backpressure();

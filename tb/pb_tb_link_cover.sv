@@ -7,6 +7,7 @@ package pb_tb_link_cover_pkg;
   int pushed_at_retire;
   int read_between;
   int next_packet_reads [8][9];
+  int link_eop_reads [8][9];
   bit reported;
 endpackage
 
@@ -141,6 +142,23 @@ module pb_tb_next_packet_cover (
             if (queued != stored)
               next_packet_reads[b][found + 1]++;
           end
+
+          // The same for the newest queued link write with EOP, whose next pointer a refill of a
+          // one-segment packet takes instead of the next_packet field
+          found = -2;
+          if (retired_valid[b] && (retired[b][26:19] == index_q[b]) && !retired[b][18])
+            found = -1;
+          for (int e = 0; e < 8; e++)
+            if ((4'(e) < count[b]) && (queue[b][e][26:19] == index_q[b]) && !queue[b][e][18])
+              found = e;
+          if (found >= -1) begin
+            logic [17:0] link;
+            logic [10:0] stored;
+            link = (found >= 0) ? queue[b][found][17:0] : retired[b][17:0];
+            stored = index_q[b][0] ? ram_data[b][42:32] : ram_data[b][10:0];
+            if (link[11] && (link[10:0] != stored))
+              link_eop_reads[b][found + 1]++;
+          end
         end
   end
 
@@ -152,6 +170,10 @@ module pb_tb_next_packet_cover (
       for (int s = 0; s < 9; s++)
         line = {line, $sformatf(" %0d", next_packet_reads[b][s])};
       $display("- next_packet cover: bank %0d, refill reads by queue position (retired, entries 0 to 7):%s", b, line);
+      line = "";
+      for (int s = 0; s < 9; s++)
+        line = {line, $sformatf(" %0d", link_eop_reads[b][s])};
+      $display("- link EOP cover: bank %0d, refill reads by queue position (retired, entries 0 to 7):%s", b, line);
       if ($test$plusargs("test=latency") && ((next_packet_reads[b][2] == 0) || (next_packet_reads[b][3] == 0)
                                              || (next_packet_reads[b][4] == 0)))
         $error("next_packet cover: latency read no queued next_packet write at entries 1 to 3 of bank %0d", b);

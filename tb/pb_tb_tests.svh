@@ -1093,45 +1093,70 @@
     sched_on = 0;
   endtask
 
-  // Buffer full, drops of each kind, malformed framing, worst link-queue pattern
-  task test_full_drops();
+  function int full_channels();
+    return (channels - 1 < 63) ? channels - 1 : 63;
+  endfunction
+
+  // Fill exactly 2,048 segments with no reads: 32-segment packets, then one-segment packets on the last
+  // channel. Channels 18 to 20 keep their packets open, for the drops of a full buffer. A slow fill
+  // stores its second half one segment every two cycles, which any bank with room can take. The RTL
+  // can lose segments near full at two a cycle, so full_drops takes the slow fill, and full_fill keeps
+  // the fill at two a cycle to show that fault.
+  task fill_buffer(bit slow);
     int t;
-    int peak;
-    int drops;
     int full;
     int singles;
     int last;
     logic [31:0] value;
-    watchdog_cycles = 80000;
-
-    // Fill exactly 2,048 segments with no reads: 32-segment packets, then one-segment packets on the
-    // last channel. The bank rule does not keep the banks' free counts level, so two segments a cycle
-    // could meet a cycle with fewer than two eligible banks near full. Only the first half of the fill
-    // comes two a cycle, and the rest one every two cycles, which any bank with room can take.
     fresh_core();
     model.room_exact = 1;
-    full = (channels - 1 < 63) ? channels - 1 : 63;
+    full = full_channels();
     singles = SEGMENTS - 32 * full;
     last = channels - 1;
     t = cycle + 2;
-    // Channels 18 to 20 keep their packets open, for the drops of a full buffer below
     for (int c = 0; c < full; c++)
       if (c >= 18 && c <= 20) begin
         serial[c]++;
         for (int i = 0; i < 32; i++)
           rx_queue[i % 2].push_back(segment(c, i, i == 0, 0, t + 16 * c + i / 2));
-      end else if (c < 32)
+      end else if (c < 32 || !slow)
         send_packet_both(c, 32, t + 16 * c);
       else
         send_packet(0, c, 32, 2, t + 16 * 32 + 64 * (c - 32));
     for (int i = 0; i < singles; i++)
-      send_packet(0, last, 1, 2, t + 16 * 32 + 64 * (full - 32) + 2 * i);
+      if (slow)
+        send_packet(0, last, 1, 2, t + 16 * 32 + 64 * (full - 32) + 2 * i);
+      else
+        send_packet(i % 2, last, 1, 1, t + 16 * full + i / 2);
     wait_rx_idle();
     wait_cycles(20);
     apb_check(12'h124);
     apb_read(12'h124, value);
     if (value != 0)
       fail($sformatf("full: FREE_SEGMENTS %0d with 2,048 stored, expected 0", value));
+  endtask
+
+  // The fill at two segments a cycle, then every packet out
+  task test_full_fill();
+    watchdog_cycles = 20000;
+    fill_buffer(0);
+    sched_on = 1;
+    drain(8000);
+    end_checks();
+  endtask
+
+  // Buffer full, drops of each kind, malformed framing, worst link-queue pattern
+  task test_full_drops();
+    int t;
+    int peak;
+    int drops;
+    int singles;
+    int last;
+    logic [31:0] value;
+    watchdog_cycles = 80000;
+    fill_buffer(1);
+    singles = SEGMENTS - 32 * full_channels();
+    last = channels - 1;
 
     // Drops with no room: one-segment packet, whole packet, SOP on a dropping channel
     t = cycle + 2;
@@ -1224,7 +1249,7 @@
       sched_on = 0;
       worst_link_queue_case(b);
       next_packet_full_queue_case(b);
-      link_room_cases(b);
+      link_room_cases(b, '{5, 6, 5}, '{0, 1, 1}, '{2, 0, 2});
     end
     drain_fill();
     sched_on = 1;
@@ -1552,25 +1577,32 @@
 
   // Reservation rule of the link write queues for one probe: k cycles of two links into an empty queue
   // leave k + 1 entries, and the entry that retires in the probe's own cycle is free for it, so 8 - k
-  // entries are left. Lane 0 needs two, and lane 1 needs need1 more when lane 0 is stored.
-  function void link_room_outcome(int k, int need1, output bit kept0, output bit kept1);
+  // entries are left. Lane 1 needs need1 more when lane 0 is stored.
+  function void link_room_outcome(int k, int need0, int need1, output bit kept0, output bit kept1);
     int room;
     room = 8 - k;
-    kept0 = room >= 2;
-    kept1 = (kept0 ? 2 : 0) + need1 <= room;
+    kept0 = need0 <= room;
+    kept1 = (kept0 ? need0 : 0) + need1 <= room;
   endfunction
 
-  // Link-queue room of lane 1 on bank b. The newest packet (one segment) of each owner channel, the open
-  // packet of each partner channel and every filler tail lie in bank b, and the owners' older packets in
-  // other banks. A probe runs k cycles of two filler links into bank b and then, in one cycle, starts a
-  // packet on an owner on lane 0 (a link and a next-packet write, both into bank b) while lane 1 ends
-  // the partner's packet (one link into bank b) or starts a packet on a second owner (two).
-  task link_room_cases(int b);
-    int probe_cycles [3];
-    int probe_need [3];
-    int owner [3];
-    int partner [3];
-    int filler [3];
+  // Entries in bank b for an SOP behind an owner whose newest packet lies in bank b. With one segment
+  // the tail's own link entry names the SOP, so the SOP writes no next-packet field.
+  function int sop_entries(bit newest_two);
+    return newest_two ? 2 : 1;
+  endfunction
+
+  // Link-queue room of lane 1 on bank b. A probe runs k cycles of two filler links into bank b and then,
+  // in one cycle, starts a packet on an owner on lane 0 while lane 1 ends a partner's open packet
+  // (lane1_role 0) or starts a packet on a second owner (role 1 with a one-segment newest packet, role
+  // 2 with two segments). Every owner's older packet lies in another bank, so its SOP cannot become a
+  // head, and its newest packet lies in bank b: one segment (one entry, the link) or two (two entries,
+  // the link into the tail and the next-packet write into the first segment).
+  task link_room_cases(int b, int probe_cycles [$], bit owner_two [$], int lane1_role [$]);
+    int owner [$];
+    int partner [$];
+    int filler [$];
+    int need0 [$];
+    int need1 [$];
     plan_item_t in_bank [$];
     plan_item_t elsewhere [$];
     int list [$];
@@ -1581,27 +1613,36 @@
     string word0;
     string word1;
     string outcome;
-    probe_cycles = '{5, 6, 5};
-    probe_need = '{1, 1, 2};
 
-    // Roles in bank b: fillers first, then the owners' newest packets and the partners' open ones
+    // Roles in bank b: fillers first, then the owners' newest packets and the partners'
     next_channel = 0;
-    for (int p = 0; p < 3; p++) begin
-      filler[p] = next_channel;
+    foreach (probe_cycles[p]) begin
+      filler.push_back(next_channel);
       next_channel += 2 * probe_cycles[p];
       for (int i = 0; i < 2 * probe_cycles[p]; i++)
         in_bank.push_back(plan_item(filler[p] + i, 0, 1, 0));
     end
-    for (int p = 0; p < 3; p++) begin
-      owner[p] = next_channel++;
-      partner[p] = next_channel++;
+    foreach (probe_cycles[p]) begin
+      owner.push_back(next_channel++);
+      partner.push_back(next_channel++);
+      need0.push_back(sop_entries(owner_two[p]));
+      need1.push_back((lane1_role[p] == 0) ? 1 : sop_entries(lane1_role[p] == 2));
       elsewhere.push_back(plan_item(owner[p], 0, 1, 1));
-      in_bank.push_back(plan_item(owner[p], 0, 1, 1));
-      if (probe_need[p] == 2) begin
-        elsewhere.push_back(plan_item(partner[p], 0, 1, 1));
-        in_bank.push_back(plan_item(partner[p], 0, 1, 1));
+      if (owner_two[p]) begin
+        in_bank.push_back(plan_item(owner[p], 0, 1, 0));
+        in_bank.push_back(plan_item(owner[p], 1, 0, 1));
       end else
+        in_bank.push_back(plan_item(owner[p], 0, 1, 1));
+      if (lane1_role[p] == 0)
         in_bank.push_back(plan_item(partner[p], 0, 1, 0));
+      else begin
+        elsewhere.push_back(plan_item(partner[p], 0, 1, 1));
+        if (lane1_role[p] == 2) begin
+          in_bank.push_back(plan_item(partner[p], 0, 1, 0));
+          in_bank.push_back(plan_item(partner[p], 1, 0, 1));
+        end else
+          in_bank.push_back(plan_item(partner[p], 0, 1, 1));
+      end
     end
     for (int c = 0; c < next_channel; c++)
       list.push_back(c);
@@ -1611,7 +1652,7 @@
 
     // Probes, each from an empty queue
     outcome = "";
-    for (int p = 0; p < 3; p++) begin
+    foreach (probe_cycles[p]) begin
       int k;
       rx_item_t item0;
       rx_item_t item1;
@@ -1623,12 +1664,12 @@
       end
       serial[owner[p]]++;
       item0 = segment(owner[p], 0, 1, 1, t + k);
-      if (probe_need[p] == 2) begin
+      if (lane1_role[p] != 0) begin
         serial[partner[p]]++;
         item1 = segment(partner[p], 0, 1, 1, t + k);
       end else
         item1 = segment(partner[p], 1, 0, 1, t + k);
-      link_room_outcome(k, probe_need[p], kept0, kept1);
+      link_room_outcome(k, need0[p], need1[p], kept0, kept1);
       word0 = kept0 ? "stored" : "dropped";
       word1 = kept1 ? "stored" : "dropped";
       if (!kept0)
@@ -1639,7 +1680,7 @@
       rx_queue[1].push_back(item1);
       wait_rx_idle();
       wait_cycles(12);
-      outcome = {outcome, $sformatf(" %0d free for %0d, lane 0 %s and lane 1 %s;", 8 - k, 2 + probe_need[p],
+      outcome = {outcome, $sformatf(" %0d free for %0d + %0d, lane 0 %s and lane 1 %s;", 8 - k, need0[p], need1[p],
                                     word0, word1)};
     end
     if (model.link_drop_due.size() != 0)
