@@ -75,10 +75,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=xoff_midpacket",
-      "+test=random +seed=1",
-      "+test=link_load",
-      "+test=claim_wait",
-      "+test=three_channels"
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

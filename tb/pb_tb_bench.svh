@@ -1306,8 +1306,14 @@
       case (test_name)
         "smoke":          test_smoke();
         "workload":       test_workload();
-        "latency":        test_latency();
-        "collisions":     test_collisions();
+        "latency": begin
+          test_latency();
+          test_claim_wait();
+        end
+        "collisions": begin
+          test_collisions();
+          test_three_channels();
+        end
         "full_drops":     test_full_drops();
         "full_fill":      test_full_fill();
         "flow_control":   test_flow_control();
@@ -1316,10 +1322,10 @@
         "core_reset":     test_core_reset();
         "apb_reset":      test_apb_reset();
         "xoff_midpacket": test_xoff_midpacket();
-        "random":         test_random();
-        "link_load":      test_link_load();
-        "claim_wait":     test_claim_wait();
-        "three_channels": test_three_channels();
+        "random": begin
+          test_random();
+          test_link_load();
+        end
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -4,7 +4,7 @@
   task test_link_load();
     int length;
     int traffic_seed;
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     if (!$value$plusargs("load_cycles=%d", length))
       length = 6000;
     if (!$value$plusargs("load_seed=%d", traffic_seed))
@@ -159,7 +159,7 @@
     int stream_end [2];
     bit done;
     pb_claim flagged [2];
-    watchdog_cycles = 20000;
+    watchdog_cycles = cycle + 20000;
     channel = 5;
     if (!$value$plusargs("claim_seed=%d", draw))
       draw = 9;
@@ -248,7 +248,7 @@
     bit open [3];
     int index [3];
     int draw;
-    watchdog_cycles = 30000;
+    watchdog_cycles = cycle + 30000;
     if (!$value$plusargs("load_cycles=%d", length))
       length = 4000;
     if (!$value$plusargs("channel_seed=%d", draw))
