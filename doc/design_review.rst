@@ -1013,12 +1013,12 @@ under ``make model``.
        change lands only when these runs pass again.
      - ``+test=latency``, ``+test=collisions``, ``+test=full_drops`` (probes
        reached in every bank); a directed run of the eleven segments above
-     - open: ``make sim`` on commit eb585c0 fails ``latency``,
-       ``collisions`` and ``full_drops`` and passes the other nine runs
-       (``workload`` 2.000 written, 1.882 read per cycle). A scratch
-       stimulus, not kept in the repository, stores the eleventh segment in
-       bank 0 with the RTL of commit eb585c0 and in bank 2 with that of
-       commit b20b74e
+     - open: the interface specification states the tail order with its
+       guard and its timing, and the bench places its probes by a model of
+       it (bench of commit 4cf7534). On the RTL of commit cf5fbc6
+       ``latency``, ``collisions`` and ``full_drops`` pass with their probes
+       reached in every bank. The directed run of the eleven segments has not
+       been written
    * - DR7-2
      - The exact fill of ``full_drops`` (no reads, 47 packets of 32 segments
        on both lanes, then one-segment packets on channel 47) no longer
@@ -1038,7 +1038,14 @@ under ``make model``.
        ``full_drops`` and the no-room count of ``workload`` decide the bound.
      - ``+test=full_drops`` (``FREE_SEGMENTS`` 0 after the exact fill),
        ``+test=workload`` (no-room drops with room left)
-     - open: ``full_drops`` fails on commit eb585c0 from cycle 1,182 with
+     - open: ``full_fill`` (the exact fill at two a cycle, outside
+       sign-off's bench list) fails on the RTL of commit cf5fbc6, 2,046 of
+       2,051 segments leave, and ``full_drops`` fills its second half one
+       segment every two cycles. The bound proposed here (commit b1fac50,
+       not merged) makes ``full_fill`` pass and keeps ``link_load`` clean,
+       but fails ``latency``, ``collisions`` and ``full_drops``, whose probes
+       fill a bank's tails while the others are emptied, so the bench plan
+       has to follow it first. Before: ``full_drops`` fails on commit eb585c0 from cycle 1,182 with
        15,522 errors and passes with the RTL of commit b20b74e, which has
        the refill changes but not the tail order. The bank of every stored segment was taken from a
        scratch monitor of that run (figures above), which is not kept in

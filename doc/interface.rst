@@ -190,8 +190,12 @@ the fewest tails first, then the most free segments, ties going to the lower
 bank number, among the banks that are not read and were not chosen in the
 previous cycle. A bank's tails are the channels whose last stored segment lies
 in that bank and has not yet been read for egress. These are the channels whose
-next stored segment needs an entry in that bank's link write queue. Both counts
-include every segment decided in an earlier cycle.
+next stored segment needs an entry in that bank's link write queue. A bank
+with fewer than 16 free segments comes after every other bank, and among such
+banks only the free count and the bank number decide. The choice in the cycle
+that ends at edge E+2 uses both counts as they stand after edge E, which
+include every segment decided in a cycle ending at E or earlier and every
+segment read at E or earlier.
 
 After a core reset, with no reads in progress and stored segments at least two
 cycles apart, the bank of every stored segment therefore follows from the
