@@ -1,0 +1,138 @@
+Link queue drops, claim waits and the scan shift database
+=========================================================
+
+Four faults were found on the frozen RTL and flow of commit 5683bc1. Each
+has a testbench run or a bad input that fails before its change and passes
+after it. This record gives the runs. The RTL changes are in commits
+953390d (bank order by channel tails), 5d3ffc9 (claims and refill engines),
+1af7547 (one link queue entry for an SOP behind a one-segment packet), and
+their RTL is that of commit cf5fbc6.
+
+Segments dropped for the link queue
+-----------------------------------
+
+Every stored segment queues the link of its channel's tail in that tail's bank,
+and each bank's queue of 8 entries retires one entry a cycle. The allocator
+ordered the banks by free count only, so in the pattern of ``link_load`` (24
+channels opening one packet each on lane 0 of every fourth cycle while eight
+filler channels take the other slots) every opening segment landed in bank 0.
+When the 24 channels then sent their second segments two a cycle, bank 0's
+queue took two entries a cycle and retired one::
+
+    link_load: tails pattern stored 238 of 248 segments, DROP_LINK_QUEUE 5, FREE_SEGMENTS 1810
+
+The allocator now orders the banks by the number of channel tails they hold,
+fewest first, then by free count. The same pattern stores all 248 segments
+with no link-queue drop (FREE_SEGMENTS 1800).
+
+That was not enough for one-segment packets at two a cycle on random channels
+(the second phase of ``link_load``). An SOP on a channel with two unclaimed
+packets needs the link of the previous tail and a next-packet write into the
+newest packet's first segment, and for a one-segment packet both go into the
+same entry's bank, so the queue load is about 0.5 entries a cycle in batches
+of two to four. With the tail order alone every load seed dropped segments.
+Commit 1af7547 leaves out the next-packet write in that case, because the
+tail's own link entry already names the SOP with EOP set, and the refill takes
+the next pointer from an entry with EOP set.
+
+==================================  ====================  =====================
+``link_load``, load seeds 1 to 16   Link-queue drops      Lowest FREE_SEGMENTS
+over 22,000 cycles                  per seed              read
+==================================  ====================  =====================
+RTL of commit 5683bc1               0 to 10 (54 in all)   118
+RTL of commit eb585c0 (tail order)  1 to 14, every seed   104
+RTL of commit cf5fbc6 (both)        0 on every seed       104
+==================================  ====================  =====================
+
+On commit eb585c0 four seeds stopped at their first drop, so the range counts
+the twelve that ran to the end. The drop guard stays. With free room confined
+to one or two banks, tails still pile into one bank, and the worst link-queue
+pattern of ``full_drops`` reaches ``LINK_QUEUE_PEAK`` 8 with nine drops in
+every bank after the other banks have been filled.
+
+The tail order lets the banks' free counts drift apart, which breaks the exact
+fill of the buffer at two segments a cycle (review row DR7-2). The run
+``full_fill`` stores 2,048 segments two a cycle with no reads and fails on the
+RTL of commit cf5fbc6 (2,051 offered, 2,046 leave, packet 540 of channel 47
+never notified); the RTL of commit 5683bc1 filled exactly. A bank 16 or more
+below the most free bank placed after every other (commit b1fac50, not
+merged) makes ``full_fill`` pass and keeps ``link_load`` clean on load seeds 1
+to 16, but the probes of ``latency``, ``collisions`` and ``full_drops`` steer
+tails into a fuller bank by emptying the others, which that bound forbids, so
+they fail on it. ``full_fill`` is therefore a listed miss, run by ``make sim``
+but not by sign-off's bench check, and ``full_drops`` fills its second half
+one segment every two cycles.
+
+Claims that waited more than 8 cycles
+-------------------------------------
+
+The queue manager held every claim of a channel while a refill engine ran on
+it or its result waited, and one refill round found at most two heads. With
+three or more requests outstanding on one channel across both lanes a claim
+waited for two rounds. ``claim_wait`` (120 packets on one channel, both lanes
+requesting in 20% of cycles) stops on the RTL of commit 5683bc1 at::
+
+    pb_request_lane.sv:173 ... gen_lane[1]: claim waited more than 8 cycles
+
+Commit 5d3ffc9 lets a claim take a refill result in the cycle it lands and
+keeps the engine reading while claims use up the heads, and a newer lane head
+takes the second head instead of waiting behind the other lane's queued
+request. ``claim_wait`` passes on 100 request draws with a longest wait of 11
+edges from acceptance to the first beat's launch, and the third claim of a
+triple in ``latency`` launches 10 cycles after it is presented (11 before).
+The 8-cycle bound is asserted in the RTL and was not exceeded in any run, but
+it is not proved: with the link banks' refill grants lost in the worst order,
+the argument in the change allows more than 8 cycles.
+
+The queue manager's check that a claim sees the same appends as the update
+fired on legal traffic (``three_channels``: three channels, both lanes 60%
+loaded, 30% EOP)::
+
+    lane 1: appends seen by the claim differ from the update's
+
+in a cycle in which the claim was held and its view unused. The check now
+covers the claims whose view starts an engine. ``three_channels`` passes on 32
+draws, and a copy whose claim view ignores a waiting result fires the check
+on 4 of 4 draws.
+
+Scan shift on the final database
+--------------------------------
+
+``scripts/scan_shift_sim.sh`` read the stitched database unless told
+otherwise, and ``make signoff`` named no other, so the netlist handed off was
+never shifted. The script now reads ``6_final.odb``. The bad input
+``tests/cases/scan_shift_final_only.tcl`` swaps two chain inputs in the final
+database only. It was run on the stitched database of the old-RTL build of
+this session standing in for a final one (no final database exists on this
+machine): the new script fails it (``SCAN-SHIFT FAIL: 2 of 16 chains do not
+shift``) and the script of commit 5683bc1 passes it.
+
+Layout
+------
+
+The block was placed with the RTL of commit cf5fbc6 (``make cts THREADS=8``,
+stopped after placement to free the cores for the checks):
+
+=====================  ==============  ==============
+Placement              5683bc1 (C)     cf5fbc6
+=====================  ==============  ==============
+Cells after synthesis  165,391         168,482
+Worst setup slack      -71.1 ps        -118.7 ps
+Total negative slack   -27.2 ns        -91.7 ns
+=====================  ==============  ==============
+
+The worst paths are the link-follow loop again (link SRAM 6 to the read
+address of link SRAM 4, -86.8 ps on the path report's estimate) and, new, the
+allocator's tail compare flags (``tails_lagging``). Its routing estimate was
+cut short by the stop. A placement of the RTL of commit eb585c0 (without the
+one-entry rule) in the same session gave -119.0 ps and 6,694 overflow in the
+routing estimate against 1,484 for C, mostly on M4 and M6, which was not yet
+looked into.
+
+What was not run
+----------------
+
+The Murphi models do not hold the refill changes or the one-entry rule, and
+``make model`` was not run. No timing run covers the changed paths beyond the
+placement above. ``make check-signoff-cases`` was not run as a whole, since no
+final database exists.

@@ -14,7 +14,13 @@ models, constraints, flow scripts, sign-off configuration and run records.
 The block is **not signed off**. The RTL is complete, passes its testbench
 and was frozen at commit c8fdd96; the changes since then each have a report,
 a review row or a failing test as their reason (runs/rtl_timing_pass6.rst,
-runs/bank_channels.rst, runs/closure_pass1.rst). The latest routed layout is
+runs/bank_channels.rst, runs/closure_pass1.rst, runs/link_queue_claims.rst).
+The RTL of commit cf5fbc6 changes the bank order (fewest channel tails first),
+the link queue entries of one-segment packets, and the claim and refill rules,
+after segments were dropped for the link queue with the buffer nearly empty and
+claims waited more than 8 cycles (runs/link_queue_claims.rst). That RTL has been
+placed once, at -118.7 ps, and no later stage has run on it, so every routed,
+sign-off and hand-off figure below comes from older RTL. The latest routed layout is
 that of commit f1bc827 (RTL of commit 565ca1e), built through detailed
 routing, fill, extraction, GDS and the hand-off views from a clean clone
 (runs/bank_channels.rst). It misses setup by 407 ps at SS after one iteration
@@ -76,9 +82,9 @@ corner. Its setup repair at global routing was at -118.9 ps after 120 of its
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate | 2.0 segments per cycle | 2.000 | testbench `+test=workload`, commit 3d1cbff |
-| Read rate, uniform workload | at least 1.7 segments per cycle | 1.881 over the 48 channels of the reference instance (commit 3d1cbff); 1.841 with the bench built for 64 channels (`make sim64`, RTL of commit ddc78b1) | testbench `+test=workload` |
-| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, commit 3d1cbff |
+| Write rate | 2.0 segments per cycle | 2.000 in the workload; the exact fill of the buffer at two a cycle with no reads loses 5 of 2,051 segments near full (`full_fill`, a listed miss) | testbench `+test=workload` and `+test=full_fill`, RTL of commit cf5fbc6 |
+| Read rate, uniform workload | at least 1.7 segments per cycle | 1.882 over the 48 channels of the reference instance (RTL of commit cf5fbc6); 1.850 with the bench built for 64 channels (`make sim64`, same RTL); 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
+| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of commit cf5fbc6 |
 | Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%); survivors 21 (argued equivalent in tb/README.rst) and 91 (APB slave, argued in tb/README.rst) | `signoff run --only lock,design,bench,mutants,coverage`, RTL of commit 5a4baac with the bench of commit ab6695a |
 | Coverage | 90% of lines and branches | 99.8% of lines (1,829 of 1,832), 98.9% of branches (645 of 652) | the same run |
 | Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | -407.0 ps at SS, -169.6 ps at TT and -43.6 ps at FF after routing with extracted parasitics (sign-off's slack check), commit f1bc827; -45.1 ps at placement with ideal clocks | runs/bank_channels.rst |
@@ -141,6 +147,17 @@ Open, each with its figure in `signoff/pending`:
   (runs/closure_pass4.rst, Stage times).
 - Hand-off. `make check-views` fails on its Liberty check: the models are
   11.5 to 13.3 ps optimistic at `eg1_data[7]` (runs/handoff_views.rst).
+- Function. The exact fill of the buffer at two segments a cycle loses 5 of
+  2,051 segments near full, because the tail order lets the banks' free counts
+  drift apart (`full_fill`, review row DR7-2). `make sim` runs it and fails,
+  and sign-off's bench check leaves it out. A bound on the drift fixes it but
+  needs the bench's bank plan to follow. The 8-cycle limit on a claim's wait is
+  asserted and held in every run, with 11 edges from acceptance to the first
+  beat at most in `claim_wait`, but it is not proved for every order of lost
+  link-bank grants. The Murphi models do not hold the new refill and
+  one-entry rules (doc/model_checking.rst). The bad inputs
+  `tb_link_queue_room_short_by_three` and `tb_lane1_second_stamp` no longer
+  make their runs fail on the RTL of commit cf5fbc6 (tb/README.rst).
 - Testbench. Mutant 91 survives. It changes the ports only when an APB reset
   follows an `FC_CAP` write within two `pclk` edges after a resend, and the core
   then runs on the word from before that write until the defaults arrive. The
