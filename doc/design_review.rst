@@ -328,7 +328,7 @@ under ``make model``.
      - The allocator orders banks by channel tails (commit 953390d), and an
        SOP behind a one-segment newest packet needs one link queue entry
        instead of two (commit 1af7547).
-     - ``+test=link_load`` (the tails pattern, 248 of 248 stored, and
+     - ``+test=smoke``, load part ``link_load`` (the tails pattern, 248 of 248 stored, and
        one-segment traffic without link-queue drops), ``+test=full_drops``
      - closed: link_load passes, and with load seeds 1 to 16 over 22,000
        cycles its traffic drops no segment on the link queue on the RTL of

@@ -179,3 +179,16 @@ leave at the end of global routing is not known. The cells placed in the bands b
 were not counted after the placement stage. The port buffers' effect on the
 port timing and slew is known only at placement, where the worst input and
 output slack are both met with ideal clocks in all three builds.
+
+Build C, tree stage
+-------------------
+
+C was rebuilt from a clean clone of commit 5683bc1 (the flow of commit
+f96c856) in a later session, with ``make groute THREADS=6`` on a machine
+that ran other builds beside it. It repeated C's placement exactly (-71.1 ps,
+-27.2 ns, 205,048 instances) and its tree before repair (-147.5 ps). Its tree
+stage, 139 minutes from stitch to database, ends at -87.0 ps and -96.8 ns of
+setup at SS, with hold met at both corners (+11.3 ps at SS and +10.0 ps at FF
+in the functional mode report) after 12,059 hold buffers, 3.6% SLVT and 202,322 cells. That is
+21.8 ps better than A's -108.8 ps, so the port buffers held at their pins also
+help after the tree. Its global-route stage was running when this was written.

@@ -3,7 +3,10 @@ Link queue drops, claim waits and the scan shift database
 
 Four faults were found on the frozen RTL and flow of commit 5683bc1. Each
 has a testbench run or a bad input that fails before its change and passes
-after it. This record gives the runs. The RTL changes are in commits
+after it. The load parts ``link_load``, ``claim_wait`` and ``three_channels``
+run at the end of ``smoke``, ``latency`` and ``collisions``, because sign-off's
+bench takes at most 12 runs, and they were measured as runs of their own
+before they were folded in. This record gives the runs. The RTL changes are in commits
 953390d (bank order by channel tails), 5d3ffc9 (claims and refill engines),
 1af7547 (one link queue entry for an SOP behind a one-segment packet), and
 their RTL is that of commit cf5fbc6.

@@ -1304,7 +1304,10 @@
     task run();
       start_up();
       case (test_name)
-        "smoke":          test_smoke();
+        "smoke": begin
+          test_smoke();
+          test_link_load();
+        end
         "workload":       test_workload();
         "latency": begin
           test_latency();
@@ -1322,10 +1325,7 @@
         "core_reset":     test_core_reset();
         "apb_reset":      test_apb_reset();
         "xoff_midpacket": test_xoff_midpacket();
-        "random": begin
-          test_random();
-          test_link_load();
-        end
+        "random":         test_random();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
