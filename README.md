@@ -202,7 +202,7 @@ database. It takes about 20 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim` | Builds the testbench with Verilator and runs all twelve runs |
+| `make sim` | Builds the testbench with Verilator and runs its twelve runs and `full_fill`, a listed miss that sign-off leaves out |
 | `make sim64` | Builds the testbench for 64 channels and runs the workload |
 | `make sim-unit` | Builds and runs the link bank's unit testbench; `make sim-unit-cases` runs it on its bad input |
 | `make model` | Runs the two Murphi models (needs rumur), outside CI |
