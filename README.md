@@ -155,9 +155,11 @@ Open, each with its figure in `signoff/pending`:
   asserted and held in every run, with 11 edges from acceptance to the first
   beat at most in `claim_wait`, but it is not proved for every order of lost
   link-bank grants. The Murphi models do not hold the new refill and
-  one-entry rules (doc/model_checking.rst). The bad inputs
-  `tb_link_queue_room_short_by_three` and `tb_lane1_second_stamp` no longer
-  make their runs fail on the RTL of commit cf5fbc6 (tb/README.rst).
+  one-entry rules (doc/model_checking.rst). The bad input
+  `tb_link_queue_room_short_by_three` no longer makes its run fail on the RTL
+  of commit cf5fbc6, since one-segment traffic no longer comes within three
+  entries of a full link queue, and sign-off's mutant 19 survives
+  (tb/README.rst).
 - Testbench. Mutant 91 survives. It changes the ports only when an APB reset
   follows an `FC_CAP` write within two `pclk` edges after a resend, and the core
   then runs on the word from before that write until the defaults arrive. The
