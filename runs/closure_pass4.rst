@@ -191,4 +191,6 @@ stage, 139 minutes from stitch to database, ends at -87.0 ps and -96.8 ns of
 setup at SS, with hold met at both corners (+11.3 ps at SS and +10.0 ps at FF
 in the functional mode report) after 12,059 hold buffers, 3.6% SLVT and 202,322 cells. That is
 21.8 ps better than A's -108.8 ps, so the port buffers held at their pins also
-help after the tree. Its global-route stage was running when this was written.
+help after the tree. Its global route leaves 54 overflow (A: 49), so holding
+the port buffers at their pins neither helps nor hurts the corner of link
+SRAM 3. Its setup repair at global routing was running when this was written.
