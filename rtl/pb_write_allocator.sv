@@ -2,9 +2,9 @@
 // A bank is eligible when it has a free segment, is not read at the write's SRAM edge and was not
 // chosen in the previous cycle, whose allocation its free index does not show yet. Eligible banks
 // are taken in a precedence registered one cycle earlier from the tail and free counts (fewest
-// channel tails first, then most free, ties to the lower bank, with nearly full banks last), so the
-// choice is a mask and two find-first operations. The read pick enters only the last gates of
-// those operations.
+// channel tails first, then most free, ties to the lower bank, with nearly full banks and banks
+// far below another last), so the choice is a mask and two find-first operations. The read pick
+// enters only the last gates of those operations.
 module pb_write_allocator #(
   parameter  int CHANNELS = 64,
   localparam int TW = $clog2(CHANNELS + 1)
@@ -350,29 +350,59 @@ module pb_write_allocator #(
 
   // Precedence for the next cycle: ahead[8c+b] when bank c holds fewer tails, or as many and more
   // free segments, or as many of both and has a lower number. A bank with fewer than LOW_FREE free
-  // segments goes behind every other, and among such banks the free count alone decides. We keep
-  // this guard because the tail order alone lets the reads drain the banks apart, and two eligible
-  // banks then run out of room while the buffer still has plenty (workload bench run). The order
-  // is total, so each pair is compared once and the opposite bit is its inverse.
+  // segments, or DRIFT_FREE or more below another bank, goes behind every other, and among such
+  // banks the free count alone decides. We keep the low guard because the tail order alone lets the
+  // reads drain the banks apart, and two eligible banks then run out of room while the buffer still
+  // has plenty (workload bench run). The drift guard is for fills with no reads. A bank takes at
+  // most every fourth segment, since it is never chosen twice in a row, so a bank the tail order
+  // leaves far ahead still has room when the others are full. The order is total, so each pair is
+  // compared once and the opposite bit is its inverse.
   localparam logic [8:0] LOW_FREE = 9'd16;
+  localparam logic signed [9:0] DRIFT_FREE = 10'sd16;
 
-  logic [7:0] low_free;
+  logic [7:0]      low_free;
+  logic [7:0][7:0] free_above;
+  logic [7:0][7:0] drifted_pair;
+  logic [7:0]      drifted;
+  logic [7:0]      behind;
 
   always_comb begin
     for (int b = 0; b < 8; b++)
       low_free[b] = (bank_free[b] < LOW_FREE);
   end
 
+  // Free count differences, one subtraction per pair
+  always_comb begin
+    free_above = '0;
+    drifted_pair = '0;
+    for (int c = 0; c < 8; c++) begin
+      for (int b = c + 1; b < 8; b++) begin
+        logic signed [9:0] difference;
+        difference = signed'({1'b0, bank_free[c]}) - signed'({1'b0, bank_free[b]});
+        free_above[c][b] = (difference >= 10'sd0);
+        drifted_pair[c][b] = (difference <= -DRIFT_FREE);
+        drifted_pair[b][c] = (difference >= DRIFT_FREE);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      drifted[b] = (drifted_pair[b] != 8'd0);
+      behind[b] = low_free[b] || drifted[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < 8; c++) begin
       for (int b = c + 1; b < 8; b++) begin
         logic wins;
-        if (low_free[c] != low_free[b])
-          wins = low_free[b];
-        else if (!low_free[c] && (tails[c] != tails[b]))
+        if (behind[c] != behind[b])
+          wins = behind[b];
+        else if (!behind[c] && (tails[c] != tails[b]))
           wins = (tails[c] < tails[b]);
         else
-          wins = (bank_free[c] >= bank_free[b]);
+          wins = free_above[c][b];
         if (reset) begin
           ahead[8*c + b] <= 1'b1;
           ahead[8*b + c] <= 1'b0;
@@ -444,6 +474,28 @@ module pb_write_allocator #(
           assert (!(write_valid[k] && beat_valid[j] && beat_read[j] && (write_bank[k] == beat_bank[j])))
             else $error("write and read of bank %0d at one edge", write_bank[k]);
         end
+      end
+    end
+  end
+
+  // Drift bound. Until the first read after a reset, no bank may lie more than two segments
+  // beyond DRIFT_FREE below another. Reads free segments in one bank, which the order cannot undo.
+  logic read_seen;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_seen <= 1'b0;
+    else if ((beat_valid & beat_read) != 2'b00)
+      read_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && !read_seen) begin
+      for (int c = 0; c < 8; c++) begin
+        for (int b = 0; b < 8; b++)
+          assert (int'(bank_free[c]) - int'(bank_free[b]) <= int'(DRIFT_FREE) + 2)
+            else $error("bank %0d has %0d free segments, %0d below bank %0d with no reads", b, bank_free[b],
+                        int'(bank_free[c]) - int'(bank_free[b]), c);
       end
     end
   end
