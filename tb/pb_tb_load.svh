@@ -12,6 +12,8 @@
     fresh_core();
     tails_pattern();
     fresh_core();
+    bank_zero_tails();
+    fresh_core();
     single_segment_traffic(length, traffic_seed);
     end_checks();
   endtask
@@ -69,6 +71,79 @@
                      stored, link_drops, free, SEGMENTS - 248));
     check_statistics();
     sched_on = 1;
+    drain(4000);
+    sched_on = 0;
+  endtask
+
+  // Bank 0 gets 32 more free segments than any other bank, so that the RTL's drift guard puts the
+  // others behind it, and takes the tails of 14 channels. Their next packets come in pairs, which push
+  // two links a cycle into its link write queue for seven cycles and fill it exactly. A long packet
+  // then reuses the bank's low indexes, among them that of the tail whose link entered last.
+  task bank_zero_tails();
+    int t;
+    int first_probe;
+    int lane;
+    int expected;
+    logic [31:0] stored;
+    logic [31:0] link_drops;
+    logic [31:0] peak;
+    first_probe = 8;
+    expected = 256 + 2 * 14;
+    t = cycle + 2;
+
+    // Round-robin fill, packet n on channel n mod 8 and in bank n mod 8
+    for (int n = 0; n < 256; n++) begin
+      serial[n % 8]++;
+      rx_queue[0].push_back(segment(n % 8, 0, 1, 1, t + n));
+    end
+    wait_rx_idle();
+
+    // Channel 0 leaves, which frees its 32 segments in bank 0
+    wait_notified(0, 32, 400);
+    lane = 0;
+    for (int p = 0; p < 32; p++) begin
+      request(lane, 0, cycle + 2);
+      lane = 1 - lane;
+    end
+    wait_streams_idle(1000);
+    wait_cycles(4);
+
+    // One-segment tails in bank 0, one every two cycles
+    t = cycle + 2;
+    for (int p = 0; p < 14; p++) begin
+      serial[first_probe + p]++;
+      rx_queue[0].push_back(segment(first_probe + p, 0, 1, 1, t + 2 * p));
+    end
+    wait_rx_idle();
+    wait_cycles(8);
+
+    // Seven pairs, each linking two of those tails
+    t = cycle + 2;
+    for (int j = 0; j < 7; j++)
+      for (int k = 0; k < 2; k++) begin
+        serial[first_probe + 2 * j + k]++;
+        rx_queue[k].push_back(segment(first_probe + 2 * j + k, 0, 1, 1, t + j));
+      end
+    wait_rx_idle();
+    wait_cycles(20);
+
+    apb_read(12'h100, stored);
+    apb_read(12'h10C, link_drops);
+    apb_read(12'h128, peak);
+    $display("link_load: bank 0 tails stored %0d of %0d segments, DROP_LINK_QUEUE %0d, LINK_QUEUE_PEAK %0d",
+             stored, expected, link_drops, peak);
+    if (stored != expected || link_drops != 0)
+      fail($sformatf("bank 0 tails: STORED_SEGMENTS %0d, DROP_LINK_QUEUE %0d, expected %0d and 0 with the buffer nearly empty",
+                     stored, link_drops, expected));
+    if (peak != 8)
+      fail($sformatf("bank 0 tails: LINK_QUEUE_PEAK %0d, expected 8 from seven pairs of links into one bank", peak));
+    check_statistics();
+    sched_on = 1;
+    drain(4000);
+
+    // Bank 0's low indexes again, each linked to its successor while the queue is mostly empty
+    send_packet_both(first_probe + 14, 160, cycle + 2);
+    wait_rx_idle();
     drain(4000);
     sched_on = 0;
   endtask
