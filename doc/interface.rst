@@ -191,8 +191,11 @@ bank number, among the banks that are not read and were not chosen in the
 previous cycle. A bank's tails are the channels whose last stored segment lies
 in that bank and has not yet been read for egress. These are the channels whose
 next stored segment needs an entry in that bank's link write queue. A bank
-with fewer than 16 free segments comes after every other bank, and among such
-banks only the free count and the bank number decide. The choice in the cycle
+with fewer than 16 free segments, or with at least 16 fewer free segments than
+some other bank, comes after every bank that is neither, and among such banks
+only the free count and the bank number decide. The second condition keeps the
+free counts close together, so that the last free segments of a fill with no
+reads are spread over several banks and can still be taken two a cycle. The choice in the cycle
 that ends at edge E+2 uses both counts as they stand after edge E, which
 include every segment decided in a cycle ending at E or earlier and every
 segment read at E or earlier.
