@@ -846,7 +846,7 @@
       if (address < 0 || !mask[address / 256])
         fail($sformatf("bench: layout of %s: the bank plan puts channel %0d in %s", what, item.channel,
                        (address < 0) ? "no bank" : $sformatf("bank %0d", address / 256)));
-      rx_queue[0].push_back(segment(item.channel, item.index, item.sop, item.eop, plan_slot()));
+      plan_drive(0, segment(item.channel, item.index, item.sop, item.eop, plan_slot()), address);
       return address;
     endfunction
 
@@ -857,6 +857,14 @@
       if (address < 0 || address / 256 != bank)
         fail($sformatf("bench: %s: the bank plan puts channel %0d in %s, not bank %0d", what, channel,
                        (address < 0) ? "no bank" : $sformatf("bank %0d", address / 256), bank));
+      else
+        plan_address[make_tag(channel, serial[channel] + 1, 0)] = address;
+    endfunction
+
+    // A planned segment on a lane, with its address kept for the data bank check of make sim
+    function void plan_drive(int lane, rx_item_t item, int address);
+      plan_address[item.tag] = address;
+      rx_queue[lane].push_back(item);
     endfunction
 
     function plan_item_t plan_item(int channel, int index, bit sop, bit eop);
@@ -868,53 +876,55 @@
       return item;
     endfunction
 
-    // Quiet layout: every slot that the plan gives to bank b takes the next item of in_bank, and every
-    // other slot the next item of elsewhere (at an index with bit 3 set) or else a fill segment, until the
-    // plan finds no room or, without fill_target, gives a slot to bank b with in_bank placed. Bank b gets
-    // a slot only while it holds no more tails than every other bank with room, so most in_bank items
-    // follow once the other banks are full. An in_bank item must not precede an elsewhere item of its
-    // channel.
-    task plan_layout(int b, plan_item_t in_bank [$], plan_item_t elsewhere [$], bit fill_target, string what);
+    // Quiet layout in two steps. First every bank is filled, two segments every other cycle, the slots at
+    // indexes with bit 3 set in the other banks taking the items of elsewhere before fill segments. Then
+    // fill packets of bank b are read until it has room for in_bank and room more, and the in_bank items
+    // follow, which only bank b can take. Tails pile up in one bank only while every other bank is full,
+    // because the bank order puts a bank 16 or more free segments below another behind the rest.
+    task plan_layout(int b, plan_item_t in_bank [$], plan_item_t elsewhere [$], int room, string what);
       plan_item_t order [$];
       bit from_fill [$];
+      bit paired [$];
+      int placed [$];
       int last [8];
       int last_base;
       int bank;
+      int second;
       for (int p = 0; p < 8; p++)
         last[p] = -1;
       last_base = -1;
       bank = plan.next_bank();
+      second = plan.bank_after(bank);
       while (bank >= 0) begin
-        plan_item_t item;
-        bit filler;
-        filler = 0;
-        if (bank == b && in_bank.size() > 0) begin
-          item = in_bank.pop_front();
-          foreach (elsewhere[i])
-            if (elsewhere[i].channel == item.channel)
-              fail($sformatf("bench: layout of %s: channel %0d reaches bank %0d before its segment for another bank",
-                             what, item.channel, b));
-        end else if (bank != b && elsewhere.size() > 0 && plan.next_index(bank) % 16 >= 8)
-          item = elsewhere.pop_front();
-        else if (bank == b && !fill_target)
-          break;
-        else if (plan.next_index(bank) % 16 >= 8) begin
-          item = plan_item(fill_channel(bank), 0, 0, 0);
-          filler = 1;
-          last[bank] = order.size();
-        end else begin
-          item = plan_item(base_channel(), 0, 0, 0);
-          filler = 1;
-          last_base = order.size();
+        for (int k = 0; k < 2; k++) begin
+          plan_item_t item;
+          bit filler;
+          int target;
+          target = k == 0 ? bank : second;
+          if (target < 0)
+            break;
+          filler = 0;
+          if (target != b && elsewhere.size() > 0 && plan.next_index(target) % 16 >= 8)
+            item = elsewhere.pop_front();
+          else if (plan.next_index(target) % 16 >= 8) begin
+            item = plan_item(fill_channel(target), 0, 0, 0);
+            filler = 1;
+            last[target] = order.size();
+          end else begin
+            item = plan_item(base_channel(), 0, 0, 0);
+            filler = 1;
+            last_base = order.size();
+          end
+          from_fill.push_back(filler);
+          paired.push_back(k == 1);
+          placed.push_back(plan.store_in(item.channel, target));
+          order.push_back(item);
         end
-        from_fill.push_back(filler);
-        void'(plan.store(item.channel));
-        order.push_back(item);
         bank = plan.next_bank();
+        second = plan.bank_after(bank);
       end
-      if (in_bank.size() != 0 || elsewhere.size() != 0)
-        fail($sformatf("bench: layout of %s: %0d items for bank %0d and %0d for the other banks left unplaced", what,
-                       in_bank.size(), b, elsewhere.size()));
+      if (elsewhere.size() != 0)
+        fail($sformatf("bench: layout of %s: %0d items for the other banks left unplaced", what, elsewhere.size()));
 
       // Drive in the planned order, each fill channel's last segment ending its packet
       foreach (order[i]) begin
@@ -939,8 +949,18 @@
         end
         if (item.sop)
           serial[item.channel]++;
-        rx_queue[0].push_back(segment(item.channel, item.index, item.sop, item.eop, plan_slot()));
+        if (paired[i])
+          plan_drive(1, segment(item.channel, item.index, item.sop, item.eop, plan_at - 2), placed[i]);
+        else
+          plan_drive(0, segment(item.channel, item.index, item.sop, item.eop, plan_slot()), placed[i]);
       end
+      wait_rx_idle();
+      wait_cycles(8);
+
+      // Bank b alone gets room
+      free_banks(8'(1 << b), in_bank.size() + room);
+      foreach (in_bank[i])
+        void'(plan_place(in_bank[i], 8'(1 << b), what));
       wait_rx_idle();
       wait_cycles(8);
     endtask

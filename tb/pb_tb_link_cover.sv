@@ -1,5 +1,5 @@
-// Coverage of queued link writes met by reads, bound into the link store and every link bank by `make sim`
-// Read-only: it watches the bank's queue and read port and never drives the block, and the checks of
+// Coverage of queued link writes met by reads and the bank plan check, bound into the block by `make sim`
+// Read-only: it watches the banks' queues, read ports and writes and never drives the block, and the checks of
 // data stay with the reference model at the ports. Sign-off's bench may not reach inside the block, so
 // its build of the bench leaves this file out.
 package pb_tb_link_cover_pkg;
@@ -198,4 +198,62 @@ bind pb_link_store pb_tb_next_packet_cover u_next_packet_cover (
   .ram_data      ({gen_bank[7].ram_read_data, gen_bank[6].ram_read_data, gen_bank[5].ram_read_data,
                    gen_bank[4].ram_read_data, gen_bank[3].ram_read_data, gen_bank[2].ram_read_data,
                    gen_bank[1].ram_read_data, gen_bank[0].ram_read_data})
+);
+
+// Bank plan check, bound into every data bank by `make sim`. Each written segment that the bench placed
+// by the bank plan must land at the plan's bank and index.
+package pb_tb_plan_check_pkg;
+  int checked;
+  int missed;
+  bit reported;
+endpackage
+
+module pb_tb_plan_check (
+  input logic         clk,
+  input logic         reset,
+  input logic [2:0]   bank,
+  input logic         write_enable,
+  input logic [7:0]   write_address,
+  input logic [255:0] write_word
+);
+  import pb_tb_plan_check_pkg::*;
+
+  always @(posedge clk) begin
+    if (!reset && write_enable && pb_tb_pkg::plan_address.exists(write_word[255:224])) begin
+      int planned;
+      int written;
+      planned = pb_tb_pkg::plan_address[write_word[255:224]];
+      written = 256 * int'(bank) + int'(write_address);
+      checked++;
+      if (written != planned) begin
+        missed++;
+        if (missed <= 5)
+          $display("- plan check: segment %s written at bank %0d index %0d, planned bank %0d index %0d",
+                   pb_tb_pkg::tag_name(write_word[255:224]), written / 256, written % 256, planned / 256,
+                   planned % 256);
+      end
+      pb_tb_pkg::plan_address.delete(write_word[255:224]);
+    end
+  end
+
+  // Segments planned but never written count as misses
+  final begin
+    if (!reported) begin
+      reported = 1;
+      missed += pb_tb_pkg::plan_address.num();
+      $display("- plan check: %0d planned segments written, %0d not where the bank plan put them or never written",
+               checked, missed);
+      if (missed != 0)
+        $error("plan check: the bank plan missed %0d segments", missed);
+    end
+  end
+endmodule
+
+bind pb_data_bank pb_tb_plan_check u_plan_check (
+  .clk          (clk),
+  .reset        (reset),
+  .bank         (BANK),
+  .write_enable (write_enable),
+  .write_address(write_address),
+  .write_word   (write_word)
 );

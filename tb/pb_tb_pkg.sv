@@ -1338,10 +1338,15 @@ package pb_tb_pkg;
     endfunction
   endclass
 
+  // Address that the bank plan gives each segment, by tag, for the check that make sim binds into the
+  // data banks
+  int plan_address [logic [31:0]];
+
   // Bank and index of every stored segment by the allocator's bank rule, in quiet conditions (no reads
-  // in progress, stored segments at least two cycles apart). The index is the lowest free one, which is
-  // the RTL's order and not the specification's. A segment stored where the plan cannot follow it is
-  // held as unplaced, and no bank is predicted until every such segment has been read again.
+  // in progress, stored segments at least two cycles apart, or a pair on both lanes in one cycle). The
+  // index is the lowest free one, which is the RTL's order and not the specification's. A segment stored
+  // where the plan cannot follow it is held as unplaced, and no bank is predicted until every such
+  // segment has been read again.
   class pb_bank_plan;
     int tails [8];
     int free [8];
@@ -1369,14 +1374,25 @@ package pb_tb_pkg;
     endfunction
 
     // Fewest tails, then most free segments, then the lower bank. A bank with fewer than LOW_FREE free
-    // segments goes behind every other, and among such banks the free count alone decides. That guard
-    // is the RTL's (commit 953390d) and not yet in the specification.
+    // segments, or DRIFT_FREE or more below another bank, goes behind every other, and among such banks
+    // the free count alone decides. The drift guard is the RTL's (commit 083df5d) and not yet in the
+    // specification.
     localparam int LOW_FREE = 16;
+    localparam int DRIFT_FREE = 16;
+
+    function bit behind(int b);
+      if (free[b] < LOW_FREE)
+        return 1;
+      for (int c = 0; c < 8; c++)
+        if (free[c] - free[b] >= DRIFT_FREE)
+          return 1;
+      return 0;
+    endfunction
 
     function bit ahead(int c, int b);
-      if ((free[c] < LOW_FREE) != (free[b] < LOW_FREE))
-        return free[b] < LOW_FREE;
-      if (free[c] >= LOW_FREE && tails[c] != tails[b])
+      if (behind(c) != behind(b))
+        return behind(b);
+      if (!behind(c) && tails[c] != tails[b])
         return tails[c] < tails[b];
       if (free[c] != free[b])
         return free[c] > free[b];
@@ -1384,12 +1400,17 @@ package pb_tb_pkg;
     endfunction
 
     function int next_bank();
+      return bank_after(-1);
+    endfunction
+
+    // Lane 1's bank in a cycle where lane 0 takes bank first. Both take the order of the same counts.
+    function int bank_after(int first);
       int best;
       best = -1;
       if (unplaced != 0)
         return -1;
       for (int b = 0; b < 8; b++)
-        if (free[b] > 0)
+        if (free[b] > 0 && b != first)
           if (best < 0 || ahead(b, best))
             best = b;
       return best;
@@ -1412,9 +1433,11 @@ package pb_tb_pkg;
 
     // Address (bank * 256 + index) of the channel's next stored segment, or -1 if it cannot be told
     function int store(int channel);
-      int bank;
+      return store_in(channel, next_bank());
+    endfunction
+
+    function int store_in(int channel, int bank);
       int index;
-      bank = next_bank();
       if (bank < 0)
         return -1;
       index = next_index(bank);

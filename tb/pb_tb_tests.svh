@@ -635,7 +635,6 @@
         list.push_back(c);
 
       // The older packets take other banks, the newest ones and the fillers bank b
-      free_banks(8'(1 << b), in_bank.size());
       plan_layout(b, in_bank, elsewhere, 0, $sformatf("the next-packet bypass probes on bank %0d", b));
       free_banks(~8'(1 << b), 32);
       if (newest_two) begin
@@ -872,9 +871,10 @@
 
   // Two queued writes of a reused segment's link field (see the bench notes). Bank b holds T (the
   // one-segment packet of channel 0), the open packets of 2k fillers and the runner's first segment, and
-  // every other bank is full until four of them get room. The runner's packet is released early (FC_CAP
-  // 1) and claimed at once, so its walk follows the list as it grows, and near offset 0 a runner segment
-  // takes T while T's old link write still waits.
+  // keeps 40 or more free segments above them. Every other bank is full until it gets 32 free. Bank b then
+  // has the most free segments but lies less than 16 below none, so once its tails have left it comes
+  // first. The runner's packet is released early (FC_CAP 1) and claimed at once, so its walk follows the
+  // list as it grows, and near offset 0 a runner segment takes T while T's old link write still waits.
   task reused_link_probe(int b, int k, int offset);
     plan_item_t in_bank [$];
     plan_item_t none [$];
@@ -887,8 +887,7 @@
       in_bank.push_back(plan_item(c, 0, 1, c == 0));
       list.push_back(c);
     end
-    free_banks(8'(1 << b), in_bank.size());
-    plan_layout(b, in_bank, none, 0, "the reused-link probes");
+    plan_layout(b, in_bank, none, 40, "the reused-link probes");
     free_banks(~8'(1 << b), 32);
     wait_notified(0, 1, 100);
     wait_notified(runner, 1, 100);
