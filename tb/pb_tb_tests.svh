@@ -1096,12 +1096,9 @@
     return (channels - 1 < 63) ? channels - 1 : 63;
   endfunction
 
-  // Fill exactly 2,048 segments with no reads: 32-segment packets, then one-segment packets on the last
-  // channel. Channels 18 to 20 keep their packets open, for the drops of a full buffer. A slow fill
-  // stores its second half one segment every two cycles, which any bank with room can take. The RTL
-  // can lose segments near full at two a cycle, so full_drops takes the slow fill, and full_fill keeps
-  // the fill at two a cycle to show that fault.
-  task fill_buffer(bit slow);
+  // Fill exactly 2,048 segments at two a cycle with no reads: 32-segment packets, then one-segment packets
+  // on the last channel. Channels 18 to 20 keep their packets open, for the drops of a full buffer.
+  task fill_buffer();
     int t;
     int full;
     int singles;
@@ -1118,15 +1115,10 @@
         serial[c]++;
         for (int i = 0; i < 32; i++)
           rx_queue[i % 2].push_back(segment(c, i, i == 0, 0, t + 16 * c + i / 2));
-      end else if (c < 32 || !slow)
+      end else
         send_packet_both(c, 32, t + 16 * c);
-      else
-        send_packet(0, c, 32, 2, t + 16 * 32 + 64 * (c - 32));
     for (int i = 0; i < singles; i++)
-      if (slow)
-        send_packet(0, last, 1, 2, t + 16 * 32 + 64 * (full - 32) + 2 * i);
-      else
-        send_packet(i % 2, last, 1, 1, t + 16 * full + i / 2);
+      send_packet(i % 2, last, 1, 1, t + 16 * full + i / 2);
     wait_rx_idle();
     wait_cycles(20);
     apb_check(12'h124);
@@ -1138,7 +1130,7 @@
   // The fill at two segments a cycle, then every packet out
   task test_full_fill();
     watchdog_cycles = 20000;
-    fill_buffer(0);
+    fill_buffer();
     sched_on = 1;
     drain(8000);
     end_checks();
@@ -1153,7 +1145,7 @@
     int last;
     logic [31:0] value;
     watchdog_cycles = 80000;
-    fill_buffer(1);
+    fill_buffer();
     singles = SEGMENTS - 32 * full_channels();
     last = channels - 1;
 
