@@ -1297,6 +1297,7 @@
                test_name, seed, cycle, rx_sent, beats_taken, data_beats_taken, requests_accepted,
                model.checked_notifications, model.checked_xoff_on, model.checked_xoff_off,
                model.stat[ST_DROP_NO_ROOM], model.learned_drops, model.errors);
+      run_failed = model.errors != 0;
       if (model.errors == 0)
         $display("BENCH PASS");
       else

@@ -1338,15 +1338,16 @@ package pb_tb_pkg;
     endfunction
   endclass
 
-  // Address that the bank plan gives each segment, by tag, for the check that make sim binds into the
-  // data banks
+  // Address that the bank plan gives each segment, by tag, and the run's verdict, for the check that
+  // make sim binds into the data banks
   int plan_address [logic [31:0]];
+  bit run_failed;
 
   // Bank and index of every stored segment by the allocator's bank rule, in quiet conditions (no reads
-  // in progress, stored segments at least two cycles apart, or a pair on both lanes in one cycle). The
-  // index is the lowest free one, which is the RTL's order and not the specification's. A segment stored
-  // where the plan cannot follow it is held as unplaced, and no bank is predicted until every such
-  // segment has been read again.
+  // in progress, stores at least two cycles apart, each one segment or a pair on both lanes). The index
+  // is the lowest free one, which is the RTL's order and not the specification's. A segment stored where
+  // the plan cannot follow it is held as unplaced, and no bank is predicted until every such segment has
+  // been read again.
   class pb_bank_plan;
     int tails [8];
     int free [8];
