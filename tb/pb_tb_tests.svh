@@ -635,7 +635,6 @@
         list.push_back(c);
 
       // The older packets take other banks, the newest ones and the fillers bank b
-      free_banks(8'(1 << b), in_bank.size());
       plan_layout(b, in_bank, elsewhere, 0, $sformatf("the next-packet bypass probes on bank %0d", b));
       free_banks(~8'(1 << b), 32);
       if (newest_two) begin
@@ -872,9 +871,10 @@
 
   // Two queued writes of a reused segment's link field (see the bench notes). Bank b holds T (the
   // one-segment packet of channel 0), the open packets of 2k fillers and the runner's first segment, and
-  // every other bank is full until four of them get room. The runner's packet is released early (FC_CAP
-  // 1) and claimed at once, so its walk follows the list as it grows, and near offset 0 a runner segment
-  // takes T while T's old link write still waits.
+  // keeps 40 or more free segments above them. Every other bank is full until it gets 32 free. Bank b then
+  // has the most free segments but lies less than 16 below none, so once its tails have left it comes
+  // first. The runner's packet is released early (FC_CAP 1) and claimed at once, so its walk follows the
+  // list as it grows, and near offset 0 a runner segment takes T while T's old link write still waits.
   task reused_link_probe(int b, int k, int offset);
     plan_item_t in_bank [$];
     plan_item_t none [$];
@@ -887,8 +887,7 @@
       in_bank.push_back(plan_item(c, 0, 1, c == 0));
       list.push_back(c);
     end
-    free_banks(8'(1 << b), in_bank.size());
-    plan_layout(b, in_bank, none, 0, "the reused-link probes");
+    plan_layout(b, in_bank, none, 40, "the reused-link probes");
     free_banks(~8'(1 << b), 32);
     wait_notified(0, 1, 100);
     wait_notified(runner, 1, 100);
@@ -1097,12 +1096,9 @@
     return (channels - 1 < 63) ? channels - 1 : 63;
   endfunction
 
-  // Fill exactly 2,048 segments with no reads: 32-segment packets, then one-segment packets on the last
-  // channel. Channels 18 to 20 keep their packets open, for the drops of a full buffer. A slow fill
-  // stores its second half one segment every two cycles, which any bank with room can take. The RTL
-  // can lose segments near full at two a cycle, so full_drops takes the slow fill, and full_fill keeps
-  // the fill at two a cycle to show that fault.
-  task fill_buffer(bit slow);
+  // Fill exactly 2,048 segments at two a cycle with no reads: 32-segment packets, then one-segment packets
+  // on the last channel. Channels 18 to 20 keep their packets open, for the drops of a full buffer.
+  task fill_buffer();
     int t;
     int full;
     int singles;
@@ -1119,15 +1115,10 @@
         serial[c]++;
         for (int i = 0; i < 32; i++)
           rx_queue[i % 2].push_back(segment(c, i, i == 0, 0, t + 16 * c + i / 2));
-      end else if (c < 32 || !slow)
+      end else
         send_packet_both(c, 32, t + 16 * c);
-      else
-        send_packet(0, c, 32, 2, t + 16 * 32 + 64 * (c - 32));
     for (int i = 0; i < singles; i++)
-      if (slow)
-        send_packet(0, last, 1, 2, t + 16 * 32 + 64 * (full - 32) + 2 * i);
-      else
-        send_packet(i % 2, last, 1, 1, t + 16 * full + i / 2);
+      send_packet(i % 2, last, 1, 1, t + 16 * full + i / 2);
     wait_rx_idle();
     wait_cycles(20);
     apb_check(12'h124);
@@ -1139,7 +1130,7 @@
   // The fill at two segments a cycle, then every packet out
   task test_full_fill();
     watchdog_cycles = 20000;
-    fill_buffer(0);
+    fill_buffer();
     sched_on = 1;
     drain(8000);
     end_checks();
@@ -1154,7 +1145,7 @@
     int last;
     logic [31:0] value;
     watchdog_cycles = 80000;
-    fill_buffer(1);
+    fill_buffer();
     singles = SEGMENTS - 32 * full_channels();
     last = channels - 1;
 
