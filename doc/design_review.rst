@@ -1038,15 +1038,13 @@ under ``make model``.
        ``full_drops`` and the no-room count of ``workload`` decide the bound.
      - ``+test=full_drops`` (``FREE_SEGMENTS`` 0 after the exact fill),
        ``+test=workload`` (no-room drops with room left)
-     - open: ``full_fill`` (the exact fill at two a cycle, outside
-       sign-off's bench list) fails on the RTL of commit cf5fbc6, 2,046 of
-       2,051 segments leave, and ``full_drops`` fills its second half one
-       segment every two cycles. The bound proposed here (commit b1fac50,
-       not merged) makes ``full_fill`` pass and keeps ``link_load`` clean,
-       but fails ``latency``, ``collisions`` and ``full_drops``, whose probes
-       fill a bank's tails while the others are emptied, so the bench plan
-       has to follow it first. Before: ``full_drops`` fails on commit eb585c0 from cycle 1,182 with
-       15,522 errors and passes with the RTL of commit b20b74e, which has
-       the refill changes but not the tail order. The bank of every stored segment was taken from a
-       scratch monitor of that run (figures above), which is not kept in
-       the repository
+     - closed: the bound is in the RTL of commit 083df5d and in the
+       interface specification's bank rule, the bench's bank plan follows
+       it, and ``full_drops`` opens with the exact fill at two a cycle
+       again. On that RTL ``full_drops`` and ``full_fill`` pass (2,048
+       segments stored, ``FREE_SEGMENTS`` 0), and the probes of ``latency``,
+       ``collisions`` and ``full_drops`` reach every bank with the same cover
+       counts. On the allocator before the bound both fail at cycle 1,182
+       (packet 540 of channel 47 never notified), and the bad input
+       ``tb_drift_guard_removed`` makes ``full_drops`` fail. ``link_load``
+       stays clean on load seeds 1 to 16 over 22,000 cycles

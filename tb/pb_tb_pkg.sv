@@ -1376,8 +1376,7 @@ package pb_tb_pkg;
 
     // Fewest tails, then most free segments, then the lower bank. A bank with fewer than LOW_FREE free
     // segments, or DRIFT_FREE or more below another bank, goes behind every other, and among such banks
-    // the free count alone decides. The drift guard is the RTL's (commit 083df5d) and not yet in the
-    // specification.
+    // the free count alone decides.
     localparam int LOW_FREE = 16;
     localparam int DRIFT_FREE = 16;
 
