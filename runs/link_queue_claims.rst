@@ -53,18 +53,50 @@ to one or two banks, tails still pile into one bank, and the worst link-queue
 pattern of ``full_drops`` reaches ``LINK_QUEUE_PEAK`` 8 with nine drops in
 every bank after the other banks have been filled.
 
-The tail order lets the banks' free counts drift apart, which breaks the exact
-fill of the buffer at two segments a cycle (review row DR7-2). The run
-``full_fill`` stores 2,048 segments two a cycle with no reads and fails on the
-RTL of commit cf5fbc6 (2,051 offered, 2,046 leave, packet 540 of channel 47
-never notified); the RTL of commit 5683bc1 filled exactly. A bank 16 or more
-below the most free bank placed after every other (commit b1fac50, not
-merged) makes ``full_fill`` pass and keeps ``link_load`` clean on load seeds 1
-to 16, but the probes of ``latency``, ``collisions`` and ``full_drops`` steer
-tails into a fuller bank by emptying the others, which that bound forbids, so
-they fail on it. ``full_fill`` is therefore a listed miss, run by ``make sim``
-but not by sign-off's bench check, and ``full_drops`` fills its second half
-one segment every two cycles.
+The tail order lets the banks' free counts drift apart, which broke the exact
+fill of the buffer at two segments a cycle (review row DR7-2). On the RTL of
+commit cf5fbc6 the exact fill (``full_fill``, and ``full_drops`` when it fills
+at two a cycle) stores 2,046 of 2,051 segments and never notifies packet 540
+of channel 47; the RTL of commit 5683bc1 filled exactly. Commit 083df5d puts a
+bank 16 or more free segments below another behind every other bank, as it
+does a bank under 16 free, and asserts that with no reads since reset no bank
+lies more than 18 below another. The bench's bank plan follows the new order,
+and the probes of ``latency``, ``collisions`` and ``full_drops`` now fill every
+bank and then read one bank free to steer tails into it, since the guard no
+longer lets the free counts lie far apart. ``full_drops`` opens with the exact
+fill at two a cycle again, so sign-off's bench runs include it:
+
+=========================================  ======================  ======================
+``make sim``, bench of this change         RTL of commit cf5fbc6   RTL of commit 083df5d
+=========================================  ======================  ======================
+``full_drops`` (exact fill)                fails at cycle 1,182    passes
+``full_fill``                              2,046 of 2,051 beats    passes
+Planned segments off the plan, latency     8,071                   0
+Planned segments off the plan, collisions  2,236                   0
+Planned segments off the plan, full_drops  150                     0
+=========================================  ======================  ======================
+
+The read rate of ``workload`` is 1.883 segments a cycle at 48 channels and
+1.829 at 64 (``make sim64``) on the RTL of commit 083df5d, against 1.882 and
+1.850 on the RTL of commit cf5fbc6 with the bench before this change.
+
+Every one of the thirteen runs of ``make sim`` passes on the RTL of commit
+083df5d. The bad input ``tb_drift_guard_removed`` (the guard taken out of the
+allocator) makes ``full_drops`` fail. ``link_load`` drops nothing on load seeds
+1 to 16 over 22,000 cycles with the guard (commit message of 083df5d).
+
+``link_load`` also gains a part that fills one link queue on legal traffic.
+After 256 one-segment packets, one in each bank in turn, channel 0's 32
+packets are read, which leaves bank 0 32 segments ahead, so the guard puts it
+first and 14 channels' tails land there. Seven pairs of SOPs on those channels
+then put two entries a cycle into bank 0's queue, which reaches 8 with no drop
+(``STORED_SEGMENTS`` 284, ``DROP_LINK_QUEUE`` 0, ``LINK_QUEUE_PEAK`` 8 on the RTL
+of commit 083df5d). With it, ``tb_link_queue_room_short_by_three`` makes
+``smoke`` fail again (281 of 284 stored), and a new bad input,
+``tb_link_write_enable_stuck_bank0``, holds link SRAM 0's write enable at 1 as
+sign-off's surviving mutant 19 did. The last entry of the full queue is then
+written back over a reused index, and ``smoke`` fails at segment 104 of the
+160-segment packet that reuses it (tb/README.rst gives the argument).
 
 Claims that waited more than 8 cycles
 -------------------------------------

@@ -82,9 +82,9 @@ corner. Its setup repair at global routing was at -118.9 ps after 120 of its
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate | 2.0 segments per cycle | 2.000 in the workload; the exact fill of the buffer at two a cycle with no reads loses 5 of 2,051 segments near full (`full_fill`, a listed miss) | testbench `+test=workload` and `+test=full_fill`, RTL of commit cf5fbc6 |
-| Read rate, uniform workload | at least 1.7 segments per cycle | 1.882 over the 48 channels of the reference instance (RTL of commit cf5fbc6); 1.850 with the bench built for 64 channels (`make sim64`, same RTL); 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
-| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of commit cf5fbc6 |
+| Write rate | 2.0 segments per cycle | 2.000 in the workload; the exact fill of the buffer, 2,048 segments at two a cycle with no reads, stores every segment | testbench `+test=workload` and `+test=full_drops`, RTL of commit 083df5d |
+| Read rate, uniform workload | at least 1.7 segments per cycle | 1.883 over the 48 channels of the reference instance; 1.829 with the bench built for 64 channels (`make sim64`), both on the RTL of commit 083df5d; 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
+| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of commit 083df5d |
 | Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) on the new draw; survivors 19 (link SRAM 0's write enable stuck at 1, listed in tb/README.rst), 21 (argued equivalent) and 91 (APB slave, allowed by the specification's rule) | `signoff run --only lock,design,bench,mutants,coverage` in CI, RTL of commit cf5fbc6 with the bench of this landing |
 | Coverage | 90% of lines and branches | 99.2% of lines (1,961 of 1,976), 98.0% of branches (692 of 706) | the same run |
 | Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | -407.0 ps at SS, -169.6 ps at TT and -43.6 ps at FF after routing with extracted parasitics (sign-off's slack check), commit f1bc827; -45.1 ps at placement with ideal clocks | runs/bank_channels.rst |
@@ -204,7 +204,7 @@ database. It takes about 20 minutes on 15 cores. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make sim` | Builds the testbench with Verilator and runs its twelve runs and `full_fill`, a listed miss that sign-off leaves out |
+| `make sim` | Builds the testbench with Verilator and runs its twelve runs and `full_fill`, the exact fill alone, which sign-off leaves out since `full_drops` opens with it |
 | `make sim64` | Builds the testbench for 64 channels and runs the workload |
 | `make sim-unit` | Builds and runs the link bank's unit testbench; `make sim-unit-cases` runs it on its bad input |
 | `make model` | Runs the two Murphi models (needs rumur), outside CI |
