@@ -123,6 +123,8 @@
     for (int b = 0; b < 8; b++)
       $display("  %4d  %5d  %5d", b, table_latency[b][0], table_latency[b][1]);
 
+    bank_order_after_reset();
+
     // Empty replies
     for (int lane = 0; lane < 2; lane++) begin
       request(lane, channels - 1, cycle + 2);
@@ -245,6 +247,27 @@
     next_packet_bypass_cases('{4, 5, 6, 3, 5}, '{2, 2, 2, 2, 3}, '{0, 0, 0, 0, 0}, 1);
     claim_then_sop_cases();
     end_checks();
+  endtask
+
+  // Eleven segments after a core reset, one every two cycles with no reads. Channels 0 to 7 store one
+  // each, then channel 0 two more and channel 8 one. The banks are worked out by hand from the
+  // specification's rule. Segment 9 goes to bank 1 because bank 0 has one free segment less, and it
+  // moves channel 0's tail there, so segment 10 finds bank 0 without a tail and takes it. The plan
+  // must agree, and make sim's plan check holds the data bank writes to the same banks.
+  task bank_order_after_reset();
+    int channel [11] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 0, 8};
+    int index [11] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0};
+    int bank [11] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 0};
+    fresh_core();
+    for (int n = 0; n < 11; n++)
+      void'(plan_place(plan_item(channel[n], index[n], index[n] == 0, n != 8), 8'(1 << bank[n]),
+                       $sformatf("the bank order after reset, segment %0d", n)));
+    wait_rx_idle();
+    for (int c = 0; c < 9; c++)
+      wait_notified(c, (c == 0) ? 2 : 1, 100);
+    sched_on = 1;
+    drain(2000);
+    sched_on = 0;
   endtask
 
   // Latency of the first claim on a lane accepted at or after edge since, or -1 if none has launched
