@@ -1013,12 +1013,15 @@ under ``make model``.
        change lands only when these runs pass again.
      - ``+test=latency``, ``+test=collisions``, ``+test=full_drops`` (probes
        reached in every bank); a directed run of the eleven segments above
-     - open: the interface specification states the tail order with its
-       guard and its timing, and the bench places its probes by a model of
-       it (bench of commit 4cf7534). On the RTL of commit cf5fbc6
-       ``latency``, ``collisions`` and ``full_drops`` pass with their probes
-       reached in every bank. The directed run of the eleven segments has not
-       been written
+     - closed: the interface specification states the tail order with its
+       guards and its timing, and the bench places its probes by a model of
+       it. On the RTL of commit 083df5d ``latency``, ``collisions`` and
+       ``full_drops`` pass with their probes reached in every bank, and
+       ``latency`` stores the eleven segments with their banks typed in from
+       the rule (0 to 7, then 0, 1 and 0). The bench checks that its plan
+       agrees with those banks in every build, but the data bank writes are
+       held to them only by the plan check of ``make sim``, which sign-off's
+       bench build leaves out
    * - DR7-2
      - The exact fill of ``full_drops`` (no reads, 47 packets of 32 segments
        on both lanes, then one-segment packets on channel 47) no longer
