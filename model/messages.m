@@ -58,12 +58,10 @@ type
     terr: boolean;
     heads: 0..2;
     head: array[0..1] of segment_t;
-    last: segment_t;
     newest: segment_t;
     packets: count_t;
     released: count_t;
     fetch: boolean;
-    fetched: boolean;
     result: segment_t;
     frame: frame_t;
     open: boolean;
@@ -127,7 +125,6 @@ type
     ch: channel_t;
     cur: segment_t;
     reading: boolean;
-    first: boolean;
     glast: segment_t;
     gnext: segment_t;
     geop: boolean;
@@ -254,7 +251,6 @@ begin
   walk[k].st := READING;
   walk[k].cur := x;
   walk[k].reading := true;
-  walk[k].first := false;
 end;
 
 -- Truncation of the open packet: tail gets EOP and error, a walk at the tail is closed
@@ -293,25 +289,43 @@ begin
   ch[c].open := false;
 end;
 
--- Refill read of the next-packet field of the last known packet. It is issued
--- and answered in one step, because the pipeline launches it at the next edge,
--- before any data read of its source. A claimed source is not read again (see
--- the link read rule).
-procedure Refill(c: channel_t);
+-- Refill read of the next-packet field of x, the newest known head or, when
+-- no head is left, the packet just claimed. It is issued and answered in one
+-- step. The pipeline launches the read of an unclaimed packet at the next edge,
+-- and bounds the wait of a claimed packet's read so that it comes before the
+-- walk's data read of that packet.
+procedure Refill(c: channel_t; x: segment_t);
 var
   l: link_t;
 begin
-  if ch[c].packets > ch[c].heads & ch[c].heads = 1 & !ch[c].fetch then
-    assert !isundefined(ch[c].last) "no refill source";
-    l := LinkRead(ch[c].last);
-    assert g[ch[c].last].st != FREE "refill read of a freed segment";
-    assert !isundefined(l.np) "refill read found no next-packet field";
-    assert !g[ch[c].last].dead "next-packet field of an SOP that became a head was read";
-    assert l.np = g[ch[c].last].np "refill read returned the wrong packet";
+  if ch[c].packets > ch[c].heads & ch[c].heads < 2 & !ch[c].fetch then
+    l := LinkRead(x);
+    assert g[x].st != FREE "refill read of a freed segment";
+    assert !g[x].dead "next-packet field of an SOP that became a head was read";
+    assert !isundefined(g[x].np) "refill read ahead of the packet chain";
+    assert !isundefined(l.eop) "refill read found no link entry";
+    -- A one-segment packet's entry has EOP set, and its next pointer names
+    -- the next packet
+    if l.eop then
+      ch[c].result := l.next;
+      cover "refill result from the next pointer of an entry with EOP" true;
+    else
+      assert !isundefined(l.np) "refill read found no next-packet field";
+      ch[c].result := l.np;
+    end;
+    assert ch[c].result = g[x].np "refill read returned the wrong packet";
     ch[c].fetch := true;
-    ch[c].fetched := true;
-    ch[c].result := l.np;
   end;
+end;
+
+-- Refill result written into the heads
+procedure TakeResult(c: channel_t);
+begin
+  assert ch[c].heads < 2 "refill with both heads valid";
+  ch[c].head[ch[c].heads] := ch[c].result;
+  ch[c].heads := ch[c].heads + 1;
+  ch[c].fetch := false;
+  undefine ch[c].result;
 end;
 
 -- A view overlaid by one decision of its channel
@@ -473,9 +487,6 @@ end;
 procedure Tidy();
 begin
   for c: channel_t do
-    if ch[c].packets <= ch[c].heads & !ch[c].fetch then
-      undefine ch[c].last;
-    end;
     if ch[c].packets = 0 then
       undefine ch[c].newest;
     end;
@@ -517,7 +528,6 @@ begin
     ch[c].packets := 0;
     ch[c].released := 0;
     ch[c].fetch := false;
-    ch[c].fetched := false;
     ch[c].frame := CLOSED;
     ch[c].open := false;
     ch[c].early := false;
@@ -578,6 +588,7 @@ var
   x: 0..SEGMENTS;
   needlink: boolean;
   neednp: boolean;
+  append: boolean;
   need: array[bank_t] of 0..2;
   ok: boolean;
   v: view_t;
@@ -613,8 +624,15 @@ begin
     cover "segment freed after the lookup left to a later decision"
       exists y: segment_t do free[y] & !e.avail[y] & y < x end;
 
+    -- The tail's own link entry names the SOP, with EOP, when the newest
+    -- packet's only segment is that tail, so no next-packet field is written
     needlink := v.nonempty;
-    neednp := e.sop & !(v.known & v.heads < 2);
+    append := e.sop & v.known & v.heads < 2;
+    neednp := e.sop & !append;
+    if neednp & needlink then
+      neednp := v.newest != v.tail;
+      cover "SOP behind a one-segment newest packet writes no next-packet field" !neednp;
+    end;
     for b: bank_t do
       need[b] := 0;
     end;
@@ -651,7 +669,7 @@ begin
       d.seg := x;
       d.sop := e.sop;
       d.eop := e.eop;
-      d.append := e.sop & !neednp;
+      d.append := append;
       d.link := needlink;
       d.np := neednp;
       if needlink then
@@ -785,13 +803,9 @@ begin
         ch[c].heads := ch[c].heads + 1;
         if d.np then
           g[d.newest].dead := true;
-          cover "next-packet field written for an SOP that became a head" true;
         end;
-      else
-        assert d.np "SOP neither a head nor written to the next-packet field";
-        if ch[c].packets = ch[c].heads then
-          ch[c].last := ch[c].head[1];
-        end;
+      elsif !d.np then
+        assert d.link & d.teop & d.tail = ch[c].newest "SOP neither a head nor named by its predecessor's link entry";
       end;
       ch[c].packets := ch[c].packets + 1;
       ch[c].newest := x;
@@ -860,7 +874,7 @@ end;
 ruleset k: lane_t; c: channel_t do
 rule "claim"
   walk[k].st = IDLE & wqn[k] = 0 &
-  (ch[c].released = 0 ? ch[c].packets > 0 : ch[c].heads > 0)
+  (ch[c].released = 0 ? ch[c].packets > 0 : ch[c].heads > 0 | ch[c].fetch)
 ==>
 var
   x: segment_t;
@@ -874,6 +888,11 @@ begin
       assert !g[gc[c].unclaimed].rel "empty reply while a released packet waits";
     end;
   else
+    -- a refill result is taken as it lands
+    if ch[c].heads = 0 then
+      TakeResult(c);
+      cover "claim takes a refill result as it lands" true;
+    end;
     x := ch[c].head[0];
     assert !isundefined(gc[c].unclaimed) & gc[c].unclaimed = x "claim took a packet out of order";
     assert g[x].rel "claim took an unreleased packet";
@@ -891,7 +910,13 @@ begin
     ch[c].heads := ch[c].heads - 1;
     ch[c].packets := ch[c].packets - 1;
     ch[c].released := ch[c].released - 1;
-    Refill(c);
+    cover "claim while a refill read is in flight" ch[c].fetch;
+    if ch[c].heads > 0 then
+      Refill(c, ch[c].head[ch[c].heads - 1]);
+    else
+      Refill(c, x);
+      cover "refill read of the claimed packet" ch[c].fetch;
+    end;
     m.kind := START;
     m.seg := x;
   end;
@@ -902,30 +927,15 @@ begin
 end;
 end;
 
-ruleset k: lane_t; c: channel_t do
-rule "claim waits for the refill"
-  walk[k].st = IDLE & wqn[k] = 0 & ch[c].released > 0 & ch[c].heads = 0
-==>
-begin
-  cover "claim waits for the refill" true;
-end;
-end;
-
 -- Refill result taken as a head
 ruleset c: channel_t do
 rule "refill"
-  ch[c].fetched
+  ch[c].fetch
 ==>
 begin
-  assert ch[c].heads < 2 "refill with both heads valid";
-  ch[c].head[ch[c].heads] := ch[c].result;
-  ch[c].heads := ch[c].heads + 1;
-  ch[c].last := ch[c].result;
-  ch[c].fetch := false;
-  ch[c].fetched := false;
-  undefine ch[c].result;
+  TakeResult(c);
   cover "refill fills a head" true;
-  Refill(c);
+  Refill(c, ch[c].head[ch[c].heads - 1]);
   Tidy();
 end;
 end;
@@ -959,15 +969,6 @@ begin
   else
     l := LinkRead(x);
     assert !isundefined(l.eop) & !isundefined(l.next) "walk read an unwritten link entry";
-    if walk[k].first & ch[c].heads = 0 & ch[c].packets > 0 & !ch[c].fetch then
-      if ch[c].last = x then
-        assert !isundefined(l.np) & l.np = g[x].np "first link read returned the wrong packet";
-        assert !g[x].dead "next-packet field of an SOP that became a head was read";
-        ch[c].fetch := true;
-        ch[c].fetched := true;
-        ch[c].result := l.np;
-      end;
-    end;
     m.kind := LINK;
     m.eop := l.eop;
     m.err := l.err;
@@ -1009,7 +1010,6 @@ begin
       walk[k].gnext := m.seg;
       walk[k].geop := false;
       ReadLink(k, m.seg);
-      walk[k].first := true;
     elsif m.kind = EMPTY_REPLY then
       e.kind := EMPTY;
       e.eop := false;
@@ -1222,6 +1222,9 @@ invariant "tail metadata matches the stored tail"
 
 invariant "heads and packet counts match the stored packets"
   forall c: channel_t do PacketsIntact(c) end;
+
+invariant "a channel without a known head has a refill read in flight"
+  forall c: channel_t do (ch[c].packets > 0 & ch[c].heads = 0) -> ch[c].fetch end;
 
 liveness "every claimed packet ends or waits for the receiver"
   forall k: lane_t do (walk[k].st = IDLE | walk[k].st = WAIT) & wqn[k] = 0 & bqn[k] = 0 end;

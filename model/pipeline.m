@@ -15,6 +15,12 @@
 -- from that register. Each walk's view of its channel's tail is a register
 -- loaded from the queue manager's state after the cycle's update.
 
+-- A claim that leaves a packet without a known head starts a refill engine on
+-- its channel, unless one runs there already. The engine reads the
+-- next-packet field of the newest known head, or of the claimed head when none
+-- is left, and its result is registered and written into the heads in the
+-- next update. Claims take the result in that cycle.
+
 const
   CHANNELS: 2;
   BANKS: 2;
@@ -28,6 +34,7 @@ const
   RX_CODES: 4;
   PACKET_BUDGET: 3;
   QUIET_LIMIT: 8;
+  ENGINES: 2;
 
 type
   channel_t: 0..CHANNELS-1;
@@ -35,11 +42,13 @@ type
   index_t: 0..INDICES-1;
   segment_t: 0..SEGMENTS-1;
   lane_t: 0..1;
+  engine_t: 0..ENGINES-1;
   count_t: 0..SEGMENTS;
   frame_t: enum { CLOSED, OPEN, DROPPING };
   walk_state_t: enum { IDLE, WALK, PEND, WAIT, CLOSING };
   beat_t: enum { DATA, EMPTY, CLOSE };
   owner_t: enum { FREE, INFLIGHT, STORED };
+  engine_state_t: enum { RESTING, READING, ANSWERED };
 
   link_t: record
     next: segment_t;
@@ -108,12 +117,9 @@ type
     terr: boolean;
     heads: 0..2;
     head: array[0..1] of segment_t;
-    last: segment_t;
     newest: segment_t;
     packets: count_t;
     released: count_t;
-    fetch: boolean;
-    result: boolean;
     frame: frame_t;
     open: boolean;
     early: boolean;
@@ -144,7 +150,6 @@ type
     ch: channel_t;
     cur: segment_t;
     queued: boolean;
-    first: boolean;
     glast: segment_t;
     gnext: segment_t;
     geop: boolean;
@@ -172,6 +177,20 @@ type
 
   write_t: record
     v: boolean;
+    seg: segment_t;
+  end;
+
+  -- refill engine: a read waiting for its port, or its link data in this cycle
+  engine_rec_t: record
+    st: engine_state_t;
+    ch: channel_t;
+    at: segment_t;
+    again: boolean;
+  end;
+
+  result_t: record
+    v: boolean;
+    ch: channel_t;
     seg: segment_t;
   end;
 
@@ -218,6 +237,9 @@ type
     tc: array[lane_t] of copy_t;
     aq: array[lane_t] of address_queue_t;
     rd: array[lane_t] of read_t;
+    eng: array[engine_t] of engine_rec_t;
+    res: array[engine_t] of result_t;
+    wanted: boolean;
     alternate: boolean;
     prefer: bank_t;
     budget: 0..PACKET_BUDGET;
@@ -371,6 +393,33 @@ begin
   return false;
 end;
 
+-- A refill result registered at the start of the cycle is the channel's
+-- newest head for the lookups, the head rule and the claims
+
+function Pending(c: channel_t): 0..1;
+begin
+  for e: engine_t do
+    if s.res[e].v then
+      if s.res[e].ch = c then
+        return 1;
+      end;
+    end;
+  end;
+  return 0;
+end;
+
+function EngineOn(c: channel_t): boolean;
+begin
+  for e: engine_t do
+    if s.eng[e].st != RESTING then
+      if s.eng[e].ch = c then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function View(c: channel_t): view_t;
 var
   v: view_t;
@@ -389,8 +438,8 @@ begin
   if s.ch[c].packets > 0 then
     v.newest := s.ch[c].newest;
   end;
-  v.heads := s.ch[c].heads;
-  v.known := s.ch[c].packets = s.ch[c].heads;
+  v.heads := s.ch[c].heads + Pending(c);
+  v.known := s.ch[c].packets = v.heads;
   return Bypass(v, c);
 end;
 
@@ -563,8 +612,6 @@ begin
     s.ch[c].heads := 0;
     s.ch[c].packets := 0;
     s.ch[c].released := 0;
-    s.ch[c].fetch := false;
-    s.ch[c].result := false;
     s.ch[c].frame := CLOSED;
     s.ch[c].open := false;
     s.ch[c].early := false;
@@ -582,6 +629,11 @@ begin
     s.aq[k].n := 0;
     s.rd[k].v := false;
   end;
+  for e: engine_t do
+    s.eng[e].st := RESTING;
+    s.res[e].v := false;
+  end;
+  s.wanted := false;
   s.alternate := false;
   s.prefer := 0;
   s.budget := PACKET_BUDGET;
@@ -633,6 +685,7 @@ var
   err: boolean;
   needlink: boolean;
   neednp: boolean;
+  append: boolean;
   ok: boolean;
   need: array[bank_t] of 0..2;
   chosen: bank_t;
@@ -648,6 +701,16 @@ var
   reserved: array[bank_t] of 0..2*LINK_QUEUE_DEPTH;
   head: boolean;
   sopnow: array[channel_t] of boolean;
+  sops: array[channel_t] of 0..2;
+  landed: array[channel_t] of boolean;
+  landing: array[channel_t] of segment_t;
+  spare: array[engine_t] of boolean;
+  started: array[engine_t] of boolean;
+  starved: boolean;
+  named: boolean;
+  more: boolean;
+  lookup: boolean;
+  engine: engine_t;
 begin
   n := s;
   r0 := rx = 0 ? 0 : 1 + (rx - 1) / (RX_CODES + 1);
@@ -692,6 +755,8 @@ begin
     enq[cc] := 0;
     claimed[cc] := 0;
     sopnow[cc] := false;
+    sops[cc] := 0;
+    landed[cc] := false;
     trunc[cc] := false;
   end;
   for xx: segment_t do
@@ -774,7 +839,6 @@ begin
       c := s.walk[k].ch;
       x := s.walk[k].cur;
       l := LinkRead(x);
-      n.walk[k].first := false;
       istail := x = s.tc[k].tail;
       if istail then
         eop := s.tc[k].teop;
@@ -874,6 +938,22 @@ begin
     end;
   end;
 
+  -- Queue manager: the refill results registered at edge t go into the heads
+  -- ahead of this cycle's SOPs
+  for e: engine_t do
+    if s.res[e].v then
+      c := s.res[e].ch;
+      assert n.ch[c].heads < 2 "refill with both heads valid";
+      n.ch[c].head[n.ch[c].heads] := s.res[e].seg;
+      n.ch[c].heads := n.ch[c].heads + 1;
+      landed[c] := true;
+      landing[c] := s.res[e].seg;
+      cover "refill fills a head" true;
+    end;
+    undefine n.res[e];
+    n.res[e].v := false;
+  end;
+
   -- Queue manager: the decisions of the second ingress stage, lane 0 first
   for k: lane_t do
     d := s.dec[k];
@@ -955,23 +1035,22 @@ begin
       if d.sop then
         head := n.ch[c].packets = n.ch[c].heads & n.ch[c].heads < 2;
         assert head | !d.append "head taken at the lookup but not at the update";
+        assert !head | !EngineOn(c) "SOP became a head while a refill engine runs on its channel";
         if head then
           n.ch[c].head[n.ch[c].heads] := x;
           n.ch[c].heads := n.ch[c].heads + 1;
           if d.np then
             n.g[d.newest].dead := true;
-            cover "next-packet field written for an SOP that became a head" true;
           end;
-        else
-          assert d.np "SOP neither a head nor written to the next-packet field";
-          if n.ch[c].packets = n.ch[c].heads then
-            n.ch[c].last := n.ch[c].head[1];
-          end;
+        elsif !d.np then
+          assert d.link & d.teop & d.tail = n.ch[c].newest "SOP neither a head nor named by its predecessor's link entry";
+          cover "SOP named by the EOP link of a one-segment packet" true;
         end;
         n.ch[c].packets := n.ch[c].packets + 1;
         n.ch[c].newest := x;
         n.ch[c].early := false;
         sopnow[c] := true;
+        sops[c] := sops[c] + 1;
         if isundefined(n.gc[c].unclaimed) then
           n.gc[c].unclaimed := x;
         else
@@ -1050,8 +1129,14 @@ begin
 
         -- Link the tail only while its data is unread. A count above zero does not
         -- show this when the other lane has read a newer packet of the channel.
+        -- The tail's own link entry names the SOP, with EOP, when the newest
+        -- packet's only segment is that tail, so no next-packet field is written
         needlink := v.nonempty;
-        neednp := rxs[k] & !(v.known & v.heads < 2);
+        append := rxs[k] & v.known & v.heads < 2;
+        neednp := rxs[k] & !append;
+        if neednp & needlink then
+          neednp := v.newest != v.tail;
+        end;
         for bb: bank_t do
           need[bb] := 0;
         end;
@@ -1098,7 +1183,7 @@ begin
           n.dec[k].seg := x;
           n.dec[k].sop := rxs[k];
           n.dec[k].eop := rxe[k];
-          n.dec[k].append := rxs[k] & !neednp;
+          n.dec[k].append := append;
           n.dec[k].link := needlink;
           n.dec[k].np := neednp;
           if needlink then
@@ -1127,17 +1212,16 @@ begin
           v.terr := false;
           if rxs[k] then
             v.newest := x;
-            if neednp then
-              v.known := false;
-            else
+            if append then
               v.heads := v.heads + 1;
+            else
+              v.known := false;
             end;
           end;
           n.ch[c].frame := rxe[k] ? CLOSED : OPEN;
         else
           -- dropped: no eligible bank with room, or no link queue entry
           cover "drop for lack of a bank" !found;
-          cover "drop for lack of a link queue entry" found & !ok;
           cover "drop truncates a stored packet" !rxs[k];
           if !rxs[k] then
             n.dec[k].cut := true;
@@ -1175,7 +1259,6 @@ begin
         n.walk[k].st := PEND;
         n.walk[k].ch := s.pq[k].ch;
         n.walk[k].cur := x;
-        n.walk[k].first := true;
         undefine n.walk[k].glast;
         n.walk[k].gnext := x;
         n.walk[k].geop := false;
@@ -1188,8 +1271,32 @@ begin
     end;
   end;
 
+  -- Refill engines a claim can start in this cycle: a resting engine, or one
+  -- whose link data arrives now and that stops at this edge because no request
+  -- names its channel and a head is left or nothing more is to be looked up
+  for e: engine_t do
+    spare[e] := s.eng[e].st = RESTING;
+    started[e] := false;
+    if s.eng[e].st = ANSWERED then
+      c := s.eng[e].ch;
+      named := false;
+      for k: lane_t do
+        if s.req[k].v & !n.pq[k].v then
+          if s.req[k].ch = c then
+            named := true;
+          end;
+        end;
+      end;
+      more := s.ch[c].packets >= s.ch[c].heads + 2 | sops[c] > 0;
+      spare[e] := !named & (s.ch[c].heads != 0 | !more | (s.wanted & s.eng[e].again));
+    end;
+  end;
+  starved := false;
+
   -- Claims after the enqueues, lane 0 first, against the registered released
-  -- count, into the lane's packet register
+  -- count, into the lane's packet register. A claim that leaves a packet
+  -- without a known head starts an engine unless one runs on its channel, and
+  -- waits in its register while none is spare.
   for k: lane_t do
     if s.req[k].v & !n.pq[k].v then
       c := s.req[k].ch;
@@ -1205,93 +1312,119 @@ begin
         n.pq[k].ch := c;
         undefine n.req[k];
         n.req[k].v := false;
-      elsif n.ch[c].heads > 0 & !s.ch[c].result then
-        x := n.ch[c].head[0];
-        assert !isundefined(n.gc[c].unclaimed) "claim with no packet stored";
-        assert n.gc[c].unclaimed = x "claim took a packet out of order";
-        cover "both lanes claim one channel in one cycle" k = 1 & claimed[c] = 1;
-        cover "claim and SOP on one channel in one cycle" sopnow[c];
-        cover "claim while the lane's walk is busy" n.walk[k].st != IDLE;
-        assert n.g[x].rel "claim took an unreleased packet";
-        if x = n.gc[c].newest then
-          undefine n.gc[c].unclaimed;
+      elsif n.ch[c].heads > 0 then
+        lookup := claimed[c] = 0 & n.ch[c].packets > n.ch[c].heads & !EngineOn(c);
+        found := !lookup;
+        if lookup then
+          for e: engine_t do
+            if !found & spare[e] then
+              found := true;
+              engine := e;
+            end;
+          end;
+        end;
+        if found then
+          x := n.ch[c].head[0];
+          y := n.ch[c].head[n.ch[c].heads - 1];
+          assert !isundefined(n.gc[c].unclaimed) "claim with no packet stored";
+          assert n.gc[c].unclaimed = x "claim took a packet out of order";
+          cover "both lanes claim one channel in one cycle" k = 1 & claimed[c] = 1;
+          cover "claim and SOP on one channel in one cycle" sopnow[c];
+          cover "claim while the lane's walk is busy" n.walk[k].st != IDLE;
+          cover "claim takes a refill result in the cycle it lands" landed[c] & x = landing[c];
+          cover "claim while a refill engine runs on its channel" EngineOn(c);
+          assert n.g[x].rel "claim took an unreleased packet";
+          if x = n.gc[c].newest then
+            undefine n.gc[c].unclaimed;
+          else
+            assert !isundefined(n.g[x].np) "ghost packet chain broken";
+            n.gc[c].unclaimed := n.g[x].np;
+          end;
+          if n.ch[c].heads = 2 then
+            n.ch[c].head[0] := n.ch[c].head[1];
+          else
+            undefine n.ch[c].head[0];
+          end;
+          undefine n.ch[c].head[1];
+          n.ch[c].heads := n.ch[c].heads - 1;
+          n.ch[c].packets := n.ch[c].packets - 1;
+          n.ch[c].released := n.ch[c].released - 1;
+          claimed[c] := claimed[c] + 1;
+          n.pq[k].v := true;
+          n.pq[k].empty := false;
+          n.pq[k].ch := c;
+          n.pq[k].seg := x;
+          undefine n.req[k];
+          n.req[k].v := false;
+
+          -- the engine starts from the newest known head before the claims
+          if lookup then
+            undefine n.eng[engine];
+            n.eng[engine].st := READING;
+            n.eng[engine].ch := c;
+            n.eng[engine].at := y;
+            n.eng[engine].again := false;
+            spare[engine] := false;
+            started[engine] := true;
+          end;
         else
-          assert !isundefined(n.g[x].np) "ghost packet chain broken";
-          n.gc[c].unclaimed := n.g[x].np;
+          starved := true;
         end;
-        if n.ch[c].heads = 2 then
-          n.ch[c].head[0] := n.ch[c].head[1];
-        else
-          undefine n.ch[c].head[0];
-        end;
-        undefine n.ch[c].head[1];
-        n.ch[c].heads := n.ch[c].heads - 1;
-        n.ch[c].packets := n.ch[c].packets - 1;
-        n.ch[c].released := n.ch[c].released - 1;
-        claimed[c] := claimed[c] + 1;
-        if n.ch[c].packets > n.ch[c].heads then
-          assert !isundefined(n.ch[c].last) "no refill source";
-        end;
-        n.pq[k].v := true;
-        n.pq[k].empty := false;
-        n.pq[k].ch := c;
-        n.pq[k].seg := x;
-        undefine n.req[k];
-        n.req[k].v := false;
       else
-        cover "claim waits for a refill result in its register" s.ch[c].result;
+        cover "claim waits for a refill result" EngineOn(c);
       end;
     end;
   end;
 
-  -- Head refill: the fetch read launched at edge t returns the next-packet field,
-  -- which is registered at edge t+1 and written into the heads in the update of
-  -- the cycle after. Lookups and the SOP head rule count a result in its
-  -- register as a head, so the model adds it to the heads at once and marks it
-  -- for that cycle, in which claims of the channel wait.
-  for cc: channel_t do
-    n.ch[cc].result := false;
-    if s.ch[cc].fetch then
-      l := LinkRead(s.ch[cc].last);
-      assert !isundefined(l.np) "refill read found no next-packet field";
-      assert !s.g[s.ch[cc].last].dead "next-packet field of an SOP that became a head was read";
-      assert s.g[s.ch[cc].last].st != FREE "refill read of a freed segment";
-      assert !isundefined(s.g[s.ch[cc].last].np) "refill read ahead of the packet chain";
-      assert l.np = s.g[s.ch[cc].last].np "refill read returned the wrong packet";
-      assert n.ch[cc].heads < 2 "refill with both heads valid";
-      n.ch[cc].head[n.ch[cc].heads] := l.np;
-      cover "refill read fills a head" true;
-      n.ch[cc].heads := n.ch[cc].heads + 1;
-      n.ch[cc].last := l.np;
-      n.ch[cc].fetch := false;
-      n.ch[cc].result := true;
-    end;
-
-    -- a claimed refill source is not read again: its walk's first link read brings the field
-    for k: lane_t do
-      if s.walk[k].st = WALK & s.walk[k].first & n.ch[cc].heads = 0 & n.ch[cc].packets > 0 & !s.ch[cc].fetch then
-        if s.walk[k].ch = cc & s.walk[k].cur = n.ch[cc].last then
-          l := LinkRead(s.walk[k].cur);
-          assert !isundefined(l.np) & !isundefined(s.g[s.walk[k].cur].np) "first link read without the next-packet field";
-          assert l.np = s.g[s.walk[k].cur].np "first link read returned the wrong packet";
-          assert !s.g[s.walk[k].cur].dead "next-packet field of an SOP that became a head was read";
-          n.ch[cc].head[0] := l.np;
-          n.ch[cc].heads := 1;
-          n.ch[cc].last := l.np;
-          n.ch[cc].result := true;
-          cover "refill from the first link read of a claimed packet" true;
+  -- Refill engines: the link data of a read launched at edge t is registered
+  -- as a result. The engine reads on from it while this cycle's claims leave
+  -- its channel no other known head and a packet is left to look up, and stops
+  -- after two reads while a claim waits for an engine.
+  for e: engine_t do
+    if s.eng[e].st = ANSWERED then
+      c := s.eng[e].ch;
+      x := s.eng[e].at;
+      l := LinkRead(x);
+      assert s.g[x].st != FREE "refill read of a freed segment";
+      assert !s.g[x].dead "next-packet field of an SOP that became a head was read";
+      assert !isundefined(s.g[x].np) "refill read ahead of the packet chain";
+      assert !isundefined(l.eop) "refill read found no link entry";
+      -- A one-segment packet's entry has EOP set, and its next pointer names
+      -- the next packet
+      if l.eop then
+        y := l.next;
+        cover "refill result from the next pointer of an entry with EOP" true;
+      else
+        assert !isundefined(l.np) "refill read found no next-packet field";
+        y := l.np;
+      end;
+      assert y = s.g[x].np "refill read returned the wrong packet";
+      n.res[e].v := true;
+      n.res[e].ch := c;
+      n.res[e].seg := y;
+      if !started[e] then
+        more := s.ch[c].packets >= s.ch[c].heads + 2 | sops[c] > 0;
+        if more & !(s.wanted & s.eng[e].again) &
+           (s.ch[c].heads = 0 | (s.ch[c].heads = 1 & claimed[c] > 0) | (s.ch[c].heads = 2 & claimed[c] = 2)) then
+          n.eng[e].st := READING;
+          n.eng[e].at := y;
+          n.eng[e].again := true;
+        else
+          undefine n.eng[e];
+          n.eng[e].st := RESTING;
         end;
       end;
     end;
   end;
+  n.wanted := starved;
 
   -- Link read ports: refill first, then walk 0, then walk 1
-  for cc: channel_t do
-    if n.ch[cc].packets > n.ch[cc].heads & n.ch[cc].heads = 1 then
-      b := BankOf(n.ch[cc].last);
+  for e: engine_t do
+    if s.eng[e].st = READING then
+      b := BankOf(s.eng[e].at);
       if !port[b] then
         port[b] := true;
-        n.ch[cc].fetch := true;
+        n.eng[e].st := ANSWERED;
       end;
     end;
   end;
@@ -1404,9 +1537,6 @@ begin
 
   -- Idle fields
   for cc: channel_t do
-    if n.ch[cc].packets <= n.ch[cc].heads then
-      undefine n.ch[cc].last;
-    end;
     if n.ch[cc].packets = 0 then
       undefine n.ch[cc].newest;
     end;
@@ -1541,6 +1671,16 @@ invariant "tail metadata matches the stored tail"
 invariant "heads and packet counts match the stored packets"
   forall c: channel_t do PacketsIntact(c) end;
 
+invariant "a channel without a known head has a refill engine"
+  forall c: channel_t do
+    (s.ch[c].packets > 0 & s.ch[c].heads + Pending(c) = 0) -> EngineOn(c)
+  end;
+
+invariant "at most one refill engine per channel"
+  forall e: engine_t do forall f: engine_t do
+    (e != f & s.eng[e].st != RESTING & s.eng[f].st != RESTING) -> s.eng[e].ch != s.eng[f].ch
+  end end;
+
 -- Deadlock: once the environment has been quiet for QUIET_LIMIT cycles, every
 -- walk has ended or waits at the tail of an open packet for the receiver,
 -- every other claim is served, and every queue is empty.
@@ -1563,8 +1703,13 @@ begin
       return false;
     end;
   end;
+  for e: engine_t do
+    if s.eng[e].st != RESTING | s.res[e].v then
+      return false;
+    end;
+  end;
   for c: channel_t do
-    if s.ch[c].fetch | s.ch[c].result | (s.ch[c].packets > s.ch[c].heads & s.ch[c].heads < 2) then
+    if s.ch[c].packets > 0 & s.ch[c].heads = 0 then
       return false;
     end;
   end;
