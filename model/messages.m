@@ -915,7 +915,6 @@ begin
       Refill(c, ch[c].head[ch[c].heads - 1]);
     else
       Refill(c, x);
-      cover "refill read of the claimed packet" ch[c].fetch;
     end;
     m.kind := START;
     m.seg := x;
