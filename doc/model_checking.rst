@@ -14,8 +14,11 @@ update in which cycle therefore decide whether a list stays intact. We checked
 these rules with two Murphi models before the queue manager was written, again
 after the lookups were pipelined for the 889 ps clock (`Second ingress
 stage`_), again after the claims were registered ahead of the walks
-(`Registered claims`_), and again after the lookup got a register stage of its
-own (`Lookup stage`_). Both models run under ``make model`` with rumur.
+(`Registered claims`_), again after the lookup got a register stage of its
+own (`Lookup stage`_), and again after the refill engines began to run
+alongside the claims and an SOP behind a one-segment packet stopped writing a
+next-packet field (rules 12 and 25). Both models run under ``make model`` with
+rumur.
 
 The rules in `Rules for the RTL`_ are binding for ``pb_queue_manager``,
 ``pb_link_store``, ``pb_write_allocator`` and ``pb_dequeue``. Where they
@@ -39,8 +42,9 @@ Models
        lanes, data store, link SRAM
        with its write queue and bypass, per-channel queue-manager state,
        tail-read flag, XOFF and early release, request registers, packet
-       registers of the registered claims, walk engines with their tail
-       copies, address queues, read scheduler registers
+       registers of the registered claims, two refill engines with their
+       result registers, walk engines with their tail copies, address queues,
+       read scheduler registers
      - 2 channels, 2 banks (3 segments: two in bank 0, one in bank 1), link
        write queue of 2 entries, address queue of 2, both receive lanes and
        both request lanes, at most 3 packets per run
@@ -75,10 +79,11 @@ looked up in the cycle before edge t+1 then goes through these steps:
      - Lookup of tail, tail-read flag, heads and counts, through the bypass
        of the decisions registered at edge t (rule 18). A tail whose data is
        read at edge t+1 is taken as read (rule 24)
-     - Walk link-read results. Read scheduler pick. Walks take the claims
+     - Walk link-read results. Read scheduler pick. Refill results
+       registered at edge t written into the heads. Walks take the claims
        registered at edge t. Claims, after the queue manager has applied the
-       decisions registered at edge t. Refill results. Link read port
-       arbitration
+       decisions registered at edge t, and refill engine starts. Refill link
+       data registered as results. Link read port arbitration
    * - Edge t+1
      - View in the lookup stage
      - Claims in the packet registers. Link reads launched, address queue
@@ -128,8 +133,9 @@ the decision put into the second ingress stage), a queue-manager update that
 applies the oldest decision of that stage (link writes into the bank's queue,
 tail, counts, head decision, release, hand-over or closing message to a walk
 at the tail), a link SRAM write retiring a queue entry, a claim, a refill
-taken as a head, an early release, a walk's link read answered by the link
-store together with the queue manager's tail compare, a walk taking its next
+result taken as a head, an early release, a walk's link read answered by the
+link store together with the queue manager's tail compare, a walk taking its
+next
 message, and a data read of a stream's oldest beat.
 
 With the lookup stage, five decisions can be made between a lane 1 lookup's
@@ -155,10 +161,12 @@ claims, so registering the claims ahead of the walks left the message order
 as it was.
 
 Five things stay atomic or ordered because the pipeline makes them so. The
-data read, the free and the tail-read flag are one event. A refill read of an
-unclaimed packet is answered when it is issued, because it is launched at the
-next edge and nothing can free its source before then. A decision does not
-choose a segment whose link entry a decision still in the stage is going to
+data read, the free and the tail-read flag are one event. A refill read is
+answered when it is issued. The pipeline launches the read of an unclaimed
+packet at the next edge, before anything can free it, and the read of a
+claimed packet within the bound of rule 12, before its walk can free it. A
+decision does not choose a segment whose link entry a decision still in the
+stage is going to
 write, because a freed segment is chosen again at the earliest in the cycle
 before the second edge after its read, while a decision waits in the stage
 for one edge. For the same reason a decision does not choose a segment that
@@ -171,7 +179,7 @@ and the data read two edges later).
 Checks
 ~~~~~~
 
-Both models check the same five properties.
+Both models check the same six properties.
 
 .. list-table::
    :header-rows: 1
@@ -195,16 +203,25 @@ Both models check the same five properties.
        take the channel's oldest unclaimed released packet, an empty reply
        is allowed only when no released packet waits, every beat a walk
        issues must be the ghost successor of the one before with the right
-       EOP and error flags, and each stream issues its beats in queue order
+       EOP and error flags, and each stream issues its beats in queue order.
+       Every refill result must be the ghost successor packet of the entry it
+       reads, and that entry must have its next pointer written
+   * - Refill
+     - A channel with unclaimed packets and no known head (a registered
+       result counts as one) has a refill engine or, in the message model, a
+       refill read in flight. No SOP becomes a head while an engine runs on
+       its channel, a result never meets two valid heads, and the pipeline
+       runs at most one engine per channel
    * - Head decision
      - An SOP that took a head at its decision must be a head at the update
        (rule 20). A next-packet field written for an SOP that became a head
-       at the update is marked in the ghost state, and no refill read and no
-       first link read of a claimed packet may read a marked field
+       at the update is marked in the ghost state, and no refill read may read
+       a marked field
    * - Deadlock
      - Pipeline: once the environment has been quiet for 8 cycles, every
-       queue is empty, every claim is served, and every walk has ended or
-       waits at the tail of an open packet for the receiver. Messages: from
+       queue is empty, every refill engine rests, every claim is served, and
+       every walk has ended or waits at the tail of an open packet for the
+       receiver. Messages: from
        every state, a state with every walk ended or waiting at an open tail
        and every queue empty is reachable (rumur ``liveness``), and no state
        other than the intended idle state lacks a successor
@@ -216,33 +233,25 @@ claiming one channel in one cycle, a claim and an SOP on one channel in one
 cycle, a tail linked at the edge of its own data read, a tail read while
 older segments of its channel are unread, a segment handed to a walk in the
 cycle its link read of the tail returns, a truncation in that cycle, a
-closing beat, refills from a refill read and from a walk's first link read,
-an early release, an empty reply to lane 1 behind lane 0, drops for lack of a
-bank and of a link queue entry, a link write that enters its queue after its
-segment was read, and a next-packet field written for an SOP that became a
-head at the update. It also covers a walk that takes a registered claim in the
+closing beat, a refill result written into the heads, a refill result taken
+from the next pointer of an entry with EOP, a claim that takes a refill result
+in the cycle it lands, a claim while a refill engine runs on its channel, a
+claim that waits for a refill result, an SOP named only by the EOP link of a
+one-segment packet, an early release, an empty reply to lane 1 behind lane 0,
+a drop for lack of a bank, and a link write that enters its queue after its
+segment was read. It also covers a walk that takes a registered claim in the
 cycle its packet ends, a claim while the lane's walk is busy, an address
 queue entry that goes in ahead of its link read, and a tail read at the edge
-that ends its lookup's cycle. The message model also covers a claim that waits
-for a refill, a decision that sees a decision made after its lookup, a segment
+that ends its lookup's cycle. The message model also covers a claim that takes
+a refill result as it lands, a claim while a refill read is in flight, a
+refill result from an entry with EOP, an SOP behind a one-segment newest
+packet that writes no next-packet field, a decision that sees a decision made
+after its lookup, a segment
 freed after a lookup and left to a later decision, and a tail read between a
 lookup and its decision.
 
 Rules for the RTL
 -----------------
-
-Three later RTL changes are not in the models, and ``make model`` has not been
-run since. Commit 5d3ffc9 lets a claim take a refill result in the cycle it
-lands, lets claims of a channel go ahead while its refill engine runs, keeps
-the engine reading while claims use up the heads, hands an engine to another
-channel's claim at its link-data cycle, and lets a newer lane head take the
-second head ahead of the other lane's queued request of the same channel. Rule
-12 describes the protocol before that change. Commit 1af7547 leaves out the
-next-packet write when the newest packet's only segment is the tail that the
-SOP links behind, and the refill then takes the next pointer from an entry with
-EOP set. Commit 953390d changes only the bank order, which the models do not
-hold. Until the models follow, these changes rest on the RTL's assertions and
-the testbench.
 
 Link store
 ~~~~~~~~~~
@@ -263,7 +272,8 @@ Link store
    the occupancy is not zero (the retire at the edge where its own writes
    enter), less the reservations already made in this cycle (lane 0 before
    lane 1). For example, a queue holding 7 entries with 2 registered writes
-   gives an occupancy of 8 and a room of 1.
+   gives an occupancy of 8 and a room of 1. An SOP behind a one-segment
+   newest packet reserves one entry (rule 25).
 
 3. Each link SRAM takes one read per cycle. Refill reads go first, then walk
    0, then walk 1. A read's address queue entry goes in at its first try when
@@ -307,8 +317,9 @@ Write side
    already held in a head, that is, when the unclaimed packets equal the
    valid heads and fewer than two heads are valid. Otherwise, including while
    a refill is in flight, it writes the next-packet field of the newest
-   packet's first segment (scenario 6). Decision 6's "both heads valid" is
-   read this way. The decision decides this from the lookup stage for the
+   packet's first segment (scenario 6), or leaves the SOP to the tail's link
+   entry (rule 25). Decision 6's "both heads valid" is read this way. The
+   decision decides this from the lookup stage for the
    link-queue reservation, and the queue manager decides it again at the
    update (rule 20).
 
@@ -334,26 +345,40 @@ Queue manager in one cycle
     next cycle, and a request looked up in the same cycle gets an empty reply.
 
 12. Per channel the queue manager holds the number of unclaimed packets and
-    the number of valid heads. When unclaimed packets exceed valid heads and
-    exactly one head is valid, it launches a refill read of that head's
-    next-packet field at the next edge, and the result is registered in the
-    queue manager at the edge after and written into the heads in the update
-    of the following cycle. Lookups and the SOP head rule count a registered
-    result as a head, and claims of its channel wait for that cycle. When no head is valid and unclaimed packets
-    remain (after two claims on one channel in one cycle), the source of the
-    next-packet field is a claimed packet X, whose walk can read and free X
-    from the fourth edge after the request edge. A freed X is chosen again at
-    the earliest for the sixth edge and its link entry is rewritten from the
-    seventh, so a refill read of X must be launched by the sixth edge after
-    the request edge (scenario 5). The pipeline model meets this without a
-    bound by taking the field from the first link read of the walk that
-    claimed X, since that link entry also holds the next-packet field. An RTL
-    that reads X with the refill engine instead must bound the refill read's
-    arbitration delay and assert the bound. The RTL's engine is set at the
-    claim's edge and tries its first read in the next cycle, so the read
-    launches at the second edge at the earliest, and the RTL asserts a wait of
-    at most three cycles, one less than the rule allows. A claim that finds
-    released packets but no valid head waits in its lane register.
+    the number of valid heads. A claim that leaves a packet without a known
+    head, counting the SOPs of this cycle that write a next-packet field,
+    starts one of the two refill engines on its channel, unless one runs
+    there already. Its chain end is the newest known head before the
+    cycle's claims, which is a claimed packet X when the claims take every
+    head. The engine is set at the claim's edge and launches its read of the
+    chain end's next-packet field at the next edge at which it wins the
+    link port. The link data arrives in the following cycle and is
+    registered as a result, which the update of the cycle after writes into
+    the heads. Lookups, the SOP head rule and the claims count a registered
+    result as the channel's newest head, so a claim takes a result in the
+    cycle it lands, and not earlier from the link data (fault case
+    ``earlyclaim``). Claims of a channel go ahead while its engine runs and
+    start no second engine there.
+
+    In the cycle of its link data the engine reads on from the result when
+    the cycle's claims leave its channel no other known head and a packet is
+    left to look up behind the result (the registered unclaimed packets
+    exceed the heads by two, or an SOP of the channel is applied in the
+    cycle). Otherwise it stops at that edge (fault case ``enginemore``), and
+    a claim of another channel in the same cycle can take it. A claim that
+    finds no engine free waits in its lane register, and while it waits
+    every engine that has read twice stops at its next result. A stop always
+    leaves its channel a known head.
+
+    The walk of a claimed X can read and free X from the fourth edge after
+    the request edge. A freed X is chosen again at the earliest for the
+    sixth edge and its link entry is rewritten from the seventh, so a refill
+    read of X must be launched by the sixth edge after the request edge
+    (scenario 5). The engine tries its first read in the cycle after the
+    claim's edge, so the read launches at the second edge at the earliest,
+    and the RTL asserts a wait of at most three cycles, one less than the
+    rule allows. A claim that finds released packets but neither a valid head
+    nor a result waits in its lane register.
 
 Walk engines
 ~~~~~~~~~~~~
@@ -445,7 +470,8 @@ Second ingress stage
     update, and the RTL asserts this. The other way round does happen. An SOP
     whose lookup finds two heads reserves and writes the next-packet field of
     the newest packet, and a claim in one of those two cycles leaves one
-    head, so the SOP becomes the second head at the update. That next-packet field is never read, and the refill
+    head, so the SOP becomes the second head at the update. That next-packet
+    field is never read, and the refill
     engines must count only the update's next-packet writes.
 
 21. The allocator clears a chosen segment's bitmap bit from its own register,
@@ -481,6 +507,24 @@ Lookup stage
     was freed at the edge that starts its own cycle (fault case
     ``lookupread``), and only one edge separates that stale entry from the
     first link write of the segment's next owner.
+
+One-segment packets
+~~~~~~~~~~~~~~~~~~~
+
+25. An SOP that cannot become a head writes no next-packet field when the
+    newest packet's first segment is the tail that the SOP links. That packet
+    has one segment, and the link write of the same decision gives the tail's
+    entry the SOP as its next pointer with EOP set, so the decision reserves
+    one link queue entry instead of two (fault case ``onereserve``). The
+    test is on the first segment, since a longer newest packet still needs
+    its field when its tail has EOP (fault case ``tailnp``, which the models
+    are too small to show). A refill result is the next pointer of an entry
+    with EOP set and the next-packet field otherwise (fault case
+    ``eopselect``). The EOP bit that makes this choice
+    is never stale. A refill source's successor was stored while the source
+    was unread, so its link entry is written before its next-packet field,
+    through the same in-order queue, and the models check that every entry a
+    refill reads has been written.
 
 Findings
 --------
@@ -554,21 +598,23 @@ Findings
 
 The fault cases confirm the two other fixes of the design review that these
 models cover. Without DR-1 the pipeline model gives one index of a bank out
-twice within two cycles of a single receive lane, and without the link-queue
-reservation of DR-8 two SOPs of one channel in one cycle overflow a queue.
+twice within two cycles of a single receive lane. Without the link-queue
+reservation of DR-8, two SOPs of one channel in one cycle overflowed a queue
+in the models of commit 083df5d, but the one-entry rule leaves too few link
+writes at the current size to show it (`Results`_).
 
 Results
 -------
 
-Runs with 4 threads, rumur 2025.02.02, ``cc -O2 -mcx16``, from
-``make -C model THREADS=4 model`` (8 minutes 4 seconds in all) and
-``make -C model THREADS=4 model-faults`` (14 minutes 27 seconds), on the models
-with the claim and lookup stages of the third timing pass, on a machine shared
-with other runs. Generating and
-compiling each verifier takes about a minute and a half more than the check
-time below. The number of states explored before a counterexample varies
-from run to run, because the threads share the search. Neither model found
-an error against the rules above, and every cover was reached.
+Runs with 2 threads, rumur 2025.02.02, ``cc -O2 -mcx16``, on a machine
+shared with other runs. The figures of the current models come from
+``make model THREADS=2 LIMIT=900`` on commit 7765eaa (7 minutes 56 seconds
+in all), ``make -C model check-messages THREADS=2`` on commit de0d9f8, which
+changed only a cover of the message model, and ``make model-faults
+THREADS=2`` on commit de0d9f8. Generating and compiling each verifier takes
+about a minute more than the check time below. Neither model found an error
+against the rules above, and every cover was reached. Both check times are
+within the five-minute limit of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -578,36 +624,42 @@ an error against the rules above, and every cover was reached.
      - States
      - Rules fired
      - Check time
-   * - ``pipeline.m``
+   * - ``pipeline.m`` (commit 7765eaa)
      - no error, every cover reached
-     - 1,772,097
-     - 6,620,946
-     - 160 s
-   * - ``messages.m``
+     - 1,715,042
+     - 6,430,086
+     - 205 s
+   * - ``messages.m`` (commit de0d9f8)
      - no error, every cover reached, liveness proved
-     - 8,710,779
-     - 34,001,778
-     - 242 s
+     - 8,349,624
+     - 32,693,076
+     - 217 s
 
-The pipeline row is from the model with the refill result register of the
-fifth timing pass (``make model`` with 4 threads, commit 8183c49), whose new
-cover, a claim waiting for a registered refill result, is reached 7,734
-times. The model before that register gave 1,771,453 states and 6,618,973
-rules fired in 147 s. The message model has no cycle timing and did not
-change. ``make model-faults`` was run again on commit 8183c49 and every fault
-case still reports its expected error.
+The new covers of the pipeline model are reached 6,366 times (a claim takes a
+refill result in the cycle it lands), 2,863 times (a claim while an engine
+runs on its channel), 2,307 times (a claim waits for a refill result), 7,869
+times (a refill result from the next pointer of an entry with EOP) and 1,376
+times (an SOP named only by the EOP link of a one-segment packet). In the
+message model, a claim takes a refill result as it lands 19,830 times and an
+SOP behind a one-segment newest packet writes no next-packet field 282,418
+times.
 
-The lookup registers take the pipeline model from 1,145,512 states with the
-registered claims alone (189 s with 2 threads, ``make -C model THREADS=2
-model`` on the same commit) to the figure above. The message model grows
-from 2,244,916 states (78 s with 2 threads, same run) by the split of the
-lookup from the decision, the lookup stage and the deeper second stage. The
-search takes about 90 s of its check time, and rumur's liveness pass the
-rest. For comparison, the models
-of commit 283ec54 give 820,441 and 2,244,916 states (68 s and 51 s with 4
-threads, ``make THREADS=4 model``), and those of commit 3f7738c, without the
-second stage, give 569,336 and 1,375,299 states in 44 s and 33 s with 4
-threads (``make -C model THREADS=4 BUILD=../build/model/base model``).
+The models of commit 083df5d, before the refill and one-entry changes, were
+run the same way with ``make model THREADS=2``. The pipeline model passed
+with 1,772,097 states and 6,620,946 rules fired in 250 s. The message model
+finished its search at about 8.71 million states in 165 s, but its liveness
+pass did not end within the 300 s limit, so that run failed with a time-out.
+Its earlier figure, 8,710,779 states and 34,001,778 rules fired in 242 s,
+comes from a run with 4 threads on commit 8183c49. The lookup registers took
+the pipeline model from 1,145,512 states with the registered claims alone
+(189 s with 2 threads, ``make -C model THREADS=2 model`` on that commit), and
+the models of commit 283ec54 give 820,441 and 2,244,916 states (68 s and 51 s
+with 4 threads, ``make THREADS=4 model``).
+
+``make model-faults THREADS=2`` on commit de0d9f8 reports the expected error
+for 13 of the 18 fault cases. The other five are listed as misses below. The
+number of states explored before a counterexample varies from run to run,
+because the threads share the search.
 
 .. list-table::
    :header-rows: 1
@@ -619,61 +671,97 @@ threads (``make -C model THREADS=4 BUILD=../build/model/base model``).
    * - ``dr5-count``: link whenever the count is not zero
      - pipeline
      - link write to a segment that was already freed
-     - 57,874
+     - 66,457
    * - ``dr5-always``: link a tail even after its data read
      - pipeline
      - link write to a segment that was already freed
-     - 10,205
+     - 29,837
    * - ``dr1``: bank chosen in the previous cycle stays eligible
      - pipeline
      - allocated segment is not free
      - 61
    * - ``dr8``: no link-queue reservation
      - pipeline
-     - link write queue overflow
-     - 7,373
+     - miss: no error in 1,715,042 states
+     - none
    * - ``handover``: hand over only to a walk already waiting
      - pipeline
      - tail moved away from a waiting walk
-     - 19,944
+     - 29,845
    * - ``nobypass``: decision without the decisions registered at the start
        of its cycle
      - pipeline
      - every linked segment points at its successor
-     - 2,102
+     - 1,154
    * - ``lookupbypass``: lookup takes the tail without the decisions
        registered at the start of its cycle
      - pipeline
      - every linked segment points at its successor
-     - 601
+     - 794
    * - ``lookupread``: lookup keeps a tail read at the end of its cycle as
        unread
      - pipeline
      - link write to a segment that was already freed
-     - 10,693
+     - 62,860
    * - ``bypasshead``: bypass leaves out the head an SOP took
      - pipeline
      - head taken at the lookup but not at the update
-     - 916
-   * - ``deadfield``: refill reads the field written for an SOP that became
-       a head
+     - 806
+   * - ``deadfield``: refill engine reads the field written for an SOP that
+       became a head
      - pipeline
-     - next-packet field of an SOP that became a head was read
-     - 2,629
+     - miss: no error in 1,715,042 states
+     - none
    * - ``stalecopy``: walk tail copy registered from the state before the
        cycle's update
      - pipeline
      - wrong end-of-packet flags on a beat
-     - 27,545
+     - 13,522
+   * - ``earlyclaim``: claim takes a refill engine's link data one cycle
+       before the result lands
+     - pipeline
+     - heads and packet counts match the stored packets
+     - 12,564
+   * - ``enginemore``: engine reads on with no packet left to look up
+     - pipeline
+     - refill read ahead of the packet chain
+     - 56,033
+   * - ``eopselect``: refill takes the next-packet field whatever the EOP
+     - pipeline
+     - refill read found no next-packet field
+     - 9,461
+   * - ``onereserve``: one link queue entry reserved, next-packet field
+       still written
+     - pipeline
+     - link write queue overflow
+     - 5,560
+   * - ``tailnp``: next-packet write left out behind any tail with EOP
+     - pipeline
+     - miss: no error in 1,715,042 states
+     - none
    * - ``sophead``: SOP fills an empty head during a refill (4 packets)
      - messages
-     - heads and packet counts match the stored packets
-     - 2,449,162
+     - miss: out-of-range head count in a lookup's view, after 3,056,620
+       states, instead of the expected error
+     - none
    * - ``decisionbypass``: decision without the decisions made after its
        lookup
      - messages
-     - every linked segment points at its successor
-     - 603
+     - miss: segment for a channel whose tail was read, with no walk at the
+       tail, after 315 states, instead of the expected error
+     - none
+
+``dr8``, ``deadfield`` and ``tailnp`` find no error because the one-entry
+rule removed the states they need from the model's size (`What the models
+leave out`_). Each needs a next-packet field written behind a newest packet
+of two segments while another head is held, which takes four segments.
+``sophead`` still
+breaks the head count, but with the head rule of the current message model
+the lookup's view exceeds two heads before the stored packets show it, which
+rumur reports as a range error. ``decisionbypass`` reports another error of
+the same missing bypass first with 2 threads, as it did on commit 083df5d
+(after 172 states). On commit 083df5d all other fault cases reported their
+expected errors with 2 threads, ``sophead`` after 17,336,229 states in 295 s.
 
 In the ``nobypass`` counterexample, channel 0 receives two SOPs in cycle 0,
 so the first packet is truncated to its one segment and the second stays
@@ -742,14 +830,34 @@ following.
   loaded when the queue manager applies the decision, so its next link read
   comes one edge later than in the model. The model hands the segment over in
   the update cycle itself.
-- The refill engines are modeled by their effect, a refill read of the last
-  known head while unclaimed packets exceed the heads and one head is valid.
-  Their count of next-packet writes is not modeled, so the requirement of
-  rule 20 on that count is checked only as far as the model's own refill
-  never reads a dead next-packet field.
+- With the one-entry rule of rule 25, a next-packet field is written only
+  behind a newest packet of two segments or more. With three segments, an
+  SOP that writes one while another head is held finds no segment left, so
+  neither model reaches a next-packet field written for an SOP that becomes
+  a head at the update (rule 20), and the pipeline model no longer reaches a
+  drop for lack of a link queue entry. Both models still assert that no
+  refill reads such a field and that no link write queue overflows. Rule 20
+  now rests on the RTL's assertions and the testbench, and fault cases
+  ``deadfield``, ``dr8`` and ``tailnp`` cannot show their errors at this
+  size (`Results`_).
+- The two refill engines and their rules for starting, reading on and
+  stopping are those of rule 12. With three packets in a run, only one
+  channel ever needs an engine and at most one packet lies beyond the heads.
+  An engine taken by another channel's claim at its link data, a claim
+  waiting for an engine, the stop after two reads that such a claim causes,
+  and an engine reading on from its result are therefore not reached, and
+  rest on the RTL's assertions and the testbench.
+- The link ports take refill reads first. The RTL lets a walk's first link
+  read go ahead of a refill read that has not waited a cycle yet, which
+  delays the refill read within the bound of rule 12.
 
-The message model has no timing at all. It allocates the lowest free
-segment, abstracts XOFF (an open packet can be released early at any time),
+The message model has no timing at all. It keeps one refill read per channel
+and no count of engines. Its claims are atomic, so within three packets a
+claim never leaves a channel without a head while a packet is left to look
+up, and the refill read of a claimed packet is reached only in the pipeline
+model, after two claims on one channel in one cycle. It allocates the lowest
+free segment, abstracts XOFF (an open packet can be released early at any
+time),
 has no read scheduler, link port arbitration or notifications, and lets a
 lane claim only while its walk is idle. Its decisions reserve link queue
 entries against the queue and the writes still in the second stage, without
@@ -766,7 +874,10 @@ Two RTL details are not in the models. The RTL's request lanes hold two
 requests each, so a lane can hold a request that is older than the other
 lane's waiting one on the same channel. Claims must then follow the requests'
 order across lanes (random seed 19 of the testbench found this, and
-``collisions`` now tests it). A release also reaches the notification count
+``collisions`` now tests it). A lane head that is newer than such a request
+takes only the second head, or an empty reply when one released packet is
+left, and starts an engine when its channel holds one head and no engine. A
+release also reaches the notification count
 one edge after the update, and notifications are left out of both models.
 Both are covered by the testbench and by assertions. The bitmap clear one
 edge after the choice (rule 21), which the first timing pass introduced, is
@@ -860,9 +971,10 @@ Running
 ``make model`` checks that rumur is installed (Debian package ``rumur``),
 generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it with
 a limit of five minutes and ``THREADS`` threads (4 unless given). With
-4 threads the message model uses about four of the five minutes
-(`Results`_), and it was not run with fewer. A model fails on
+2 threads the current message model uses about 220 s of the five minutes
+(`Results`_). A model fails on
 an error, an uncovered cover, a time-out, a failed compilation or a log that
-cannot be parsed. ``make model-faults`` applies each patch in ``tests/cases/model`` to a
+cannot be parsed. ``make model-faults`` applies each patch in
+``tests/cases/model`` to a
 copy of the models and passes only if the checker reports the error named on
 the patch's ``Expect:`` line. Both run outside CI.
