@@ -614,7 +614,11 @@ changed only a cover of the message model, and ``make model-faults
 THREADS=2`` on commit de0d9f8. Generating and compiling each verifier takes
 about a minute more than the check time below. Neither model found an error
 against the rules above, and every cover was reached. Both check times are
-within the five-minute limit of ``make model``.
+within the five-minute limit of ``make model``. A repeat of ``make model
+THREADS=2`` on commit f18962f, whose models are those of commit de0d9f8,
+gave the same counts in 236 s and 290 s (9 minutes 45 seconds in all), so
+with 2 threads on a shared machine the message model comes close to that
+limit.
 
 .. list-table::
    :header-rows: 1
@@ -971,7 +975,7 @@ Running
 ``make model`` checks that rumur is installed (Debian package ``rumur``),
 generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it with
 a limit of five minutes and ``THREADS`` threads (4 unless given). With
-2 threads the current message model uses about 220 s of the five minutes
+2 threads the current message model uses 217 s to 290 s of the five minutes
 (`Results`_). A model fails on
 an error, an uncovered cover, a time-out, a failed compilation or a log that
 cannot be parsed. ``make model-faults`` applies each patch in
