@@ -105,9 +105,13 @@ and has a free segment. Two banks read and two just chosen leave at least four
 for two writers. The eligible banks are taken in a priority order that was
 registered one cycle earlier (the bank rule of the interface specification:
 fewest channel tails first, then most free segments, ties to the lower bank,
-with nearly full banks last), so the choice is a mask and two find-first
-operations. The tail order spreads the channels' tails, and with them the link
-writes of their next segments, over the eight link write queues. Each bank
+with nearly full banks and banks 16 or more free segments below another
+last), so the choice is a mask and two find-first operations. The tail order
+spreads the channels' tails, and with them the link writes of their next
+segments, over the eight link write queues. The second guard keeps the free
+counts within 16 of each other, because a bank left far ahead by the tail
+order takes only every other cycle's segment near full, and an exact fill at
+two segments a cycle then drops its last segments with room in that bank. Each bank
 keeps a tail count in the allocator. A stored segment adds one in its own bank
 and takes one off the bank of the tail it links behind, and a tail read for
 egress takes one off its bank, unless a segment of its channel has already
