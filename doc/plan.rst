@@ -109,9 +109,10 @@ with nearly full banks and banks 16 or more free segments below another
 last), so the choice is a mask and two find-first operations. The tail order
 spreads the channels' tails, and with them the link writes of their next
 segments, over the eight link write queues. The second guard keeps the free
-counts within 16 of each other, because a bank left far ahead by the tail
-order takes only every other cycle's segment near full, and an exact fill at
-two segments a cycle then drops its last segments with room in that bank. Each bank
+counts within 16 of each other. A bank is never chosen in two cycles in a
+row, so near full a bank that the tail order has left far ahead takes at most
+one segment in four, and an exact fill at two segments a cycle would drop its
+last segments with room still in that bank. Each bank
 keeps a tail count in the allocator. A stored segment adds one in its own bank
 and takes one off the bank of the tail it links behind, and a tail read for
 egress takes one off its bank, unless a segment of its channel has already
