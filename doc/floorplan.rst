@@ -172,7 +172,16 @@ Scan             33    south  M5     x = 94.28 to 112.14   0.558 um
 Clock and reset  2     south  M5     x = 96.88 to 97.02    0.144 um
 ===============  ====  =====  =====  ====================  ==========
 
-The scheduler pins sit in the middle of the egress pins. The scan pins
+The streams' control pins (valid, ready, SOP, EOP, error, empty, channel and
+bytes) and the scheduler pins sit in the middle of the egress data pins.
+``egk_ready`` drives the load select of all 256 data registers of its stream
+and the FIFO pop, and with its pin at the south end of the edge (the order up
+to flow commit 083df5d) the placed ready path crossed 250 um of wire to the
+stream's pop logic before its buffer tree, -115.6 ps at placement and -187.1 ps
+after the tree on the RTL of commit 083df5d (runs/link_queue_claims.rst). From
+the middle, the tree reaches both ends of the data pins over half the edge. The
+span and pitch in the table are from the layout of commit f1bc827, with the
+older order. The scan pins
 bracket the south group, with ``scan_in`` at its west end and ``scan_out`` at
 its east end. Signal routing uses M2 to M7, and M8 and M9 carry power only.
 

@@ -167,13 +167,16 @@ foreach field {valid sop eop error channel bytes data} {
 lappend west {*}[bits fc_*]
 spread_pins $west west [expr {$spine_y0 + 2}] [expr {$spine_y1 - 2}]
 
-# East: egress streams bit by bit with the scheduler ports in the middle, all below the keep-out
-set egress {}
-foreach field {valid ready sop eop error empty channel bytes data} {
-  lappend egress {*}[interleave [bits eg0_$field*] [bits eg1_$field*]]
+# East: egress data bit by bit on both sides of the streams' control and scheduler ports, all
+# below the keep-out. egk_ready enables all 256 data registers of its stream, so its pin and the
+# pop logic belong at the middle of the data pins, not at one end of the edge.
+set data [interleave [bits eg0_data*] [bits eg1_data*]]
+set control {}
+foreach field {valid ready sop eop error empty channel bytes} {
+  lappend control {*}[interleave [bits eg0_$field*] [bits eg1_$field*]]
 }
-set half [expr {[llength $egress] / 2}]
-set east [concat [lrange $egress 0 [expr {$half - 1}]] [bits sch_*] [lrange $egress $half end]]
+set half [expr {[llength $data] / 2}]
+set east [concat [lrange $data 0 [expr {$half - 1}]] $control [bits sch_*] [lrange $data $half end]]
 spread_pins $east east [expr {$core_y0 + 2}] [expr {$keepout_y0 - 2}]
 
 # South gap: scan, reset and clocks, APB

@@ -11,72 +11,30 @@ models, constraints, flow scripts, sign-off configuration and run records.
 
 ![Routed block, bank channel pass](runs/route_channels.png)
 
-The block is **not signed off**. The RTL is complete, passes its testbench
-and was frozen at commit c8fdd96; the changes since then each have a report,
-a review row or a failing test as their reason (runs/rtl_timing_pass6.rst,
-runs/bank_channels.rst, runs/closure_pass1.rst, runs/link_queue_claims.rst).
-The RTL of commit cf5fbc6 changes the bank order (fewest channel tails first),
-the link queue entries of one-segment packets, and the claim and refill rules,
-after segments were dropped for the link queue with the buffer nearly empty and
-claims waited more than 8 cycles (runs/link_queue_claims.rst). That RTL has been
-placed once, at -118.7 ps, and no later stage has run on it, so every routed,
-sign-off and hand-off figure below comes from older RTL. The latest routed layout is
-that of commit f1bc827 (RTL of commit 565ca1e), built through detailed
-routing, fill, extraction, GDS and the hand-off views from a clean clone
-(runs/bank_channels.rst). It misses setup by 407 ps at SS after one iteration
-of the router, which left 89,484 violations. Sign-off on that layout was run
-in parts (`signoff run --only`), not as one `make signoff`: structure,
-equivalence, netlist simulation, RTL, grid, placement, crossings, macros,
-parasitics, corners, power, exceptions, constraints and SDC pass, and port
-skew passes; slack, electrical, clocks (clock slew on 12 pins) and IR drop
-(3.0097% on VDD) are open; routing, DRC and LVS were not run on it and keep
-the fifth pass's failures (runs/full_pass5.rst). The project's own scripts
-(scan shift, four-state reset run, targets) pass on it.
+The block is **not signed off**. The RTL passes its testbench and was frozen
+at commit c8fdd96; every change since has a run record, a review row or a
+failing test as its reason. The current RTL, that of commit 083df5d, orders
+the write banks by channel tails with a bound on how far their free counts
+drift apart, gives an SOP behind a one-segment packet one link-queue entry
+instead of two, and lets claims take a refill result in the cycle it lands,
+after segments were dropped for the link queue with the buffer nearly empty
+and claims waited more than 8 cycles (runs/link_queue_claims.rst).
+@LAYOUT@
 
-The closure pass (runs/closure_pass1.rst) changes every cause that layout's
-reports showed: the crossbar select flags are registered in the banks, the
-spine is placed at a lower density with padding, the bank clock gates branch
-off ahead of the root and are balanced, repair runs after the tree and after
-global routing, an ECO stage repairs the routed block, the router runs to its
-end, and the grid has denser M8 and M9 straps. After the tree it was at
--91.5 ps of setup at SS with hold met at both corners and a register spread
-of 39.8 ps, but on global-route parasitics setup fell to -408.8 ps with 175
-overflow left, so the router was not started. No sign-off figure of this
-README comes from it.
-
-The second closure pass (runs/closure_pass2.rst) balances the tree on a global
-route made in the tree stage, and routes globally with the router's
-resistance-aware layer assignment, which lifts the tree's leaf nets and the
-critical nets from M2 and M3 to M5 to M7. On the same placement, the tree
-before repair reads -259.9 ps of setup and a register spread of 66.9 ps on
-global-route parasitics, against -390.9 ps and 125.1 ps with the first pass's
-settings. Its global-route stage starts its setup repair at -214.6 ps with 150
-overflow (the first pass: -408.8 ps, 175) and ends it at -135.2 ps, three
-times the 5% of the period at which detailed routing may start, so the router
-was not started.
-
-The third closure pass (runs/closure_pass3.rst) swaps every LVT cell on the
-worst path of each failing endpoint to SLVT before the setup repair at global
-routing, and leaves hold to the ECO stage on extracted parasitics. On the same
-tree its global-route stage ends at -129.7 ps and -58.7 ns of setup at SS
-(-225 ns before) with 15.6% SLVT, in 52 minutes. After these three attempts
-setup at global routing stays a listed miss, and the router was started on
-that database. It converges, unlike the single iterations of the earlier
-layouts: 89,804 violations after its first iteration, 8,191 after the
-fourth and 1,497 after the 13th, three and a half hours after its start,
-when this status was written.
-
-The fourth closure pass (runs/closure_pass4.rst) rebuilt the block from
-synthesis and changes the placement at two causes. Soft placement blockages
-keep a 5.4 um band below and east of the south link row free, where global
-routing overflowed, and every port buffer is held at its pin during global
-placement, where 71 ports had a buffer more than 20 um from the pin. At
-placement the routing estimate falls from 2,737 to 1,513 overflow and the
-worst slack from -80.2 to -71.1 ps. With the bands alone the tree stage ends
-at -108.8 ps of setup at SS with hold met at both corners, and its global
-route leaves 49 overflow (150 before), still at link SRAM 3's lower east
-corner. Its setup repair at global routing was at -118.9 ps after 120 of its
-150 passes when this status was written, and no stage after it has run.
+The routed, sign-off and hand-off figures below therefore come from the
+layout of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration
+of the router (runs/bank_channels.rst). Sign-off on it was run in parts
+(`signoff run --only`): structure, equivalence, netlist simulation, RTL,
+grid, placement, crossings, macros, parasitics, corners, power, exceptions,
+constraints, SDC and port skew pass; slack, electrical, clocks and IR drop
+fail; routing, DRC and LVS were not run on it (runs/full_pass5.rst gives
+them for the layout before). Four closure passes on the RTL before the
+current one changed the clock tree, global routing, Vt use and placement
+(runs/closure_pass1.rst to runs/closure_pass4.rst). The best of them ends
+global routing at -129.7 ps of setup at SS, so after these three attempts
+setup at global routing is a listed miss, and the router of the third pass,
+run to its end, converged from 89,804 violations to 1,497 after 13
+iterations in three and a half hours without ending.
 
 ## Targets and results
 
@@ -103,75 +61,54 @@ derate, so SRAM-bound slack is an estimate.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`), the
-review table (`doc/design_review.rst`), the Murphi models of the queue and link
-protocol for the current pipeline (`make model`), the complete RTL at
-full size, frozen at commit c8fdd96 with the outline fixed and changed since
-only for placed timing, a failing four-state run, the timing after the
-clock tree and the routed crossbar select (design review rows DR6-1 to
-DR6-13), placed within the
-trial bound of about -45 ps (-34.0 ps, runs/rtl_timing_pass6.rst), the self-checking
-testbench with its twelve runs, a 64-channel build of the workload and a unit
-testbench of the link bank, coverage above 90%, the flow from synthesis to GDS
-and hand-off views on the designed floorplan, and the project's own sign-off
-checks, each shown failing on its bad input.
+Closed: the specification (`doc/interface.rst`), the plan (`doc/plan.rst`),
+the review table (`doc/design_review.rst`), the Murphi models of the queue and
+link protocol for the current RTL (`make model`), the complete RTL at full
+size, the self-checking testbench with its twelve runs, a 64-channel build of
+the workload and a unit testbench of the link bank, coverage above 90%, the
+flow from synthesis to GDS and hand-off views on the designed floorplan, and
+the project's own sign-off checks, each shown failing on its bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- Routed timing. The routed layout of commit f1bc827 misses setup by 407 ps
-  at SS. The closure pass has removed its two causes (an unrepaired weak
-  gate in the ingress lookup, and the crossbar select, now registered in the
-  banks) and is at -91.5 ps after the tree, on the link-follow loop across
-  the link cluster, which the spread placement lengthened. At global routing
-  the second closure pass reaches -135.2 ps after its setup repair
-  (-214.6 ps before it), and the third, with SLVT on every failing path,
-  -129.7 ps and -58.7 ns at the end of the stage. What is left is the
-  link-follow loop into the link SRAMs' read address, wire-bound paths
-  across the spine, and clock skew (a register spread of 71.1 ps at SS at
-  global routing). Vt swaps and sizing remove little of the worst slack.
-- Clock. After routing the register spread was 115.0 ps and 12 clock pins saw
-  over 60 ps of slew at TT; the bank branches were 35 to 50 ps late. On
-  global-route parasitics the tree of the second closure pass spreads 66.9 ps
-  at SS, with the bank registers about 30 ps later than the mean; its routed
-  figures are not yet known.
-- Back end. The router of the third closure pass converges but had not
-  ended (1,497 violations after 13 iterations, about 36 GB on 12 threads with
-  a peak of 47.8 GB), so routing, DRC and LVS have not been judged on a
-  finished route. 252 slew
-  violations and one capacitance violation remain on that layout, and the
-  static drop on VDD is 3.0097%; the new grid gives 1.82% in the project's own
-  comparison (runs/power_grid.rst), not yet in sign-off. A clean
-  `make signoff` does not fit in one session yet: on the fourth closure pass
-  the tree stage took 166 minutes, most of it in setup and hold repair, and
-  the router took over three and a half hours on the third
-  (runs/closure_pass4.rst, Stage times).
+- Timing. Setup misses at every stage after placement. What limits it is the
+  link-follow loop into the link SRAMs' read address, the read pick and
+  free-bitmap paths between the egress strip and the allocator, the queue
+  manager's notification picks, and clock skew (a register spread of 71.1 ps
+  at SS at global routing on the third closure pass). Vt swaps and sizing
+  remove little of the worst slack.
+- Back end. No route of the block has run to its end, so routing, DRC and LVS
+  are not judged on a finished route. Even on four threads the router needed
+  over 32 GB within its first iteration (runs/link_queue_claims.rst), and a
+  clean `make signoff` does not fit in one session: the tree stage takes 140
+  to 170 minutes, most of it in setup and hold repair, and the router over
+  three and a half hours (runs/closure_pass4.rst, Stage times). On the layout
+  of commit f1bc827, 252 slew violations and one capacitance violation
+  remain and the static drop on VDD is 3.0097%; the newer grid gives 1.82% in
+  the project's own comparison (runs/power_grid.rst), not yet in sign-off.
+- Clock. After routing the layout of commit f1bc827 spread its registers'
+  clock by 115.0 ps and 12 clock pins saw over 60 ps of slew at TT. The tree
+  of the later passes spreads 66.9 ps at SS on global-route parasitics, and
+  its routed figures are not known.
 - Hand-off. `make check-views` fails on its Liberty check: the models are
   11.5 to 13.3 ps optimistic at `eg1_data[7]` (runs/handoff_views.rst).
-- Function. The exact fill of the buffer at two segments a cycle loses 5 of
-  2,051 segments near full, because the tail order lets the banks' free counts
-  drift apart (`full_fill`, review row DR7-2). `make sim` runs it and fails,
-  and sign-off's bench check leaves it out. A bound on the drift fixes it but
-  needs the bench's bank plan to follow. The 8-cycle limit on a claim's wait is
-  asserted and held in every run, with 11 edges from acceptance to the first
-  beat at most in `claim_wait`, but it is not proved for every order of lost
-  link-bank grants. The Murphi models do not hold the new refill and
-  one-entry rules (doc/model_checking.rst). The bad input
-  `tb_link_queue_room_short_by_three` no longer makes its run fail on the RTL
-  of commit cf5fbc6, since one-segment traffic no longer comes within three
-  entries of a full link queue, and sign-off's mutant 19 survives
-  (tb/README.rst).
+- Function. The 8-cycle limit on a claim's wait is asserted and held in every
+  run, with 11 edges from acceptance to the first beat at most in
+  `claim_wait`, but it is not proved for every order of lost link-bank grants.
+  Five of the 18 fault cases of the Murphi models do not show their error, three
+  of them because the models' three segments cannot reach a next-packet write
+  behind a two-segment newest packet (doc/model_checking.rst). The RTL's
+  placement of the eleven segments of review row DR7-1 is checked only by
+  `make sim`'s plan check, which sign-off's bench build leaves out.
 - Testbench. Mutant 91 survives. It changes the ports only when an APB reset
-  follows an `FC_CAP` write within two `pclk` edges after a resend, and the core
-  then runs on the word from before that write until the defaults arrive. The
-  specification allows this (Resets alone: while `presetn` is asserted the core
-  may run on the configuration from before a write that completed in the last 3
-  `pclk` cycles before edge A+2), so no check can separate the mutant there
-  (tb/README.rst, mutant 91 across an APB reset). With both resets overlapping,
-  the RTL takes the configuration from before the APB reset when the core reset
-  ends within three `clk` edges of the APB reset's clearing of the toggle, which
-  the same rule allows. The bench's model is stricter there and allows only the
-  defaults, so its overlapping-reset case places the end of the core reset
-  outside that window (tb/README.rst, Overlapping resets).
+  follows an `FC_CAP` write within two `pclk` edges after a resend, and the
+  specification allows the outcome (Resets alone: while `presetn` is asserted
+  the core may run on the configuration from before a write that completed in
+  the last 3 `pclk` cycles before edge A+2), so no check can separate it
+  (tb/README.rst, mutant 91 across an APB reset). The bench's model of
+  overlapping resets is stricter than that rule, so its overlapping-reset case
+  keeps the end of the core reset outside the window where the rule applies
+  (tb/README.rst, Overlapping resets).
 
 ## Own sign-off checks
 
