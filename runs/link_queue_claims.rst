@@ -146,23 +146,56 @@ Layout
 ------
 
 The block was placed with the RTL of commit cf5fbc6 (``make cts THREADS=8``,
-stopped after placement to free the cores for the checks):
+stopped after placement to free the cores for the checks) and with the RTL of
+commit 083df5d (``make groute THREADS=8`` on flow commit 083df5d, build B):
 
-=====================  ==============  ==============
-Placement              5683bc1 (C)     cf5fbc6
-=====================  ==============  ==============
-Cells after synthesis  165,391         168,482
-Worst setup slack      -71.1 ps        -118.7 ps
-Total negative slack   -27.2 ns        -91.7 ns
-=====================  ==============  ==============
+=====================  ==============  ==============  ==============
+Placement              5683bc1 (C)     cf5fbc6         083df5d (B)
+=====================  ==============  ==============  ==============
+Cells after synthesis  165,391         168,482         169,551
+Worst setup slack      -71.1 ps        -118.7 ps       -118.9 ps
+Total negative slack   -27.2 ns        -91.7 ns        -162.0 ns
+Routing overflow       1,513           not kept        3,854
+=====================  ==============  ==============  ==============
 
-The worst paths are the link-follow loop again (link SRAM 6 to the read
-address of link SRAM 4, -86.8 ps on the path report's estimate) and, new, the
-allocator's tail compare flags (``tails_lagging``). Its routing estimate was
-cut short by the stop. A placement of the RTL of commit eb585c0 (without the
-one-entry rule) in the same session gave -119.0 ps and 6,694 overflow in the
-routing estimate against 1,484 for C, mostly on M4 and M6, which was not yet
-looked into.
+On cf5fbc6 the worst paths are the link-follow loop again (link SRAM 6 to the
+read address of link SRAM 4, -86.8 ps on the path report's estimate) and,
+new, the allocator's tail compare flags (``tails_lagging``). On B the worst
+classes are the read pick into the free bitmaps (-118.9 ps, from stream 0's
+``beat_read`` in the egress strip to bank 3's bitmap, eleven buffers of wire),
+the queue manager's notification picks (-115.1 ps, from the pending counts to
+the round-robin mask), the ready inputs of the egress streams (-115.6 ps), the
+link-follow loop (-90.6 ps) and the first link read (-88.8 ps). A placement
+of the RTL of commit eb585c0 (without the one-entry rule) gave -119.0 ps and
+6,694 overflow in the routing estimate.
+
+B's tree stage ended its setup repair at -175.1 ps (-187.1 ps before it), at
+the data registers of egress stream 1, with a register spread of 58.1 ps at
+SS. The ready path explains it::
+
+    input external delay      445.0  922.5 v  (clock at the mean arrival, 477.5)
+    eg1_ready (in)              3.0  925.5 v
+    input65/Y (BUFx5)          23.0  948.5 v
+    wire21064..21061 (BUFx16) 187.1 1135.6 v
+    _238138_/Y (NOR2x2)        47.1 1182.7 ^  ... 1420.2 at eg1_data[8]/D
+    clock at eg1_data[8]          404.9, slack -187.1
+
+Both ready pins were at the south end of the east edge (y = 5.6 and 6.1 um),
+because the pin order began with each stream's valid and ready. The pop
+logic that they drive lay at about (158, 233) um in B and (226, 129) um in C,
+so the wire ran 250 um in B and 130 um in C before the buffer tree to the 256
+data registers even began. After the tree and before its repair, C's worst
+input path had +112.4 ps of slack and B's -187.1 ps. The floorplan now puts the streams' control pins and the
+scheduler pins in the middle of the egress data pins (flow commit f2e47b1).
+B was stopped in its hold repair, and the block was placed again from
+synthesis with that pin order (build B2, ``make groute THREADS=8``).
+
+@B2@
+
+A trial of the router on C's global route (old RTL, four threads instead of
+the flow's twelve) held 20.7 GB after 10% of its first iteration (6.5
+minutes) and 32.3 GB after 20% (17.4 minutes), so most of its memory does not
+scale with threads. It was stopped to leave memory for B's tree stage.
 
 What was not run
 ----------------
