@@ -193,4 +193,11 @@ in the functional mode report) after 12,059 hold buffers, 3.6% SLVT and 202,322 
 21.8 ps better than A's -108.8 ps, so the port buffers held at their pins also
 help after the tree. Its global route leaves 54 overflow (A: 49), so holding
 the port buffers at their pins neither helps nor hurts the corner of link
-SRAM 3. Its setup repair at global routing was running when this was written.
+SRAM 3. Its global-route stage ended after 83 minutes at -157.4 ps and
+-66.2 ns of setup at SS with 16.0% SLVT and 203,187 cells, worst at the read
+scheduler's address queue of stream 0 (``queue[3][14]``), the walk engine's tail
+bytes and the link read registers, with hold left to the ECO stage (-48.6 ps at
+SS and -86.1 ps at FF on global-route parasitics). That is worse than the
+third pass's -129.7 ps, so holding the port buffers at their pins gains at
+placement and after the tree but not at global routing, and C was not
+routed.

@@ -79,7 +79,9 @@ Closure 4 C, f96c856   placement     -71.1          -27        not run  1,513   
 Closure 4 A, c19434a   clock tree    -108.8         -110       +10.0    not run   no      12,358 hold buffers, 89.3 ps      closure_pass4.rst
 Closure 4 A, c19434a   global route  -118.9 repair  -91        not run  49        no      120 of 150 passes, unfinished     closure_pass4.rst
 Closure 4 C, f96c856   clock tree    -87.0          -97        +10.0    not run   no      202,322 cells, 3.6% SLVT          closure_pass4.rst
-Closure 4 C, f96c856   global route  not ended      not ended  not run  54        no      repair running at landing         closure_pass4.rst
 Link queue, eb585c0    placement     -119.0         -83        not run  6,694     no      208,340 instances, 52.7%          link_queue_claims.rst
 Link queue, cf5fbc6    placement     -118.7         -92        not run  not kept  no      168,482 cells after synthesis     link_queue_claims.rst
+Closure 4 C, f96c856   global route  -157.4         -66        -48.6    54        no      203,187 cells, 16.0% SLVT         closure_pass4.rst
+Link queue B, 083df5d  placement     -118.9         -162       not run  3,854     no      208,447 instances, 52.7%          link_queue_claims.rst
+Link queue B, 083df5d  clock tree    -175.1 repair  -300       not run  not run   no      stopped in hold repair            link_queue_claims.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================
