@@ -190,7 +190,38 @@ scheduler pins in the middle of the egress data pins (flow commit f2e47b1).
 B was stopped in its hold repair, and the block was placed again from
 synthesis with that pin order (build B2, ``make groute THREADS=8``).
 
-@B2@
+With the new pin order (B2) the placement of the same RTL ends at -101.7 ps
+and -37.8 ns (B: -118.9 ps and -162.0 ns). The ready path is at -54.8 ps
+(-115.6 ps), the read pick into the free bitmaps has left the worst classes
+(B's -118.9 ps path now starts a class at +202.7 ps), and the worst paths are
+the link-follow loop into link SRAM 0's read address (-103.2 ps at the end of
+repair, -74.3 ps between link SRAMs in the class report), the first link read
+(-68.6 ps) and the queue manager's notification picks (-70.3 ps).
+
+==========================  ==============  ==============
+Placement, RTL 083df5d      B               B2
+==========================  ==============  ==============
+Worst setup slack           -118.9 ps       -101.7 ps
+Total negative slack        -162.0 ns       -37.8 ns
+Ready path (eg1_ready)      -115.6 ps       -54.8 ps
+Routing overflow estimate   3,854           4,488
+Instances                   208,447         208,471
+==========================  ==============  ==============
+
+The routing estimate of both B and B2 is worse than C's (1,513). The
+congestion reports of a rerun of the same estimate on each placement, summed
+over 40 um squares (3,823 for B and 4,537 for B2 in all, against the stage's
+3,854 and 4,488), put 3,518 and 4,065 in one strip under the north bank row
+(x = 80 to 160 um, y = 280 to 320 um), where C had almost
+none (C's overflow lay below and east of the south link row, 1,466 of 1,551
+at x = 120 to 160 um). The strip holds 3,204 cells in B2 against 1,905 in C:
+about 1,300 AO22, NOR2 and OR cells (672 NOR2x1 against 43 in C), about 1,000
+buffers and 430 taps. The named nets in its overflow are mostly the egress
+crossbar's data, which suggests that the crossbar's selects for the north
+banks are placed there, but that was not traced, and the cause in the RTL
+change was not found. The
+tree stage of B2 started at about 01:45 and had not ended when this record
+was written, so B2 has no figure after placement yet.
 
 A trial of the router on C's global route (old RTL, four threads instead of
 the flow's twelve) held 20.7 GB after 10% of its first iteration (6.5
