@@ -231,7 +231,11 @@ scale with threads. It was stopped to leave memory for B's tree stage.
 What was not run
 ----------------
 
-The Murphi models do not hold the refill changes or the one-entry rule, and
-``make model`` was not run. No timing run covers the changed paths beyond the
-placement above. ``make check-signoff-cases`` was not run as a whole, since no
-final database exists.
+No layout of the RTL of commit 083df5d has reached global routing, so its
+timing after the tree, its routing and its sign-off are not known, and every
+routed figure of the README still comes from older RTL. The Murphi models now
+hold the refill and one-entry rules (doc/model_checking.rst), but not the
+second-head claims of a newer lane head or an engine shared between channels,
+and five of their 18 fault cases do not show their error. The 8-cycle claim
+bound is asserted, not proved. ``make check-signoff-cases`` was not run as a
+whole, since no final database exists.
