@@ -19,7 +19,12 @@ drift apart, gives an SOP behind a one-segment packet one link-queue entry
 instead of two, and lets claims take a refill result in the cycle it lands,
 after segments were dropped for the link queue with the buffer nearly empty
 and claims waited more than 8 cycles (runs/link_queue_claims.rst).
-@LAYOUT@
+That RTL, placed with the floorplan's new pin order (the egress streams'
+control pins in the middle of their data pins), ends placement at -101.7 ps
+and -37.8 ns of setup at SS with 4,488 overflow in the placement's routing
+estimate. Its tree stage had not ended when this status was written, so no
+stage after placement has a figure on the current RTL
+(runs/link_queue_claims.rst).
 
 The routed, sign-off and hand-off figures below therefore come from the
 layout of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration
@@ -32,9 +37,9 @@ them for the layout before). Four closure passes on the RTL before the
 current one changed the clock tree, global routing, Vt use and placement
 (runs/closure_pass1.rst to runs/closure_pass4.rst). The best of them ends
 global routing at -129.7 ps of setup at SS, so after these three attempts
-setup at global routing is a listed miss, and the router of the third pass,
-run to its end, converged from 89,804 violations to 1,497 after 13
-iterations in three and a half hours without ending.
+setup at global routing is a listed miss. The router of the third pass, left
+to run to its end, came down from 89,804 violations to 1,497 after 13
+iterations in three and a half hours and had not ended when its session did.
 
 ## Targets and results
 
