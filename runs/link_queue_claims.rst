@@ -217,7 +217,7 @@ none (C's overflow lay below and east of the south link row, 1,466 of 1,551
 at x = 120 to 160 um). The strip holds 3,204 cells in B2 against 1,905 in C:
 about 1,300 AO22, NOR2 and OR cells (672 NOR2x1 against 43 in C), about 1,000
 buffers and 430 taps. The named nets in its overflow are mostly the egress
-crossbar's data. The ends of the 40 nets that overflow most in B2 lie at
+crossbar's data. The ends of the nets that overflow most in B2 lie at
 x = 110 to 140 um and y = 260 to 317 um, around the south end of bank 6's
 channel (its ``read_pending`` register is at (113, 262) um), with wire buffers
 inside the channel, so the crossing into bank 6's channel is where the
