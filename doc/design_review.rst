@@ -26,7 +26,8 @@ the placed path report as their reason. Row DR6-11 covers the walk address
 reset that the failing four-state reset run called for, row DR6-12 the egress
 output register's load select that the timing after the clock tree called for,
 and row DR6-13 the crossbar select flags that the routed timing called for. Rows DR7-1 and
-DR7-2 cover the bank order by channel tails of commit 953390d. The refill
+DR7-2 cover the bank order by channel tails of commit 953390d, and row DR7-3
+the order of the east pins that the tree stage of that RTL called for. The refill
 changes of commit 5d3ffc9 (claims of a landed result, engines that read on or
 are taken at their link data, second-head claims of a newer lane head) were
 worked through same-channel pairs on both lanes, a claim beside an SOP of its
@@ -1051,3 +1052,22 @@ under ``make model``.
        (packet 540 of channel 47 never notified), and the bad input
        ``tb_drift_guard_removed`` makes ``full_drops`` fail. ``link_load``
        stays clean on load seeds 1 to 16 over 22,000 cycles
+   * - DR7-3
+     - Both ``egk_ready`` pins lie at the south end of the east edge
+       (y = 5.6 and 6.1 um), because the pin order starts with each stream's
+       valid and ready, while the pop logic that they drive is placed near
+       the middle of the egress strip. On the RTL of commit 083df5d the
+       ready path crosses 250 um of wire before its buffer tree to the 256
+       data registers even starts: -115.6 ps at placement and -187.1 ps
+       after the tree, the block's worst endpoint.
+     - high
+     - The streams' control pins and the scheduler pins go in the middle of
+       the egress data pins, so that the ready pin, the pop logic and the
+       middle of the data registers meet and the tree spans half the edge
+       each way.
+     - Placed timing of the ready path, then its timing after the tree and
+       after routing
+     - open: with the new order (flow commit f2e47b1) the ready path is at
+       -54.8 ps at placement and the block's placement at -101.7 ps and
+       -37.8 ns (-118.9 ps and -162.0 ns before); its timing after the tree
+       is not yet known
