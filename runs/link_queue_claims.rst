@@ -222,9 +222,17 @@ x = 110 to 140 um and y = 260 to 317 um, around the south end of bank 6's
 channel (its ``read_pending`` register is at (113, 262) um), with wire buffers
 inside the channel, so the crossing into bank 6's channel is where the
 estimate overflows. Which logic crowds there, and why the RTL change moved
-it, was not traced. The
-tree stage of B2 started at about 01:45 and had not ended when this record
-was written, so B2 has no figure after placement yet.
+it, was not traced.
+
+B2's tree stage (``make groute THREADS=8``, started with the tree at about
+01:45) reads -163.9 ps and -186.4 ns of setup at SS before its repair, worst
+at the link write queue of bank 2 (B: -187.1 ps and -365.5 ns, at the egress
+data registers), with a register clock spread of 51.6 ps at SS and 37.9 ps at
+FF. Its setup repair ends at -118.2 ps, on the link-follow loop into link SRAM
+0's read address, with 3,199 failing endpoints and 3.6% SLVT (C: -87.0 ps at
+the end of its tree stage). Its hold repair, which starts at -67.6 ps, was
+running when this record was written, so the stage's database, its final
+figures and everything after it are not yet known.
 
 A trial of the router on C's global route (old RTL, four threads instead of
 the flow's twelve) held 20.7 GB after 10% of its first iteration (6.5
