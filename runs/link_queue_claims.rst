@@ -229,7 +229,8 @@ B2's tree stage (``make groute THREADS=8``, started with the tree at about
 at the link write queue of bank 2 (B: -187.1 ps and -365.5 ns, at the egress
 data registers), with a register clock spread of 51.6 ps at SS and 37.9 ps at
 FF. Its setup repair ends at -118.2 ps, on the link-follow loop into link SRAM
-0's read address, with 3,199 failing endpoints and 3.6% SLVT (C: -87.0 ps at
+0's read address, with -89.7 ns over 3,199 failing endpoints and 3.6% SLVT
+(B: -175.1 ps and -271.2 ns when it was stopped; C: -87.0 ps at
 the end of its tree stage). Its hold repair, which starts at -67.6 ps, was
 running when this record was written, so the stage's database, its final
 figures and everything after it are not yet known.

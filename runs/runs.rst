@@ -83,7 +83,7 @@ Link queue, eb585c0    placement     -119.0         -83        not run  6,694   
 Link queue, cf5fbc6    placement     -118.7         -92        not run  not kept  no      168,482 cells after synthesis     link_queue_claims.rst
 Closure 4 C, f96c856   global route  -157.4         -66        -48.6    54        no      203,187 cells, 16.0% SLVT         closure_pass4.rst
 Link queue B, 083df5d  placement     -118.9         -162       not run  3,854     no      208,447 instances, 52.7%          link_queue_claims.rst
-Link queue B, 083df5d  clock tree    -175.1 repair  -300       not run  not run   no      stopped in hold repair            link_queue_claims.rst
+Link queue B, 083df5d  clock tree    -175.1 repair  -271       not run  not run   no      stopped in hold repair            link_queue_claims.rst
 Link B2, f2e47b1       placement     -101.7         -38        not run  4,488     no      208,471 instances, 52.7%          link_queue_claims.rst
-Link B2, f2e47b1       clock tree    -118.2 repair  -232       not run  not run   no      hold repair running, 3.6% SLVT    link_queue_claims.rst
+Link B2, f2e47b1       clock tree    -118.2 repair  -90        not run  not run   no      hold repair running, 3.6% SLVT    link_queue_claims.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================
