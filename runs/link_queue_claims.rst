@@ -224,8 +224,7 @@ inside the channel, so the crossing into bank 6's channel is where the
 estimate overflows. Which logic crowds there, and why the RTL change moved
 it, was not traced.
 
-B2's tree stage (``make groute THREADS=8``, started with the tree at about
-01:45) reads -163.9 ps and -186.4 ns of setup at SS before its repair, worst
+B2's tree stage (``make groute THREADS=8``) reads -163.9 ps and -186.4 ns of setup at SS before its repair, worst
 at the link write queue of bank 2 (B: -187.1 ps and -365.5 ns, at the egress
 data registers), with a register clock spread of 51.6 ps at SS and 37.9 ps at
 FF. Its setup repair ends at -118.2 ps, on the link-follow loop into link SRAM
