@@ -1069,7 +1069,7 @@ under ``make model``.
        after routing
      - open: with the new order (flow commit f2e47b1) the ready path is at
        -54.8 ps at placement and the block's placement at -101.7 ps and
-       -37.8 ns (-118.9 ps and -162.0 ns before). The setup repair after the
-       tree ends at -118.2 ps on the link-follow loop, so the ready path is
-       no longer the worst endpoint, but its own slack after the tree and
-       after routing is not yet known
+       -37.8 ns (-118.9 ps and -162.0 ns before). The tree stage ends at
+       -117.6 ps on the link-follow loop, so the ready path is no longer the
+       worst endpoint, but its own slack after the tree and after routing
+       is not yet known

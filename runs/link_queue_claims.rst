@@ -229,10 +229,26 @@ at the link write queue of bank 2 (B: -187.1 ps and -365.5 ns, at the egress
 data registers), with a register clock spread of 51.6 ps at SS and 37.9 ps at
 FF. Its setup repair ends at -118.2 ps, on the link-follow loop into link SRAM
 0's read address, with -89.7 ns over 3,199 failing endpoints and 3.6% SLVT
-(B: -175.1 ps and -271.2 ns when it was stopped; C: -87.0 ps at
-the end of its tree stage). Its hold repair, which starts at -67.6 ps, was
-running when this record was written, so the stage's database, its final
-figures and everything after it are not yet known.
+(B: -175.1 ps and -271.2 ns when it was stopped). Hold repair then met
+hold in both modes with 10,134 buffers (functional +10.0 ps after four sweeps
+from -67.6 ps, shift +12.3 ps at SS and +10.0 ps at FF), and the stage ends
+in 117 minutes from the stitched database:
+
+==========================  ==============  ==============
+End of tree stage           C (5683bc1)     B2 (083df5d)
+==========================  ==============  ==============
+Setup at SS                 -87.0 ps        -117.6 ps
+Total negative slack        -96.8 ns        -91.4 ns
+Hold at SS / FF             +11.3 / +10.0   +12.3 / +10.0
+Hold buffers                12,059          10,134
+SLVT share                  3.6%            3.4%
+Standard cells              202,322         203,817
+==========================  ==============  ==============
+
+The worst endpoints are link SRAM 0's read address bits. The make run went on
+into global routing, which had not ended when this record was written, so
+B2's global route, routing and sign-off are not yet known. The databases up to
+``6_2_cts.odb`` are kept in the build folder for the next stage.
 
 A trial of the router on C's global route (old RTL, four threads instead of
 the flow's twelve) held 20.7 GB after 10% of its first iteration (6.5

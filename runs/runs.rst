@@ -85,5 +85,5 @@ Closure 4 C, f96c856   global route  -157.4         -66        -48.6    54      
 Link queue B, 083df5d  placement     -118.9         -162       not run  3,854     no      208,447 instances, 52.7%          link_queue_claims.rst
 Link queue B, 083df5d  clock tree    -175.1 repair  -271       not run  not run   no      stopped in hold repair            link_queue_claims.rst
 Link B2, f2e47b1       placement     -101.7         -38        not run  4,488     no      208,471 instances, 52.7%          link_queue_claims.rst
-Link B2, f2e47b1       clock tree    -118.2 repair  -90        not run  not run   no      hold repair running, 3.6% SLVT    link_queue_claims.rst
+Link B2, f2e47b1       clock tree    -117.6         -91        +10.0    not run   no      10,134 hold buffers, 3.4% SLVT    link_queue_claims.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -22,10 +22,10 @@ and claims waited more than 8 cycles (runs/link_queue_claims.rst).
 That RTL, placed with the floorplan's new pin order (the egress streams'
 control pins in the middle of their data pins), ends placement at -101.7 ps
 and -37.8 ns of setup at SS with 4,488 overflow in the placement's routing
-estimate. Its tree stage's setup repair ends at -118.2 ps on the link-follow
-loop, and its hold repair was running when this status was written, so no
-stage after the tree has a figure on the current RTL
-(runs/link_queue_claims.rst).
+estimate, and its tree stage ends at -117.6 ps and -91.4 ns of setup at SS,
+on the link-follow loop, with hold met at both corners. Its global routing had
+not ended when this status was written, so no stage after the tree has a
+figure on the current RTL (runs/link_queue_claims.rst).
 
 The routed, sign-off and hand-off figures below therefore come from the
 layout of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration
