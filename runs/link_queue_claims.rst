@@ -247,8 +247,7 @@ Standard cells              202,322         203,817
 
 The worst endpoints are link SRAM 0's read address bits. The make run went on
 into global routing, which had not ended when this record was written, so
-B2's global route, routing and sign-off are not yet known. The databases up to
-``6_2_cts.odb`` are kept in the build folder for the next stage.
+B2's global route, routing and sign-off are not yet known.
 
 A trial of the router on C's global route (old RTL, four threads instead of
 the flow's twelve) held 20.7 GB after 10% of its first iteration (6.5
