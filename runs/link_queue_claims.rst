@@ -208,6 +208,11 @@ Routing overflow estimate   3,854           4,488
 Instances                   208,447         208,471
 ==========================  ==============  ==============
 
+.. figure:: place_link_queue.png
+
+   B2 after placement (``reports/place.png`` of the place stage, scaled down),
+   with the north bank row at the top and the keep-out in the northeast corner.
+
 The routing estimate of both B and B2 is worse than C's (1,513). The
 congestion reports of a rerun of the same estimate on each placement, summed
 over 40 um squares (3,823 for B and 4,537 for B2 in all, against the stage's
