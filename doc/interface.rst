@@ -195,10 +195,7 @@ with fewer than 16 free segments, or with at least 16 fewer free segments than
 some other bank, comes after every bank that is neither, and among such banks
 only the free count and the bank number decide. The second condition keeps the
 free counts close together, so that the last free segments of a fill with no
-reads are spread over several banks and can still be taken two a cycle. Both
-conditions give way to the tail counts. A bank with at least 8 more tails than
-some other bank comes after every bank that has not, whatever their free
-counts, and the rules above order the banks on each side. The choice in the cycle
+reads are spread over several banks and can still be taken two a cycle. The choice in the cycle
 that ends at edge E+2 uses both counts as they stand after edge E, which
 include every segment decided in a cycle ending at E or earlier and every
 segment read at E or earlier.
@@ -211,12 +208,12 @@ else, or when all of them are on one channel. In mixed patterns it is not. With
 channel A's segment in bank 0 and channel B's in banks 1 to 7, the next new
 channel goes to bank 1, which holds no tail, and not to bank 0.
 
-A link write queue fills only when the next segments of many channels link
-behind tails in one bank. A bank that holds 8 more tails than another takes
-further tails only in cycles in which every eligible bank does, as when free
-room is confined to one or two banks near full. If room then appears in other
-banks and both lanes carry channels whose tails lie in such a bank,
-``DROP_LINK_QUEUE`` can occur.
+Because tails are spread over the banks, ``DROP_LINK_QUEUE`` remains a guard
+that is not expected while several banks have room. It can still occur near
+full, when free room is confined to one or two banks. For example, with free
+segments only in banks 0 and 1, new channels put their tails in both banks, and
+when room then appears elsewhere, both lanes carry channels whose tails lie in
+bank 0 for 16 cycles.
 
 Packets, release and notification
 ---------------------------------

@@ -1,10 +1,10 @@
 // Write allocator: the bank choice for two writers over eight free bitmaps (pb_free_bank).
 // A bank is eligible when it has a free segment, is not read at the write's SRAM edge and was not
 // chosen in the previous cycle, whose allocation its free index does not show yet. Eligible banks
-// are taken in a precedence registered one cycle earlier from the tail and free counts (banks far
-// ahead of another in tails last, then fewest channel tails, then most free, ties to the lower bank,
-// with nearly full banks and banks far below another in free segments behind), so the choice is a
-// mask and two find-first operations. The read pick enters only the last gates of those operations.
+// are taken in a precedence registered one cycle earlier from the tail and free counts (fewest
+// channel tails first, then most free, ties to the lower bank, with nearly full banks and banks
+// far below another last), so the choice is a mask and two find-first operations. The read pick
+// enters only the last gates of those operations.
 module pb_write_allocator #(
   parameter  int CHANNELS = 64,
   localparam int TW = $clog2(CHANNELS + 1)
@@ -357,32 +357,8 @@ module pb_write_allocator #(
   // most every fourth segment, since it is never chosen twice in a row, so a bank the tail order
   // leaves far ahead still has room when the others are full. The order is total, so each pair is
   // compared once and the opposite bit is its inverse.
-  //
-  // Both guards give way to the tail spread. A bank holding CROWD_TAILS or more tails above another
-  // goes behind every bank that does not, guards or not. Without this, near full the guards send the
-  // tails of new channels into the one bank with room to spare, where they stay after the reads
-  // free room elsewhere, and the next segments of those channels then queue two link writes a cycle
-  // in that bank, which retires one.
   localparam logic [8:0] LOW_FREE = 9'd16;
   localparam logic signed [9:0] DRIFT_FREE = 10'sd16;
-  localparam logic signed [TW:0] CROWD_TAILS = (TW+1)'(8);
-
-  logic [7:0][7:0] crowded_pair;
-  logic [7:0]      crowded;
-
-  always_comb begin
-    crowded_pair = '0;
-    for (int c = 0; c < 8; c++) begin
-      for (int b = c + 1; b < 8; b++) begin
-        logic signed [TW:0] difference;
-        difference = signed'({1'b0, tails[c]}) - signed'({1'b0, tails[b]});
-        crowded_pair[c][b] = (difference >= CROWD_TAILS);
-        crowded_pair[b][c] = (difference <= -CROWD_TAILS);
-      end
-    end
-    for (int b = 0; b < 8; b++)
-      crowded[b] = (crowded_pair[b] != 8'd0);
-  end
 
   logic [7:0]      low_free;
   logic [7:0][7:0] free_above;
@@ -421,9 +397,7 @@ module pb_write_allocator #(
     for (int c = 0; c < 8; c++) begin
       for (int b = c + 1; b < 8; b++) begin
         logic wins;
-        if (crowded[c] != crowded[b])
-          wins = crowded[b];
-        else if (behind[c] != behind[b])
+        if (behind[c] != behind[b])
           wins = behind[b];
         else if (!behind[c] && (tails[c] != tails[b]))
           wins = (tails[c] < tails[b]);
