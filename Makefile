@@ -37,7 +37,7 @@ INPUTS_synth     := $(RTL_FILES) $(wildcard design.json) flow/synth.tcl flow/kit
 INPUTS_floorplan := $(FLOW_SETUP) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl
 INPUTS_pdn       := $(FLOW_SETUP) flow/pdn.tcl flow/$(DESIGN)/pdn.tcl
 INPUTS_scan      := $(FLOW_SETUP) flow/scan.tcl
-INPUTS_gplace    := $(FLOW_SETUP) flow/global_place.tcl flow/$(DESIGN)/bank_registers.tcl $(SDC_FUNC)
+INPUTS_gplace    := $(FLOW_SETUP) flow/global_place.tcl flow/$(DESIGN)/bank_registers.tcl flow/$(DESIGN)/egress_registers.tcl $(SDC_FUNC)
 INPUTS_place     := $(FLOW_SETUP) flow/place.tcl $(SDC_FUNC)
 
 synth:     $(BUILD_DIR)/1_synth.v

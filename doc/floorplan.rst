@@ -129,8 +129,19 @@ The data store's flops are mostly the segment data of the second ingress
 stage (512 flops, which synthesis named under bank 0), with each bank's few
 write control flops beside them. The egress strip is the part of the core
 east of the bank rows, from x = 204.26 by the south row and from x = 184.23
-by the north row, below the keep-out. It holds the crossbar registers, the
-FIFOs and the output registers next to the east pins.
+by the north row, below the keep-out. It holds the FIFOs and the output
+registers next to the east pins.
+
+The crossbar registers sit just west of the strip, midway between the bank
+rows, so that every bank has about the same distance to them. The flow fixes
+each stream's 272 register bits there before global placement, in two columns
+(stream 0 at x = 192.2 um, stream 1 at x = 202.2 um, y = 166.6 to 203.0 um),
+in the order of their pins from north to south, and releases them afterwards.
+Left to the placer, the egress logic of both streams gathered in the
+north-east, and stream 1's crossbar register and its select trees sat in the
+channels of banks 6 and 7. Over the SRAMs only M6 carries horizontal wires, so
+global routing overflowed there (run record Tail spread and claim waits,
+Congestion).
 
 Global placement now targets a density of 0.50 and leaves one site of
 padding right of every cell. The router's first iteration on the layout of

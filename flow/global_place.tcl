@@ -5,6 +5,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/$design/bank_registers.tcl
+source flow/$design/egress_registers.tcl
 set_dont_use $placement_dont_use
 
 # Every port gets its own buffer. Synthesis buffers stay: without them the resizer inside
@@ -42,7 +43,7 @@ global_placement {*}$timing_args -density $place_density
 
 # The registers may be resized by timing repair and then legalized beside their places, so only the
 # clock gates stay fixed
-foreach inst [concat $bank_registers $port_buffers] { $inst setPlacementStatus PLACED }
+foreach inst [concat $bank_registers $egress_registers $port_buffers] { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 report_worst_slack -max
 save_stage $build/5_1_gplace.odb
