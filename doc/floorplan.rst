@@ -140,8 +140,8 @@ in the order of their pins from north to south, and releases them afterwards.
 Left to the placer, the egress logic of both streams gathered in the
 north-east, and stream 1's crossbar register and its select trees sat in the
 channels of banks 6 and 7. Over the SRAMs only M6 carries horizontal wires, so
-global routing overflowed there (run record Tail spread and claim waits,
-Congestion).
+global routing overflowed there (run record Claim waits and crossbar
+placement, Congestion).
 
 Global placement now targets a density of 0.50 and leaves one site of
 padding right of every cell. The router's first iteration on the layout of

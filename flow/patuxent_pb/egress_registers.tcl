@@ -3,9 +3,9 @@
 #
 # Left to the placer, the egress logic of both streams gathered in the north-east of the core, and
 # stream 1's crossbar register and its select trees sat in the channels of banks 6 and 7. Over the
-# SRAMs only M6 carries horizontal wires, and global routing overflowed there (run record Link
-# queue and claims, Congestion). Midway between the rows every bank has about the same distance to
-# the register, and the FIFO and output registers that follow it stay east of the spine.
+# SRAMs only M6 carries horizontal wires, and global routing overflowed there (run record Claim
+# waits and crossbar placement, Congestion). Midway between the rows every bank has about the same
+# distance to the register, and the FIFO and output registers that follow it stay east of the spine.
 
 set rams {}
 foreach inst [$block getInsts] {
