@@ -93,6 +93,7 @@
     int          gen_error_percent;
     int          gen_malformed_percent;
     bit          gen_round_robin;
+    bit          gen_uniform;
     bit          gen_honour_xoff;
     int          gen_packet_limit;
     int          gen_last_bytes;
@@ -111,6 +112,8 @@
     req_item_t   req_queue [2][$];
     int          avail [MAX_CHANNELS];
     bit          sched_on;
+    bit          sched_in_order;
+    int          notify_order [$];
     int          sched_idle_percent;
     int          sched_empty_percent;
     int          sched_empty_first;
@@ -205,6 +208,7 @@
       gen_error_percent = 0;
       gen_malformed_percent = 0;
       gen_round_robin = 0;
+      gen_uniform = 0;
       gen_honour_xoff = 1;
       gen_packet_limit = 0;
       gen_last_bytes = -1;
@@ -214,6 +218,7 @@
       offered_this_cycle = 0;
       window_open = 0;
       sched_on = 0;
+      sched_in_order = 0;
       sched_idle_percent = 0;
       sched_empty_percent = 0;
       sched_empty_first = 0;
@@ -318,6 +323,7 @@
         link_peak_seen = 0;
         for (int c = 0; c < channels; c++)
           avail[c] = 0;
+        notify_order.delete();
         burst_channel = -1;
         burst_left = 0;
       end
@@ -388,8 +394,11 @@
       for (int k = 0; k < 2; k++)
         if (vif.pkt_valid[k] === 1'b1) begin
           model.notify(k, int'(vif.pkt_channel[k]));
-          if (int'(vif.pkt_channel[k]) < channels)
+          if (int'(vif.pkt_channel[k]) < channels) begin
             avail[vif.pkt_channel[k]]++;
+            if (sched_in_order)
+              notify_order.push_back(int'(vif.pkt_channel[k]));
+          end
           if (notify_logging) begin
             notify_log_cycle.push_back(cycle);
             notify_log_channel.push_back(int'(vif.pkt_channel[k]));
@@ -486,6 +495,8 @@
       int start;
       base = gen_stopping ? 0 : gen_first;
       span = gen_stopping ? channels : gen_last - gen_first + 1;
+      if (gen_uniform && !gen_stopping)
+        return pick_uniform(base, span);
       start = gen_round_robin ? gen_pointer % span : random_range(0, span - 1);
       for (int j = 0; j < span; j++) begin
         int c;
@@ -503,6 +514,21 @@
       end
       burst_channel = -1;
       return 0;
+    endfunction
+
+    // A channel drawn with equal chances among those of the range that the calendar last showed out of
+    // XOFF, none if there is no such channel
+    function bit pick_uniform(int base, int span);
+      int open [$];
+      for (int j = 0; j < span; j++)
+        if (!(gen_honour_xoff && far_xoff[base + j]))
+          open.push_back(base + j);
+      burst_channel = -1;
+      if (open.size() == 0)
+        return 0;
+      burst_channel = open[random_range(0, open.size() - 1)];
+      burst_left = gen_burst;
+      return 1;
     endfunction
 
     // Every channel of the range has started its gen_packet_limit packets and finished them
@@ -557,6 +583,15 @@
     endfunction
 
     function bit pick_request(int k, output int channel);
+      if (sched_in_order) begin
+        while (notify_order.size() != 0 && avail[notify_order[0]] == 0)
+          void'(notify_order.pop_front());
+        if (notify_order.size() == 0)
+          return 0;
+        channel = notify_order.pop_front();
+        avail[channel]--;
+        return 1;
+      end
       if (sched_empty_percent > 0 && sched_empty_last >= sched_empty_first && random_percent(sched_empty_percent)) begin
         channel = random_range(sched_empty_first, sched_empty_last);
         return 1;
@@ -771,6 +806,24 @@
     task wait_rx_idle();
       while (rx_queue[0].size() != 0 || rx_queue[1].size() != 0)
         wait_cycles(1);
+      wait_cycles(2);
+    endtask
+
+    // The same for directed input that must not be sent on a channel in XOFF. A segment due at the next
+    // edge on a channel that the calendar last showed in XOFF fails the run.
+    task wait_rx_idle_xoff(string what);
+      int sent_in_xoff;
+      sent_in_xoff = 0;
+      while (rx_queue[0].size() != 0 || rx_queue[1].size() != 0) begin
+        for (int k = 0; k < 2; k++)
+          if (rx_queue[k].size() != 0 && rx_queue[k][0].at <= cycle + 2 && far_xoff[rx_queue[k][0].channel]) begin
+            if (sent_in_xoff == 0)
+              fail($sformatf("bench: %s: segment %s is due on channel %0d, which the calendar shows in XOFF", what,
+                             tag_name(rx_queue[k][0].tag), rx_queue[k][0].channel));
+            sent_in_xoff++;
+          end
+        wait_cycles(1);
+      end
       wait_cycles(2);
     endtask
 
@@ -1333,6 +1386,7 @@
         "latency": begin
           test_latency();
           test_claim_wait();
+          claim_traffic_part();
         end
         "collisions": begin
           test_collisions();
@@ -1347,6 +1401,8 @@
         "apb_reset":      test_apb_reset();
         "xoff_midpacket": test_xoff_midpacket();
         "random":         test_random();
+        "claim_traffic":  test_claim_traffic();
+        "next_packet_gather": test_next_packet_gather();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -15,6 +15,7 @@
     bank_zero_tails();
     fresh_core();
     single_segment_traffic(length, traffic_seed);
+    light_tails_near_full();
     end_checks();
   endtask
 
@@ -75,10 +76,10 @@
     sched_on = 0;
   endtask
 
-  // Bank 0 gets 32 more free segments than any other bank, so that the RTL's drift guard puts the
-  // others behind it, and takes the tails of 14 channels. Their next packets come in pairs, which push
-  // two links a cycle into its link write queue for seven cycles and fill it exactly. A long packet
-  // then reuses the bank's low indexes, among them that of the tail whose link entered last.
+  // Bank 0 takes the tails of 14 channels while every other bank is full. With room elsewhere it would
+  // take only 9, since a bank 8 or more tails above another goes behind it. Their next packets come in
+  // pairs, which push two links a cycle into its link write queue for seven cycles and fill it exactly.
+  // A long packet then reuses the bank's low indexes, among them that of the tail whose link entered last.
   task bank_zero_tails();
     int t;
     int first_probe;
@@ -88,42 +89,65 @@
     logic [31:0] link_drops;
     logic [31:0] peak;
     first_probe = 8;
-    expected = 256 + 2 * 14;
-    t = cycle + 2;
+    expected = SEGMENTS + 2 * 14;
+    model.room_exact = 1;
 
-    // Round-robin fill, packet n on channel n mod 8 and in bank n mod 8
-    for (int n = 0; n < 256; n++) begin
+    // Round-robin fill of the whole buffer, one a cycle, packet n on channel n mod 8 and in bank n mod 8
+    t = cycle + 2;
+    for (int n = 0; n < SEGMENTS; n++) begin
+      int bank;
+      int second;
+      plan.run_banks(bank, second);
+      if (bank != n % 8)
+        fail($sformatf("bench: bank 0 tails: the bank plan puts fill packet %0d in bank %0d, not bank %0d", n, bank,
+                       n % 8));
       serial[n % 8]++;
-      rx_queue[0].push_back(segment(n % 8, 0, 1, 1, t + n));
+      plan_drive(0, segment(n % 8, 0, 1, 1, t + n), plan.run_store(n % 8, bank));
+      plan.run_cycle();
     end
     wait_rx_idle();
 
-    // Channel 0 leaves, which frees its 32 segments in bank 0
-    wait_notified(0, 32, 400);
+    // Channel 0 leaves, which empties bank 0
+    wait_notified(0, SEGMENTS / 8, 2000);
     lane = 0;
-    for (int p = 0; p < 32; p++) begin
+    for (int p = 0; p < SEGMENTS / 8; p++) begin
       request(lane, 0, cycle + 2);
       lane = 1 - lane;
+    end
+    void'(plan.read(0, SEGMENTS / 8));
+    wait_streams_idle(2000);
+    wait_cycles(4);
+
+    // One-segment tails in bank 0, the only bank with room, one every two cycles
+    for (int p = 0; p < 14; p++)
+      void'(plan_place(plan_item(first_probe + p, 0, 1, 1), 8'h01, "the bank 0 tails"));
+    wait_rx_idle();
+
+    // Room in banks 1 to 4 for the pairs, whose channels keep their newest packets
+    for (int c = 1; c <= 4; c++) begin
+      wait_notified(c, 32, 400);
+      for (int p = 0; p < 32; p++) begin
+        request(lane, c, cycle + 2);
+        lane = 1 - lane;
+      end
+      void'(plan.read(c, 32));
     end
     wait_streams_idle(1000);
     wait_cycles(4);
 
-    // One-segment tails in bank 0, one every two cycles
-    t = cycle + 2;
-    for (int p = 0; p < 14; p++) begin
-      serial[first_probe + p]++;
-      rx_queue[0].push_back(segment(first_probe + p, 0, 1, 1, t + 2 * p));
-    end
-    wait_rx_idle();
-    wait_cycles(8);
-
     // Seven pairs, each linking two of those tails
     t = cycle + 2;
-    for (int j = 0; j < 7; j++)
+    for (int j = 0; j < 7; j++) begin
+      int bank [2];
+      plan.run_banks(bank[0], bank[1]);
       for (int k = 0; k < 2; k++) begin
         serial[first_probe + 2 * j + k]++;
-        rx_queue[k].push_back(segment(first_probe + 2 * j + k, 0, 1, 1, t + j));
+        plan_drive(k, segment(first_probe + 2 * j + k, 0, 1, 1, t + j),
+                   plan.run_store(first_probe + 2 * j + k, bank[k]));
       end
+      plan.run_cycle();
+    end
+    plan.settle();
     wait_rx_idle();
     wait_cycles(20);
 
@@ -133,19 +157,164 @@
     $display("link_load: bank 0 tails stored %0d of %0d segments, DROP_LINK_QUEUE %0d, LINK_QUEUE_PEAK %0d",
              stored, expected, link_drops, peak);
     if (stored != expected || link_drops != 0)
-      fail($sformatf("bank 0 tails: STORED_SEGMENTS %0d, DROP_LINK_QUEUE %0d, expected %0d and 0 with the buffer nearly empty",
+      fail($sformatf("bank 0 tails: STORED_SEGMENTS %0d, DROP_LINK_QUEUE %0d, expected %0d and 0 with room in four banks",
                      stored, link_drops, expected));
     if (peak != 8)
       fail($sformatf("bank 0 tails: LINK_QUEUE_PEAK %0d, expected 8 from seven pairs of links into one bank", peak));
     check_statistics();
+    model.room_exact = 0;
     sched_on = 1;
-    drain(4000);
+    drain(8000);
+    plan_clear();
 
     // Bank 0's low indexes again, each linked to its successor while the queue is mostly empty
     send_packet_both(first_probe + 14, 160, cycle + 2);
     wait_rx_idle();
     drain(4000);
     sched_on = 0;
+  endtask
+
+  // Light channels' tails near full. Phase 1 stores 1,926 one-segment packets two a cycle, those that the
+  // bank order sends to bank 0 on the Z channels and the others on the heavy channels. Phase 2 reads 120
+  // Z packets, so that bank 0 alone has room to spare, and phase 3 gives each light channel one packet
+  // one every two cycles, which takes bank 0 whenever the order puts it first. Phase 4 reads 400 heavy
+  // packets, which gives every bank room, and in phase 5 the light channels' next packets come in pairs
+  // and link behind those tails. The specification stores all of them while the buffer has room.
+  task light_tails_near_full();
+    int t;
+    int stored;
+    int z;
+    int heavy;
+    int in_bank_zero;
+    int learned;
+    int free_read [5];
+    logic [31:0] value;
+    logic [31:0] drops_before;
+    logic [31:0] stored_before;
+    logic [31:0] drops_after;
+    logic [31:0] stored_after;
+    logic [31:0] peak;
+    fresh_core();
+    configure(4095, 0, 8);
+    wait_config_settled();
+    learned = model.learned_drops;
+
+    // Phase 1: Z channels 24 to 29 in bank 0, heavy channels 30 and up elsewhere
+    t = cycle + 2;
+    stored = 0;
+    z = 0;
+    heavy = 0;
+    for (int i = 0; stored < 1926; i++) begin
+      int bank [2];
+      plan.run_banks(bank[0], bank[1]);
+      if (bank[0] < 0) begin
+        fail("bench: light tails near full: the bank plan has no bank in phase 1");
+        break;
+      end
+      for (int k = 0; k < 2; k++)
+        if (stored < 1926) begin
+          int c;
+          if (bank[k] == 0) begin
+            c = 24 + z % 6;
+            z++;
+          end else begin
+            c = 30 + heavy % (channels - 30);
+            heavy++;
+          end
+          serial[c]++;
+          plan_drive(k, segment(c, 0, 1, 1, t + i), plan.run_store(c, bank[k]));
+          stored++;
+        end
+      plan.run_cycle();
+    end
+    plan.settle();
+    wait_rx_idle_xoff("light tails near full, phase 1");
+    wait_cycles(20);
+    apb_read(12'h124, value);
+    free_read[0] = int'(value);
+
+    // Phase 2: 120 Z packets leave, from bank 0
+    for (int c = 24; c < 30; c++)
+      wait_notified(c, 20, 2000);
+    for (int p = 0; p < 120; p++) begin
+      request(p % 2, 24 + p % 6, cycle + 2);
+      void'(plan.read(24 + p % 6, 1));
+    end
+    wait_streams_idle(2000);
+    wait_cycles(8);
+    apb_read(12'h124, value);
+    free_read[1] = int'(value);
+
+    // Phase 3: one packet on each light channel. The order does not change between quiet stores, so a
+    // packet whose slot finds bank 0 behind goes where the order puts it.
+    in_bank_zero = 0;
+    for (int c = 0; c < 24; c++) begin
+      int address;
+      serial[c]++;
+      address = plan.store(c);
+      if (address >= 0 && address / 256 == 0)
+        in_bank_zero++;
+      plan_drive(0, segment(c, 0, 1, 1, plan_slot()), address);
+    end
+    wait_rx_idle_xoff("light tails near full, phase 3");
+    wait_cycles(20);
+    apb_read(12'h124, value);
+    free_read[2] = int'(value);
+
+    // Phase 4: 400 heavy packets leave
+    for (int p = 0; p < 400; p++) begin
+      int c;
+      c = 30 + p % (channels - 30);
+      wait_notified(c, 1, 400);
+      request(p % 2, c, cycle + 2);
+      void'(plan.read(c, 1));
+    end
+    wait_streams_idle(4000);
+    wait_cycles(8);
+    apb_read(12'h124, value);
+    free_read[3] = int'(value);
+
+    // Phase 5: light channels 2j and 2j + 1 in cycle j
+    apb_read(12'h10C, drops_before);
+    apb_read(12'h100, stored_before);
+    model.link_drop_possible = 1;
+    t = cycle + 2;
+    for (int j = 0; j < 12; j++) begin
+      int bank [2];
+      plan.run_banks(bank[0], bank[1]);
+      for (int k = 0; k < 2; k++) begin
+        serial[2 * j + k]++;
+        plan_drive(k, segment(2 * j + k, 0, 1, 1, t + j), plan.run_store(2 * j + k, bank[k]));
+      end
+      plan.run_cycle();
+    end
+    plan.settle();
+    wait_rx_idle_xoff("light tails near full, phase 5");
+    wait_cycles(8);
+    model.link_drop_possible = 0;
+    wait_cycles(20);
+    apb_read(12'h10C, drops_after);
+    apb_read(12'h100, stored_after);
+    apb_read(12'h124, value);
+    free_read[4] = int'(value);
+    apb_read(12'h128, peak);
+    $display("link_load: light tails near full: %0d of 24 light tails in bank 0 by the bank plan, FREE_SEGMENTS %0d, %0d, %0d, %0d and %0d after phases 1 to 5, phase 5 stored %0d of 24 with DROP_LINK_QUEUE up by %0d, LINK_QUEUE_PEAK %0d",
+             in_bank_zero, free_read[0], free_read[1], free_read[2], free_read[3], free_read[4],
+             stored_after - stored_before, drops_after - drops_before, peak);
+    if (free_read[0] != SEGMENTS - 1926)
+      fail($sformatf("light tails near full: FREE_SEGMENTS %0d after phase 1, expected %0d", free_read[0],
+                     SEGMENTS - 1926));
+    if (drops_after != drops_before || stored_after - stored_before != 24)
+      fail($sformatf("light tails near full: phase 5 stored %0d of 24 light packets, DROP_LINK_QUEUE from %0d to %0d, with %0d segments free before it",
+                     stored_after - stored_before, drops_before, drops_after, free_read[3]));
+    check_statistics();
+    sched_on = 1;
+    drain(8000);
+    sched_on = 0;
+    if (model.learned_drops != learned)
+      fail($sformatf("light tails near full: %0d packets learned as dropped at the egress", model.learned_drops - learned));
+    configure(256, 2, 8);
+    wait_config_settled();
   endtask
 
   // One-segment packets at two a cycle on random channels, subject to XOFF, with requests from the
@@ -315,6 +484,153 @@
     end_checks();
   endtask
 
+  // Claim waits under one-segment traffic. After a core reset both receive lanes carry a one-segment
+  // packet in every cycle, each on a channel drawn among those that the calendar last showed out of XOFF,
+  // and the scheduler requests every notified channel in the order of the notifications. The buffer
+  // then runs near the XOFF threshold with dozens of packets on every channel, so nearly every claim
+  // leaves packets whose first segment is not known and both lookups are busy throughout.
+  //
+  // A claim waits at most 8 cycles for its lookup, and back-to-back packets leave no idle cycle
+  // otherwise, so the first beat of every claim must launch by the later of its acceptance plus the
+  // latency and the edge after the last beat ahead of it on its stream, plus those 8 cycles. A packet
+  // start may lose one more cycle when the other stream reads the same link or data bank in the cycle
+  // of its read. Both streams have the same pipeline and egress is always ready, so such a read shows
+  // as a beat of the other stream launched one edge before the late one, and without it no cycle is
+  // allowed. Returns the most edges that a first beat came after its allowance.
+  task claim_wait_traffic(int length, int draw, output int latest);
+    int misses;
+    int claims;
+    int lost;
+    int stream_end [2];
+    bit [7:0] launch_history [2];
+    bit done;
+    pb_claim flagged [2];
+    fresh_core();
+    prng_state = mix32(draw);
+    if (prng_state == 0)
+      prng_state = 1;
+    gen_first = 0;
+    gen_last = channels - 1;
+    gen_len_min = 1;
+    gen_len_max = 1;
+    gen_burst = 1;
+    gen_idle_percent = 0;
+    gen_honour_xoff = 1;
+    gen_uniform = 1;
+    sched_in_order = 1;
+    sched_on = 1;
+    latest = -1000;
+    misses = 0;
+    claims = 0;
+    lost = 0;
+    done = 0;
+    for (int k = 0; k < 2; k++) begin
+      stream_end[k] = -1000;
+      launch_history[k] = '0;
+      flagged[k] = null;
+    end
+    gen_on = 1;
+    fork
+      begin
+        wait_cycles(length);
+        gen_on = 0;
+        drain(8000);
+        done = 1;
+      end
+      while (!done) begin
+        wait_cycles(1);
+        for (int k = 0; k < 2; k++) begin
+          pb_claim front;
+          int bound;
+          int allowed;
+          if (model.stream[k].size() != 0) begin
+            front = model.stream[k][0];
+            if (!front.started) begin
+              bound = front.accept_time + LATENCY;
+              if (stream_end[k] > bound)
+                bound = stream_end[k];
+              bound += LOOKUP_WAIT;
+              allowed = launch_history[1 - k][0] ? START_LOSS : 0;
+              if (vif.eg_valid[k] === 1'b1) begin
+                claims++;
+                if (cycle > bound)
+                  lost++;
+                if (cycle - bound - allowed > latest)
+                  latest = cycle - bound - allowed;
+                if ($test$plusargs("claim_trace") && cycle > bound)
+                  $display("- claim trace: stream %0d first beat of channel %0d launched at edge %0d, %0d after the bound, accepted at %0d, packet ahead ended at %0d, other stream's launches in the 8 edges before %b",
+                           k, front.channel, cycle, cycle - bound, front.accept_time, stream_end[k],
+                           launch_history[1 - k]);
+                if (cycle > bound + allowed && flagged[k] != front) begin
+                  misses++;
+                  fail($sformatf("claim wait traffic: stream %0d first beat of channel %0d launched at edge %0d, accepted at edge %0d, packet ahead ended at edge %0d, %0d edges past the bound of edge %0d with no beat of the other stream at edge %0d",
+                                 k, front.channel, cycle, front.accept_time, stream_end[k], cycle - bound, bound,
+                                 cycle - 1));
+                end
+              end else if (cycle > bound + START_LOSS && flagged[k] != front) begin
+                flagged[k] = front;
+                misses++;
+                fail($sformatf("claim wait traffic: stream %0d idle at edge %0d with the request for channel %0d accepted at edge %0d waiting (packet ahead ended at edge %0d), first beat due by edge %0d",
+                               k, cycle, front.channel, front.accept_time, stream_end[k], bound + START_LOSS));
+              end
+            end
+          end
+          if (vif.eg_valid[k] === 1'b1 && vif.eg_ready[k] === 1'b1 && vif.eg_eop[k] === 1'b1)
+            stream_end[k] = cycle + 1;
+        end
+        for (int k = 0; k < 2; k++)
+          launch_history[k] = {launch_history[k][6:0], vif.eg_valid[k] === 1'b1};
+      end
+    join
+    gen_uniform = 0;
+    sched_in_order = 0;
+    sched_on = 0;
+    $display("claim wait traffic: draw %0d, %0d cycles, %0d first beats, %0d after the bound of 8 cycles, %0d past their allowance, latest %0d edges past it",
+             draw, length, claims, lost, misses, latest);
+  endtask
+
+  // The load part of latency: one draw of claim_wait_traffic, shorter than make sim's, that reaches a
+  // late claim on the RTL of this branch
+  task claim_traffic_part();
+    int length;
+    int draw;
+    int latest;
+    if (!$value$plusargs("claim_cycles=%d", length))
+      length = 8000;
+    if (!$value$plusargs("claim_first=%d", draw))
+      draw = 78;
+    watchdog_cycles = cycle + length + 12000;
+    claim_wait_traffic(length, draw, latest);
+    end_checks();
+  endtask
+
+  // Draws of claim_wait_traffic, each after its own core reset
+  task test_claim_traffic();
+    int length;
+    int first;
+    int count;
+    int latest;
+    string missed;
+    if (!$value$plusargs("claim_cycles=%d", length))
+      length = 20000;
+    if (!$value$plusargs("claim_first=%d", first))
+      first = 1;
+    if (!$value$plusargs("claim_draws=%d", count))
+      count = 16;
+    watchdog_cycles = cycle + count * (length + 12000);
+    missed = "";
+    for (int d = first; d < first + count; d++) begin
+      int errors;
+      errors = model.errors;
+      claim_wait_traffic(length, d, latest);
+      if (model.errors != errors)
+        missed = {missed, (latest > 0) ? $sformatf(" %0d (%0d late)", d, latest) : $sformatf(" %0d (no first beat late)", d)};
+    end
+    $display("claim wait traffic: draws %0d to %0d, failing:%s", first, first + count - 1,
+             (missed == "") ? " none" : missed);
+    end_checks();
+  endtask
+
   // Three channels on both lanes
   task test_three_channels();
     int length;
@@ -365,5 +681,74 @@
     drain(4000);
     sched_on = 0;
     $display("three_channels: draw %0d, %0d cycles", draw, length);
+    end_checks();
+  endtask
+
+  // Next-packet writes gathered in one bank. After a core reset every channel stores a one-segment packet
+  // and then a two-segment packet, one segment every two cycles. The bank rule sends most of the
+  // two-segment packets' first segments to one bank and their tails elsewhere, since it counts tails
+  // only. SOPs on those channels, two a cycle, then cannot become heads, so each writes the next_packet
+  // field of its channel's newest first segment in that bank while the buffer is nearly empty.
+  task test_next_packet_gather();
+    int first_bank [MAX_CHANNELS];
+    int tail_bank [MAX_CHANNELS];
+    int count [8];
+    int gather;
+    int list [$];
+    int t;
+    int learned;
+    logic [31:0] drops;
+    logic [31:0] peak;
+    logic [31:0] stored;
+    watchdog_cycles = cycle + 20000;
+    fresh_core();
+    learned = model.learned_drops;
+
+    for (int c = 0; c < channels; c++)
+      void'(plan_place(plan_item(c, 0, 1, 1), 8'hFF, "the next-packet gather"));
+    for (int b = 0; b < 8; b++)
+      count[b] = 0;
+    for (int c = 0; c < channels; c++) begin
+      first_bank[c] = plan_place(plan_item(c, 0, 1, 0), 8'hFF, "the next-packet gather") / 256;
+      tail_bank[c] = plan_place(plan_item(c, 1, 0, 1), 8'hFF, "the next-packet gather") / 256;
+      if (first_bank[c] != tail_bank[c])
+        count[first_bank[c]]++;
+    end
+    gather = 0;
+    for (int b = 1; b < 8; b++)
+      if (count[b] > count[gather])
+        gather = b;
+    for (int c = 0; c < channels; c++)
+      if (first_bank[c] == gather && tail_bank[c] != gather)
+        list.push_back(c);
+    if (list.size() % 2 != 0)
+      void'(list.pop_back());
+    wait_rx_idle();
+    wait_cycles(8);
+
+    // SOPs in pairs, each a next_packet write into the gathering bank and a link elsewhere
+    model.link_drop_possible = 1;
+    t = cycle + 2;
+    for (int j = 0; j < list.size() / 2; j++)
+      for (int k = 0; k < 2; k++) begin
+        serial[list[2 * j + k]]++;
+        rx_queue[k].push_back(segment(list[2 * j + k], 0, 1, 1, t + j));
+      end
+    wait_rx_idle();
+    wait_cycles(8);
+    model.link_drop_possible = 0;
+    wait_cycles(20);
+    apb_read(12'h10C, drops);
+    apb_read(12'h128, peak);
+    apb_read(12'h100, stored);
+    $display("next_packet_gather: %0d channels with their newest first segment in bank %0d and the tail elsewhere, %0d SOPs in pairs: STORED_SEGMENTS %0d of %0d, DROP_LINK_QUEUE %0d, LINK_QUEUE_PEAK %0d",
+             list.size(), gather, list.size(), stored, 3 * channels + list.size(), drops, peak);
+    if (drops != 0 || stored != 3 * channels + list.size())
+      fail($sformatf("next-packet gather: DROP_LINK_QUEUE %0d with the buffer nearly empty, STORED_SEGMENTS %0d of %0d",
+                     drops, stored, 3 * channels + list.size()));
+    sched_on = 1;
+    drain(4000);
+    sched_on = 0;
+    $display("next_packet_gather: %0d packets learned as dropped at the egress", model.learned_drops - learned);
     end_checks();
   endtask

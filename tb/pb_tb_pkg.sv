@@ -73,6 +73,7 @@ package pb_tb_pkg;
   localparam int LATENCY       = 7;
   localparam int WALK_START    = 2;
   localparam int LOOKUP_WAIT   = 8;
+  localparam int START_LOSS    = 1;
   localparam int STAT_LAG      = 8;
   localparam int DROP_MARGIN   = 64;
 
@@ -1343,11 +1344,11 @@ package pb_tb_pkg;
   int plan_address [logic [31:0]];
   bit run_failed;
 
-  // Bank and index of every stored segment by the allocator's bank rule, in quiet conditions (no reads
-  // in progress, stores at least two cycles apart, each one segment or a pair on both lanes). The index
-  // is the lowest free one, which is the RTL's order and not the specification's. A segment stored where
-  // the plan cannot follow it is held as unplaced, and no bank is predicted until every such segment has
-  // been read again.
+  // Bank and index of every stored segment by the allocator's bank rule, either in quiet conditions (no
+  // reads in progress, stores at least two cycles apart, each one segment or a pair on both lanes) or in
+  // a run of back-to-back cycles with no reads. The index is the lowest free one, which is the RTL's
+  // order and not the specification's. A segment stored where the plan cannot follow it is held as
+  // unplaced, and no bank is predicted until every such segment has been read again.
   class pb_bank_plan;
     int tails [8];
     int free [8];
@@ -1355,6 +1356,14 @@ package pb_tb_pkg;
     int tail_address [MAX_CHANNELS];
     int held [MAX_CHANNELS][$];
     int unplaced;
+
+    // Stores of a run that the counts do not show yet: those of the cycle before (pending) and of the
+    // cycle being planned (current)
+    int       pending_channel [$];
+    int       pending_address [$];
+    int       current_channel [$];
+    int       current_address [$];
+    bit [7:0] chosen_last;
 
     function new();
       clear();
@@ -1372,13 +1381,27 @@ package pb_tb_pkg;
         held[c].delete();
       end
       unplaced = 0;
+      pending_channel.delete();
+      pending_address.delete();
+      current_channel.delete();
+      current_address.delete();
+      chosen_last = '0;
     endfunction
 
-    // Fewest tails, then most free segments, then the lower bank. A bank with fewer than LOW_FREE free
-    // segments, or DRIFT_FREE or more below another bank, goes behind every other, and among such banks
-    // the free count alone decides.
+    // A bank CROWD_TAILS or more tails above another goes behind every bank that is not. On each side,
+    // fewest tails, then most free segments, then the lower bank, except that a bank with fewer than
+    // LOW_FREE free segments, or DRIFT_FREE or more below another bank, goes behind every other, and
+    // among such banks the free count alone decides.
+    localparam int CROWD_TAILS = 8;
     localparam int LOW_FREE = 16;
     localparam int DRIFT_FREE = 16;
+
+    function bit crowded(int b);
+      for (int c = 0; c < 8; c++)
+        if (tails[b] - tails[c] >= CROWD_TAILS)
+          return 1;
+      return 0;
+    endfunction
 
     function bit behind(int b);
       if (free[b] < LOW_FREE)
@@ -1390,6 +1413,8 @@ package pb_tb_pkg;
     endfunction
 
     function bit ahead(int c, int b);
+      if (crowded(c) != crowded(b))
+        return crowded(b);
       if (behind(c) != behind(b))
         return behind(b);
       if (!behind(c) && tails[c] != tails[b])
@@ -1399,21 +1424,27 @@ package pb_tb_pkg;
       return c < b;
     endfunction
 
+    // First bank in the order with room, outside skip and other than first
+    function int pick(bit [7:0] skip, int first);
+      int best;
+      best = -1;
+      if (unplaced != 0)
+        return -1;
+      for (int b = 0; b < 8; b++)
+        if (free[b] > 0 && !skip[b] && b != first)
+          if (best < 0 || ahead(b, best))
+            best = b;
+      return best;
+    endfunction
+
     function int next_bank();
       return bank_after(-1);
     endfunction
 
     // Lane 1's bank in a cycle where lane 0 takes bank first. Both take the order of the same counts.
     function int bank_after(int first);
-      int best;
-      best = -1;
-      if (unplaced != 0)
-        return -1;
-      for (int b = 0; b < 8; b++)
-        if (free[b] > 0 && b != first)
-          if (best < 0 || ahead(b, best))
-            best = b;
-      return best;
+      settle();
+      return pick('0, first);
     endfunction
 
     function int free_total();
@@ -1437,23 +1468,73 @@ package pb_tb_pkg;
     endfunction
 
     function int store_in(int channel, int bank);
+      int address;
+      settle();
+      address = allocate(channel, bank);
+      if (address >= 0)
+        count_store(channel, address);
+      return address;
+    endfunction
+
+    function int allocate(int channel, int bank);
       int index;
       if (bank < 0)
         return -1;
       index = next_index(bank);
       used[bank][index] = 1;
-      free[bank]--;
-      if (tail_address[channel] >= 0)
-        tails[tail_address[channel] / 256]--;
-      tail_address[channel] = 256 * bank + index;
-      tails[bank]++;
       held[channel].push_back(256 * bank + index);
       return 256 * bank + index;
     endfunction
 
-    // A segment stored in a cycle that the plan does not follow (two a cycle, or beside reads). Its
-    // channel's old tail is taken as linked, which is what a stored segment does.
+    function void count_store(int channel, int address);
+      free[address / 256]--;
+      if (tail_address[channel] >= 0)
+        tails[tail_address[channel] / 256]--;
+      tail_address[channel] = address;
+      tails[address / 256]++;
+    endfunction
+
+    // Run of back-to-back cycles. The order of a cycle comes from the counts as they stood two cycles
+    // before, and the banks chosen in the cycle before are not eligible. Lane 1 takes second when lane 0
+    // stores, and first when lane 0 is idle.
+    function void run_banks(output int first, output int second);
+      first = pick(chosen_last, -1);
+      second = (first < 0) ? -1 : pick(chosen_last, first);
+    endfunction
+
+    function int run_store(int channel, int bank);
+      int address;
+      address = allocate(channel, bank);
+      if (address >= 0) begin
+        current_channel.push_back(channel);
+        current_address.push_back(address);
+      end
+      return address;
+    endfunction
+
+    // End of a planned cycle, idle or not: the stores of the cycle before reach the counts
+    function void run_cycle();
+      while (pending_channel.size() != 0)
+        count_store(pending_channel.pop_front(), pending_address.pop_front());
+      chosen_last = '0;
+      foreach (current_address[i])
+        chosen_last[current_address[i] / 256] = 1'b1;
+      pending_channel = current_channel;
+      pending_address = current_address;
+      current_channel.delete();
+      current_address.delete();
+    endfunction
+
+    // Quiet again: every store of a run is counted
+    function void settle();
+      run_cycle();
+      run_cycle();
+    endfunction
+
+    // A segment stored in a cycle that the plan does not follow (a busy cycle outside a run, or beside
+    // reads). Its channel's old tail is taken as linked, which is what a stored segment does.
     function void store_unplaced(int channel);
+      settle();
       if (tail_address[channel] >= 0)
         tails[tail_address[channel] / 256]--;
       tail_address[channel] = -2;
@@ -1463,6 +1544,7 @@ package pb_tb_pkg;
 
     // The channel's oldest count segments have been read for egress
     function bit read(int channel, int count);
+      settle();
       for (int i = 0; i < count; i++) begin
         int address;
         if (held[channel].size() == 0)
