@@ -1403,6 +1403,7 @@
         "random":         test_random();
         "claim_traffic":  test_claim_traffic();
         "next_packet_gather": test_next_packet_gather();
+        "light_tails":    test_light_tails();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -15,7 +15,6 @@
     bank_zero_tails();
     fresh_core();
     single_segment_traffic(length, traffic_seed);
-    light_tails_near_full();
     end_checks();
   endtask
 
@@ -76,8 +75,7 @@
     sched_on = 0;
   endtask
 
-  // Bank 0 takes the tails of 14 channels while every other bank is full. With room elsewhere it would
-  // take only 9, since a bank 8 or more tails above another goes behind it. Their next packets come in
+  // Bank 0 takes the tails of 14 channels while every other bank is full. Their next packets come in
   // pairs, which push two links a cycle into its link write queue for seven cycles and fill it exactly.
   // A long packet then reuses the bank's low indexes, among them that of the tail whose link entered last.
   task bank_zero_tails();
@@ -177,15 +175,14 @@
   // Light channels' tails near full. Phase 1 stores 1,926 one-segment packets two a cycle, those that the
   // bank order sends to bank 0 on the Z channels and the others on the heavy channels. Phase 2 reads 120
   // Z packets, so that bank 0 alone has room to spare, and phase 3 gives each light channel one packet
-  // one every two cycles, which takes bank 0 whenever the order puts it first. Phase 4 reads 400 heavy
-  // packets, which gives every bank room, and in phase 5 the light channels' next packets come in pairs
-  // and link behind those tails. The specification stores all of them while the buffer has room.
-  task light_tails_near_full();
+  // one every two cycles, all of which take bank 0. Phase 4 reads 400 heavy packets, which gives every
+  // bank room, and in phase 5 the light channels' next packets come in pairs and link behind those
+  // tails. The buffer has room throughout, so all of them must be stored.
+  task test_light_tails();
     int t;
     int stored;
     int z;
     int heavy;
-    int in_bank_zero;
     int learned;
     int free_read [5];
     logic [31:0] value;
@@ -194,6 +191,7 @@
     logic [31:0] drops_after;
     logic [31:0] stored_after;
     logic [31:0] peak;
+    watchdog_cycles = cycle + 30000;
     fresh_core();
     configure(4095, 0, 8);
     wait_config_settled();
@@ -245,17 +243,9 @@
     apb_read(12'h124, value);
     free_read[1] = int'(value);
 
-    // Phase 3: one packet on each light channel. The order does not change between quiet stores, so a
-    // packet whose slot finds bank 0 behind goes where the order puts it.
-    in_bank_zero = 0;
-    for (int c = 0; c < 24; c++) begin
-      int address;
-      serial[c]++;
-      address = plan.store(c);
-      if (address >= 0 && address / 256 == 0)
-        in_bank_zero++;
-      plan_drive(0, segment(c, 0, 1, 1, plan_slot()), address);
-    end
+    // Phase 3: one packet on each light channel, in bank 0
+    for (int c = 0; c < 24; c++)
+      void'(plan_place(plan_item(c, 0, 1, 1), 8'h01, "the light tails near full"));
     wait_rx_idle_xoff("light tails near full, phase 3");
     wait_cycles(20);
     apb_read(12'h124, value);
@@ -298,8 +288,8 @@
     apb_read(12'h124, value);
     free_read[4] = int'(value);
     apb_read(12'h128, peak);
-    $display("link_load: light tails near full: %0d of 24 light tails in bank 0 by the bank plan, FREE_SEGMENTS %0d, %0d, %0d, %0d and %0d after phases 1 to 5, phase 5 stored %0d of 24 with DROP_LINK_QUEUE up by %0d, LINK_QUEUE_PEAK %0d",
-             in_bank_zero, free_read[0], free_read[1], free_read[2], free_read[3], free_read[4],
+    $display("light_tails: FREE_SEGMENTS %0d, %0d, %0d, %0d and %0d after phases 1 to 5, phase 5 stored %0d of 24 with DROP_LINK_QUEUE up by %0d, LINK_QUEUE_PEAK %0d",
+             free_read[0], free_read[1], free_read[2], free_read[3], free_read[4],
              stored_after - stored_before, drops_after - drops_before, peak);
     if (free_read[0] != SEGMENTS - 1926)
       fail($sformatf("light tails near full: FREE_SEGMENTS %0d after phase 1, expected %0d", free_read[0],
@@ -313,8 +303,7 @@
     sched_on = 0;
     if (model.learned_drops != learned)
       fail($sformatf("light tails near full: %0d packets learned as dropped at the egress", model.learned_drops - learned));
-    configure(256, 2, 8);
-    wait_config_settled();
+    end_checks();
   endtask
 
   // One-segment packets at two a cycle on random channels, subject to XOFF, with requests from the

@@ -1388,20 +1388,11 @@ package pb_tb_pkg;
       chosen_last = '0;
     endfunction
 
-    // A bank CROWD_TAILS or more tails above another goes behind every bank that is not. On each side,
-    // fewest tails, then most free segments, then the lower bank, except that a bank with fewer than
-    // LOW_FREE free segments, or DRIFT_FREE or more below another bank, goes behind every other, and
-    // among such banks the free count alone decides.
-    localparam int CROWD_TAILS = 8;
+    // Fewest tails, then most free segments, then the lower bank. A bank with fewer than LOW_FREE free
+    // segments, or DRIFT_FREE or more below another bank, goes behind every other, and among such banks
+    // the free count alone decides.
     localparam int LOW_FREE = 16;
     localparam int DRIFT_FREE = 16;
-
-    function bit crowded(int b);
-      for (int c = 0; c < 8; c++)
-        if (tails[b] - tails[c] >= CROWD_TAILS)
-          return 1;
-      return 0;
-    endfunction
 
     function bit behind(int b);
       if (free[b] < LOW_FREE)
@@ -1413,8 +1404,6 @@ package pb_tb_pkg;
     endfunction
 
     function bit ahead(int c, int b);
-      if (crowded(c) != crowded(b))
-        return crowded(b);
       if (behind(c) != behind(b))
         return behind(b);
       if (!behind(c) && tails[c] != tails[b])
