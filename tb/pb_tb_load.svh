@@ -578,8 +578,7 @@
              draw, length, claims, lost, misses, latest);
   endtask
 
-  // The load part of latency: one draw of claim_wait_traffic, shorter than make sim's, that reaches a
-  // late claim on the RTL of this branch
+  // The load part of latency: one draw of claim_wait_traffic, shorter than make sim's
   task claim_traffic_part();
     int length;
     int draw;
