@@ -1347,6 +1347,7 @@
         "apb_reset":      test_apb_reset();
         "xoff_midpacket": test_xoff_midpacket();
         "random":         test_random();
+        "request_rate":   test_request_rate();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -1354,5 +1355,6 @@
 
 `include "pb_tb_tests.svh"
 `include "pb_tb_load.svh"
+`include "pb_tb_rate.svh"
 
   endclass

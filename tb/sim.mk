@@ -1,14 +1,14 @@
 # Testbench on the RTL with Verilator. Include from the Makefile; `make sim` builds and runs every test.
 SIM_DIR   ?= build/tb
 SIM_TESTS ?= smoke workload latency collisions full_drops full_fill flow_control apb backpressure core_reset \
-             apb_reset xoff_midpacket random
+             apb_reset xoff_midpacket random request_rate
 SIM_SEED  ?= 1
 SIM_PERIOD_NS ?= 0.889
 SIM_RTL   := sim/fakeram_256x128.v sim/fakeregfile_128x64.v $(wildcard rtl/*.sv)
 SIM_TB    := tb/pb_tb_pkg.sv tb/patuxent_pb_tb.sv tb/pb_tb_link_cover.sv
 SIM_BIN   := $(SIM_DIR)/obj/Vpatuxent_pb_tb
 
-$(SIM_BIN): $(SIM_RTL) $(SIM_TB) tb/pb_tb_bench.svh tb/pb_tb_tests.svh tb/pb_tb_load.svh
+$(SIM_BIN): $(SIM_RTL) $(SIM_TB) tb/pb_tb_bench.svh tb/pb_tb_tests.svh tb/pb_tb_load.svh tb/pb_tb_rate.svh
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module patuxent_pb_tb -Itb -Irtl \
 	  $(SIM_RTL) $(SIM_TB) --Mdir $(SIM_DIR)/obj -o Vpatuxent_pb_tb
@@ -31,7 +31,7 @@ SIM64_CHANNELS ?= 64
 SIM64_TESTS    ?= workload
 SIM64_BIN      := $(SIM64_DIR)/obj/Vpatuxent_pb_tb
 
-$(SIM64_BIN): $(SIM_RTL) $(SIM_TB) tb/pb_tb_bench.svh tb/pb_tb_tests.svh tb/pb_tb_load.svh
+$(SIM64_BIN): $(SIM_RTL) $(SIM_TB) tb/pb_tb_bench.svh tb/pb_tb_tests.svh tb/pb_tb_load.svh tb/pb_tb_rate.svh
 	mkdir -p $(SIM64_DIR)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module patuxent_pb_tb -Itb -Irtl \
 	  +define+PB_TB_CHANNELS=$(SIM64_CHANNELS) $(SIM_RTL) $(SIM_TB) --Mdir $(SIM64_DIR)/obj -o Vpatuxent_pb_tb
