@@ -1404,6 +1404,7 @@
         "claim_traffic":  test_claim_traffic();
         "next_packet_gather": test_next_packet_gather();
         "light_tails":    test_light_tails();
+        "request_rate":   test_request_rate();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -1411,5 +1412,6 @@
 
 `include "pb_tb_tests.svh"
 `include "pb_tb_load.svh"
+`include "pb_tb_rate.svh"
 
   endclass
