@@ -373,25 +373,13 @@ module pb_queue_manager #(
     end
   end
 
-  // An engine in the cycle of its link data stops at this edge when no claim names its channel and
-  // it has a head left or nothing more to look up, so a claim of another channel can take it at once.
-  // Without this every engine start would cost three cycles of the engine instead of two.
+  // An engine is free when idle or in the cycle of its link data, whatever its channel. The result of
+  // that cycle still lands as a head and serves as the chain end of a later start, so a claim of
+  // another channel can take the engine there at no loss. A claim that needs an engine then waits
+  // only for the next link data of either engine, and the older lane head picks first.
   logic [1:0] engine_free;
-  logic       engine_wanted;
-  logic [1:0] engine_repeat;
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic named;
-      named = 1'b0;
-      for (int k = 0; k < 2; k++)
-        named = named || ((claim_valid[k] || claim_skip[k]) && (claim_channel[k] == engine_channel[e]));
-      engine_free[e] = !engine_active[e]
-                       || (engine_data[e] && !named
-                           && ((look_heads[e] != 2'd0) || !(look_unknown_ge2[e] || (next_packet_writes[e] != 2'd0))
-                               || (engine_wanted && engine_repeat[e])));
-    end
-  end
+  assign engine_free = ~engine_active | engine_data;
 
   // The registered state still counts the held claims, which are taken off after the select
   logic [1:0][1:0]       claim_held;
@@ -477,7 +465,6 @@ module pb_queue_manager #(
     logic [1:0][10:0] head;
     logic [1:0]       engine;
     logic [1:0]       takes_engine;
-    logic [1:0]       starved;
   } claim_t;
 
   // A skipped claim (claim_skip) comes from a lane whose head request is newer than the other lane's
@@ -506,8 +493,6 @@ module pb_queue_manager #(
           result.fire[first_lane] = 1'b1;
           result.takes_engine[first_lane] = 1'b1;
           result.engine[first_lane] = free[0] ? 1'b0 : 1'b1;
-        end else begin
-          result.starved[first_lane] = 1'b1;
         end
       end
     end
@@ -538,8 +523,6 @@ module pb_queue_manager #(
               result.fire[second_lane] = 1'b1;
               result.takes_engine[second_lane] = 1'b1;
               result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
-            end else begin
-              result.starved[second_lane] = 1'b1;
             end
           end else if ((claim_view_heads[second_lane] == 2'd1) && !claim_known[second_lane] && !claim_engine_here[second_lane]) begin
             // Its channel was left with one head and no engine, which only a claim of that head would
@@ -547,8 +530,6 @@ module pb_queue_manager #(
             if (left != 2'b00) begin
               result.takes_engine[second_lane] = 1'b1;
               result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
-            end else begin
-              result.starved[second_lane] = 1'b1;
             end
           end
         end
@@ -561,8 +542,6 @@ module pb_queue_manager #(
           result.fire[second_lane] = 1'b1;
           result.takes_engine[second_lane] = 1'b1;
           result.engine[second_lane] = left[0] ? 1'b0 : 1'b1;
-        end else begin
-          result.starved[second_lane] = 1'b1;
         end
       end
     end
@@ -572,7 +551,6 @@ module pb_queue_manager #(
   claim_t claim_lane0_order;
   claim_t claim_lane1_order;
   claim_t claim_result;
-  logic [1:0] claim_starved;
 
   always_comb begin
     claim_same = claim_valid[0] && claim_valid[1] && claim_in_range[0] && claim_in_range[1]
@@ -585,7 +563,6 @@ module pb_queue_manager #(
     claim_head = claim_result.head;
     claim_engine = claim_result.engine;
     claim_takes_engine = claim_result.takes_engine;
-    claim_starved = claim_result.starved;
   end
 
   // Refill engine start. A claim that leaves an unclaimed packet without a known head, on a channel
@@ -620,17 +597,6 @@ module pb_queue_manager #(
     end
   end
 
-  // A claim held back for lack of an engine makes the running engines stop at their next result
-  // once they have looked up two heads, so that no channel keeps an engine for long. A stop at a
-  // result always leaves its channel a known head.
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      engine_wanted <= 1'b0;
-    else
-      engine_wanted <= (claim_starved != 2'b00);
-  end
-
   // Claims of this cycle on each engine's channel
   logic [1:0][1:0] engine_claims;
   logic [1:0]      engine_continue;
@@ -652,7 +618,7 @@ module pb_queue_manager #(
     for (int e = 0; e < 2; e++) begin
       logic more;
       more = look_unknown_ge2[e] || (next_packet_writes[e] != 2'd0);
-      engine_continue[e] = more && !(engine_wanted && engine_repeat[e])
+      engine_continue[e] = more
                            && ((look_heads[e] == 2'd0)
                                || ((look_heads[e] == 2'd1) && (engine_claims[e] != 2'd0))
                                || ((look_heads[e] == 2'd2) && (engine_claims[e] == 2'd2)));
@@ -668,13 +634,11 @@ module pb_queue_manager #(
         engine_starting[e] <= 1'b0;
         engine_data[e] <= 1'b0;
         engine_waited[e] <= 1'b0;
-        engine_repeat[e] <= 1'b0;
       end else if (start_valid[e]) begin
         engine_active[e] <= 1'b1;
         engine_starting[e] <= 1'b1;
         engine_data[e] <= 1'b0;
         engine_waited[e] <= 1'b0;
-        engine_repeat[e] <= 1'b0;
       end else begin
         engine_starting[e] <= 1'b0;
         if (engine_active[e] && !engine_data[e]) begin
@@ -683,7 +647,6 @@ module pb_queue_manager #(
         end else if (engine_active[e] && engine_data[e]) begin
           engine_data[e] <= 1'b0;
           engine_waited[e] <= 1'b0;
-          engine_repeat[e] <= 1'b1;
           engine_active[e] <= engine_continue[e];
         end
       end
@@ -1287,7 +1250,7 @@ module pb_queue_manager #(
       end
       for (int e = 0; e < 2; e++) begin
         if (start_valid[e])
-          assert (!engine_active[e] || (engine_data[e] && !engine_continue[e])) else $error("refill engine %0d started while busy", e);
+          assert (!engine_active[e] || engine_data[e]) else $error("refill engine %0d started before its link data", e);
         if (engine_starting[e]) begin
           assert ((look_heads[e] != 2'd2) && !look_known[e])
             else $error("refill engine %0d started with every head known", e);

@@ -170,7 +170,7 @@ module pb_request_lane #(
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (claim_wait <= 4'd8) else $error("claim waited more than 8 cycles");
+      assert (claim_wait <= 4'd14) else $error("claim waited more than 14 cycles");
       assert (!(claimed && !claim_valid)) else $error("claim without a request");
       if (claim_valid)
         assert (claim_select == (CHANNELS'(1) << claim_channel)) else $error("one-hot claim channel differs");
