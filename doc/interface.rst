@@ -257,14 +257,17 @@ holds at most one request not yet claimed and at most two requests and claimed
 packets not yet started by the walk, taken together, so ready can stay high
 for a few cycles while the walk or the output buffer is busy. While its stream
 is stalled a lane may take several more requests, and how many is free. A
-request may be withdrawn, or its channel changed, before it is accepted. A
-claim waits at most 8 cycles for the channel's next packet to be looked up.
-A claim that leaves its channel with an unclaimed packet whose first segment is
-not yet known starts one of two lookups, unless one already runs on the
-channel, and such a claim waits while both run on other channels. With three
-or more packets on every requested channel the two lanes together therefore
-take about 0.75 to 0.8 requests a cycle, and about 0.5 when both request one
-channel.
+request may be withdrawn, or its channel changed, before it is accepted.
+
+A claim waits at most 14 cycles for the channel's next packets to be looked
+up, counted from the cycle in which its request becomes the oldest unclaimed
+request of its lane. A claim that leaves its channel with an unclaimed packet
+whose first segment is not yet known starts one of two lookups, unless one
+already runs on the channel. When both are busy on other channels, it waits
+until one of them has read its next link entry, and the claim of the older
+request goes first. With three or more packets on every requested channel the
+two lanes together therefore take about two requests in three cycles, and
+about 0.5 a cycle when both request one channel.
 
 Egress
 ------
@@ -403,7 +406,7 @@ Case                                                     Outcome
 Both receive lanes on one channel in one cycle           Lane 0 first, then lane 1, against the framing state
 Only one segment can be placed, both lanes need one      Lane 0 stored, lane 1 dropped (``DROP_NO_ROOM``)
 Both request lanes on one channel in one cycle           Lane 0 claims the older packet, lane 1 the next one
-Third claim on a channel within the lookup time          Waits in its lane, at most 8 cycles
+Third claim on a channel within the lookup time          Waits in its lane, at most 14 cycles
 Enqueue and dequeue of one channel in one cycle          Both take effect; packet order is the stored order
 Request for a channel with no released unclaimed packet  One empty beat, in order on its stream
 Request for a channel still receiving its open packet    Claims it only if released early; otherwise empty beat

@@ -275,12 +275,15 @@ cycle of its link data it sees the registered heads less the held claims and
 that cycle's claims, and it reads again while none of them is left and a
 packet without a known head remains. One engine thus delivers a head every two
 cycles when it wins its link bank, and a claim needs an engine of its own only
-when it leaves a head to look up on a channel that has none. An engine that
-stops in the cycle of its link data can be taken in that cycle by a claim of
-another channel, so a run of one lookup occupies it for two cycles. A claim
-held back because both engines are busy makes every engine that has already
-looked up two heads stop at its next result. A stop at a result always leaves
-the channel a known head, and the next claim of that head starts a new engine.
+when it leaves a head to look up on a channel that has none. Such a claim takes
+an engine that is idle or in the cycle of its link data, whatever its channel,
+and when both lane heads need one the older request picks first. The result of
+that cycle still lands as a head, and the next claim of that head starts a new
+engine from it, so a taken engine costs its old channel a restart but no
+lookup. A run of one lookup occupies an engine for two cycles. Up to commit
+e39fd12 an engine could be taken only when no lane head named its channel and
+it would have stopped anyway, or at its second lookup for a claim held back the
+cycle before, and with lost grants a claim then waited more than 8 cycles.
 
 The claim decision is registered in the queue manager (the held claims) and
 applied to its channel's heads and packet count in the update of the next
@@ -325,7 +328,8 @@ two banks and both request lanes on one channel). The models still hold claims
 of a channel while its refill result waits and while its engine runs, and they
 have no claim of the second head for a newer lane head. The refill protocol of
 commit 5d3ffc9 (claims of a landed result, an engine that runs on with the
-claims or stops for another channel, second-head claims) is therefore not yet
+claims or stops for another channel, second-head claims) and the take of an
+engine in its link-data cycle (commit ae15fb1) are therefore not yet
 model-checked.
 
 Dequeue path
@@ -365,6 +369,80 @@ channel, the head may claim only the channel's second head, which leaves the
 first for that older request. It takes an empty reply when no more than one
 released packet is left. Holding it back instead would add the wait of the
 older request's own lane head, on another channel, to its own.
+
+Claim wait bound
+^^^^^^^^^^^^^^^^
+
+A claim is made at most 14 cycles after its request becomes the head of its
+lane, and the request lane asserts this. We count from the cycle h in which
+the request becomes the head. The bound follows from the link store's
+arbitration, the queue manager's rule for taking an engine and the skip rule.
+
+Lost grants. The first try of a refill read has class 1 and loses its link
+bank to a walk's first read, to an urgent refill or, for refill 1, to refill
+0. A refused refill asks again as urgent, which only the other refill's urgent
+read can beat, and refill 0 wins that tie. Refill 0 therefore reads at its
+second try at the latest. Refill 1 reads at its third, because refill 0 is then
+in its data cycle and asks for nothing. A lookup whose first try is in cycle c
+is claimable in cycle c + 4 at the latest (c + 2 when it wins at once), and an
+engine that runs on makes its next first try in that same cycle.
+
+Engine takes. An engine is free when idle or in its data cycle, and the older
+head picks first. Engine 0 reaches its data cycle within two cycles of any
+cycle in which it is busy, so the older head has an engine by h + 2. The newer
+head loses takes only to older requests, and the other lane holds at most two
+of them, its head and its second request at h, since every request accepted
+later is newer. Each of them takes at most one engine and is claimed at once.
+The engines have data cycles by h + 2 and h + 3, and engine 0 has its next by
+h + 5 after a take at h + 2, so the newer head has an engine by h + 5. A claim
+that takes an engine in cycle c makes the next head claimable by c + 5.
+
+An engine taken in its data cycle still delivers that result, but the claim
+of the result then finds no engine on its channel and takes one itself when it
+leaves a packet to look up. Only a head of the other lane on another channel
+can take the engine, so while both heads name one channel its engine runs on
+as long as the channel has no known head besides its result.
+
+Depth. A head needs at most the third unclaimed packet of its channel, because
+only the other lane's head and second request can be older requests for that
+channel. A head skipped for the other lane's older second request takes the
+second packet, and it does nothing while the other lane's head names the same
+channel.
+
+=================================================================  ====
+Case                                                               Wait
+=================================================================  ====
+Third packet, no known head, first lookup tried in cycle h         14
+Third packet, one known head, no engine                            13
+Skipped head, second packet, engine taken at its first data cycle  13
+Second packet, behind the other lane's head on the same channel    10
+Skipped head, second packet, one known head, no engine             10
+First packet, engine taken at its data cycle                       9
+No lookup, only an engine to take                                  5
+=================================================================  ====
+
+In the first case, our lane's previous request claims the channel's last known
+head in cycle h - 1 and starts an engine, while the other lane's head and
+second request, both older than our head, name the same channel. The three
+lookups are claimable by h + 4, h + 8 and h + 12. Once the other lane's second
+request has its packet, that lane's next head, on another channel, can take the
+engine in the third lookup's data cycle, and our head, now the older one, waits
+up to 2 cycles for an engine when it claims the third packet. With no lost
+grant the three lookups take 6 cycles. A bound of 8 would need at most two lost
+grants over three chained lookups, which the link ports cannot promise while
+the walks' first reads go first, and letting lookups beat them would cost the
+7-edge latency. The second case adds the older head's wait for an engine (2)
+to the same two lookups and the same last wait (5, 4 and 2).
+
+On the one-segment load with both lanes requesting in the order of the
+notifications (a stimulus outside the testbench, not kept in the repository,
+48 draws at 48 channels) the longest claim wait was 8 cycles on the RTL of
+commit ae15fb1, against 9 cycles in two of the draws on commit e39fd12. A
+harder draw of that stimulus, with six channels, one- and two-segment packets,
+random requests and egress ready in 80% of cycles, gave one wait of 9 cycles
+in eight draws on commit ae15fb1 and none over 8 on commit e39fd12. The change
+bounds the longest waits rather than shortening those seen, and none of these
+runs reached the worst cases of the table.
 
 A walk compares every segment it reads with its channel's tail. The queue
 manager keeps a registered copy of that tail and its metadata for each walk.
@@ -498,7 +576,15 @@ every cycle, one-segment packets and both streams ready, a stimulus outside
 the testbench (not kept in the repository) measured 0.77 to 0.81 claims a
 cycle with three to eight channels each holding three or more packets, 0.93
 with two channels and 0.50 with one, on the RTL of commit 5d3ffc9 (0.60 to
-0.67, 0.57 and 0.29 on commit 5683bc1).
+0.67, 0.57 and 0.29 on commit 5683bc1). A second such stimulus, with 1,200
+packets spread over 3 to 16 channels and both lanes requesting round robin,
+gives 0.665 claims a cycle on the RTL of commit ae15fb1, 1.00 with two channels
+and 0.50 with one, against 0.80, 1.00 and 0.50 on commit e39fd12. The engines
+are now taken after each lookup, so a channel keeps one known head, and the
+next claim's lookup then starts from the head its walk reads first and loses
+that try. This costs one cycle of three in an engine kept busy by claims. The
+read rate of the throughput workload does not change (1.886 segments per cycle
+at 48 channels and 1.825 at 64 on both commits).
 
 Timing budgets
 --------------
