@@ -27,7 +27,10 @@ reset that the failing four-state reset run called for, row DR6-12 the egress
 output register's load select that the timing after the clock tree called for,
 and row DR6-13 the crossbar select flags that the routed timing called for. Rows DR7-1 and
 DR7-2 cover the bank order by channel tails of commit 953390d, and row DR7-3
-the order of the east pins that the tree stage of that RTL called for. The refill
+the order of the east pins that the tree stage of that RTL called for. Row
+DR8-1 covers the engine take rule of commit ae15fb1 and its claim wait bound,
+and row DR8-2 the link updates that gather in one bank, which have no fix yet.
+Neither was reviewed apart from the change itself. The refill
 changes of commit 5d3ffc9 (claims of a landed result, engines that read on or
 are taken at their link data, second-head claims of a newer lane head) were
 worked through same-channel pairs on both lanes, a claim beside an SOP of its
@@ -1072,4 +1075,54 @@ under ``make model``.
        -37.8 ns (-118.9 ps and -162.0 ns before). The tree stage ends at
        -117.6 ps on the link-follow loop, so the ready path is no longer the
        worst endpoint, but its own slack after the tree and after routing
-       is not yet known
+       is not yet known. After global routing (build B2) the worst setup
+       path is the link-follow loop again (-143.8 ps); the ready path's own
+       routed slack is not yet known
+   * - DR8-1
+     - Both receive lanes carry a one-segment packet every cycle on
+       channels outside XOFF, and the scheduler requests every notified
+       channel on both lanes. Lane 0's head needs a lookup while both
+       engines run on other channels and lose link-bank grants, and lane
+       1's newer claim of the same channel is skipped behind it. Lane 1's
+       claim is made 9 or 10 cycles after its request became its head,
+       against the specification's 8 (about one run in ten of 20,000
+       cycles on the RTL of commit 083df5d).
+     - medium
+     - A head can need the third unclaimed packet of its channel, which is
+       three chained lookups of two cycles each, and the walks' first reads
+       take the link banks first, so 8 cycles cannot hold in every order of
+       lost grants. An engine is now free whenever it is idle or in its
+       link-data cycle, whatever its channel, and the older head takes it
+       first (commit ae15fb1). The specification states 14 cycles, with the
+       case argument in the plan (Claim wait bound), and the request lane
+       asserts it.
+     - ``+test=latency`` (its claim traffic, draw 23, checked at the ports
+       against the latency plus 14 cycles), ``make sim``'s
+       ``claim_traffic`` (draws 1 to 16), ``+test=request_rate``
+     - open: the bound rests on the plan's case argument, which was worked
+       through by hand and not by a model; the Murphi models still have the
+       old engine rule. No run came near 14 cycles (longest wait 9)
+   * - DR8-2
+     - Link updates gather in one bank's write queue, which retires one a
+       cycle. Near full, the bank rule's free-count guards send the tails of
+       new channels into the one bank with room (``light_tails``, 24 light
+       channels' tails in bank 0, then both lanes on them: 5 packets
+       dropped with 599 segments free). With plenty of room, the first
+       segments of the channels' newest packets gather in one bank, which
+       the bank rule does not count (``next_packet_gather``: 3 of 20 SOPs
+       dropped with more than 1,700 free). Both contradict the rule that
+       two segments are stored every cycle while the buffer has room.
+     - high
+     - None yet. A bank order that puts a bank 8 tails above another behind
+       every other bank (commit e39fd12) mended the first case but let the
+       free counts drift apart in fills with no reads (the exact fill of
+       ``full_drops`` lost segments, and claim traffic dropped packets for
+       lack of room), so it was taken out again (commit 993ddeb). The bank
+       order cannot keep both the free counts and the link updates spread
+       near full, and it does not see next-packet writes at all. A mend
+       needs the link write path itself to take the load, for example a
+       deferred link per channel held in the queue manager and seen by the
+       walks' bypass, which is a change of the architecture.
+     - ``make sim``'s ``light_tails`` and ``next_packet_gather`` (48, 64
+       and 96 channels)
+     - open: both runs fail on the RTL as it stands and are listed misses

@@ -179,7 +179,8 @@ unless the dropped segment had EOP, in which case it becomes closed. A packet
 closed by rule 2 is truncated in the same way. If nothing of the packet is
 stored, nothing is delivered for it.
 
-While the buffer has room, two segments are stored every cycle; the write side
+While the buffer has room, two segments are stored every cycle, apart from the
+link-queue drops described under Bank assignment after reset; the write side
 never stalls. A segment is freed when it is read for egress.
 
 Bank assignment after reset
@@ -208,12 +209,14 @@ else, or when all of them are on one channel. In mixed patterns it is not. With
 channel A's segment in bank 0 and channel B's in banks 1 to 7, the next new
 channel goes to bank 1, which holds no tail, and not to bank 0.
 
-Because tails are spread over the banks, ``DROP_LINK_QUEUE`` remains a guard
-that is not expected while several banks have room. It can still occur near
-full, when free room is confined to one or two banks. For example, with free
-segments only in banks 0 and 1, new channels put their tails in both banks, and
-when room then appears elsewhere, both lanes carry channels whose tails lie in
-bank 0 for 16 cycles.
+A link write queue fills when the next segments or SOPs of many channels link
+into one bank, two a cycle, and ``DROP_LINK_QUEUE`` then occurs although the
+buffer has room. This happens in two ways. Near full, while free room is
+confined to one bank, the tails of new channels gather there, and later both
+lanes carry those channels after reads have made room elsewhere. The first
+segments of the newest packets of many channels can also lie in one bank while
+their tails are elsewhere, since the bank order counts tails only, and SOPs on
+those channels that cannot become heads then write next-packet fields there.
 
 Packets, release and notification
 ---------------------------------
@@ -263,8 +266,9 @@ whose first segment is not yet known starts one of two lookups, unless one
 already runs on the channel. When both are busy on other channels, it waits
 until one of them has read its next link entry, and the claim of the older
 request goes first. With three or more packets on every requested channel the
-two lanes together therefore take about two requests in three cycles, and
-about 0.5 a cycle when both request one channel.
+two lanes together therefore take about 0.65 to 1.0 requests a cycle,
+depending on the link banks of the requested packets, and about 0.5 when both
+request one channel.
 
 Egress
 ------
@@ -418,7 +422,8 @@ APB read and counter update in the same cycle            Either value may be ret
 Throughput
 ----------
 
-Writes sustain two segments per cycle (576 Gb/s) while the buffer has room.
+Writes sustain two segments per cycle (576 Gb/s) while the buffer has room,
+apart from the link-queue drops described under Bank assignment after reset.
 Under a workload uniform over every channel, with packet lengths uniform from 1
 to 47 segments, sent in Interlaken bursts of 64 bytes or more by a transmitter
 that obeys XOFF, both egress streams always ready and the scheduler requesting

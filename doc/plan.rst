@@ -572,19 +572,19 @@ against 1.881 at 48 and 1.841 at 64 channels in the same runs. The reference
 instance has 48 channels.
 
 Requests that need lookups are slower than reads. With both lanes requesting
-every cycle, one-segment packets and both streams ready, a stimulus outside
-the testbench (not kept in the repository) measured 0.77 to 0.81 claims a
-cycle with three to eight channels each holding three or more packets, 0.93
-with two channels and 0.50 with one, on the RTL of commit 5d3ffc9 (0.60 to
-0.67, 0.57 and 0.29 on commit 5683bc1). A second such stimulus, with 1,200
-packets spread over 3 to 16 channels and both lanes requesting round robin,
-gives 0.665 claims a cycle on the RTL of commit ae15fb1, 1.00 with two channels
-and 0.50 with one, against 0.80, 1.00 and 0.50 on commit e39fd12. The engines
-are now taken after each lookup, so a channel keeps one known head, and the
-next claim's lookup then starts from the head its walk reads first and loses
-that try. This costs one cycle of three in an engine kept busy by claims. The
-read rate of the throughput workload does not change (1.886 segments per cycle
-at 48 channels and 1.825 at 64 on both commits).
+without a pause, one-segment packets stored two a cycle beforehand and both
+streams ready, the bench's ``request_rate`` run (``make sim``, RTL of commit
+ae15fb1) measures 0.500 requests a cycle on one channel, 1.000 with 2, 4, 6 and
+12 channels requested in turn, 0.667 to 0.669 with 3, 8 and 16, and 0.725 to
+0.733 with eight channels at random. The rate depends on how the requested
+packets lie in the link banks. An engine is taken after each lookup, so a
+channel keeps one known head, and the next claim's lookup then starts from the
+head its walk reads first and loses that try, which costs one cycle of three
+in an engine kept busy by claims. Before the engine rule of commit ae15fb1 the
+same run gave 0.801 with 3 channels and 0.853 to 0.879 at random (RTL of
+commit 584cae0). The read rate of the throughput workload does not change
+(1.883 segments per cycle at 48 channels in ``make sim`` on the landing's
+merge).
 
 Timing budgets
 --------------

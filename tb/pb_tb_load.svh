@@ -479,9 +479,9 @@
   // then runs near the XOFF threshold with dozens of packets on every channel, so nearly every claim
   // leaves packets whose first segment is not known and both lookups are busy throughout.
   //
-  // A claim waits at most 8 cycles for its lookup, and back-to-back packets leave no idle cycle
-  // otherwise, so the first beat of every claim must launch by the later of its acceptance plus the
-  // latency and the edge after the last beat ahead of it on its stream, plus those 8 cycles. A packet
+  // A claim waits at most LOOKUP_WAIT cycles for its lookups, and back-to-back packets leave no idle
+  // cycle otherwise, so the first beat of every claim must launch by the later of its acceptance plus
+  // the latency and the edge after the last beat ahead of it on its stream, plus that wait. A packet
   // start may lose one more cycle when the other stream reads the same link or data bank in the cycle
   // of its read. Both streams have the same pipeline and egress is always ready, so such a read shows
   // as a beat of the other stream launched one edge before the late one, and without it no cycle is
@@ -574,8 +574,8 @@
     gen_uniform = 0;
     sched_in_order = 0;
     sched_on = 0;
-    $display("claim wait traffic: draw %0d, %0d cycles, %0d first beats, %0d after the bound of 8 cycles, %0d past their allowance, latest %0d edges past it",
-             draw, length, claims, lost, misses, latest);
+    $display("claim wait traffic: draw %0d, %0d cycles, %0d first beats, %0d after the bound of %0d cycles, %0d past their allowance, latest %0d edges past it",
+             draw, length, claims, lost, LOOKUP_WAIT, misses, latest);
   endtask
 
   // The load part of latency: one draw of claim_wait_traffic, shorter than make sim's
@@ -586,7 +586,7 @@
     if (!$value$plusargs("claim_cycles=%d", length))
       length = 8000;
     if (!$value$plusargs("claim_first=%d", draw))
-      draw = 78;
+      draw = 23;
     watchdog_cycles = cycle + length + 12000;
     claim_wait_traffic(length, draw, latest);
     end_checks();

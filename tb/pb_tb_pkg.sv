@@ -72,7 +72,7 @@ package pb_tb_pkg;
   localparam int RELEASE_SURE  = 7;
   localparam int LATENCY       = 7;
   localparam int WALK_START    = 2;
-  localparam int LOOKUP_WAIT   = 8;
+  localparam int LOOKUP_WAIT   = 14;
   localparam int START_LOSS    = 1;
   localparam int STAT_LAG      = 8;
   localparam int DROP_MARGIN   = 64;

@@ -192,7 +192,7 @@
     end
     rate = real'(last_count - first_count) / real'(last_edge - first_edge);
     low_limit = (n == 1) ? 0.40 : 0.60;
-    high_limit = (n == 1) ? 0.60 : 1.30;
+    high_limit = (n == 1) ? 0.60 : 1.10;
     $display("request_rate %s: channels %s, %0d packets each, window edges %0d to %0d, requests %0d to %0d of %0d",
              name, names, packets, first_edge, last_edge, first_count, last_count, n * packets);
     $display("FIGURE request_rate_%s %0.3f", name, rate);
