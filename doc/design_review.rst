@@ -95,7 +95,8 @@ under ``make model``.
      - medium
      - Second head per channel, a next-packet field in each packet's first
        link entry written at the next SOP through the bit mask, and a
-       newest-packet register. A third claim waits at most 8 cycles.
+       newest-packet register. A third claim waits a bounded time, 14 cycles
+       since the engine rule of row DR8-1.
      - ``+test=latency`` (same-channel pairs and triples), ``+test=collisions``
      - closed: latency gives 7 for pairs and 10 for triples counted from the first presented cycle, RTL of commit ddc78b1 (6 and 8 at commit 4df27d9, before the claim stage)
    * - DR-5
@@ -283,9 +284,9 @@ under ``make model``.
        waits 3 cycles where it waited 2, so the plan's sentence that the
        refill keeps its timing was wrong.
      - low
-     - The plan states the extra cycle. The bound of 8 cycles holds (worst
-       measured wait 6). Sharing one read between the walk and the refill is
-       not done.
+     - The plan states the extra cycle. The bound, then 8 cycles and 14
+       since row DR8-1, holds in this case (worst measured wait 6). Sharing
+       one read between the walk and the refill is not done.
      - ``+test=latency`` (triples, refill probes), ``+test=collisions``
      - closed: both pass with the RTL of commit ddc78b1
    * - DR3-3

@@ -280,10 +280,7 @@ an engine that is idle or in the cycle of its link data, whatever its channel,
 and when both lane heads need one the older request picks first. The result of
 that cycle still lands as a head, and the next claim of that head starts a new
 engine from it, so a taken engine costs its old channel a restart but no
-lookup. A run of one lookup occupies an engine for two cycles. Up to commit
-e39fd12 an engine could be taken only when no lane head named its channel and
-it would have stopped anyway, or at its second lookup for a claim held back the
-cycle before, and with lost grants a claim then waited more than 8 cycles.
+lookup. A run of one lookup occupies an engine for two cycles.
 
 The claim decision is registered in the queue manager (the held claims) and
 applied to its channel's heads and packet count in the update of the next
