@@ -13,19 +13,19 @@ models, constraints, flow scripts, sign-off configuration and run records.
 
 The block is **not signed off**. The RTL passes its testbench and was frozen
 at commit c8fdd96; every change since has a run record, a review row or a
-failing test as its reason. The current RTL, that of commit 083df5d, orders
-the write banks by channel tails with a bound on how far their free counts
-drift apart, gives an SOP behind a one-segment packet one link-queue entry
-instead of two, and lets claims take a refill result in the cycle it lands,
-after segments were dropped for the link queue with the buffer nearly empty
-and claims waited more than 8 cycles (runs/link_queue_claims.rst).
-That RTL, placed with the floorplan's new pin order (the egress streams'
-control pins in the middle of their data pins), ends placement at -101.7 ps
-and -37.8 ns of setup at SS with 4,488 overflow in the placement's routing
-estimate, and its tree stage ends at -117.6 ps and -91.4 ns of setup at SS,
-on the link-follow loop, with hold met at both corners. Its global routing had
-not ended when this status was written, so no stage after the tree has a
-figure on the current RTL (runs/link_queue_claims.rst).
+failing test as its reason. The current RTL orders the write banks by channel
+tails with a bound on how far their free counts drift apart (commit 083df5d)
+and frees a lookup engine in its link-data cycle for the oldest waiting claim,
+which bounds a claim's wait at 14 cycles (commit ae15fb1,
+runs/claim_waits_crossbar.rst). Segments are still dropped for the link queue
+with room in the buffer when the link updates of many channels gather in one
+bank, a listed miss with no fix yet (review row DR8-2). The flow now fixes the
+crossbar registers east of the spine before global placement, which cut the
+placement's routing estimate from 6,000 to 1,152 overflow on one netlist. The
+layout of the current RTL was started at this landing and has no figure yet.
+The layout of the RTL of commit 083df5d (build B2) ends global routing at
+-143.8 ps and -52.2 ns of setup at SS on the link-follow loop, with 711
+overflow over bank 6, where the crossbar registers then sat.
 
 The routed, sign-off and hand-off figures below therefore come from the
 layout of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration
@@ -46,9 +46,9 @@ iterations in three and a half hours and had not ended when its session did.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write rate | 2.0 segments per cycle | 2.000 in the workload; the exact fill of the buffer, 2,048 segments at two a cycle with no reads, stores every segment | testbench `+test=workload` and `+test=full_drops`, RTL of commit 083df5d |
-| Read rate, uniform workload | at least 1.7 segments per cycle | 1.883 over the 48 channels of the reference instance; 1.829 with the bench built for 64 channels (`make sim64`), both on the RTL of commit 083df5d; 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
-| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of commit 083df5d |
+| Write rate | 2.0 segments per cycle, writes never stall | 2.000 in the workload; the exact fill of the buffer, 2,048 segments at two a cycle with no reads, stores every segment; **missed** where link updates gather in one bank: 5 of 24 packets dropped with 599 segments free (`light_tails`), 3 of 20 SOPs with more than 1,700 free (`next_packet_gather`) | testbench `+test=workload` and `+test=full_drops`; `make sim` for the misses; RTL of this landing (runs/claim_waits_crossbar.rst) |
+| Read rate, uniform workload | at least 1.7 segments per cycle | 1.883 over the 48 channels of the reference instance; 1.829 with the bench built for 64 channels (`make sim64`), both on the RTL of this landing; 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
+| Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of this landing |
 | Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%) on the draw of this RTL; survivors 21 (argued equivalent) and 91 (APB slave, allowed by the specification's rule); 19 (link SRAM 0's write enable stuck at 1), which survived on the RTL of commit cf5fbc6, is now caught | `signoff run --only lock,design,bench,mutants,coverage` in CI, RTL of commit 083df5d with the bench of this landing |
 | Coverage | 90% of lines and branches | 99.0% of lines (1,979 of 1,999), 97.6% of branches (694 of 711) | the same run |
 | Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | -407.0 ps at SS, -169.6 ps at TT and -43.6 ps at FF after routing with extracted parasitics (sign-off's slack check), commit f1bc827; -45.1 ps at placement with ideal clocks | runs/bank_channels.rst |
@@ -98,10 +98,13 @@ Open, each with its figure in `signoff/pending`:
   its routed figures are not known.
 - Hand-off. `make check-views` fails on its Liberty check: the models are
   11.5 to 13.3 ps optimistic at `eg1_data[7]` (runs/handoff_views.rst).
-- Function. The 8-cycle limit on a claim's wait is asserted and held in every
-  run, with 11 edges from acceptance to the first beat at most in
-  `claim_wait`, but it is not proved for every order of lost link-bank grants.
-  Five of the 18 fault cases of the Murphi models do not show their error, three
+- Function. Segments are dropped for the link queue with room in the buffer
+  (`make sim`'s `light_tails`, 5 of 24 packets with 599 segments free, and
+  `next_packet_gather`, 3 of 20 SOPs with more than 1,700 free), against the
+  rule that writes never stall (review row DR8-2). The 14-cycle limit on a
+  claim's wait is asserted and held in every run (longest wait seen 9), but it
+  rests on the plan's case argument, which no model checks, and the Murphi
+  models keep the engine rule from before commit ae15fb1. Five of the 18 fault cases of the Murphi models do not show their error, three
   of them because the models' three segments cannot reach a next-packet write
   behind a two-segment newest packet (doc/model_checking.rst). The RTL's
   placement of the eleven segments of review row DR7-1 is checked only by
