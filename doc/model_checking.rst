@@ -370,6 +370,12 @@ Queue manager in one cycle
     every engine that has read twice stops at its next result. A stop always
     leaves its channel a known head.
 
+    This is the engine rule of the RTL before commit ae15fb1, and the models
+    still have it. The RTL now frees an engine in every cycle of its link
+    data, whatever its channel, for the older lane head first, and the
+    result of that cycle still lands as a head. That rule and the claim wait
+    bound of 14 cycles that rests on it are not model-checked.
+
     The walk of a claimed X can read and free X from the fourth edge after
     the request edge. A freed X is chosen again at the earliest for the
     sixth edge and its link entry is rewritten from the seventh, so a refill
