@@ -154,13 +154,37 @@ fixed placement has 1,239 overflow spread around the link cluster and the
 south gap, none above 153 in a 20 um square, against B2's 4,537. The worst
 path of the fixed placement is the link-follow loop into link SRAM 0's read
 address, as in the others; the queue manager and bank selection classes lost
-about 25 ps each. The layout of this landing's RTL with the fixed registers
-was started at landing and has no figure yet.
+about 25 ps each.
+
+The RTL of this landing (commit 5b40385 for every stage input) was laid out
+from synthesis with the fixed registers (``make groute THREADS=8``, build
+lay6):
+
+============================  =================  =================
+Placement                     B2, RTL 083df5d    This landing
+============================  =================  =================
+Cells after synthesis         169,551            168,182
+Instances                     208,471            207,221
+Worst setup slack             -101.7 ps          -106.9 ps
+Total negative slack          -37.8 ns           -58.8 ns
+Routing estimate overflow     4,488              630
+Link-follow class             -74.3 ps           -62.5 ps
+Queue manager class           not kept           -85.9 ps
+Crossbar class                not kept           +267.4 ps
+============================  =================  =================
+
+The worst endpoint is the link-follow loop into link SRAM 1's read address.
+Synthesis took 6 minutes, placement 25 minutes with its routing estimate, and
+scan stitching 15 minutes (20,746 flops swapped to ``SDFH``). The picture is
+``runs/place_crossbar_fixed.png``.
+
+.. image:: place_crossbar_fixed.png
 
 What was not run
 ----------------
 
-No layout of this landing's RTL reached a figure. Detailed routing, ECO,
+The layout of this landing's RTL has figures up to placement and scan
+stitching; its tree stage was running at landing. Detailed routing, ECO,
 sign-off and the hand-off views were not run. The claim wait bound was not
 model-checked and its worst cases were not reproduced in simulation. The
 scratch stimuli of the claim runs were not kept.

@@ -86,4 +86,8 @@ Link queue B, 083df5d  placement     -118.9         -162       not run  3,854   
 Link queue B, 083df5d  clock tree    -175.1 repair  -271       not run  not run   no      stopped in hold repair            link_queue_claims.rst
 Link B2, f2e47b1       placement     -101.7         -38        not run  4,488     no      208,471 instances, 52.7%          link_queue_claims.rst
 Link B2, f2e47b1       clock tree    -117.6         -91        +10.0    not run   no      10,134 hold buffers, 3.4% SLVT    link_queue_claims.rst
+Link B2, f2e47b1       global route  -143.8 repair  -52        -30.4    711       no      204,753 cells, 14.9% SLVT         claim_waits_crossbar.rst
+Crowding, e39fd12      placement     -106.4         -46        not run  6,000     no      209,417 instances, 52.8%          claim_waits_crossbar.rst
+Crossbar, 35cc702      placement     -125.6         -60        not run  1,152     no      209,974 instances, 52.9%          claim_waits_crossbar.rst
+Claims, 5b40385        placement     -106.9         -59        not run  630       no      207,221 instances, 52.7%          claim_waits_crossbar.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

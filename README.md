@@ -22,7 +22,9 @@ with room in the buffer when the link updates of many channels gather in one
 bank, a listed miss with no fix yet (review row DR8-2). The flow now fixes the
 crossbar registers east of the spine before global placement, which cut the
 placement's routing estimate from 6,000 to 1,152 overflow on one netlist. The
-layout of the current RTL was started at this landing and has no figure yet.
+current RTL places at -106.9 ps and -58.8 ns of setup at SS with 630 overflow
+in the placement's routing estimate (4,488 for the RTL of commit 083df5d with
+the placer's crossbar), and its tree stage was running at this landing.
 The layout of the RTL of commit 083df5d (build B2) ends global routing at
 -143.8 ps and -52.2 ns of setup at SS on the link-follow loop, with 711
 overflow over bank 6, where the crossbar registers then sat.
