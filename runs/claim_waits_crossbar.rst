@@ -174,6 +174,10 @@ Crossbar class                not kept           +267.4 ps
 ============================  =================  =================
 
 The worst endpoint is the link-follow loop into link SRAM 1's read address.
+With the estimate script of the earlier records the placement has 694
+overflow, now mostly in and above the south gap (x = 100 to 140 um, y = 0 to
+80 um, 412 of it), where the APB, scan and clock pins enter between banks 1
+and 2, and no longer over the north row. That place is not yet traced.
 Synthesis took 6 minutes, placement 25 minutes with its routing estimate, and
 scan stitching 15 minutes (20,746 flops swapped to ``SDFH``). The picture is
 ``runs/place_crossbar_fixed.png``.
