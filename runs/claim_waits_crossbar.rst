@@ -182,6 +182,17 @@ Synthesis took 6 minutes, placement 25 minutes with its routing estimate, and
 scan stitching 15 minutes (20,746 flops swapped to ``SDFH``). The picture is
 ``runs/place_crossbar_fixed.png``.
 
+Its tree stage (from 08:22) built the tree in 23 minutes with a register
+spread of 57.5 ps at SS and 32.6 ps at FF, and its setup repair ended at
+-118.0 ps and -110.6 ns (endpoint total) at SS, on the link-follow loop into
+link SRAM 0's read address (B2: -117.6 ps and -91.4 ns). Hold stood at
+-63.2 ps at SS and -48.9 ps at FF before its repair (6,235 endpoints).
+Its hold repair reached -30.4 ps at SS by its 490th iteration, on the second
+ingress stage's data register ``segment_data[264]``, and stayed there for
+more than 5,000 iterations while the total fell from -21.0 to -12.7 ns with
+2,994 buffers. That endpoint was not traced. The stage was still running at
+landing, so it has no saved database yet.
+
 .. image:: place_crossbar_fixed.png
 
 What was not run

@@ -90,4 +90,5 @@ Link B2, f2e47b1       global route  -143.8 repair  -52        -30.4    711     
 Crowding, e39fd12      placement     -106.4         -46        not run  6,000     no      209,417 instances, 52.8%          claim_waits_crossbar.rst
 Crossbar, 35cc702      placement     -125.6         -60        not run  1,152     no      209,974 instances, 52.9%          claim_waits_crossbar.rst
 Claims, 5b40385        placement     -106.9         -59        not run  630       no      207,221 instances, 52.7%          claim_waits_crossbar.rst
+Claims, 5b40385        clock tree    -118.0 repair  -111       -30.4    not run   no      hold repair running at landing    claim_waits_crossbar.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -24,7 +24,9 @@ crossbar registers east of the spine before global placement, which cut the
 placement's routing estimate from 6,000 to 1,152 overflow on one netlist. The
 current RTL places at -106.9 ps and -58.8 ns of setup at SS with 630 overflow
 in the placement's routing estimate (4,488 for the RTL of commit 083df5d with
-the placer's crossbar), and its tree stage was running at this landing.
+the placer's crossbar). Its tree stage ends setup repair at -118.0 ps and
+-110.6 ns at SS, and its hold repair was held at -30.4 ps on one ingress data
+register when this status was written (runs/claim_waits_crossbar.rst).
 The layout of the RTL of commit 083df5d (build B2) ends global routing at
 -143.8 ps and -52.2 ns of setup at SS on the link-follow loop, with 711
 overflow over bank 6, where the crossbar registers then sat.
