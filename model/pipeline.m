@@ -19,7 +19,9 @@
 -- its channel, unless one runs there already. The engine reads the
 -- next-packet field of the newest known head, or of the claimed head when none
 -- is left, and its result is registered and written into the heads in the
--- next update. Claims take the result in that cycle.
+-- next update. Claims take the result in that cycle. An engine is free when it
+-- rests or in the cycle of its link data, whatever its channel, and the lane
+-- whose head request is older picks first.
 
 const
   CHANNELS: 2;
@@ -35,6 +37,8 @@ const
   PACKET_BUDGET: 3;
   QUIET_LIMIT: 8;
   ENGINES: 2;
+  CLAIM_WAIT: 14;
+  WAIT_LIMIT: 15;
 
 type
   channel_t: 0..CHANNELS-1;
@@ -185,7 +189,6 @@ type
     st: engine_state_t;
     ch: channel_t;
     at: segment_t;
-    again: boolean;
   end;
 
   result_t: record
@@ -232,6 +235,7 @@ type
     lq: array[bank_t] of link_queue_t;
     ch: array[channel_t] of channel_state_t;
     req: array[lane_t] of request_t;
+    wait: array[lane_t] of 0..WAIT_LIMIT;
     pq: array[lane_t] of packet_t;
     walk: array[lane_t] of walk_t;
     tc: array[lane_t] of copy_t;
@@ -239,7 +243,6 @@ type
     rd: array[lane_t] of read_t;
     eng: array[engine_t] of engine_rec_t;
     res: array[engine_t] of result_t;
-    wanted: boolean;
     alternate: boolean;
     prefer: bank_t;
     budget: 0..PACKET_BUDGET;
@@ -624,6 +627,7 @@ begin
     s.dec[k].stored := false;
     s.dec[k].cut := false;
     s.req[k].v := false;
+    s.wait[k] := 0;
     s.pq[k].v := false;
     s.walk[k].st := IDLE;
     s.aq[k].n := 0;
@@ -633,7 +637,6 @@ begin
     s.eng[e].st := RESTING;
     s.res[e].v := false;
   end;
-  s.wanted := false;
   s.alternate := false;
   s.prefer := 0;
   s.budget := PACKET_BUDGET;
@@ -706,11 +709,14 @@ var
   landing: array[channel_t] of segment_t;
   spare: array[engine_t] of boolean;
   started: array[engine_t] of boolean;
-  starved: boolean;
-  named: boolean;
   more: boolean;
   lookup: boolean;
   engine: engine_t;
+  present: array[lane_t] of boolean;
+  served: array[lane_t] of boolean;
+  first: lane_t;
+  lane: lane_t;
+  peer: lane_t;
 begin
   n := s;
   r0 := rx = 0 ? 0 : 1 + (rx - 1) / (RX_CODES + 1);
@@ -1271,47 +1277,48 @@ begin
     end;
   end;
 
-  -- Refill engines a claim can start in this cycle: a resting engine, or one
-  -- whose link data arrives now and that stops at this edge because no request
-  -- names its channel and a head is left or nothing more is to be looked up
+  -- Refill engines free for a claim: resting, or in the cycle of their link
+  -- data, whatever their channel
   for e: engine_t do
-    spare[e] := s.eng[e].st = RESTING;
+    spare[e] := s.eng[e].st != READING;
     started[e] := false;
-    if s.eng[e].st = ANSWERED then
-      c := s.eng[e].ch;
-      named := false;
-      for k: lane_t do
-        if s.req[k].v & !n.pq[k].v then
-          if s.req[k].ch = c then
-            named := true;
-          end;
-        end;
-      end;
-      more := s.ch[c].packets >= s.ch[c].heads + 2 | sops[c] > 0;
-      spare[e] := !named & (s.ch[c].heads != 0 | !more | (s.wanted & s.eng[e].again));
-    end;
   end;
-  starved := false;
 
-  -- Claims after the enqueues, lane 0 first, against the registered released
-  -- count, into the lane's packet register. A claim that leaves a packet
-  -- without a known head starts an engine unless one runs on its channel, and
-  -- waits in its register while none is spare.
+  -- Lane order: the head request that has waited longer picks first, lane 0
+  -- on a tie. A request that waits for its lane's packet register is not
+  -- counted as presented yet. The RTL's lane holds three claimed packets and
+  -- takes a request only when its claim will fit, so it never waits there.
   for k: lane_t do
-    if s.req[k].v & !n.pq[k].v then
-      c := s.req[k].ch;
+    present[k] := s.req[k].v & !n.pq[k].v;
+    served[k] := false;
+  end;
+  first := present[0] & present[1] & s.wait[1] > s.wait[0] ? 1 : 0;
+
+  -- Claims after the enqueues, older head first, against the registered
+  -- released count, into the lane's packet register. A claim that leaves a
+  -- packet without a known head takes a free engine unless one runs on its
+  -- channel, and waits in its register while none is free.
+  for o: lane_t do
+    lane := o = 0 ? first : 1 - first;
+    peer := 1 - lane;
+    if present[lane] then
+      c := s.req[lane].ch;
       if s.ch[c].released - claimed[c] = 0 then
         if !isundefined(n.gc[c].unclaimed) then
           x := n.gc[c].unclaimed;
           assert !n.g[x].rel | relnow[x] "empty reply while a released packet waits";
         end;
+        if present[peer] & n.req[peer].v then
+          assert !(peer = first & s.req[peer].ch = c) "claim ahead of an older request of its channel";
+        end;
         cover "empty reply" true;
-        cover "empty reply to lane 1 behind a claim of lane 0" k = 1 & claimed[c] = 1;
-        n.pq[k].v := true;
-        n.pq[k].empty := true;
-        n.pq[k].ch := c;
-        undefine n.req[k];
-        n.req[k].v := false;
+        cover "empty reply to lane 1 behind a claim of lane 0" lane = 1 & claimed[c] = 1;
+        n.pq[lane].v := true;
+        n.pq[lane].empty := true;
+        n.pq[lane].ch := c;
+        undefine n.req[lane];
+        n.req[lane].v := false;
+        served[lane] := true;
       elsif n.ch[c].heads > 0 then
         lookup := claimed[c] = 0 & n.ch[c].packets > n.ch[c].heads & !EngineOn(c);
         found := !lookup;
@@ -1328,11 +1335,15 @@ begin
           y := n.ch[c].head[n.ch[c].heads - 1];
           assert !isundefined(n.gc[c].unclaimed) "claim with no packet stored";
           assert n.gc[c].unclaimed = x "claim took a packet out of order";
-          cover "both lanes claim one channel in one cycle" k = 1 & claimed[c] = 1;
+          if present[peer] & n.req[peer].v then
+            assert !(peer = first & s.req[peer].ch = c) "claim ahead of an older request of its channel";
+          end;
+          cover "both lanes claim one channel in one cycle" claimed[c] = 1;
           cover "claim and SOP on one channel in one cycle" sopnow[c];
-          cover "claim while the lane's walk is busy" n.walk[k].st != IDLE;
+          cover "claim while the lane's walk is busy" n.walk[lane].st != IDLE;
           cover "claim takes a refill result in the cycle it lands" landed[c] & x = landing[c];
           cover "claim while a refill engine runs on its channel" EngineOn(c);
+          cover "older head of lane 1 claims before lane 0" lane = 1 & first = 1 & n.req[0].v;
           assert n.g[x].rel "claim took an unreleased packet";
           if x = n.gc[c].newest then
             undefine n.gc[c].unclaimed;
@@ -1350,12 +1361,13 @@ begin
           n.ch[c].packets := n.ch[c].packets - 1;
           n.ch[c].released := n.ch[c].released - 1;
           claimed[c] := claimed[c] + 1;
-          n.pq[k].v := true;
-          n.pq[k].empty := false;
-          n.pq[k].ch := c;
-          n.pq[k].seg := x;
-          undefine n.req[k];
-          n.req[k].v := false;
+          n.pq[lane].v := true;
+          n.pq[lane].empty := false;
+          n.pq[lane].ch := c;
+          n.pq[lane].seg := x;
+          undefine n.req[lane];
+          n.req[lane].v := false;
+          served[lane] := true;
 
           -- the engine starts from the newest known head before the claims
           if lookup then
@@ -1363,23 +1375,27 @@ begin
             n.eng[engine].st := READING;
             n.eng[engine].ch := c;
             n.eng[engine].at := y;
-            n.eng[engine].again := false;
             spare[engine] := false;
             started[engine] := true;
           end;
-        else
-          starved := true;
         end;
       else
         cover "claim waits for a refill result" EngineOn(c);
       end;
     end;
+
+    -- cycles the lane's head has waited for its claim
+    if present[lane] & !served[lane] then
+      n.wait[lane] := s.wait[lane] < WAIT_LIMIT ? s.wait[lane] + 1 : WAIT_LIMIT;
+    else
+      n.wait[lane] := 0;
+    end;
   end;
 
   -- Refill engines: the link data of a read launched at edge t is registered
-  -- as a result. The engine reads on from it while this cycle's claims leave
-  -- its channel no other known head and a packet is left to look up, and stops
-  -- after two reads while a claim waits for an engine.
+  -- as a result. Unless a claim took the engine in this cycle, it reads on
+  -- from the result while this cycle's claims leave its channel no other
+  -- known head and a packet is left to look up.
   for e: engine_t do
     if s.eng[e].st = ANSWERED then
       c := s.eng[e].ch;
@@ -1404,11 +1420,9 @@ begin
       n.res[e].seg := y;
       if !started[e] then
         more := s.ch[c].packets >= s.ch[c].heads + 2 | sops[c] > 0;
-        if more & !(s.wanted & s.eng[e].again) &
-           (s.ch[c].heads = 0 | (s.ch[c].heads = 1 & claimed[c] > 0) | (s.ch[c].heads = 2 & claimed[c] = 2)) then
+        if more & (s.ch[c].heads = 0 | (s.ch[c].heads = 1 & claimed[c] > 0) | (s.ch[c].heads = 2 & claimed[c] = 2)) then
           n.eng[e].st := READING;
           n.eng[e].at := y;
-          n.eng[e].again := true;
         else
           undefine n.eng[e];
           n.eng[e].st := RESTING;
@@ -1416,7 +1430,6 @@ begin
       end;
     end;
   end;
-  n.wanted := starved;
 
   -- Link read ports: refill first, then walk 0, then walk 1
   for e: engine_t do
@@ -1715,6 +1728,9 @@ begin
   end;
   return true;
 end;
+
+invariant "a claim waits at most CLAIM_WAIT cycles"
+  forall k: lane_t do s.wait[k] <= CLAIM_WAIT end;
 
 invariant "no deadlock: a quiet environment lets every claimed packet end"
   s.quiet = QUIET_LIMIT -> Settled();
