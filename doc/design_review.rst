@@ -1099,10 +1099,17 @@ under ``make model``.
        asserts it.
      - ``+test=latency`` (its claim traffic, draw 23, checked at the ports
        against the latency plus 14 cycles), ``make sim``'s
-       ``claim_traffic`` (draws 1 to 16), ``+test=request_rate``
+       ``claim_traffic`` (draws 1 to 16), ``+test=request_rate``,
+       ``make model`` (pipeline model with the engine take rule, older head
+       first and a 14-cycle wait check; fault cases ``newerfirst`` and
+       ``waitbound``)
      - open: the bound rests on the plan's case argument, which was worked
-       through by hand and not by a model; the Murphi models still have the
-       old engine rule. No run came near 14 cycles (longest wait 9)
+       through by hand; the pipeline model (commit ab69d76) checks the take
+       rule and the 14 cycles only at 2 channels and 3 packets, where one
+       channel at a time needs a lookup, so it reaches the older-head order
+       but no engine taken from another channel, no claim waiting for an
+       engine and no wait over 1 cycle. No run came near 14 cycles (longest
+       wait 9)
    * - DR8-2
      - Link updates gather in one bank's write queue, which retires one a
        cycle. Near full, the bank rule's free-count guards send the tails of

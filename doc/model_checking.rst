@@ -15,10 +15,11 @@ these rules with two Murphi models before the queue manager was written, again
 after the lookups were pipelined for the 889 ps clock (`Second ingress
 stage`_), again after the claims were registered ahead of the walks
 (`Registered claims`_), again after the lookup got a register stage of its
-own (`Lookup stage`_), and again after the refill engines began to run
+own (`Lookup stage`_), again after the refill engines began to run
 alongside the claims and an SOP behind a one-segment packet stopped writing a
-next-packet field (rules 12 and 25). Both models run under ``make model`` with
-rumur.
+next-packet field (rules 12 and 25), and again after commit ae15fb1 freed an
+engine in every cycle of its link data (rule 12). Both models run under
+``make model`` with rumur.
 
 The rules in `Rules for the RTL`_ are binding for ``pb_queue_manager``,
 ``pb_link_store``, ``pb_write_allocator`` and ``pb_dequeue``. Where they
@@ -41,7 +42,8 @@ Models
        view of both lanes, second ingress stage with the decisions of both
        lanes, data store, link SRAM
        with its write queue and bypass, per-channel queue-manager state,
-       tail-read flag, XOFF and early release, request registers, packet
+       tail-read flag, XOFF and early release, request registers with the
+       cycles each head has waited, packet
        registers of the registered claims, two refill engines with their
        result registers, walk engines with their tail copies, address queues,
        read scheduler registers
@@ -179,7 +181,8 @@ and the data read two edges later).
 Checks
 ~~~~~~
 
-Both models check the same six properties.
+Both models check the same six properties, and the pipeline model checks
+two more about the request lanes (the last two rows).
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +228,16 @@ Both models check the same six properties.
        every state, a state with every walk ended or waiting at an open tail
        and every queue empty is reachable (rumur ``liveness``), and no state
        other than the intended idle state lacks a successor
+   * - Request order
+     - Pipeline only. No claim or empty reply of a channel may be made while
+       the other lane holds an older unclaimed request for that channel. The
+       older request is the one that has waited longer, with lane 0 first on
+       a tie
+   * - Claim wait
+     - Pipeline only. Each lane counts the cycles in which its request is
+       waiting to be claimed, and the count must never exceed 14, the bound
+       of the interface specification. The count starts when the lane's
+       packet register has room (`What the models leave out`_)
 
 Each model also has ``cover`` statements for the collisions it must reach.
 A cover that is never reached fails the run, so a model that has been cut
@@ -236,7 +249,8 @@ cycle its link read of the tail returns, a truncation in that cycle, a
 closing beat, a refill result written into the heads, a refill result taken
 from the next pointer of an entry with EOP, a claim that takes a refill result
 in the cycle it lands, a claim while a refill engine runs on its channel, a
-claim that waits for a refill result, an SOP named only by the EOP link of a
+claim that waits for a refill result, an older lane 1 head that claims
+before lane 0, an SOP named only by the EOP link of a
 one-segment packet, an early release, an empty reply to lane 1 behind lane 0,
 a drop for lack of a bank, and a link write that enters its queue after its
 segment was read. It also covers a walk that takes a registered claim in the
@@ -360,21 +374,19 @@ Queue manager in one cycle
     ``earlyclaim``). Claims of a channel go ahead while its engine runs and
     start no second engine there.
 
-    In the cycle of its link data the engine reads on from the result when
-    the cycle's claims leave its channel no other known head and a packet is
-    left to look up behind the result (the registered unclaimed packets
-    exceed the heads by two, or an SOP of the channel is applied in the
-    cycle). Otherwise it stops at that edge (fault case ``enginemore``), and
-    a claim of another channel in the same cycle can take it. A claim that
-    finds no engine free waits in its lane register, and while it waits
-    every engine that has read twice stops at its next result. A stop always
-    leaves its channel a known head.
-
-    This is the engine rule of the RTL before commit ae15fb1, and the models
-    still have it. The RTL now frees an engine in every cycle of its link
-    data, whatever its channel, for the older lane head first, and the
-    result of that cycle still lands as a head. That rule and the claim wait
-    bound of 14 cycles that rests on it are not model-checked.
+    An engine is free when it rests or in the cycle of its link data,
+    whatever its channel, and the lane whose head request is older takes it
+    first (engine 0 before engine 1). The link data of that cycle is
+    registered as a result and lands as a head even when a claim takes the
+    engine, so the take loses no lookup. An engine that is not taken reads
+    on from the result when the cycle's claims leave its channel no other
+    known head and a packet is left to look up behind the result (the
+    registered unclaimed packets exceed the heads by two, or an SOP of the
+    channel is applied in the cycle). Otherwise it stops at that edge (fault
+    case ``enginemore``). A claim that finds no engine free waits in its
+    lane register. Claims are decided older head first, lane 0 on a tie, so
+    that the claims of one channel follow the order of its requests across
+    the lanes (fault case ``newerfirst``).
 
     The walk of a claimed X can read and free X from the fourth edge after
     the request edge. A freed X is chosen again at the earliest for the
@@ -612,19 +624,15 @@ writes at the current size to show it (`Results`_).
 Results
 -------
 
-Runs with 2 threads, rumur 2025.02.02, ``cc -O2 -mcx16``, on a machine
-shared with other runs. The figures of the current models come from
-``make model THREADS=2 LIMIT=900`` on commit 7765eaa (7 minutes 56 seconds
-in all), ``make -C model check-messages THREADS=2`` on commit de0d9f8, which
-changed only a cover of the message model, and ``make model-faults
-THREADS=2`` on commit de0d9f8. Generating and compiling each verifier takes
-about a minute more than the check time below. Neither model found an error
-against the rules above, and every cover was reached. Both check times are
-within the five-minute limit of ``make model``. A repeat of ``make model
-THREADS=2`` on commit f18962f, whose models are those of commit de0d9f8,
-gave the same counts in 236 s and 290 s (9 minutes 45 seconds in all), so
-with 2 threads on a shared machine the message model comes close to that
-limit.
+The figures of the current models come from ``make model THREADS=4`` and
+``make model-faults THREADS=4`` on commit ab69d76, with rumur 2025.02.02 and
+``cc -O2 -mcx16``, on a machine shared with other runs (load average about
+18 on 15 cores). ``make model`` took 6 minutes 31 seconds in all, and
+generating and compiling each verifier takes about a minute more than the
+check time below. Neither model found an error against the rules above, and
+every cover was reached. Both check times are within the five-minute limit of
+``make model``. The message model has not changed since commit de0d9f8 and
+gives the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -634,25 +642,66 @@ limit.
      - States
      - Rules fired
      - Check time
-   * - ``pipeline.m`` (commit 7765eaa)
+   * - ``pipeline.m`` (commit ab69d76)
      - no error, every cover reached
-     - 1,715,042
-     - 6,430,086
-     - 205 s
-   * - ``messages.m`` (commit de0d9f8)
+     - 1,716,563
+     - 6,436,241
+     - 119 s
+   * - ``messages.m`` (commit ab69d76)
      - no error, every cover reached, liveness proved
      - 8,349,624
      - 32,693,076
-     - 217 s
+     - 200 s
 
-The new covers of the pipeline model are reached 6,366 times (a claim takes a
-refill result in the cycle it lands), 2,863 times (a claim while an engine
-runs on its channel), 2,307 times (a claim waits for a refill result), 7,869
-times (a refill result from the next pointer of an entry with EOP) and 1,376
-times (an SOP named only by the EOP link of a one-segment packet). In the
-message model, a claim takes a refill result as it lands 19,830 times and an
-SOP behind a one-segment newest packet writes no next-packet field 282,418
-times.
+The engine take rule, the lane order and the wait counts add 1,521 states to
+the pipeline model of commit 7765eaa, whose 1,715,042 states ``make -C model
+check-pipeline THREADS=4`` on commit 060180b explored in 106 s. The same model
+with a claim taking only a resting engine (a copy with that one line changed,
+run with 4 threads) explores the same 1,716,563 states without an error, which
+confirms that no claim meets an engine in its link-data cycle at this size.
+
+The largest claim wait was found by running copies of the pipeline model of
+commit ab69d76 with a smaller ``CLAIM_WAIT`` (``model/check.sh``, copies made
+before a comment edit that went into that commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CLAIM_WAIT``
+     - Run
+     - Result
+   * - 14
+     - ``make model THREADS=4``
+     - no error in 1,716,563 states
+   * - 2
+     - ``THREADS=2``
+     - no error in 1,716,563 states
+   * - 1
+     - ``THREADS=2``
+     - no error in 1,716,563 states
+   * - 0
+     - ``THREADS=4``, and fault case ``waitbound``
+     - wait of 1 cycle after 7 cycles from reset (15,398 states explored,
+       18,685 in the fault run)
+
+In that trace, channel 0 receives two SOPs in cycle 0 and a third in cycle 2,
+so the first two packets are truncated and held in the heads, and the third,
+still open, is released early at XOFF in cycle 4. Lane 1 requests channel 0
+in cycle 3 and claims the first packet in cycle 4, which starts an engine to
+look up the third. Both lanes request channel 0 in cycle 5. In cycle 6, the
+engine's link-data cycle, lane 0 wins the tie and claims the second packet,
+and lane 1 waits one cycle for the result to land.
+
+The covers of the pipeline model added with the refill engines are reached
+9,772 times (a claim takes a refill result in the cycle it lands), 2,863
+times (a claim while an engine runs on its channel), 2,307 times (a claim
+waits for a refill result), 7,869 times (a refill result from the next
+pointer of an entry with EOP) and 1,376 times (an SOP named only by the EOP
+link of a one-segment packet), and the new cover of an older lane 1 head that
+claims before lane 0 is reached 528 times. In the message model, a claim
+takes a refill result as it lands 19,830 times and an SOP behind a
+one-segment newest packet writes no next-packet field 282,418 times (commit
+de0d9f8).
 
 The models of commit 083df5d, before the refill and one-entry changes, were
 run the same way with ``make model THREADS=2``. The pipeline model passed
@@ -666,10 +715,12 @@ the pipeline model from 1,145,512 states with the registered claims alone
 the models of commit 283ec54 give 820,441 and 2,244,916 states (68 s and 51 s
 with 4 threads, ``make THREADS=4 model``).
 
-``make model-faults THREADS=2`` on commit de0d9f8 reports the expected error
-for 13 of the 18 fault cases. The other five are listed as misses below. The
-number of states explored before a counterexample varies from run to run,
-because the threads share the search.
+``make model-faults THREADS=4`` on commit ab69d76 reports the expected error
+for 16 of the 20 fault cases. The fault case ``deadfield`` did not generate on
+that commit, because its patch still set the engine repeat flag, and after
+commit 0209a76 removed that line, ``make -C model fault-deadfield THREADS=4``
+gave the miss listed below. The number of states explored before a
+counterexample varies from run to run, because the threads share the search.
 
 .. list-table::
    :header-rows: 1
@@ -681,97 +732,107 @@ because the threads share the search.
    * - ``dr5-count``: link whenever the count is not zero
      - pipeline
      - link write to a segment that was already freed
-     - 66,457
+     - 121,105
    * - ``dr5-always``: link a tail even after its data read
      - pipeline
      - link write to a segment that was already freed
-     - 29,837
+     - 60,711
    * - ``dr1``: bank chosen in the previous cycle stays eligible
      - pipeline
      - allocated segment is not free
-     - 61
+     - 80
    * - ``dr8``: no link-queue reservation
      - pipeline
-     - miss: no error in 1,715,042 states
+     - miss: no error in 1,716,563 states
      - none
    * - ``handover``: hand over only to a walk already waiting
      - pipeline
      - tail moved away from a waiting walk
-     - 29,845
+     - 82,168
    * - ``nobypass``: decision without the decisions registered at the start
        of its cycle
      - pipeline
      - every linked segment points at its successor
-     - 1,154
+     - 1,025
    * - ``lookupbypass``: lookup takes the tail without the decisions
        registered at the start of its cycle
      - pipeline
-     - every linked segment points at its successor
-     - 794
+     - miss: segment for an empty channel with no walk waiting, after 484
+       states, instead of the expected error
+     - none
    * - ``lookupread``: lookup keeps a tail read at the end of its cycle as
        unread
      - pipeline
      - link write to a segment that was already freed
-     - 62,860
+     - 65,294
    * - ``bypasshead``: bypass leaves out the head an SOP took
      - pipeline
      - head taken at the lookup but not at the update
-     - 806
+     - 635
    * - ``deadfield``: refill engine reads the field written for an SOP that
        became a head
      - pipeline
-     - miss: no error in 1,715,042 states
+     - miss: no error in 1,716,563 states (commit 0209a76)
      - none
    * - ``stalecopy``: walk tail copy registered from the state before the
        cycle's update
      - pipeline
      - wrong end-of-packet flags on a beat
-     - 13,522
+     - 15,004
    * - ``earlyclaim``: claim takes a refill engine's link data one cycle
        before the result lands
      - pipeline
      - heads and packet counts match the stored packets
-     - 12,564
+     - 6,973
    * - ``enginemore``: engine reads on with no packet left to look up
      - pipeline
      - refill read ahead of the packet chain
-     - 56,033
+     - 109,087
    * - ``eopselect``: refill takes the next-packet field whatever the EOP
      - pipeline
      - refill read found no next-packet field
-     - 9,461
+     - 15,219
    * - ``onereserve``: one link queue entry reserved, next-packet field
        still written
      - pipeline
      - link write queue overflow
-     - 5,560
+     - 5,754
    * - ``tailnp``: next-packet write left out behind any tail with EOP
      - pipeline
-     - miss: no error in 1,715,042 states
+     - miss: no error in 1,716,563 states
      - none
+   * - ``newerfirst``: the newer lane head claims first, lane 1 on a tie
+     - pipeline
+     - claim ahead of an older request of its channel
+     - 429
+   * - ``waitbound``: claim wait checked against 0 cycles
+     - pipeline
+     - a claim waits at most CLAIM_WAIT cycles
+     - 18,685
    * - ``sophead``: SOP fills an empty head during a refill (4 packets)
      - messages
-     - miss: out-of-range head count in a lookup's view, after 3,056,620
-       states, instead of the expected error
-     - none
+     - heads and packet counts match the stored packets
+     - 19,705,415
    * - ``decisionbypass``: decision without the decisions made after its
        lookup
      - messages
-     - miss: segment for a channel whose tail was read, with no walk at the
-       tail, after 315 states, instead of the expected error
-     - none
+     - every linked segment points at its successor
+     - 334
 
 ``dr8``, ``deadfield`` and ``tailnp`` find no error because the one-entry
 rule removed the states they need from the model's size (`What the models
 leave out`_). Each needs a next-packet field written behind a newest packet
 of two segments while another head is held, which takes four segments.
-``sophead`` still
-breaks the head count, but with the head rule of the current message model
-the lookup's view exceeds two heads before the stored packets show it, which
-rumur reports as a range error. ``decisionbypass`` reports another error of
-the same missing bypass first with 2 threads, as it did on commit 083df5d
-(after 172 states). On commit 083df5d all other fault cases reported their
-expected errors with 2 threads, ``sophead`` after 17,336,229 states in 295 s.
+``lookupbypass`` reports another error of the same missing bypass first with
+4 threads. With 2 threads (``make -C model fault-lookupbypass THREADS=2`` on
+commit ab69d76) it reports the expected error after 818 states, and on
+commit 060180b, before the engine change, two runs with 4 threads gave the
+expected error once and the other error once, so the order of the threads
+decides it. ``sophead`` now reports its expected error, in 169 s, and
+``decisionbypass`` as well, where the runs of commit de0d9f8 with 2 threads
+reported a range error and another error of the same bypass first. The
+``newerfirst`` counterexample is the tie: both lanes request channel 0 in
+one cycle, and lane 1 claims the older packet.
 
 In the ``nobypass`` counterexample, channel 0 receives two SOPs in cycle 0,
 so the first packet is truncated to its one segment and the second stays
@@ -850,19 +911,46 @@ following.
   now rests on the RTL's assertions and the testbench, and fault cases
   ``deadfield``, ``dr8`` and ``tailnp`` cannot show their errors at this
   size (`Results`_).
-- The two refill engines and their rules for starting, reading on and
-  stopping are those of rule 12. With three packets in a run, only one
-  channel ever needs an engine and at most one packet lies beyond the heads.
-  An engine taken by another channel's claim at its link data, a claim
-  waiting for an engine, the stop after two reads that such a claim causes,
-  and an engine reading on from its result are therefore not reached, and
-  rest on the RTL's assertions and the testbench.
+- The two refill engines and their rules for starting, reading on,
+  stopping and being taken are those of rule 12. With three packets in a
+  run, only one channel ever needs an engine and at most one packet lies
+  beyond the heads. An engine taken in its link-data cycle by another
+  channel's claim, a claim waiting for an engine, and an engine reading on
+  from its result are therefore not reached, and rest on the RTL's
+  assertions and the testbench. The take needs lookups on two channels at
+  once (three unclaimed packets on each), and a claim that finds both
+  engines busy needs a third channel. Of the new rule the model reaches the
+  order of the claims, older head first, on one channel. Fault case
+  ``newerfirst`` therefore fails, while a copy in which a claim may take
+  only a resting engine explores the same states without an error
+  (`Results`_). We tried a variant in which a request may also
+  name a channel outside the model, whose claim always takes an engine,
+  gets an empty beat and lets the environment choose whether its engine
+  reads on. With both lanes and both banks it explored 4.8 million states
+  without finishing in five minutes with 4 threads, and with at most two
+  such claims in a run it explored 5.6 million states without finishing in
+  fifteen minutes, both on a machine shared with other runs, so it is not
+  kept.
+- The claim wait is counted from the cycle in which the lane's request is
+  registered and its packet register has room. The RTL's lane holds three
+  claimed packets and takes a request only when its claim will fit, so a
+  request that waits in the model for the single packet register stands for
+  one that the RTL would take later. The longest wait the model reaches is
+  1 cycle. Such a claim finds the channel's last known head taken by the
+  other lane in the same cycle, while the channel's lookup is in its
+  link-data cycle, and takes the result in the next cycle, when it lands.
+  The cases of the plan's claim wait bound need up to three chained
+  lookups, lost link grants, the skip of a newer lane head and engines busy
+  on other channels, and the model reaches none of them. It checks the
+  specification's 14 cycles, which holds with a wide margin at its size, and
+  the bound at 48 channels still rests on the plan's case argument.
 - The link ports take refill reads first. The RTL lets a walk's first link
   read go ahead of a refill read that has not waited a cycle yet, which
   delays the refill read within the bound of rule 12.
 
 The message model has no timing at all. It keeps one refill read per channel
-and no count of engines. Its claims are atomic, so within three packets a
+and no count of engines, so it has no rule for taking an engine and was left
+as it was after commit ae15fb1. Its claims are atomic, so within three packets a
 claim never leaves a channel without a head while a packet is left to look
 up, and the refill read of a claimed packet is reached only in the pipeline
 model, after two claims on one channel in one cycle. It allocates the lowest
@@ -875,8 +963,8 @@ the retire credit of rule 2. Both receive lanes get the bounds of lane 1 on
 the lookup and second stages. The third-claim wait is reached here, and not
 in the pipeline model, whose lanes are too slow to produce it.
 
-Neither model covers the bound on the third claim's wait, the dequeue
-latency or throughput, which the testbench measures. A walk that takes a
+Neither model covers the dequeue latency or throughput, which the testbench
+measures, and the claim wait is checked only at the pipeline model's size. A walk that takes a
 claim in the claim's own cycle, as in the first plan, is not a fault case,
 because it only changes the timing, which the models do not check.
 
@@ -981,9 +1069,9 @@ Running
 ``make model`` checks that rumur is installed (Debian package ``rumur``),
 generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it with
 a limit of five minutes and ``THREADS`` threads (4 unless given). With
-2 threads the current message model uses 217 s to 290 s of the five minutes
-(`Results`_). A model fails on
-an error, an uncovered cover, a time-out, a failed compilation or a log that
+2 threads the message model of commit de0d9f8 used 217 s to 290 s of the five
+minutes, and with 4 threads on a loaded machine it used 200 s (`Results`_).
+A model fails on an error, an uncovered cover, a time-out, a failed compilation or a log that
 cannot be parsed. ``make model-faults`` applies each patch in
 ``tests/cases/model`` to a
 copy of the models and passes only if the checker reports the error named on
