@@ -321,13 +321,14 @@ thus gets exactly one notification however many are released in one cycle.
 The ordering rules of this section are model-checked under ``make model`` by
 ``model/messages.m`` (messages between ingress, queue manager, link store and
 walks) and ``model/pipeline.m`` (the pipeline cycle by cycle, at two channels,
-two banks and both request lanes on one channel). The models still hold claims
-of a channel while its refill result waits and while its engine runs, and they
-have no claim of the second head for a newer lane head. The refill protocol of
-commit 5d3ffc9 (claims of a landed result, an engine that runs on with the
-claims or stops for another channel, second-head claims) and the take of an
-engine in its link-data cycle (commit ae15fb1) are therefore not yet
-model-checked.
+two banks and both request lanes on one channel). The pipeline model has the
+engine take rule of commit ae15fb1 and checks the 14-cycle claim wait, but with
+three packets in a run only one channel at a time needs a lookup. An engine
+taken by another channel's claim, a claim waiting for an engine and an engine
+reading on from its result are therefore not reached by the models, which
+also have no claim of the second head for a newer lane head, and the claim
+wait bound below rests on its case argument, the request lane's
+assertion and the testbench.
 
 Dequeue path
 ------------
