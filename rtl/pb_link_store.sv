@@ -93,11 +93,13 @@ module pb_link_store (
   end
 
 
+  // The turn passes only when a walk takes the shared bank. A refill that takes it leaves the turn
+  // where it is, because refills that land on alternate cycles would otherwise starve one walk.
   always_ff @(posedge clk) begin
     if (reset)
       walk_turn <= 1'b0;
     else if (reader_valid[0] && reader_valid[1] && (reader_bank[0] == reader_bank[1])
-             && (reader_class[0] == reader_class[1]))
+             && (reader_class[0] == reader_class[1]) && (walk_read_grant != 2'b00))
       walk_turn <= !walk_turn;
   end
 
@@ -267,9 +269,25 @@ module pb_link_store (
       link_queue_depth_max <= deepest;
   end
 
+  // A walk's first read waits at most five cycles. While it waits, urgent refills take its bank in
+  // pairs with a cycle between, which goes to a walk, and the other walk takes at most one of those.
+  logic [1:0][2:0] first_refused;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (reset || !(walk_read_valid[k] && walk_read_first[k]) || walk_read_grant[k])
+        first_refused[k] <= 3'd0;
+      else if (first_refused[k] != 3'd7)
+        first_refused[k] <= first_refused[k] + 3'd1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
+      for (int k = 0; k < 2; k++)
+        assert (!(walk_read_valid[k] && walk_read_first[k] && !walk_read_grant[k] && (first_refused[k] >= 3'd5)))
+          else $error("walk %0d first link read refused six cycles in a row", k);
       assert ({refill_read_grant, walk_read_grant} == reader_grant) else $error("link read grants differ from the precedence");
       for (int b = 0; b < 8; b++) begin
         int reads;
