@@ -302,9 +302,10 @@ and empty replies alike, when the lane is idle, the stream's output is empty and
 ready, the packet is released and its first segment's bank is not read by the
 other stream in the same cycle. In bench terms, a request accepted at sampling
 edge t gives ``egk_valid`` high at sampling edge t+8. Back-to-back packets on one
-stream leave no idle cycle when their requests are waiting, while the other
-stream does not read the same link or data bank. Otherwise a packet start can
-lose a cycle.
+stream leave no idle cycle when their requests are waiting, while neither the
+other stream nor a lookup reads the same link bank and the other stream does not
+read the same data bank. Otherwise a packet start is delayed, by at most 5
+cycles at its link bank and 1 at its data bank.
 
 Flow control
 ------------

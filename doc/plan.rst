@@ -345,6 +345,16 @@ with both walk engines and the queue manager beside them. When the walk of one
 packet is done and another claim is waiting, its first link read follows at
 once, so back-to-back packets leave no idle cycle.
 
+A walk's first read of a packet goes ahead of a lookup's first try, but not
+ahead of a lookup that has already lost its bank once (urgent). When both walks
+need one link bank for reads of the same kind they take turns, and the turn
+passes only when one of them reads, so a lookup that takes the bank leaves the
+turn where it is. Urgent lookups can take a bank in at most two cycles of
+three, since an engine that reads makes its next first try two or three cycles
+later, and the cycle between goes to a walk. A walk's first read therefore
+waits at most 5 cycles, 1 for the other walk and 4 for lookups, and the link
+store asserts this.
+
 A lane holds up to two requests and three claimed packets. Its ready is
 registered and is high while the lane holds at most one request and at most
 two requests and claims together, so a request taken in the next cycle and its
