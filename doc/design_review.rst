@@ -29,8 +29,9 @@ and row DR6-13 the crossbar select flags that the routed timing called for. Rows
 DR7-2 cover the bank order by channel tails of commit 953390d, and row DR7-3
 the order of the east pins that the tree stage of that RTL called for. Row
 DR8-1 covers the engine take rule of commit ae15fb1 and its claim wait bound,
-and row DR8-2 the link updates that gather in one bank, which have no fix yet.
-Neither was reviewed apart from the change itself. The refill
+row DR8-2 the link updates that gather in one bank, which have no fix yet, and
+row DR8-3 the walks' turn at a shared link bank. None of the three was reviewed
+apart from the change itself. The refill
 changes of commit 5d3ffc9 (claims of a landed result, engines that read on or
 are taken at their link data, second-head claims of a newer lane head) were
 worked through same-channel pairs on both lanes, a claim beside an SOP of its
@@ -1130,7 +1131,31 @@ under ``make model``.
        near full, and it does not see next-packet writes at all. A mend
        needs the link write path itself to take the load, for example a
        deferred link per channel held in the queue manager and seen by the
-       walks' bypass, which is a change of the architecture.
+       walks' bypass, which is a change of the architecture. The size of such
+       a store follows from the bank rule. A bank is chosen at most every
+       other cycle, and each stored segment later needs at most two link
+       writes (its link and its next-packet field). Over any stretch in which
+       a bank's writes never all retire, the writes that arrive for it thus
+       exceed those it retires by at most the number of channels whose tail
+       or newest packet's first segment lay in that bank when the stretch
+       began, plus one. Up to 2 x ``CHANNELS`` + 1 writes (97 at 48
+       channels) can therefore wait for one bank, against its 8 queue
+       entries.
      - ``make sim``'s ``light_tails`` and ``next_packet_gather`` (48, 64
        and 96 channels)
      - open: both runs fail on the RTL as it stands and are listed misses
+   * - DR8-3
+     - Both lanes request one-segment packets of 16 channels that all lie in
+       link bank 0. Both walks' first reads and the lookups' reads meet on
+       that bank. Urgent lookups take it every other cycle, each of them
+       passing the walks' turn, so walk 1 wins every cycle between and walk
+       0's first read loses its bank 19 cycles in a row while its stream
+       sits idle with a request waiting.
+     - medium
+     - The turn passes only when a walk reads the bank (commit 781517d).
+       Urgent lookups take a bank in at most two cycles of three and the
+       cycle between goes to a walk, so a walk's first read waits at most 5
+       cycles, which the link store asserts and the specification's Latency
+       section states.
+     - ``+test=hot_link_bank``
+     - open until ``+test=hot_link_bank`` passes in ``make sim``
