@@ -1136,8 +1136,8 @@ under ``make model``.
        other cycle, and each stored segment later needs at most two link
        writes (its link and its next-packet field). Over any stretch in which
        a bank's writes never all retire, the writes that arrive for it thus
-       exceed those it retires by at most the number of channels whose tail
-       or newest packet's first segment lay in that bank when the stretch
+       exceed those it retires by at most the number of channel tails and
+       newest packets' first segments that lay in that bank when the stretch
        began, plus one. Up to 2 x ``CHANNELS`` + 1 writes (97 at 48
        channels) can therefore wait for one bank, against its 8 queue
        entries.
