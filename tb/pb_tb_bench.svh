@@ -139,6 +139,7 @@
     int          stream_first_beat [2];
     int          stream_last_beat [2];
     int          stream_beat_count [2];
+    bit          claim_watch_done;
 
     // Notifications in the order seen, lane 0 first, while logging is on
     bit          notify_logging;
@@ -1402,6 +1403,7 @@
         "xoff_midpacket": test_xoff_midpacket();
         "random":         test_random();
         "claim_traffic":  test_claim_traffic();
+        "hot_link_bank":  test_hot_link_bank();
         "next_packet_gather": test_next_packet_gather();
         "light_tails":    test_light_tails();
         "request_rate":   test_request_rate();

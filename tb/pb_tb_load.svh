@@ -473,27 +473,91 @@
     end_checks();
   endtask
 
-  // Claim waits under one-segment traffic. After a core reset both receive lanes carry a one-segment
-  // packet in every cycle, each on a channel drawn among those that the calendar last showed out of XOFF,
-  // and the scheduler requests every notified channel in the order of the notifications. The buffer
-  // then runs near the XOFF threshold with dozens of packets on every channel, so nearly every claim
-  // leaves packets whose first segment is not known and both lookups are busy throughout.
+  // First beats of the claims, every cycle until claim_watch_done is set
   //
   // A claim waits at most LOOKUP_WAIT cycles for its lookups, and back-to-back packets leave no idle
   // cycle otherwise, so the first beat of every claim must launch by the later of its acceptance plus
   // the latency and the edge after the last beat ahead of it on its stream, plus that wait. A packet
   // start may lose one more cycle when the other stream reads the same link or data bank in the cycle
-  // of its read. Both streams have the same pipeline and egress is always ready, so such a read shows
-  // as a beat of the other stream launched one edge before the late one, and without it no cycle is
-  // allowed. Returns the most edges that a first beat came after its allowance.
+  // of its read. Both streams have the same pipeline and egress must be always ready, so such a read
+  // shows as a beat of the other stream launched one edge before the late one, and without it no cycle
+  // is allowed. Returns the first beats seen, those after the bound, those past their allowance, the
+  // most edges that a first beat came after its allowance (latest) and after the later of acceptance
+  // plus the latency and the end of the packet ahead (longest).
+  task watch_first_beats(string what, output int claims, output int lost, output int misses,
+                         output int latest, output int longest);
+    int stream_end [2];
+    bit [7:0] launch_history [2];
+    pb_claim flagged [2];
+    claims = 0;
+    lost = 0;
+    misses = 0;
+    latest = -1000;
+    longest = -1000;
+    for (int k = 0; k < 2; k++) begin
+      stream_end[k] = -1000;
+      launch_history[k] = '0;
+      flagged[k] = null;
+    end
+    while (!claim_watch_done) begin
+      wait_cycles(1);
+      for (int k = 0; k < 2; k++) begin
+        pb_claim front;
+        int bound;
+        int allowed;
+        if (model.stream[k].size() != 0) begin
+          front = model.stream[k][0];
+          if (!front.started) begin
+            bound = front.accept_time + LATENCY;
+            if (stream_end[k] > bound)
+              bound = stream_end[k];
+            bound += LOOKUP_WAIT;
+            allowed = launch_history[1 - k][0] ? START_LOSS : 0;
+            if (vif.eg_valid[k] === 1'b1) begin
+              claims++;
+              if (cycle > bound)
+                lost++;
+              if (cycle - bound - allowed > latest)
+                latest = cycle - bound - allowed;
+              if (cycle - bound + LOOKUP_WAIT > longest)
+                longest = cycle - bound + LOOKUP_WAIT;
+              if ($test$plusargs("claim_trace") && cycle > bound)
+                $display("- claim trace: stream %0d first beat of channel %0d launched at edge %0d, %0d after the bound, accepted at %0d, packet ahead ended at %0d, other stream's launches in the 8 edges before %b",
+                         k, front.channel, cycle, cycle - bound, front.accept_time, stream_end[k],
+                         launch_history[1 - k]);
+              if (cycle > bound + allowed && flagged[k] != front) begin
+                misses++;
+                fail($sformatf("%s: stream %0d first beat of channel %0d launched at edge %0d, accepted at edge %0d, packet ahead ended at edge %0d, %0d edges past the bound of edge %0d with no beat of the other stream at edge %0d",
+                               what, k, front.channel, cycle, front.accept_time, stream_end[k], cycle - bound, bound,
+                               cycle - 1));
+              end
+            end else if (cycle > bound + START_LOSS && flagged[k] != front) begin
+              flagged[k] = front;
+              misses++;
+              fail($sformatf("%s: stream %0d idle at edge %0d with the request for channel %0d accepted at edge %0d waiting (packet ahead ended at edge %0d), first beat due by edge %0d",
+                             what, k, cycle, front.channel, front.accept_time, stream_end[k], bound + START_LOSS));
+            end
+          end
+        end
+        if (vif.eg_valid[k] === 1'b1 && vif.eg_ready[k] === 1'b1 && vif.eg_eop[k] === 1'b1)
+          stream_end[k] = cycle + 1;
+      end
+      for (int k = 0; k < 2; k++)
+        launch_history[k] = {launch_history[k][6:0], vif.eg_valid[k] === 1'b1};
+    end
+  endtask
+
+  // Claim waits under one-segment traffic. After a core reset both receive lanes carry a one-segment
+  // packet in every cycle, each on a channel drawn among those that the calendar last showed out of XOFF,
+  // and the scheduler requests every notified channel in the order of the notifications. The buffer
+  // then runs near the XOFF threshold with dozens of packets on every channel, so nearly every claim
+  // leaves packets whose first segment is not known and both lookups are busy throughout. Returns the
+  // most edges that a first beat came after its allowance.
   task claim_wait_traffic(int length, int draw, output int latest);
     int misses;
     int claims;
     int lost;
-    int stream_end [2];
-    bit [7:0] launch_history [2];
-    bit done;
-    pb_claim flagged [2];
+    int longest;
     fresh_core();
     prng_state = mix32(draw);
     if (prng_state == 0)
@@ -508,68 +572,16 @@
     gen_uniform = 1;
     sched_in_order = 1;
     sched_on = 1;
-    latest = -1000;
-    misses = 0;
-    claims = 0;
-    lost = 0;
-    done = 0;
-    for (int k = 0; k < 2; k++) begin
-      stream_end[k] = -1000;
-      launch_history[k] = '0;
-      flagged[k] = null;
-    end
+    claim_watch_done = 0;
     gen_on = 1;
     fork
       begin
         wait_cycles(length);
         gen_on = 0;
         drain(8000);
-        done = 1;
+        claim_watch_done = 1;
       end
-      while (!done) begin
-        wait_cycles(1);
-        for (int k = 0; k < 2; k++) begin
-          pb_claim front;
-          int bound;
-          int allowed;
-          if (model.stream[k].size() != 0) begin
-            front = model.stream[k][0];
-            if (!front.started) begin
-              bound = front.accept_time + LATENCY;
-              if (stream_end[k] > bound)
-                bound = stream_end[k];
-              bound += LOOKUP_WAIT;
-              allowed = launch_history[1 - k][0] ? START_LOSS : 0;
-              if (vif.eg_valid[k] === 1'b1) begin
-                claims++;
-                if (cycle > bound)
-                  lost++;
-                if (cycle - bound - allowed > latest)
-                  latest = cycle - bound - allowed;
-                if ($test$plusargs("claim_trace") && cycle > bound)
-                  $display("- claim trace: stream %0d first beat of channel %0d launched at edge %0d, %0d after the bound, accepted at %0d, packet ahead ended at %0d, other stream's launches in the 8 edges before %b",
-                           k, front.channel, cycle, cycle - bound, front.accept_time, stream_end[k],
-                           launch_history[1 - k]);
-                if (cycle > bound + allowed && flagged[k] != front) begin
-                  misses++;
-                  fail($sformatf("claim wait traffic: stream %0d first beat of channel %0d launched at edge %0d, accepted at edge %0d, packet ahead ended at edge %0d, %0d edges past the bound of edge %0d with no beat of the other stream at edge %0d",
-                                 k, front.channel, cycle, front.accept_time, stream_end[k], cycle - bound, bound,
-                                 cycle - 1));
-                end
-              end else if (cycle > bound + START_LOSS && flagged[k] != front) begin
-                flagged[k] = front;
-                misses++;
-                fail($sformatf("claim wait traffic: stream %0d idle at edge %0d with the request for channel %0d accepted at edge %0d waiting (packet ahead ended at edge %0d), first beat due by edge %0d",
-                               k, cycle, front.channel, front.accept_time, stream_end[k], bound + START_LOSS));
-              end
-            end
-          end
-          if (vif.eg_valid[k] === 1'b1 && vif.eg_ready[k] === 1'b1 && vif.eg_eop[k] === 1'b1)
-            stream_end[k] = cycle + 1;
-        end
-        for (int k = 0; k < 2; k++)
-          launch_history[k] = {launch_history[k][6:0], vif.eg_valid[k] === 1'b1};
-      end
+      watch_first_beats("claim wait traffic", claims, lost, misses, latest, longest);
     join
     gen_uniform = 0;
     sched_in_order = 0;
@@ -615,6 +627,114 @@
         missed = {missed, (latest > 0) ? $sformatf(" %0d (%0d late)", d, latest) : $sformatf(" %0d (no first beat late)", d)};
     end
     $display("claim wait traffic: draws %0d to %0d, failing:%s", first, first + count - 1,
+             (missed == "") ? " none" : missed);
+    end_checks();
+  endtask
+
+  // One link bank under both walks and both lookups. After a core reset lane 0 stores one-segment
+  // packets, one every two cycles. Where the bank plan gives a packet the hot bank, it goes to one of
+  // the hot channels at random, and elsewhere to one of 24 cold channels in turn, so every hot packet
+  // and every next-packet link of a hot channel lies in that one bank. Both lanes then request the hot
+  // packets back to back in a shuffled order, and the first beats are held to the claim traffic's
+  // allowance. Returns the longest first-beat delay and the most edges past the allowance.
+  task hot_link_bank(int hot, int bank, int slots, int draw, output int longest, output int latest);
+    int order [$];
+    int cold;
+    int t;
+    int claims;
+    int lost;
+    int misses;
+    prng_state = mix32(draw);
+    if (prng_state == 0)
+      prng_state = 1;
+    fresh_core();
+    plan_clear();
+
+    // Hot packets in the hot bank, cold ones elsewhere
+    cold = 0;
+    for (int i = 0; i < slots; i++) begin
+      int b;
+      int c;
+      b = plan.next_bank();
+      if (b == bank) begin
+        c = random_range(0, hot - 1);
+        order.push_back(c);
+      end else begin
+        c = hot + cold % 24;
+        cold++;
+      end
+      void'(plan_place(plan_item(c, 0, 1, 1), 8'(1 << b), "the hot link bank"));
+    end
+    wait_rx_idle();
+    wait_cycles(60);
+    plan_clear();
+
+    // Hot requests in a shuffled order, lane 0 and lane 1 in turn
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j;
+      int x;
+      j = random_range(0, i);
+      x = order[i];
+      order[i] = order[j];
+      order[j] = x;
+    end
+    t = cycle + 2;
+    foreach (order[i])
+      request(i % 2, order[i], t + i / 2);
+
+    claim_watch_done = 0;
+    fork
+      begin
+        wait_streams_idle(8000);
+        claim_watch_done = 1;
+      end
+      watch_first_beats("hot link bank", claims, lost, misses, latest, longest);
+    join
+    $display("hot link bank: draw %0d, %0d hot packets in bank %0d, %0d first beats, %0d after the bound, %0d past their allowance, longest delay %0d edges, latest %0d edges past the allowance",
+             draw, order.size(), bank, claims, lost, misses, longest, latest);
+
+    // Cold packets
+    sched_on = 1;
+    drain(8000);
+    sched_on = 0;
+  endtask
+
+  // Draws of hot_link_bank, each after its own core reset
+  task test_hot_link_bank();
+    int hot;
+    int slots;
+    int first;
+    int count;
+    int longest;
+    int latest;
+    int longest_all;
+    string missed;
+    if (!$value$plusargs("hot_channels=%d", hot))
+      hot = 16;
+    if (!$value$plusargs("hot_slots=%d", slots))
+      slots = 1200;
+    if (!$value$plusargs("hot_first=%d", first))
+      first = 1;
+    if (!$value$plusargs("hot_draws=%d", count))
+      count = 16;
+    if (hot < 1 || hot + 24 > channels) begin
+      fail($sformatf("hot link bank: %0d hot and 24 cold channels do not fit in %0d", hot, channels));
+      return;
+    end
+    watchdog_cycles = cycle + count * (2 * slots + 12000);
+    missed = "";
+    longest_all = -1000;
+    for (int d = first; d < first + count; d++) begin
+      int errors;
+      errors = model.errors;
+      hot_link_bank(hot, 0, slots, d, longest, latest);
+      if (longest > longest_all)
+        longest_all = longest;
+      if (model.errors != errors)
+        missed = {missed, $sformatf(" %0d (%0d late)", d, latest)};
+    end
+    $display("hot link bank: %0d channels in bank 0, draws %0d to %0d, longest first-beat delay %0d edges against %0d (%0d after a beat of the other stream), failing:%s",
+             hot, first, first + count - 1, longest_all, LOOKUP_WAIT, LOOKUP_WAIT + START_LOSS,
              (missed == "") ? " none" : missed);
     end_checks();
   endtask
