@@ -1,0 +1,79 @@
+Walk turns at a shared link bank, the tree stage's hold sweep and a router trial
+================================================================================
+
+A bench probe found that one walk could lose its link bank to the other walk
+and the lookups for 19 cycles in a row, and the link store's turn rule was
+changed. The tree stage of the RTL of commit 5b40385 was resumed from its tree
+database, and B2's global-route database (RTL of commit 083df5d) was given to
+the router to see how the back end behaves past global routing.
+
+Walks' turn at a shared link bank
+---------------------------------
+
+A scratch search bench looked for traffic that makes a claim wait more than
+14 cycles on the RTL of commit 083df5d. It found none (the longest wait was 10
+cycles there and 9 on commit 060180b), but with one-segment packets of 16
+channels all in link bank 0 and both lanes requesting them, stream 0 of
+commit 060180b sat idle with a request waiting. The link store's trace showed
+both walks' first reads and both lookups asking bank 0. Urgent lookups took
+the bank every other cycle, and the walks' turn flipped in each of those
+cycles as well as in the cycles between, so walk 1 won every cycle that was
+left and walk 0's first read lost 19 cycles in a row.
+
+Commit 781517d passes the turn only when a walk reads the bank. An engine that
+reads makes its next first try two or three cycles later, so urgent lookups
+take a bank in at most two cycles of three and the cycle between goes to a
+walk. A walk's first read now waits at most 5 cycles, which the link store
+asserts and the specification's Latency section states.
+``+test=hot_link_bank`` (``make sim`` only) stores one-segment packets of
+16 channels in bank 0 by the bank plan and requests them back to back on both
+lanes, draws 1 to 16, and holds each first beat to the claim traffic's
+allowance.
+
+=====================================  ==========================  ==============
+Run                                    RTL of commit 060180b       RTL of 781517d
+=====================================  ==========================  ==============
+``hot_link_bank``, 16 channels         fails draws 3 and 8,        passes,
+                                       longest delay 19 edges      longest 5
+``hot_link_bank``, 24 channels         fails draw 8, longest 25    passes, 5
+``hot_link_bank``, 8 channels          passes, longest 7           passes, 5
+=====================================  ==========================  ==============
+
+The bad input ``tests/cases/tb_walk_turn_passes_on_refill.patch`` restores
+the old turn rule, and ``hot_link_bank`` fails on it in ``make sim-cases``.
+On the bench and RTL of this landing ``make sim`` passes every run but the
+listed misses ``light_tails`` and ``next_packet_gather``, with a read rate of
+1.885 and a dequeue latency of 7 for every bank.
+
+The tree stage's hold sweep
+---------------------------
+
+The tree stage of the RTL of commit 5b40385 (build lay6) had been stopped with
+its hold repair showing -30.4 ps on ``u_ingress.segment_data[264]`` for more
+than 5,000 iterations. That line is the worst endpoint of the resizer's first
+sweep, which repairs each failing endpoint once, in order. The first sweep of
+B2 covered 6,279 endpoints with 6,701 buffers, the second 1,789 with 3,291 and
+the third 140 with 142, after which hold was met. The repair was converging.
+The worst endpoints, in a report of the 30 worst at each corner on the tree
+database, are receive data registers, whose port budget counts from the mean
+clock arrival while the port registers reach up to 17 ps past it at SS, and
+scan-in pins of bank output registers, whose gated branch is clocked later
+than the flops before them in their chains.
+
+The stage was resumed from its tree database (same commands as
+``flow/cts.tcl`` after the tree is saved). Its setup repair reached -117.7 ps
+after 883 iterations, in 88 minutes on a machine shared with the router
+trial below, and was stopped there to leave the router the memory. No
+tree-stage database of this RTL exists yet.
+
+Router trial on B2
+------------------
+
+B2's global-route database (RTL of commit 083df5d, 711 overflow, -143.8 ps at
+SS) was routed with ``flow/detail_route.tcl`` at 8 threads instead of the
+flow's 12, to see how long the router takes and what it leaves on this
+block. The plan says to route only with no overflow and timing nearly met,
+which B2 does not, so the result says nothing about the current RTL's
+routability and is not a sign-off figure.
+
+RESULTS_PLACEHOLDER
