@@ -11,10 +11,15 @@ Walks' turn at a shared link bank
 ---------------------------------
 
 A scratch search bench looked for traffic that makes a claim wait more than
-14 cycles on the RTL of commit 083df5d. It found none (the longest wait was 10
-cycles there and 9 on commit 060180b), but with one-segment packets of 16
-channels all in link bank 0 and both lanes requesting them, stream 0 of
-commit 060180b sat idle with a request waiting. The link store's trace showed
+14 cycles on the RTL of commit 083df5d, the engine rule before commit ae15fb1,
+so that the bench would have a case that fails there and passes now. About 90
+runs of the claim traffic with other generator settings, 850 runs of
+pre-stored one-segment packets on 1 to 32 channels in chosen banks with both
+lanes requesting, and an evolutionary search of about 16,000 simulations on the
+old RTL found none. The longest wait was 10 cycles on the old RTL and 9 on
+commit 060180b, so no test of the 14-cycle bound fails on the old RTL. But
+with one-segment packets of 16 channels all in link bank 0 and both lanes
+requesting them, stream 0 of commit 060180b sat idle with a request waiting. The link store's trace showed
 both walks' first reads and both lookups asking bank 0. Urgent lookups took
 the bank every other cycle, and the walks' turn flipped in each of those
 cycles as well as in the cycles between, so walk 1 won every cycle that was

@@ -105,12 +105,19 @@ Open, each with its figure in `signoff/pending`:
 - Function. Segments are dropped for the link queue with room in the buffer
   (`make sim`'s `light_tails`, 5 of 24 packets with 599 segments free, and
   `next_packet_gather`, 3 of 20 SOPs with more than 1,700 free), against the
-  rule that writes never stall (review row DR8-2). The 14-cycle limit on a
-  claim's wait is asserted and held in every run (longest wait seen 9), but it
-  rests on the plan's case argument, which no model checks, and the Murphi
-  models keep the engine rule from before commit ae15fb1. Five of the 18 fault cases of the Murphi models do not show their error, three
-  of them because the models' three segments cannot reach a next-packet write
-  behind a two-segment newest packet (doc/model_checking.rst). The RTL's
+  rule that writes never stall (review row DR8-2). Up to 2 x `CHANNELS` + 1
+  link writes can wait for one bank, against its 8 queue entries, so the mend
+  is a change of the link write path and has not been started. The 14-cycle
+  limit on a claim's wait is asserted and held in every run (longest wait
+  seen 9, and 10 on the RTL before the engine rule in a search of about
+  17,000 simulations, runs/link_turn_route_trial.rst), but it rests on the
+  plan's case argument. The pipeline model
+  has the engine rule and checks the 14 cycles, but with three packets it
+  reaches one lookup at a time and no wait over 1 cycle. Four of the 20 fault
+  cases of the Murphi models do not show their error, three of them because
+  the models' three segments cannot reach a next-packet write behind a
+  two-segment newest packet, and one (`lookupbypass`) shows another error
+  first at 4 threads (doc/model_checking.rst). The RTL's
   placement of the eleven segments of review row DR7-1 is checked only by
   `make sim`'s plan check, which sign-off's bench build leaves out.
 - Testbench. Mutant 91 survives. It changes the ports only when an APB reset
