@@ -1140,7 +1140,14 @@ under ``make model``.
        newest packets' first segments that lay in that bank when the stretch
        began, plus one. Up to 2 x ``CHANNELS`` + 1 writes (97 at 48
        channels) can therefore wait for one bank, against its 8 queue
-       entries.
+       entries. A scratch Murphi model of the write load (not kept), in
+       which any banks that the two allocation rules allow may be chosen,
+       needed exactly 2 x C + 1 entries with C = 2 to 4 channels and 3
+       banks. With one deferred link and one deferred next-packet field per
+       channel in front of the queue, the queue it needed still grew with C
+       (at least 2 x C - 2 with the oldest write retired first, on input
+       sequences up to 8 channels), so such registers alone do not bound
+       it.
      - ``make sim``'s ``light_tails`` and ``next_packet_gather`` (48, 64
        and 96 channels)
      - open: both runs fail on the RTL as it stands and are listed misses
