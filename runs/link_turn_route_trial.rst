@@ -50,6 +50,39 @@ On the bench and RTL of this landing ``make sim`` passes every run but the
 listed misses ``light_tails`` and ``next_packet_gather``, with a read rate of
 1.885 and a dequeue latency of 7 for every bank.
 
+Link write load
+---------------
+
+Review row DR8-2 needs a link write path that never drops while the buffer
+has room. A bank is chosen at most every other cycle and each segment later
+takes at most two link writes, so over any stretch in which a bank's writes
+never all retire, those that arrive exceed those retired by at most the tails
+and newest packets' first segments that lay in the bank at its start, plus
+one. A scratch Murphi study (not kept) checked this and one candidate mend. Its
+environment picks any banks that the two allocation rules allow, and leaves
+out reads and buffer room. Scheme A is today's queue. Scheme R puts one
+deferred link and one deferred next-packet field per channel in front of it.
+A channel's write goes to its free register of that kind and otherwise to the
+queue, and each bank retires either its queue head first (R1) or the oldest
+write (R2).
+
+======  =====  ========  ============================  ==========================
+Scheme  Banks  Channels  Smallest queue with no        States
+                         overflow
+======  =====  ========  ============================  ==========================
+A       3      2, 3, 4   5, 7, 9 (2 x C + 1)           9,116 to 2,127,188
+A       4      2, 3      5, 7                          28,470 and 1,624,161
+R1      3, 4   2         4                             300,084 and 2,121,777
+R2      3, 4   2         5                             150,733 and 1,047,510
+======  =====  ========  ============================  ==========================
+
+Larger sizes did not finish in 300 s. Input sequences built by hand and run
+through the same models needed a queue of 2 x C - 2 under R2 at 4 banks and
+C - 1 under R1, up to 8 channels, and under R1 one channel that puts a first
+segment in a bank every other cycle keeps that bank's queue busy so that its
+registers are never retired. Per-channel registers alone therefore do not
+bound the queue, and no mend was started.
+
 The tree stage's hold sweep
 ---------------------------
 
