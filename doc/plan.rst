@@ -591,8 +591,8 @@ head its walk reads first and loses that try, which costs one cycle of three
 in an engine kept busy by claims. Before the engine rule of commit ae15fb1 the
 same run gave 0.801 with 3 channels and 0.853 to 0.879 at random (RTL of
 commit 584cae0). The read rate of the throughput workload does not change
-(1.883 segments per cycle at 48 channels in ``make sim`` on the landing's
-merge).
+(1.883 segments per cycle at 48 channels in ``make sim`` on the RTL of
+commit ae15fb1, and 1.885 with the walks' turn rule of commit 781517d).
 
 Timing budgets
 --------------

@@ -51,10 +51,10 @@ iterations in three and a half hours and had not ended when its session did.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Write rate | 2.0 segments per cycle, writes never stall | 2.000 in the workload; the exact fill of the buffer, 2,048 segments at two a cycle with no reads, stores every segment; **missed** where link updates gather in one bank: 5 of 24 packets dropped with 599 segments free (`light_tails`), 3 of 20 SOPs with more than 1,700 free (`next_packet_gather`) | testbench `+test=workload` and `+test=full_drops`; `make sim` for the misses; RTL of this landing (runs/claim_waits_crossbar.rst) |
-| Read rate, uniform workload | at least 1.7 segments per cycle | 1.883 over the 48 channels of the reference instance; 1.829 with the bench built for 64 channels (`make sim64`), both on the RTL of this landing; 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
+| Read rate, uniform workload | at least 1.7 segments per cycle | 1.885 over the 48 channels of the reference instance; 1.829 with the bench built for 64 channels (`make sim64`), both on the RTL of this landing; 1.468 at 96 channels (`make sim64 SIM64_CHANNELS=96`, RTL of commit 5683bc1), where the specification states the lower rate | testbench `+test=workload` |
 | Dequeue latency | at most 7 cycles, same for every bank | 7 for every bank, both lanes | testbench `+test=latency`, RTL of this landing |
 | Testbench quality | mutants: 26 of 30 caught, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 in control (95%) on the draw of this RTL; survivors 21 (argued equivalent) and 91 (APB slave, allowed by the specification's rule) | `signoff run --only lock,design,bench,mutants,coverage` in CI, RTL and bench of this landing |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | the same run |
+| Coverage | 90% of lines and branches | 99.7% of lines, 99.0% of branches | the same run |
 | Core clock | 889 ps at SS 0.63 V 100 C, 5% OCV | -407.0 ps at SS, -169.6 ps at TT and -43.6 ps at FF after routing with extracted parasitics (sign-off's slack check), commit f1bc827; -45.1 ps at placement with ideal clocks | runs/bank_channels.rst |
 | Hold at FF | no violation | -72.6 ps after routing (scan shift paths into the bank output registers), with one capped sweep of 4,099 hold buffers and a register clock spread of 115.0 ps, commit f1bc827 (-217.1 ps and 280.4 ps on the fifth pass) | runs/bank_channels.rst |
 | Size | about 155,000 cells without buffers and ties (the planned size, corrected after the trial synthesis), ceiling 310,000 | 155,880 without buffers and ties (168,260 in all) after synthesis at `CHANNELS` = 48, RTL of commit 565ca1e; sign-off's size check passes | `signoff run --only lock,size` on that netlist, runs/bank_channels.rst, runs/channel_sweep.rst |
