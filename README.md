@@ -17,16 +17,20 @@ failing test as its reason. The current RTL orders the write banks by channel
 tails with a bound on how far their free counts drift apart (commit 083df5d)
 and frees a lookup engine in its link-data cycle for the oldest waiting claim,
 which bounds a claim's wait at 14 cycles (commit ae15fb1,
-runs/claim_waits_crossbar.rst). Segments are still dropped for the link queue
+runs/claim_waits_crossbar.rst). The walks now take turns at a shared link
+bank only when one of them reads it, so a walk's first read waits at most 5
+cycles (commit 781517d, runs/link_turn_route_trial.rst). Segments are still dropped for the link queue
 with room in the buffer when the link updates of many channels gather in one
 bank, a listed miss with no fix yet (review row DR8-2). The flow now fixes the
 crossbar registers east of the spine before global placement, which cut the
 placement's routing estimate from 6,000 to 1,152 overflow on one netlist. The
-current RTL places at -106.9 ps and -58.8 ns of setup at SS with 630 overflow
-in the placement's routing estimate (4,488 for the RTL of commit 083df5d with
-the placer's crossbar). Its tree stage ends setup repair at -118.0 ps and
--110.6 ns at SS, and its hold repair was held at -30.4 ps on one ingress data
-register when this status was written (runs/claim_waits_crossbar.rst).
+RTL of commit 5b40385 places at -106.9 ps and -58.8 ns of setup at SS with 630
+overflow in the placement's routing estimate (4,488 for the RTL of commit
+083df5d with the placer's crossbar). Its tree stage ends setup repair at about
+-118 ps. Its hold repair was converging, in a first sweep over 6,235
+endpoints, not held, but no tree-stage database was saved
+(runs/link_turn_route_trial.rst). The RTL of this landing differs from it
+only in the link store's turn rule and has not been laid out.
 The layout of the RTL of commit 083df5d (build B2) ends global routing at
 -143.8 ps and -52.2 ns of setup at SS on the link-follow loop, with 711
 overflow over bank 6, where the crossbar registers then sat.
