@@ -92,11 +92,27 @@ than 5,000 iterations. That line is the worst endpoint of the resizer's first
 sweep, which repairs each failing endpoint once, in order. The first sweep of
 B2 covered 6,279 endpoints with 6,701 buffers, the second 1,789 with 3,291 and
 the third 140 with 142, after which hold was met. The repair was converging.
-The worst endpoints, in a report of the 30 worst at each corner on the tree
-database, are receive data registers, whose port budget counts from the mean
-clock arrival while the port registers reach up to 17 ps past it at SS, and
-scan-in pins of bank output registers, whose gated branch is clocked later
-than the flops before them in their chains.
+On the tree database, before any repair, 2,837 endpoints fail hold at FF and
+635 at SS (slack below zero, one path an endpoint; the resizer also counts
+those within its 10 ps margin). They group as follows.
+
+=======================================================  =======  =======
+Endpoints                                                FF       SS
+=======================================================  =======  =======
+Scan-in pins of the egress strip's registers               1,715       56
+Scan-in pins of the egress output registers (``eg*``)        349       54
+Receive data registers (``u_ingress.segment_data``, D)       494      493
+Scan-in pins elsewhere (link cluster, allocator, banks)      209       25
+Other pins (SRAM inputs, other receive registers)             70        7
+=======================================================  =======  =======
+
+The receive registers fail because their port budget counts from the mean
+clock arrival while the port registers reach up to 17 ps past it at SS. Most
+of the rest are scan shift paths in the egress strip, whose FIFO entries sit
+behind clock gates and are clocked later than the flops before them in their
+chains. Stitching each chain's gated flops in runs, or the tree's gate
+balance, would remove most of them, which the next layout can judge at the
+tree stage.
 
 The stage was resumed from its tree database (same commands as
 ``flow/cts.tcl`` after the tree is saved). Its setup repair reached -117.7 ps
