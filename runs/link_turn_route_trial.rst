@@ -126,8 +126,29 @@ Router trial on B2
 B2's global-route database (RTL of commit 083df5d, 711 overflow, -143.8 ps at
 SS) was routed with ``flow/detail_route.tcl`` at 8 threads instead of the
 flow's 12, to see how long the router takes and what it leaves on this
-block. The plan says to route only with no overflow and timing nearly met,
-which B2 does not, so the result says nothing about the current RTL's
+block. We normally route only with no overflow and timing nearly met, which
+B2 does not have, so the result says little about the current RTL's
 routability and is not a sign-off figure.
 
-RESULTS_PLACEHOLDER
+The router needed 47.3 GB at its peak, so with the rest of the machine in use
+it ran partly from swap. Its first iterations are the slow ones.
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          72,493      73
+1          20,717      67
+2          19,306      38
+3          3,287       19
+4          2,649       5
+5          2,501       3
+6          2,482       3
+LASTROWS
+=========  ==========  =======
+
+After iteration 6, 1,571 of the 2,482 violations lay on M6 (986 shorts and
+456 end-of-line keep-outs) and 602 on M5 and V5. M6 is the layer that carried
+650 of B2's 711 global-route overflows, over bank 6, where the placer had put
+stream 1's crossbar registers. The router's log gives layers, not places, so
+that these violations lie in the same place is likely but was not checked.
+The other layers held 309. ROUTEEND
