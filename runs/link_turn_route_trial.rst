@@ -143,7 +143,9 @@ Iteration  Violations  Minutes
 4          2,649       5
 5          2,501       3
 6          2,482       3
-LASTROWS
+7          2,437       4
+8          2,424       4
+9          2,417       10
 =========  ==========  =======
 
 After iteration 6, 1,571 of the 2,482 violations lay on M6 (986 shorts and
@@ -151,4 +153,15 @@ After iteration 6, 1,571 of the 2,482 violations lay on M6 (986 shorts and
 650 of B2's 711 global-route overflows, over bank 6, where the placer had put
 stream 1's crossbar registers. The router's log gives layers, not places, so
 that these violations lie in the same place is likely but was not checked.
-The other layers held 309. ROUTEEND
+The other layers held 309. From iteration 6 on the count fell by about ten
+an iteration, and the run was stopped after iteration 9 (about four hours
+after it started), so no routed database was saved, and the final stage,
+the GDS and sign-off's routing, DRC and LVS checks did not run on it.
+
+For the next layout this means the router needs about three and a half hours
+at 8 threads, on a machine that also ran other jobs, to reach a few thousand
+violations on this block, and that the
+overflow left by global routing has to be gone before routing, since the
+router does not clear it. The flow's router setting of 12 threads needs
+about the same memory (45 GB after one iteration on the fourth closure
+pass), so the machine can run nothing else beside it.

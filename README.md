@@ -92,7 +92,10 @@ Open, each with its figure in `signoff/pending`:
   at SS at global routing on the third closure pass). Vt swaps and sizing
   remove little of the worst slack.
 - Back end. No route of the block has run to its end, so routing, DRC and LVS
-  are not judged on a finished route. Even on four threads the router needed
+  are not judged on a finished route. A router trial on B2's global-route
+  database came down to 2,417 violations after ten iterations in about four
+  hours at 8 threads, most of them on M5 and M6, where B2's global routing
+  overflowed, and was stopped (runs/link_turn_route_trial.rst). Even on four threads the router needed
   over 32 GB within its first iteration (runs/link_queue_claims.rst), and a
   clean `make signoff` does not fit in one session: the tree stage takes 140
   to 170 minutes, most of it in setup and hold repair, and the router over
