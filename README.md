@@ -19,8 +19,8 @@ and frees a lookup engine in its link-data cycle for the oldest waiting claim,
 which bounds a claim's wait at 14 cycles (commit ae15fb1,
 runs/claim_waits_crossbar.rst). The walks now take turns at a shared link
 bank only when one of them reads it, so a walk's first read waits at most 5
-cycles (commit 781517d, runs/link_turn_route_trial.rst). Segments are still dropped for the link queue
-with room in the buffer when the link updates of many channels gather in one
+cycles (commit 781517d, runs/link_turn_route_trial.rst). Segments are still
+dropped for the link queue with room in the buffer when the link updates of many channels gather in one
 bank, a listed miss with no fix yet (review row DR8-2). The flow now fixes the
 crossbar registers east of the spine before global placement, which cut the
 placement's routing estimate from 6,000 to 1,152 overflow on one netlist. The
@@ -95,8 +95,8 @@ Open, each with its figure in `signoff/pending`:
   are not judged on a finished route. A router trial on B2's global-route
   database came down to 2,417 violations after ten iterations in about four
   hours at 8 threads, most of them on M5 and M6, where B2's global routing
-  overflowed, and was stopped (runs/link_turn_route_trial.rst). Even on four threads the router needed
-  over 32 GB within its first iteration (runs/link_queue_claims.rst), and a
+  overflowed, and was stopped (runs/link_turn_route_trial.rst). Even on four
+  threads the router needed over 32 GB within its first iteration (runs/link_queue_claims.rst), and a
   clean `make signoff` does not fit in one session: the tree stage takes 140
   to 170 minutes, most of it in setup and hold repair, and the router over
   three and a half hours (runs/closure_pass4.rst, Stage times). On the layout
@@ -118,8 +118,8 @@ Open, each with its figure in `signoff/pending`:
   limit on a claim's wait is asserted and held in every run (longest wait
   seen 9, and 10 on the RTL before the engine rule in a search of about
   17,000 simulations, runs/link_turn_route_trial.rst), but it rests on the
-  plan's case argument. The pipeline model
-  has the engine rule and checks the 14 cycles, but with three packets it
+  plan's case argument. The pipeline model has the engine rule and checks
+  the 14 cycles, but with three packets it
   reaches one lookup at a time and no wait over 1 cycle. Four of the 20 fault
   cases of the Murphi models do not show their error, three of them because
   the models' three segments cannot reach a next-packet write behind a
