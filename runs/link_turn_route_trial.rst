@@ -50,6 +50,22 @@ On the bench and RTL of this landing ``make sim`` passes every run but the
 listed misses ``light_tails`` and ``next_packet_gather``, with a read rate of
 1.885 and a dequeue latency of 7 for every bank.
 
+The landing's RTL was placed with ``make stitch THREADS=6`` (build lay7). The
+worst setup path is the link-follow loop again, from link SRAM 7 into link
+SRAM 0's read address.
+
+=====================  ==================  ==================
+Placement              RTL of 5b40385      RTL of 781517d
+=====================  ==================  ==================
+Setup at SS            -106.9 ps           -119.4 ps
+Total negative slack   -58.8 ns            -75.7 ns
+Estimate's overflow    630                 263
+Instances              207,221             208,176
+=====================  ==================  ==================
+
+The two netlists differ only in the turn flop's enable, so the difference is
+placement noise rather than the change.
+
 Link write load
 ---------------
 

@@ -93,4 +93,5 @@ Claims, 5b40385        placement     -106.9         -59        not run  630     
 Claims, 5b40385        clock tree    -118.0 repair  -111       -30.4    not run   no      hold repair running at landing    claim_waits_crossbar.rst
 Claims, 5b40385        clock tree    -117.7 repair  -188       -63.2    not run   no      resumed, stopped before hold      link_turn_route_trial.rst
 Router trial, B2       detail route  not timed      not timed  not run  711       2,417   stopped after 10 iterations       link_turn_route_trial.rst
+Turn, 781517d          placement     -119.4         -76        not run  263       no      208,176 instances, 52.8%          link_turn_route_trial.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -29,8 +29,9 @@ overflow in the placement's routing estimate (4,488 for the RTL of commit
 083df5d with the placer's crossbar). Its tree stage ends setup repair at about
 -118 ps. Its hold repair was converging, in a first sweep over 6,235
 endpoints, not held, but no tree-stage database was saved
-(runs/link_turn_route_trial.rst). The RTL of this landing differs from it
-only in the link store's turn rule and has not been laid out.
+(runs/link_turn_route_trial.rst). The RTL of this landing, which differs
+from it only in the link store's turn rule, places at -119.4 ps and -75.7 ns
+with 263 overflow in the estimate and has no later stage yet.
 The layout of the RTL of commit 083df5d (build B2) ends global routing at
 -143.8 ps and -52.2 ns of setup at SS on the link-follow loop, with 711
 overflow over bank 6, where the crossbar registers then sat.
