@@ -63,8 +63,8 @@ Estimate's overflow    630                 263
 Instances              207,221             208,176
 =====================  ==================  ==================
 
-The two netlists differ only in the turn flop's enable, so the difference is
-placement noise rather than the change.
+The two RTLs differ only in the turn flop's enable, so the difference most
+likely comes from synthesis and placement noise. It was not traced.
 
 Link write load
 ---------------
