@@ -29,7 +29,8 @@ and row DR6-13 the crossbar select flags that the routed timing called for. Rows
 DR7-2 cover the bank order by channel tails of commit 953390d, and row DR7-3
 the order of the east pins that the tree stage of that RTL called for. Row
 DR8-1 covers the engine take rule of commit ae15fb1 and its claim wait bound,
-row DR8-2 the link updates that gather in one bank, which have no fix yet, and
+row DR8-2 the link updates that gather in one bank, which have no fix that fits
+the block, and
 row DR8-3 the walks' turn at a shared link bank. None of the three was reviewed
 apart from the change itself. The refill
 changes of commit 5d3ffc9 (claims of a landed result, engines that read on or
@@ -1122,32 +1123,32 @@ under ``make model``.
        dropped with more than 1,700 free). Both contradict the rule that
        two segments are stored every cycle while the buffer has room.
      - high
-     - None yet. A bank order that puts a bank 8 tails above another behind
-       every other bank (commit e39fd12) mended the first case but let the
-       free counts drift apart in fills with no reads (the exact fill of
-       ``full_drops`` lost segments, and claim traffic dropped packets for
-       lack of room), so it was taken out again (commit 993ddeb). The bank
-       order cannot keep both the free counts and the link updates spread
-       near full, and it does not see next-packet writes at all. A mend
-       needs the link write path itself to take the load, for example a
-       deferred link per channel held in the queue manager and seen by the
-       walks' bypass, which is a change of the architecture. The size of such
-       a store follows from the bank rule. A bank is chosen at most every
-       other cycle, and each stored segment later needs at most two link
-       writes (its link and its next-packet field). Over any stretch in which
-       a bank's writes never all retire, the writes that arrive for it thus
-       exceed those it retires by at most the number of channel tails and
-       newest packets' first segments that lay in that bank when the stretch
-       began, plus one. Up to 2 x ``CHANNELS`` + 1 writes (97 at 48
-       channels) can therefore wait for one bank, against its 8 queue
-       entries. A scratch Murphi model of the write load (not kept), in
-       which any banks that the two allocation rules allow may be chosen,
-       needed exactly 2 x C + 1 entries with C = 2 to 4 channels and 3
-       banks. With one deferred link and one deferred next-packet field per
-       channel in front of the queue, the queue it needed still grew with C
-       (at least 2 x C - 2 with the oldest write retired first, on input
-       sequences up to 8 channels), so such registers alone do not bound
-       it.
+     - None, and none fits the block as specified. A bank order that puts a
+       bank 8 tails above another behind every other bank (commit e39fd12)
+       mended the first case but let the free counts drift apart in fills
+       with no reads (the exact fill of ``full_drops`` lost segments), so it
+       was taken out again (commit 993ddeb). A bank is chosen at most every
+       other cycle and each stored segment later needs at most two link
+       writes, so over any stretch in which a bank's writes never all
+       retire, the writes that arrive exceed those retired by at most the
+       channel tails and newest packets' first segments that lay in the bank
+       when the stretch began, plus one. Up to 2 x ``CHANNELS`` + 1 writes
+       (97 at 48 channels) can therefore wait for one bank. A scratch Murphi
+       model of the write load needed exactly 2 x C + 1 entries at C = 2 to
+       4, and one deferred link and next-packet register per channel in
+       front of the queue still left a queue that grows with C. A cap on the
+       writes owed to a bank does not remove the need, because near full the
+       only banks with free segments can all be over the cap, and the
+       allocator must then either place there, which builds the same load
+       for the moment reads make room elsewhere, or drop with room. The
+       link bank synthesized alone with a 97-entry queue is 4,747 um2 and
+       40,963 cells against 427 um2 and 3,588 cells at 8 entries, so eight
+       of them add about 34,600 um2 and 299,000 cells to a block of 43,794
+       um2 and 168,740 cells, past the specification's ceiling of 310,000
+       cells and the frozen core. The flops alone (2,857 a bank) would
+       outnumber the rest of the block's. A mend therefore needs a decision
+       on the requirements (more link write bandwidth per bank, more area, or
+       a stated limit on how link writes may gather).
      - ``make sim``'s ``light_tails`` and ``next_packet_gather`` (48, 64
        and 96 channels)
      - open: both runs fail on the RTL as it stands and are listed misses

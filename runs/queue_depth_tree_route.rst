@@ -1,0 +1,76 @@
+Link queue depth, and the tree and global routing of the RTL of commit 781517d
+================================================================================
+
+We sized the link write queue that review row DR8-2 would need, and took the
+layout of the landed RTL (commit 781517d, build lay7) from its stitched
+database through the clock tree and global routing.
+
+Link queue depth
+----------------
+
+Over any stretch in which a bank's link writes never all retire, the writes
+that arrive exceed those retired by at most the channel tails and newest
+packets' first segments that lay in the bank when the stretch began, plus
+one. A queue that never drops while the buffer has room therefore needs
+2 x ``CHANNELS`` + 1 entries, 97 at 48 channels. To see what that costs, a
+scratch copy of ``rtl/pb_link_bank.sv`` with ``DEPTH`` made a parameter and
+its count widened to hold it was synthesized alone, with the flow's kit
+settings (the generic, flop mapping and ABC steps of ``flow/synth.tcl`` at the
+core period), once for each depth::
+
+    read_slang --top pb_link_bank --ignore-assertions -G DEPTH=97 -G W=7 bank.sv
+    synth -top pb_link_bank -flatten -noabc
+    dfflibmap -liberty ...; abc -script $synth_abc_script -liberty ... -D 889
+
+=========  ======  ==========  =====  ==============================
+Depth      Cells   Area (um2)  Flops  Eight banks, added to the block
+=========  ======  ==========  =====  ==============================
+8 (RTL)    3,588   427         273    none
+16         7,084   839         506    +28,000 cells, +3,300 um2
+36         15,660  1,822       1,087  +97,000 cells, +11,200 um2
+97         40,963  4,747       2,857  +299,000 cells, +34,600 um2
+=========  ======  ==========  =====  ==============================
+
+The block's synthesis of commit 781517d has 168,740 cells, 43,794 um2 with the
+macros and 20,746 flops (build lay7). At 97 entries the block would pass the
+specification's ceiling of 310,000 cells, and the queues' flops alone would
+outnumber all of the block's flops today. A pointer-based queue would save
+the shift multiplexers but not the flops or the compare of every entry in
+the read bypass. No mend that holds in every case fits the block as
+specified, so the two runs that show the drops (``light_tails`` and
+``next_packet_gather``) stay listed misses.
+
+A cap on the link writes owed to each bank, used in the bank order, would
+keep the queue short while other banks have room. Near full, though, the only
+banks with free segments can all be over the cap, and the allocator then has
+to place there, which builds the same load for the moment reads make room in
+other banks, or drop with room. This was reasoned through, not simulated.
+
+Clock tree of the RTL of commit 781517d
+---------------------------------------
+
+``make cts THREADS=8`` on the stitched database of build lay7 took 95 minutes.
+The tree spread the registers' clock by 63.1 ps at SS and 47.2 ps at FF on
+the placement's estimate. Setup repair on 10% of the 6,149 failing endpoints
+took the worst slack from -159.9 ps to -121.6 ps. The hold sweeps then needed
+three rounds to meet the 10 ps margin at both corners. The resizer's summaries
+of the three give 2,433, 4,026 and 196 insertions, and the stage report counts
+11,118 cells named as hold buffers. Shift mode needed none after them.
+
+=======================  ===============  ===============
+Tree stage               Before repair    After repair
+=======================  ===============  ===============
+Setup at SS              -159.9 ps        -121.2 ps
+Total negative slack     -285.5 ns        -127.9 ns
+Hold at SS               -65.3 ps         +14.7 ps
+Hold at FF               -55.4 ps         +10.0 ps
+Standard cells           193,390          204,542
+Hold buffers             0                11,118
+SLVT share               2.8%             4.1%
+=======================  ===============  ===============
+
+The worst path is the link-follow loop, launched from link bank 7's
+registered read index and ending at link SRAM 0's read address. Of its 897
+ps, the bypass compare takes about 250 ps from the read index to the hit, and
+the walk's next-address logic, the bank grant and three wire buffers take the
+rest (timing of ``6_2_cts.odb`` on the placement's estimate).
