@@ -74,3 +74,45 @@ registered read index and ending at link SRAM 0's read address. Of its 897
 ps, the bypass compare takes about 250 ps from the read index to the hit, and
 the walk's next-address logic, the bank grant and three wire buffers take the
 rest (timing of ``6_2_cts.odb`` on the placement's estimate).
+
+Global routing of the RTL of commit 781517d
+-------------------------------------------
+
+``make groute THREADS=8`` took 43 minutes. Global routing ended its
+congestion iterations with 3 overflows (2 on M4, 1 on M5), and the congestion
+report written at the end of the stage lists 4 units of overflow in two
+adjacent cells of the routing grid at about (129, 146) um. B2 (RTL of commit
+083df5d, before the crossbar registers were fixed east of the spine) had
+711, most of them on M6 over bank 6::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1240367        518871           41.83%             0 /  0 /  0
+    M3             2475559       1441645           58.24%             0 /  0 /  0
+    M4             2621673        769689           29.36%             2 /  0 /  2
+    M5             2132543        895345           41.98%             0 /  1 /  1
+    M6             2355979        597426           25.36%             0 /  0 /  0
+    M7             1612492        352630           21.87%             0 /  0 /  0
+    Total         12438613       4575606           36.79%             2 /  1 /  3
+
+The stage's SLVT swaps on failing paths (23,726 and 1,169 instances) left
+-134.4 ps on global-route parasitics, and its setup repair of 10% of the 1,134
+failing endpoints ended at -120.6 ps. After the last incremental route the
+stage report gives:
+
+=======================  ==============
+Global-route stage       RTL of 781517d
+=======================  ==============
+Setup at SS              -125.6 ps
+Total negative slack     -32.4 ns
+Hold at SS               -26.9 ps
+Hold at FF               -62.7 ps
+Standard cells           205,340
+SLVT share               16.8%
+Register clock spread    85.5 ps at SS
+Overflow                 3 (4 at the end)
+=======================  ==============
+
+Hold is left to the ECO stage, as in the flow. The worst setup paths are again
+the link-follow loop, into link bank 0's registered half select and link
+SRAM 6's read address. The bank registers' clock arrives 476 to 525 ps at SS
+against about 530 ps for the rest, which accounts for most of the spread.

@@ -11,45 +11,31 @@ models, constraints, flow scripts, sign-off configuration and run records.
 
 ![Routed block, bank channel pass](runs/route_channels.png)
 
-The block is **not signed off**. The RTL passes its testbench and was frozen
-at commit c8fdd96; every change since has a run record, a review row or a
-failing test as its reason. The current RTL orders the write banks by channel
-tails with a bound on how far their free counts drift apart (commit 083df5d)
-and frees a lookup engine in its link-data cycle for the oldest waiting claim,
-which bounds a claim's wait at 14 cycles (commit ae15fb1,
-runs/claim_waits_crossbar.rst). The walks now take turns at a shared link
-bank only when one of them reads it, so a walk's first read waits at most 5
-cycles (commit 781517d, runs/link_turn_route_trial.rst). Segments are still
-dropped for the link queue with room in the buffer when the link updates of many channels gather in one
-bank, a listed miss with no fix yet (review row DR8-2). The flow now fixes the
-crossbar registers east of the spine before global placement, which cut the
-placement's routing estimate from 6,000 to 1,152 overflow on one netlist. The
-RTL of commit 5b40385 places at -106.9 ps and -58.8 ns of setup at SS with 630
-overflow in the placement's routing estimate (4,488 for the RTL of commit
-083df5d with the placer's crossbar). Its tree stage ends setup repair at about
--118 ps. Its hold repair was converging, in a first sweep over 6,235
-endpoints, not held, but no tree-stage database was saved
-(runs/link_turn_route_trial.rst). The RTL of this landing, which differs
-from it only in the link store's turn rule, places at -119.4 ps and -75.7 ns
-with 263 overflow in the estimate and has no later stage yet.
-The layout of the RTL of commit 083df5d (build B2) ends global routing at
--143.8 ps and -52.2 ns of setup at SS on the link-follow loop, with 711
-overflow over bank 6, where the crossbar registers then sat.
+The block is **not signed off**. The RTL was frozen at commit c8fdd96, and
+every change since has a run record, a review row or a failing test as its
+reason. It passes its testbench apart from two listed misses, `light_tails`
+and `next_packet_gather`, in which segments are dropped for the link queue
+with room in the buffer. A queue that holds every such case needs 2 x
+`CHANNELS` + 1 entries in each bank, which would take the block past the
+specification's cell ceiling, so no mend fits the block as specified (review
+row DR8-2, runs/queue_depth_tree_route.rst). A claim waits at most 14 cycles
+(commit ae15fb1) and a walk's first link read at most 5 (commit 781517d).
 
-The routed, sign-off and hand-off figures below therefore come from the
-layout of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration
-of the router (runs/bank_channels.rst). Sign-off on it was run in parts
-(`signoff run --only`): structure, equivalence, netlist simulation, RTL,
-grid, placement, crossings, macros, parasitics, corners, power, exceptions,
-constraints, SDC and port skew pass; slack, electrical, clocks and IR drop
-fail; routing, DRC and LVS were not run on it (runs/full_pass5.rst gives
-them for the layout before). Four closure passes on the RTL before the
-current one changed the clock tree, global routing, Vt use and placement
-(runs/closure_pass1.rst to runs/closure_pass4.rst). The best of them ends
-global routing at -129.7 ps of setup at SS, so after these three attempts
-setup at global routing is a listed miss. The router of the third pass, left
-to run to its end, came down from 89,804 violations to 1,497 after 13
-iterations in three and a half hours and had not ended when its session did.
+The layout of the current RTL (commit 781517d, build lay7) has reached global
+routing, with -125.6 ps and -32.4 ns of setup at SS, hold left to the ECO
+stage and 3 overflows (runs/queue_depth_tree_route.rst). Setup has missed the
+clock after placement in every layout, limited by the link-follow loop, and
+stays a listed miss after three different attempts (runs/closure_pass1.rst to
+runs/closure_pass4.rst).
+
+No route of the block has run to its end. The routed, sign-off and hand-off
+figures below therefore come from the layout of commit f1bc827 (RTL of commit
+565ca1e), routed with one iteration of the router (runs/bank_channels.rst).
+Sign-off on it was run in parts (`signoff run --only`): structure,
+equivalence, netlist simulation, RTL, grid, placement, crossings, macros,
+parasitics, corners, power, exceptions, constraints, SDC and port skew pass;
+slack, electrical, clocks and IR drop fail; routing, DRC and LVS were not run
+on it (runs/full_pass5.rst gives them for the layout before).
 
 ## Targets and results
 
@@ -93,17 +79,17 @@ Open, each with its figure in `signoff/pending`:
   at SS at global routing on the third closure pass). Vt swaps and sizing
   remove little of the worst slack.
 - Back end. No route of the block has run to its end, so routing, DRC and LVS
-  are not judged on a finished route. A router trial on B2's global-route
-  database came down to 2,417 violations after ten iterations in about four
-  hours at 8 threads, most of them on M5 and M6, where B2's global routing
-  overflowed, and was stopped (runs/link_turn_route_trial.rst). Even on four
-  threads the router needed over 32 GB within its first iteration (runs/link_queue_claims.rst), and a
-  clean `make signoff` does not fit in one session: the tree stage takes 140
-  to 170 minutes, most of it in setup and hold repair, and the router over
-  three and a half hours (runs/closure_pass4.rst, Stage times). On the layout
-  of commit f1bc827, 252 slew violations and one capacitance violation
-  remain and the static drop on VDD is 3.0097%; the newer grid gives 1.82% in
-  the project's own comparison (runs/power_grid.rst), not yet in sign-off.
+  are not judged on a finished route. The current RTL's global routing left
+  3 overflows (runs/queue_depth_tree_route.rst). A router trial on B2's
+  global-route database, with 711 overflows, came down to 2,417 violations
+  after ten iterations in about four hours at 8 threads and was stopped
+  (runs/link_turn_route_trial.rst). The router needs about 45 GB at 12
+  threads, and a clean `make signoff` does not fit in one session: the tree
+  stage takes about 95 minutes and global routing 43 on 8 threads
+  (runs/queue_depth_tree_route.rst), and the router hours. On the layout of
+  commit f1bc827, 252 slew violations and one capacitance violation remain
+  and the static drop on VDD is 3.0097%; the newer grid gives 1.82% in the
+  project's own comparison (runs/power_grid.rst), not yet in sign-off.
 - Clock. After routing the layout of commit f1bc827 spread its registers'
   clock by 115.0 ps and 12 clock pins saw over 60 ps of slew at TT. The tree
   of the later passes spreads 66.9 ps at SS on global-route parasitics, and
@@ -114,8 +100,10 @@ Open, each with its figure in `signoff/pending`:
   (`make sim`'s `light_tails`, 5 of 24 packets with 599 segments free, and
   `next_packet_gather`, 3 of 20 SOPs with more than 1,700 free), against the
   rule that writes never stall (review row DR8-2). Up to 2 x `CHANNELS` + 1
-  link writes can wait for one bank, against its 8 queue entries, so the mend
-  is a change of the link write path and has not been started. The 14-cycle
+  link writes can wait for one bank, against its 8 queue entries. The link
+  bank alone with a queue that deep is 4,747 um2 and 40,963 cells against 427
+  um2 and 3,588 cells today, so a mend needs a decision on the requirements
+  (runs/queue_depth_tree_route.rst). The 14-cycle
   limit on a claim's wait is asserted and held in every run (longest wait
   seen 9, and 10 on the RTL before the engine rule in a search of about
   17,000 simulations, runs/link_turn_route_trial.rst), but it rests on the
