@@ -116,3 +116,40 @@ Hold is left to the ECO stage, as in the flow. The worst setup paths are again
 the link-follow loop, into link bank 0's registered half select and link
 SRAM 6's read address. The bank registers' clock arrives 476 to 525 ps at SS
 against about 530 ps for the rest, which accounts for most of the spread.
+
+Detailed routing of the RTL of commit 781517d
+---------------------------------------------
+
+``make route`` (the flow's 12 router threads) started from the global-route
+database at once. The router peaked at 47.8 GB in its first iteration and ran
+partly from swap. With 3 overflows left by global routing, its first
+iteration ended at 76,615 violations in 26 minutes, against 72,493 in 73
+minutes for B2 at 8 threads. Three hours in, the count was down to about a
+hundred and falling slowly:
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+0          76,615      26
+1          23,933      33
+2          22,723      25
+3          3,264       14
+4          1,605       5
+5          1,294       3
+6          998         3
+7          806         3
+8          723         3
+9          539         4
+10         315         4
+11         243         6
+12         239         7
+13         154         7
+14         141         7
+15         133         13
+16         112         10
+=========  ==========  =======
+
+After iteration 5, 1,090 of the 1,294 violations lay on M2, M3 and M4, most of
+them end-of-line keep-outs (549) and shorts (292). The router was still
+running at the landing, and it saves no database until it ends, so the ECO
+and final stages, the GDS and sign-off have not run on this layout.

@@ -23,7 +23,9 @@ row DR8-2, runs/queue_depth_tree_route.rst). A claim waits at most 14 cycles
 
 The layout of the current RTL (commit 781517d, build lay7) has reached global
 routing, with -125.6 ps and -32.4 ns of setup at SS, hold left to the ECO
-stage and 3 overflows (runs/queue_depth_tree_route.rst). Setup has missed the
+stage and 3 overflows. Its detailed routing came down from 76,615 violations
+after the first iteration to 112 after the seventeenth, in about three hours,
+and was still running at this landing (runs/queue_depth_tree_route.rst). Setup has missed the
 clock after placement in every layout, limited by the link-follow loop, and
 stays a listed miss after three different attempts (runs/closure_pass1.rst to
 runs/closure_pass4.rst).
@@ -80,13 +82,14 @@ Open, each with its figure in `signoff/pending`:
   remove little of the worst slack.
 - Back end. No route of the block has run to its end, so routing, DRC and LVS
   are not judged on a finished route. The current RTL's global routing left
-  3 overflows (runs/queue_depth_tree_route.rst). A router trial on B2's
+  3 overflows, and its router reached 112 violations after 17 iterations
+  (runs/queue_depth_tree_route.rst). A router trial on B2's
   global-route database, with 711 overflows, came down to 2,417 violations
   after ten iterations in about four hours at 8 threads and was stopped
   (runs/link_turn_route_trial.rst). The router needs about 45 GB at 12
   threads, and a clean `make signoff` does not fit in one session: the tree
-  stage takes about 95 minutes and global routing 43 on 8 threads
-  (runs/queue_depth_tree_route.rst), and the router hours. On the layout of
+  stage takes about 95 minutes and global routing 43 on 8 threads, and the
+  router over three hours (runs/queue_depth_tree_route.rst). On the layout of
   commit f1bc827, 252 slew violations and one capacitance violation remain
   and the static drop on VDD is 3.0097%; the newer grid gives 1.82% in the
   project's own comparison (runs/power_grid.rst), not yet in sign-off.
