@@ -7,8 +7,7 @@ read_stage $build/6_3_grt.odb
 if {![grt::have_routes]} { error "6_3_grt.odb holds no global routes" }
 
 # The signal layers come from set_routing_layers (M2-M7, with M1 for pin access)
-# The router runs its iterations to the end
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Violations left by the router. Its report lists at most 10,000 of each type, so the total is
 # taken from the router itself and the report's lines are kept as a second figure.

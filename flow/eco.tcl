@@ -64,7 +64,7 @@ puts "ECO: [dict size $touched] nets touched, $destroyed routed wires taken up"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set_thread_count $::env(THREADS)
 set report [open $reports/eco.txt w]
 puts $report "nets_rerouted [dict size $touched]"

@@ -147,9 +147,20 @@ Iteration  Violations  Minutes
 14         141         7
 15         133         13
 16         112         10
+17         112         6
+18         112         12
+19         101         9
 =========  ==========  =======
 
 After iteration 5, 1,090 of the 1,294 violations lay on M2, M3 and M4, most of
-them end-of-line keep-outs (549) and shorts (292). The router was still
-running at the landing, and it saves no database until it ends, so the ECO
-and final stages, the GDS and sign-off have not run on this layout.
+them end-of-line keep-outs (549) and shorts (292). Iterations 16 to 18 all
+ended at 112 and iteration 19 at 101, at 6 to 12 minutes each. The router was
+still running at the landing, and it saves no database until it ends, so the
+ECO and final stages, the GDS and sign-off have not run on this layout.
+
+At that rate the router's default of 64 iterations would take some six hours
+more for a few dozen violations. The flow now stops the router, in the route
+stage and in the ECO stage, after iteration 20
+(``flow/patuxent_pb/route.tcl``), so that the route stage ends in about three
+and a half hours and saves its database. Whatever is left stays in the route
+report and in sign-off's routing and DRC checks.

@@ -96,5 +96,5 @@ Router trial, B2       detail route  not timed      not timed  not run  711     
 Turn, 781517d          placement     -119.4         -76        not run  263       no      208,176 instances, 52.8%          link_turn_route_trial.rst
 Turn, 781517d          clock tree    -121.2 repair  -128       +10.0    not run   no      204,542 cells, 4.1% SLVT          queue_depth_tree_route.rst
 Turn, 781517d          global route  -125.6 repair  -32        -62.7    3         no      205,340 cells, 16.8% SLVT         queue_depth_tree_route.rst
-Turn, 781517d          detail route  not timed      not timed  not run  3         112     running at landing, iteration 16  queue_depth_tree_route.rst
+Turn, 781517d          detail route  not timed      not timed  not run  3         101     running at landing, iteration 19  queue_depth_tree_route.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -24,7 +24,7 @@ row DR8-2, runs/queue_depth_tree_route.rst). A claim waits at most 14 cycles
 The layout of the current RTL (commit 781517d, build lay7) has reached global
 routing, with -125.6 ps and -32.4 ns of setup at SS, hold left to the ECO
 stage and 3 overflows. Its detailed routing came down from 76,615 violations
-after the first iteration to 112 after the seventeenth, in about three hours,
+after the first iteration to 101 after the twentieth, in about three and a half hours,
 and was still running at this landing (runs/queue_depth_tree_route.rst). Setup has missed the
 clock after placement in every layout, limited by the link-follow loop, and
 stays a listed miss after three different attempts (runs/closure_pass1.rst to
@@ -82,7 +82,7 @@ Open, each with its figure in `signoff/pending`:
   remove little of the worst slack.
 - Back end. No route of the block has run to its end, so routing, DRC and LVS
   are not judged on a finished route. The current RTL's global routing left
-  3 overflows, and its router reached 112 violations after 17 iterations
+  3 overflows, and its router reached 101 violations after 20 iterations
   (runs/queue_depth_tree_route.rst). A router trial on B2's
   global-route database, with 711 overflows, came down to 2,417 violations
   after ten iterations in about four hours at 8 threads and was stopped
