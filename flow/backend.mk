@@ -9,6 +9,7 @@ INPUTS_stitch := $(BACKEND_SETUP) flow/scan_stitch.tcl $(SDC_FUNC)
 INPUTS_cts    := $(BACKEND_TIMING) flow/cts.tcl flow/$(DESIGN)/clock.tcl $(SDC_FUNC)
 INPUTS_groute := $(BACKEND_TIMING) flow/global_route.tcl $(SDC_FUNC)
 INPUTS_route  := $(BACKEND_SETUP) flow/$(DESIGN)/route.tcl flow/detail_route.tcl
+INPUTS_route_spef := $(BACKEND_TIMING) flow/extract.tcl
 INPUTS_eco    := $(BACKEND_TIMING) flow/$(DESIGN)/route.tcl flow/eco.tcl $(SDC_FUNC)
 INPUTS_final  := $(BACKEND_TIMING) flow/final.tcl $(SDC_FUNC)
 INPUTS_gds    := flow/$(DESIGN)/setup.tcl flow/kit.tcl flow/gds.tcl
@@ -34,7 +35,11 @@ $(BUILD_DIR)/6_3_grt.odb: $(BUILD_DIR)/6_2_cts.odb $(STAMPS)/groute.sha256
 $(BUILD_DIR)/6_4_route.odb: $(BUILD_DIR)/6_3_grt.odb $(STAMPS)/route.sha256
 	$(call openroad,flow/detail_route.tcl,6_4_route)
 
-$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_route.odb $(STAMPS)/eco.sha256
+# Parasitics of the routed block for the ECO, one SPEF for each corner
+$(BUILD_DIR)/6_4_route.slow.spef: $(BUILD_DIR)/6_4_route.odb $(STAMPS)/route_spef.sha256
+	$(call openroad,flow/extract.tcl,6_4_route_spef,EXTRACT_DB=$(BUILD_DIR)/6_4_route.odb EXTRACT_PREFIX=$(BUILD_DIR)/6_4_route)
+
+$(BUILD_DIR)/6_5_eco.odb: $(BUILD_DIR)/6_4_route.odb $(BUILD_DIR)/6_4_route.slow.spef $(STAMPS)/eco.sha256
 	$(call openroad,flow/eco.tcl,6_5_eco)
 
 # The final stage also writes 6_final.def, 6_final.v and one SPEF for each corner

@@ -10,16 +10,11 @@ read_sdc $::env(SDC)
 set_dont_use $placement_dont_use
 set block [ord::get_db_block]
 
-# Extracted parasitics, one extraction for every corner as in the final stage
-proc extract_all {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  foreach corner $::scene_corners {
-    write_spef $::build/eco_$name.$corner.spef
-    read_spef -corner $corner $::build/eco_$name.$corner.spef
-  }
+# Parasitics of the routed block, extracted in a session of their own (flow/extract.tcl), since
+# extraction drops the router's patches from the database that it reads
+foreach corner $scene_corners {
+  read_spef -corner $corner $build/6_4_route.$corner.spef
 }
-extract_all before
 report_stage $reports/eco_before.txt
 
 # Every instance's master and place, to find what the repair touches
@@ -40,12 +35,21 @@ check_placement -verbose
 count_slvt
 
 # The wires of every net on a new, resized or moved instance are taken up, so that the router
-# connects them to the pins where they are now
+# connects them to the pins where they are now. A cell swapped in place to another Vt flavour
+# keeps its wires, since the kit's flavours of a cell differ only in their implant layers.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} cell
+  return $cell
+}
 set touched {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
+    if {$was eq $now} continue
+    if {[lrange $was 1 end] eq [lrange $now 1 end] && [footprint [lindex $was 0]] eq [footprint [lindex $now 0]]} continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -72,7 +76,13 @@ puts $report "drc_violations [detailed_route_num_drvs]"
 puts $report "all_nets_routed [design_is_routed -verbose]"
 close $report
 
-extract_all after
+# The database is saved before the extraction for the report, which drops the router's patches
+save_stage $build/6_5_eco.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner $scene_corners {
+  write_spef $build/eco_after.$corner.spef
+  read_spef -corner $corner $build/eco_after.$corner.spef
+}
 report_tree $reports/eco_tree.txt
 report_stage $reports/eco_after.txt
-save_stage $build/6_5_eco.odb

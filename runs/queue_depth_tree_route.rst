@@ -159,8 +159,123 @@ still running at the landing, and it saves no database until it ends, so the
 ECO and final stages, the GDS and sign-off have not run on this layout.
 
 At that rate the router's default of 64 iterations would take some six hours
-more for a few dozen violations. The flow now stops the router, in the route
-stage and in the ECO stage, after iteration 20
-(``flow/patuxent_pb/route.tcl``), so that the route stage ends in about three
-and a half hours and saves its database. Whatever is left stays in the route
-report and in sign-off's routing and DRC checks.
+more for a few dozen violations, and nothing is saved before the router ends.
+
+Routing to the end
+------------------
+
+With the router bounded at iteration 30 (``flow/patuxent_pb/route.tcl``),
+``make route`` ran again from the same global-route database on its 12
+threads. It repeated the first run's counts iteration by iteration, and went
+on through the guide-tile and stubborn-tile iterations, which took one to six
+minutes each:
+
+=========  ==========  =======
+Iteration  Violations  Minutes
+=========  ==========  =======
+19         101         9
+20         78          4
+21         38          1
+22         30          1
+23         30          3
+24         29          1
+25         29          3
+26         29          1
+27         3           6
+28         3           0
+29         2           2
+30         2           0
+=========  ==========  =======
+
+The stage ended after 3 hours 37 minutes at a peak of 47.8 GB::
+
+    [INFO DRT-0267] cpu time = 21:58:55, elapsed time = 03:35:35, memory = 37167.23 (MB), peak = 47781.28 (MB)
+    Router violations: 2
+
+Every net is routed, with 2,656 mm of wire (835 mm on M3, the most) and 2.64
+million vias. The two violations left are one M3 spacing between
+``u_queue_manager.tail_after[182]`` and VSS at (164.5, 110.1) um, and one M2
+short between ``_138087_`` and ``u_queue_manager.tail_bytes_after[178]`` at
+(159.2, 140.3) um, both in the queue manager beside the link cluster. This is
+the first route of the block that has run to its end. The README's picture
+(``runs/route_turn.png``) is this database drawn by
+``scripts/layout_picture.tcl`` and scaled with ImageMagick
+(``convert -resize 420x -colors 64``).
+
+The scan shift simulation ran by hand on the global-route database, which
+carries the shift-mode hold buffers of the tree and global-route stages
+(``SCAN_DB=build/patuxent_pb/6_3_grt.odb scripts/scan_shift_sim.sh``), and
+passed in about two minutes::
+
+    scan flops 20746 in 16 chains
+    SCAN-SHIFT PASS: 16 chains shift their pattern through
+
+It has not run on a final database of this RTL, which ``make signoff`` uses.
+
+Routed timing and the ECO stage
+-------------------------------
+
+``make eco THREADS=8`` then read the routed block with extracted parasitics
+at both corners. Before any repair its stage report gives:
+
+=======================  ==============
+Routed, extracted        RTL of 781517d
+=======================  ==============
+Setup at SS              -181.0 ps
+Total negative slack     -61.3 ns
+Setup at FF              +146.4 ps
+Hold at SS               -29.4 ps
+Hold at FF               -65.8 ps
+Hold TNS at FF           -2.3 ns
+Standard cells           205,340
+Slew and capacitance     none over the flow's limits
+=======================  ==============
+
+Setup is 55 ps worse than the global-route estimate. The worst path is no
+longer the link-follow loop but the walk engine's copy of the tail, from
+``enqueue_valid[0]`` to ``u_dequeue.gen_lane[1].u_walk_engine.tail[6]``:
+993 ps of data path, of which two wire buffers in front of the endpoint take
+102 ps, and a capture clock 67 ps earlier than the launch clock (474.8 against
+542.0 ps). The ingress lookup (``u_ingress.looked_lane[39]``, -163.6 ps) and
+link bank 0's half select (``read_upper``, -162.4 ps) follow. Hold repair
+counted 3,100 endpoints below its 10 ps margin. The worst is a scan input at a
+free bitmap register fed straight from a bank register whose clock arrives
+114 ps earlier at FF.
+
+Setup repair on the worst tenth of the 2,157 failing endpoints resized 2,390
+cells (2,219 of them Vt swaps) and ended at -119.5 ps on the resizer's own
+figures, which take the changed nets without parasitics (EST-0027) and so
+flatter it. Four hold sweeps added 3,594 buffers and ended at +19.1 ps at SS
+and +10.0 ps at FF on the same figures, and shift mode needed none. The SLVT
+share rose to 17.6%.
+
+The first run of the stage then failed in its router. It took up the wires
+of 14,363 of the 17,980 nets on new, resized or moved cells, and its first
+iteration counted 4,144,490 violations at 30% of the die and 6,674,294 at
+60%, nearly all of them markers a few tens of nanometres long on M2 and M3,
+until the kernel stopped it at 43 GB resident::
+
+    Out of memory: Killed process 19332 (openroad.bin) total-vm:69571800kB, anon-rss:43448148kB
+
+The stage had extracted its parasitics from the database that it then routed,
+and extraction rewrites the routed wires in that database. A DEF written
+from the routed database before and after ``extract_parasitics`` in one
+session shows it:
+
+====================  ==========  ================
+Routed database       As routed   After extraction
+====================  ==========  ================
+DEF size              275 MB      126 MB
+Wire segments (NEW)   5,232,524   512,010
+Patches (RECT)        398,828     1,267
+Via lines             2,796,258   1,083,814
+====================  ==========  ================
+
+The final stage already saves its database before extracting for the same
+reason. The ECO stage now reads SPEF written by ``flow/extract.tcl`` in a
+session of its own (``make`` builds it from the routed database), and saves
+its database before the extraction for its closing report. It also keeps the
+wires of a cell that was only swapped in place to another Vt flavour, since
+the kit's flavours of a cell have the same pins and differ only in their
+implant layers, which leaves the router the nets of new, resized and moved
+cells.

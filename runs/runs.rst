@@ -97,4 +97,6 @@ Turn, 781517d          placement     -119.4         -76        not run  263     
 Turn, 781517d          clock tree    -121.2 repair  -128       +10.0    not run   no      204,542 cells, 4.1% SLVT          queue_depth_tree_route.rst
 Turn, 781517d          global route  -125.6 repair  -32        -62.7    3         no      205,340 cells, 16.8% SLVT         queue_depth_tree_route.rst
 Turn, 781517d          detail route  not timed      not timed  not run  3         101     running at landing, iteration 19  queue_depth_tree_route.rst
+Turn, 781517d          detail route  -181.0         -61        -65.8    3         2       30 iterations, 205,340 cells      queue_depth_tree_route.rst
+Turn, 781517d          ECO           -119.5 repair  not saved  +10.0    not run   6.7M    router out of memory, stopped     queue_depth_tree_route.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -9,7 +9,7 @@ two 256-bit egress streams, with per-channel XOFF back to the transmitter and
 APB configuration and statistics. This repository holds its RTL, testbench,
 models, constraints, flow scripts, sign-off configuration and run records.
 
-![Routed block, bank channel pass](runs/route_channels.png)
+![Routed block of the current RTL, before the ECO stage](runs/route_turn.png)
 
 The block is **not signed off**. The RTL was frozen at commit c8fdd96, and
 every change since has a run record, a review row or a failing test as its
@@ -21,23 +21,27 @@ specification's cell ceiling, so no mend fits the block as specified (review
 row DR8-2, runs/queue_depth_tree_route.rst). A claim waits at most 14 cycles
 (commit ae15fb1) and a walk's first link read at most 5 (commit 781517d).
 
-The layout of the current RTL (commit 781517d, build lay7) has reached global
-routing, with -125.6 ps and -32.4 ns of setup at SS, hold left to the ECO
-stage and 3 overflows. Its detailed routing came down from 76,615 violations
-after the first iteration to 101 after the twentieth, in about three and a half hours,
-and was still running at this landing (runs/queue_depth_tree_route.rst). Setup has missed the
-clock after placement in every layout, limited by the link-follow loop, and
-stays a listed miss after three different attempts (runs/closure_pass1.rst to
-runs/closure_pass4.rst).
+The layout of the current RTL (commit 781517d, build lay7) is the first whose
+detailed routing ran to its end: 2 router violations after 30 iterations,
+every net routed, in 3 hours 37 minutes. With extracted parasitics the routed
+block misses setup by 181.0 ps at SS (-61.3 ns) and hold by 65.8 ps at FF,
+before the ECO stage. The first run of the ECO stage failed in its router,
+because it had extracted parasitics from the database that it then routed and
+extraction rewrites the routed wires. The stage now reads SPEF extracted in a
+session of its own, and its second run was still running at this landing, so
+no final database, GDS or sign-off of the current RTL exists yet
+(runs/queue_depth_tree_route.rst). Setup has missed the clock after placement
+in every layout and stays a listed miss after three different attempts
+(runs/closure_pass1.rst to runs/closure_pass4.rst).
 
-No route of the block has run to its end. The routed, sign-off and hand-off
-figures below therefore come from the layout of commit f1bc827 (RTL of commit
-565ca1e), routed with one iteration of the router (runs/bank_channels.rst).
-Sign-off on it was run in parts (`signoff run --only`): structure,
-equivalence, netlist simulation, RTL, grid, placement, crossings, macros,
-parasitics, corners, power, exceptions, constraints, SDC and port skew pass;
-slack, electrical, clocks and IR drop fail; routing, DRC and LVS were not run
-on it (runs/full_pass5.rst gives them for the layout before).
+The sign-off and hand-off figures below therefore still come from the layout
+of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration of the
+router (runs/bank_channels.rst). Sign-off on it was run in parts (`signoff
+run --only`): structure, equivalence, netlist simulation, RTL, grid,
+placement, crossings, macros, parasitics, corners, power, exceptions,
+constraints, SDC and port skew pass; slack, electrical, clocks and IR drop
+fail; routing, DRC and LVS were not run on it (runs/full_pass5.rst gives them
+for the layout before).
 
 ## Targets and results
 
@@ -80,19 +84,17 @@ Open, each with its figure in `signoff/pending`:
   manager's notification picks, and clock skew (a register spread of 71.1 ps
   at SS at global routing on the third closure pass). Vt swaps and sizing
   remove little of the worst slack.
-- Back end. No route of the block has run to its end, so routing, DRC and LVS
-  are not judged on a finished route. The current RTL's global routing left
-  3 overflows, and its router reached 101 violations after 20 iterations
-  (runs/queue_depth_tree_route.rst). A router trial on B2's
-  global-route database, with 711 overflows, came down to 2,417 violations
-  after ten iterations in about four hours at 8 threads and was stopped
-  (runs/link_turn_route_trial.rst). The router needs about 45 GB at 12
-  threads, and a clean `make signoff` does not fit in one session: the tree
-  stage takes about 95 minutes and global routing 43 on 8 threads, and the
-  router over three hours (runs/queue_depth_tree_route.rst). On the layout of
-  commit f1bc827, 252 slew violations and one capacitance violation remain
-  and the static drop on VDD is 3.0097%; the newer grid gives 1.82% in the
-  project's own comparison (runs/power_grid.rst), not yet in sign-off.
+- Back end. The current RTL's route ran to its end with 2 router violations
+  (runs/queue_depth_tree_route.rst), but the ECO, final, GDS, hand-off and
+  sign-off stages have not yet run on it, so routing, DRC and LVS are not
+  judged on a finished route. The router needs about 45 GB at 12 threads,
+  and a clean `make signoff` does not fit in one session: the tree stage
+  takes about 95 minutes and global routing 43 on 8 threads, the router 3
+  hours 37 minutes, and the ECO stage's repairs about 40 minutes before its
+  router. On the layout of commit f1bc827, 252 slew violations and one
+  capacitance violation remain and the static drop on VDD is 3.0097%; the
+  newer grid gives 1.82% in the project's own comparison
+  (runs/power_grid.rst), not yet in sign-off.
 - Clock. After routing the layout of commit f1bc827 spread its registers'
   clock by 115.0 ps and 12 clock pins saw over 60 ps of slew at TT. The tree
   of the later passes spreads 66.9 ps at SS on global-route parasitics, and
