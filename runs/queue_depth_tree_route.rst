@@ -279,3 +279,11 @@ wires of a cell that was only swapped in place to another Vt flavour, since
 the kit's flavours of a cell have the same pins and differ only in their
 implant layers, which leaves the router the nets of new, resized and moved
 cells.
+
+The second run of the stage, with these changes, repeated the repairs and
+their figures exactly. It took up the wires of 9,329 of the 12,946 nets on
+new, resized or moved cells, and its router counted 10,194 violations at 20%
+and 16,034 at 30% of its first iteration, at 47 GB resident with 7 GB in
+swap. It was still running at this landing, so this layout has no ECO or
+final database yet, and neither the final stage, the GDS, the hand-off views
+nor sign-off have run on it.

@@ -99,4 +99,5 @@ Turn, 781517d          global route  -125.6 repair  -32        -62.7    3       
 Turn, 781517d          detail route  not timed      not timed  not run  3         101     running at landing, iteration 19  queue_depth_tree_route.rst
 Turn, 781517d          detail route  -181.0         -61        -65.8    3         2       30 iterations, 205,340 cells      queue_depth_tree_route.rst
 Turn, 781517d          ECO           -119.5 repair  not saved  +10.0    not run   6.7M    router out of memory, stopped     queue_depth_tree_route.rst
+Turn, 781517d          ECO, rerun    -119.5 repair  not saved  +10.0    not run   16,034  router running at landing         queue_depth_tree_route.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================
