@@ -9,7 +9,7 @@
     "rtl/pb_ingress.sv",
     "rtl/pb_free_bank.sv",
     "rtl/pb_write_allocator.sv",
-    "rtl/pb_link_pool.sv",
+    "rtl/pb_link_bank.sv",
     "rtl/pb_link_store.sv",
     "rtl/pb_queue_manager.sv",
     "rtl/pb_request_lane.sv",

@@ -149,27 +149,28 @@ in order:
    channel becomes open, with EOP it becomes closed (SOP and EOP together make a
    one-segment packet).
 
-A segment that cannot be stored is dropped (``DROP_NO_ROOM``) when no eligible
-bank has a free segment. When both lanes need room and only one segment can be
+A segment that cannot be stored is dropped, counted by cause: ``DROP_NO_ROOM``
+when no eligible bank has a free segment, ``DROP_LINK_QUEUE`` when its link
+update cannot be queued. When both causes hold, the drop counts as
+``DROP_NO_ROOM``. When both lanes need room and only one segment can be
 placed, lane 0 is stored and lane 1 is dropped. A segment with ``rxk_error``
 set is stored like any other and leaves with ``egk_error`` set.
 
-Link updates wait in one write pool that the eight link SRAMs share. A stored
-segment sends one update to the bank of its channel's tail, unless that tail
-has already been read for egress (always the case when the channel is empty,
-and possible before then when the other lane's walk reads a newer packet of the
-channel first). An SOP that cannot become a head at once, because two unclaimed
-packets' heads are held on its channel or a head is still being looked up after
-a claim, also sends one update to the bank of the newest packet's first
-segment. When the newest packet's only segment is the tail that the SOP links
-behind, that tail's own update names the SOP, so the SOP sends no second one.
-The updates of a segment decided in the cycle that ends at edge E enter the
-pool at edge E+1. At every edge each bank's link SRAM writes one update for that
-bank while any waits, and a read of a segment returns its newest update whether
-or not it has been written. The pool holds 2 x ``CHANNELS`` + 16 updates (112
-at 48 channels), which the updates that can wait at once never exceed, so a
-segment is never dropped for its link updates. ``LINK_POOL_PEAK`` shows the
-most that have waited at once.
+Link updates go through one write queue of 8 entries per bank, which retires
+one entry at every edge while it holds one. A stored segment needs one entry in
+the queue of its channel's tail, unless that tail has already been read for
+egress (always the case when the channel is empty, and possible before then
+when the other lane's walk reads a newer packet of the channel first). An SOP
+that cannot become a head at once, because two unclaimed packets' heads are
+held on its channel or a head is still being looked up after a claim, also
+needs one entry in the queue of the newest packet's first segment. When the
+newest packet's only segment is the tail that the SOP links behind, that
+tail's own entry names the SOP, so the SOP needs no second entry. A segment decided in the cycle
+that ends at edge E has its entries enter at edge E+1, one edge after those of
+the cycle before. It is dropped as ``DROP_LINK_QUEUE`` when the queue would
+then hold more than 8 entries, counting the entries that entered at E, those of
+lane 0 of its own cycle, and the one entry that retires at each of the edges E
+and E+1 while the queue holds one.
 
 A dropped segment (rules 1, 3 aside) truncates its packet. If part of the packet
 is stored, its last stored segment gets EOP and error set, the packet is
@@ -178,7 +179,8 @@ unless the dropped segment had EOP, in which case it becomes closed. A packet
 closed by rule 2 is truncated in the same way. If nothing of the packet is
 stored, nothing is delivered for it.
 
-While the buffer has room, two segments are stored every cycle; the write side
+While the buffer has room, two segments are stored every cycle, apart from the
+link-queue drops described under Bank assignment after reset; the write side
 never stalls. A segment is freed when it is read for egress.
 
 Bank assignment after reset
@@ -189,7 +191,7 @@ the fewest tails first, then the most free segments, ties going to the lower
 bank number, among the banks that are not read and were not chosen in the
 previous cycle. A bank's tails are the channels whose last stored segment lies
 in that bank and has not yet been read for egress. These are the channels whose
-next stored segment sends a link update to that bank. A bank
+next stored segment needs an entry in that bank's link write queue. A bank
 with fewer than 16 free segments, or with at least 16 fewer free segments than
 some other bank, comes after every bank that is neither, and among such banks
 only the free count and the bank number decide. The second condition keeps the
@@ -207,12 +209,14 @@ else, or when all of them are on one channel. In mixed patterns it is not. With
 channel A's segment in bank 0 and channel B's in banks 1 to 7, the next new
 channel goes to bank 1, which holds no tail, and not to bank 0.
 
-The bank order spreads link updates over the banks in ordinary traffic, but it
-cannot keep them apart. Near full, while free room is confined to one bank, the
-tails of new channels gather there, and the first segments of the newest
-packets of many channels can lie in one bank while their tails are elsewhere.
-Both lanes on such channels then send up to four updates a cycle to one bank,
-which writes one. These updates wait in the pool, and none is lost.
+A link write queue fills when the next segments or SOPs of many channels link
+into one bank, two a cycle, and ``DROP_LINK_QUEUE`` then occurs although the
+buffer has room. This happens in two ways. Near full, while free room is
+confined to one bank, the tails of new channels gather there, and later both
+lanes carry those channels after reads have made room elsewhere. The first
+segments of the newest packets of many channels can also lie in one bank while
+their tails are elsewhere, since the bank order counts tails only, and SOPs on
+those channels that cannot become heads then write next-packet fields there.
 
 Packets, release and notification
 ---------------------------------
@@ -349,14 +353,14 @@ Offset  Name                   Access  Reset          Contents
 0x100   ``STORED_SEGMENTS``    RO      0              Segments stored
 0x104   ``DROP_FRAMING``       RO      0              Segments dropped by framing or channel range
 0x108   ``DROP_NO_ROOM``       RO      0              Segments dropped for lack of an eligible bank
-0x10C   (reserved)             RO      0              Reads 0
+0x10C   ``DROP_LINK_QUEUE``    RO      0              Segments dropped for lack of a link queue entry
 0x110   ``DROP_DISCARD``       RO      0              Segments discarded after their packet was truncated
 0x114   ``TRUNCATED_PACKETS``  RO      0              Stored packets closed with EOP and error
 0x118   ``SENT_PACKETS``       RO      0              Beats taken with eop, empty replies excluded
 0x11C   ``SENT_SEGMENTS``      RO      0              Packet-segment beats taken
 0x120   ``EMPTY_REPLIES``      RO      0              Empty-reply beats taken
 0x124   ``FREE_SEGMENTS``      RO      2048           Free segments now
-0x128   ``LINK_POOL_PEAK``     RO      0              [7:0] most link updates waiting at once (0 to 2 x CHANNELS + 16)
+0x128   ``LINK_QUEUE_PEAK``    RO      0              Highest occupancy of any link write queue (0 to 8)
 ======  =====================  ======  =============  ===========================================
 
 The statistics (0x100 to 0x128) are counted in the core domain, wrap at 2^32,
@@ -419,7 +423,8 @@ APB read and counter update in the same cycle            Either value may be ret
 Throughput
 ----------
 
-Writes sustain two segments per cycle (576 Gb/s) while the buffer has room.
+Writes sustain two segments per cycle (576 Gb/s) while the buffer has room,
+apart from the link-queue drops described under Bank assignment after reset.
 Under a workload uniform over every channel, with packet lengths uniform from 1
 to 47 segments, sent in Interlaken bursts of 64 bytes or more by a transmitter
 that obeys XOFF, both egress streams always ready and the scheduler requesting

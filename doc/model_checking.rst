@@ -4,7 +4,7 @@ Model checking of the queue and link protocol
 The queue manager, the link store and the two walk engines share one data
 structure: a linked list of segments per channel, with the head, second head,
 newest packet and tail held in flops and the next pointers held in the link
-SRAMs behind a write pool that the eight SRAMs share. The ingress looks up every
+SRAMs behind an eight-entry write queue per bank. The ingress looks up every
 segment's channel in the cycle after capture and registers the lookup, decides
 the segment in the cycle after that and registers the decision, and the queue
 manager and the link store apply it one cycle later. On the dequeue side a
@@ -17,11 +17,9 @@ stage`_), again after the claims were registered ahead of the walks
 (`Registered claims`_), again after the lookup got a register stage of its
 own (`Lookup stage`_), again after the refill engines began to run
 alongside the claims and an SOP behind a one-segment packet stopped writing a
-next-packet field (rules 12 and 25), again after commit ae15fb1 freed an
-engine in every cycle of its link data (rule 12), and again after the shared
-link write pool replaced the eight per-bank write queues and their drop
-(rule 2). A third model checks the size of that pool (`Link write load
-model`_). The three models run under ``make model`` with rumur.
+next-packet field (rules 12 and 25), and again after commit ae15fb1 freed an
+engine in every cycle of its link data (rule 12). Both models run under
+``make model`` with rumur.
 
 The rules in `Rules for the RTL`_ are binding for ``pb_queue_manager``,
 ``pb_link_store``, ``pb_write_allocator`` and ``pb_dequeue``. Where they
@@ -43,27 +41,23 @@ Models
        per bank, allocator register, bank priority, lookup stage with the
        view of both lanes, second ingress stage with the decisions of both
        lanes, data store, link SRAM
-       with the write pool and bypass, per-channel queue-manager state,
+       with its write queue and bypass, per-channel queue-manager state,
        tail-read flag, XOFF and early release, request registers with the
        cycles each head has waited, packet
        registers of the registered claims, two refill engines with their
        result registers, walk engines with their tail copies, address queues,
        read scheduler registers
      - 2 channels, 2 banks (3 segments: two in bank 0, one in bank 1), link
-       write pool of 7 writes, address queue of 2, both receive lanes and
+       write queue of 2 entries, address queue of 2, both receive lanes and
        both request lanes, at most 3 packets per run
    * - ``model/messages.m``
      - Messages between the ingress lookup and decision, the queue manager,
        the link store, the data reads and the walk engines, every unit a
        state machine that takes one message per step in any order the queues
        allow. A message that the receiving state does not expect is an error
-     - 2 channels, 2 banks (3 segments), link write pool of 7, lookup
+     - 2 channels, 2 banks (3 segments), link write queue of 2, lookup
        stage of 4 lookups, second ingress stage of 4 decisions, walk message
        queue of 2, beat queue of 1, both lanes, at most 3 packets
-   * - ``model/link_load.m``
-     - The link writes that each channel owes and the writes waiting in the
-       pool per bank, cycle by cycle, with two writers and no lists
-     - 3 channels, 3 banks, pool of 2 x ``CHANNELS`` + 7 writes
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -101,7 +95,8 @@ looked up in the cycle before edge t+1 then goes through these steps:
        free, tail-read flag set
    * - Cycle before edge t+2
      - Decision from the lookup stage and framing, through the bypass of the
-       decisions registered at edge t+1 (rule 18). Bank selection
+       decisions registered at edge t+1 (rule 18). Bank selection.
+       Link-queue reservation
      - Claims after the queue manager has applied the decisions registered
        at edge t+1
    * - Edge t+2
@@ -113,7 +108,7 @@ looked up in the cycle before edge t+1 then goes through these steps:
        is made again (rule 20), and a walk at the tail is handed the segment
      - Claims after that update
    * - Edge t+3
-     - Data SRAM write, bitmap bit cleared, link writes in the pool, new tail,
+     - Data SRAM write, bitmap bit cleared, link writes queued, new tail,
        count incremented, queue manager's open flag
      - Data SRAM read of the reads registered at t+2
 
@@ -135,11 +130,11 @@ Message model
 
 Every rule is one atomic step of one unit: a receive lookup (the view of
 the channel put into the lookup stage), a decision of the oldest lookup
-(allocation of the lowest free segment, framing, and the decision put into
-the second ingress stage), a queue-manager update that applies the oldest
-decision of that stage (link writes into the pool, tail, counts, head
-decision, release, hand-over or closing message to a walk at the tail), a
-link SRAM write retiring the oldest write of its bank, a claim, a refill
+(allocation of the lowest free segment, framing, link-queue reservation, and
+the decision put into the second ingress stage), a queue-manager update that
+applies the oldest decision of that stage (link writes into the bank's queue,
+tail, counts, head decision, release, hand-over or closing message to a walk
+at the tail), a link SRAM write retiring a queue entry, a claim, a refill
 result taken as a head, an early release, a walk's link read answered by the
 link store together with the queue manager's tail compare, a walk taking its
 next
@@ -154,7 +149,8 @@ from the decision. A lookup takes the queue manager's state overlaid by every
 decision in the second stage, together with the free bitmap, into the lookup
 stage. The decision of the oldest lookup adds the decisions made since that
 lookup (both bypasses of rule 18 at once), and its own decision is added to
-every lookup behind it. A lookup enters only while the
+every lookup behind it. It reserves link queue entries against the queue
+plus the writes still in the second stage. A lookup enters only while the
 second stage holds at most two decisions and the lookup stage at most three
 lookups, and a decision enters the second stage only while it holds at most
 three. These are the pipeline's bounds for lane 1, and lane 0 gets the same
@@ -185,7 +181,7 @@ and the data read two edges later).
 Checks
 ~~~~~~
 
-Both models check the same seven properties, and the pipeline model checks
+Both models check the same six properties, and the pipeline model checks
 two more about the request lanes (the last two rows).
 
 .. list-table::
@@ -224,11 +220,6 @@ two more about the request lanes (the last two rows).
        (rule 20). A next-packet field written for an SOP that became a head
        at the update is marked in the ghost state, and no refill read may read
        a marked field
-   * - Link write pool
-     - No segment is dropped for its link writes. The writes waiting in the
-       pool after an edge and those entering it at that edge must never
-       exceed 7, the smallest pool that the write load model allows at 2
-       channels and 2 banks (`Link write load model`_)
    * - Deadlock
      - Pipeline: once the environment has been quiet for 8 cycles, every
        queue is empty, every refill engine rests, every claim is served, and
@@ -261,7 +252,7 @@ in the cycle it lands, a claim while a refill engine runs on its channel, a
 claim that waits for a refill result, an older lane 1 head that claims
 before lane 0, an SOP named only by the EOP link of a
 one-segment packet, an early release, an empty reply to lane 1 behind lane 0,
-a drop for lack of a bank, and a link write that enters the pool after its
+a drop for lack of a bank, and a link write that enters its queue after its
 segment was read. It also covers a walk that takes a registered claim in the
 cycle its packet ends, a claim while the lane's walk is busy, an address
 queue entry that goes in ahead of its link read, and a tail read at the edge
@@ -273,99 +264,6 @@ after its lookup, a segment
 freed after a lookup and left to a later decision, and a tail read between a
 lookup and its decision.
 
-Link write load model
----------------------
-
-No segment is dropped for its link writes, so the write pool must hold every
-write that can wait at once (rule 2). ``model/link_load.m`` checks this load
-apart from the lists. Each channel owes at most two writes, one to the bank
-of its tail and one to the bank of its newest packet's first segment, and the
-model keeps only those banks and the number of writes waiting in each bank.
-
-A cycle is one rule. Up to two writers store a segment, in two banks
-that no writer chose in the cycle before. The environment chooses each
-writer's channel, whether the segment is an SOP, and whether an SOP writes a
-next-packet field. Both writers may take one channel, and writer 1 then
-links behind writer 0. A stored segment sends one write to the bank of its
-channel's tail. An SOP that writes a next-packet field also sends one to the
-bank of the newest packet's first segment, unless that segment is the tail
-(rule 25). The model tracks whether the two are one segment, not only
-whether they are in one bank. The segment then becomes the channel's tail,
-and an SOP also its newest packet. Between cycles the environment may forget
-a channel's tail or newest packet, as a read for egress or a claim does,
-which only removes owed writes. The writes of a cycle enter the pool at the
-next edge, and at that edge each bank writes one of the writes that waited
-before it. The model asserts that the writes waiting after an edge and those
-entering at it never exceed ``POOL``, which is 2 x ``CHANNELS`` + ``SPARE``.
-Channels and banks are scalarsets, since every channel and every bank
-behaves alike, and the bank of a tail or newest packet that is not owed is
-undefined. The model covers four writes to one bank in one cycle and a
-next-packet write left out behind a one-segment packet.
-
-The allocator's bank order, the read mask, the free room of each bank and
-the pool's drop of a waiting write of the same field are left out. Each of
-them only narrows the writers' choices or removes writes.
-
-``make model`` runs 3 channels and 3 banks with ``SPARE`` at 7, and fault
-case ``poolcapacity`` runs the same size with ``SPARE`` at 6. The other sizes
-were run with ``model/check.sh`` on copies of the model with ``CHANNELS``,
-``BANKS`` and ``SPARE`` changed, once with the smallest ``SPARE`` that
-passes and once with one less, which must fail with "link write pool
-overflow". All runs used 4 threads on a machine shared with other runs (load
-average 12 to 30 on 15 cores).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Channels
-     - Banks
-     - Smallest pool
-     - States with that pool
-     - States to the error with one less
-   * - 2
-     - 2
-     - 7 (2 x 2 + 3)
-     - 1,834 in 0 s
-     - 1,595 in 0 s
-   * - 2
-     - 3
-     - 10 (2 x 2 + 6)
-     - 15,140 in 1 s
-     - 11,727 in 1 s
-   * - 2
-     - 4
-     - 12 (2 x 2 + 8)
-     - 45,738 in 11 s
-     - 31,039 in 6 s
-   * - 2
-     - 5
-     - 12 (2 x 2 + 8)
-     - 79,247 in 52 s
-     - 39,150 in 19 s
-   * - 2
-     - 6
-     - 12 (2 x 2 + 8)
-     - 97,208 in 227 s
-     - 46,280 in 83 s
-   * - 3
-     - 3
-     - 13 (2 x 3 + 7)
-     - 402,112 in 64 s (``make model``)
-     - 351,446 in 62 s (``poolcapacity``)
-
-At 2 channels the smallest pool grows from 2 x ``CHANNELS`` + 6 at 3 banks
-to 2 x ``CHANNELS`` + 8 at 4 banks, and stays there at 5 and 6 banks. At 3
-channels and 3 banks it is 2 x ``CHANNELS`` + 7, one more than at 2
-channels and 3 banks. In the counterexample of fault case ``poolcapacity``, writer 1
-often links behind writer 0 on one channel. In its last cycle a continuation
-segment is stored in the bank of its channel's tail, which also holds the
-channel's newest packet, and an SOP on the same channel follows it. The
-continuation's tail write and the SOP's tail and next-packet writes then all
-go to that bank. The runs of 2 channels with 7 banks and of 3 channels with
-4 banks (``SPARE`` at 8), and of 4 channels with 3 banks (``SPARE`` at 7),
-gave no result within 300 s, so those sizes are not checked. The plan's pool of 2 x ``CHANNELS`` + 16 is 8 writes above
-the largest of these, and none of them is near 48 channels and 8 banks.
-
 Rules for the RTL
 -----------------
 
@@ -373,25 +271,23 @@ Link store
 ~~~~~~~~~~
 
 1. A link read launched at edge t returns the link SRAM word overlaid by
-   the writes to that segment that wait in the pool after edge t, and by the
-   write that its bank took from the pool at edge t. The SRAM returns the
-   word from before that write, so the bypass must keep the retired write
-   visible until edge t+1, and a write still in the pool is newer than the
-   retired one. A write that enters the pool at edge t is therefore seen by a
-   link read launched at the same edge (this is what a refill read relies on
-   in rule 10).
+   every write of that bank's queue registered at or before edge t, oldest
+   first, so the newest write of an entry wins. This includes the write that
+   the link SRAM performs at edge t. The SRAM returns the word from before
+   that write, so the bypass must keep the retiring entry visible until edge
+   t+1. A write queued at edge t is therefore seen by a link read launched
+   at the same edge (this is what a refill read relies on in rule 10).
 
-2. The link writes of a decision registered at edge E enter the pool at edge
-   E+1, whatever their banks. At every edge each bank writes one of its
-   waiting writes into its SRAM, and a write that entered at that edge waits
-   at least until the next one. A new write drops a waiting write of the same
-   field, which can only be a stale write of rule 6, so the pool never holds
-   two writes of one field. No segment is dropped for its link writes, so the
-   pool must hold every write that can wait at once (plan, Link write pool).
-   The models keep each bank's writes oldest first and write them in that
-   order without the drop, which gives the same words to every read, and
-   they count the writes of all banks against the pool's size. An SOP behind
-   a one-segment newest packet sends one write (rule 25).
+2. A write queue retires its oldest entry at every edge at which it is not
+   empty. A decision's link writes enter the queue one edge after those of
+   the decisions registered at the start of its cycle (rule 17). The decision
+   therefore takes the occupancy after this edge's retire plus those
+   registered writes, and its room is eight less that occupancy, plus one if
+   the occupancy is not zero (the retire at the edge where its own writes
+   enter), less the reservations already made in this cycle (lane 0 before
+   lane 1). For example, a queue holding 7 entries with 2 registered writes
+   gives an occupancy of 8 and a room of 1. An SOP behind a one-segment
+   newest packet reserves one entry (rule 25).
 
 3. Each link SRAM takes one read per cycle. Refill reads go first, then walk
    0, then walk 1. A read's address queue entry goes in at its first try when
@@ -419,13 +315,13 @@ Write side
    replaces the segment-count test of DR-5 (scenario 1).
 
 6. A decision in the cycle before T's data-read edge comes from a lookup
-   that saw the flag clear, so it links T, and a link write for T enters the
-   pool one edge after the edge at which T is freed. This write is harmless and
+   that saw the flag clear, so it links T, and a link write for T is queued
+   one edge after the edge at which T is freed. This entry is harmless and
    must not be suppressed. T can be chosen again at the earliest in the cycle
    before the second edge after it was freed, and its next owner writes T's
    link entry when T's successor is applied, at the third edge after the free
-   at the earliest, so that write enters the pool after the stale one and
-   drops it if it still waits.
+   at the earliest, so that write is queued behind the stale entry in the
+   same in-order queue.
 
 7. The segment count falls, and the bitmap bit is set free, at the data-read
    edge (DR-5). The count feeds flow control and the early release, and it
@@ -437,8 +333,9 @@ Write side
    a refill is in flight, it writes the next-packet field of the newest
    packet's first segment (scenario 6), or leaves the SOP to the tail's link
    entry (rule 25). Decision 6's "both heads valid" is read this way. The
-   decision decides this from the lookup stage for its link writes, and the
-   queue manager decides it again at the update (rule 20).
+   decision decides this from the lookup stage for the
+   link-queue reservation, and the queue manager decides it again at the
+   update (rule 20).
 
 9. A continuation segment (no SOP) that arrives after its channel's tail was
    read is handed to the walk at the tail (rule 13) and is not linked. The
@@ -553,7 +450,7 @@ Second ingress stage
     Everything else follows one edge later, from that register. The queue
     manager's tail, tail metadata, segment count, newest packet, heads,
     packet count, release and notification change at edge t+3, the link
-    writes enter the pool at edge t+3, a walk at the tail is handed the
+    writes enter their queues at edge t+3, a walk at the tail is handed the
     segment in the cycle before edge t+3, and the refill engines count the
     next-packet writes in that cycle.
 
@@ -589,7 +486,7 @@ Second ingress stage
     lookup and the update. A claim can only remove a head together with its
     packet, so an SOP that took a head at its decision is a head at the
     update, and the RTL asserts this. The other way round does happen. An SOP
-    whose lookup finds two heads writes the next-packet field of
+    whose lookup finds two heads reserves and writes the next-packet field of
     the newest packet, and a claim in one of those two cycles leaves one
     head, so the SOP becomes the second head at the update. That next-packet
     field is never read, and the refill
@@ -635,20 +532,17 @@ One-segment packets
 25. An SOP that cannot become a head writes no next-packet field when the
     newest packet's first segment is the tail that the SOP links. That packet
     has one segment, and the link write of the same decision gives the tail's
-    entry the SOP as its next pointer with EOP set, so the decision sends
-    one link write instead of two. Without this rule the pool of the write
-    load model overflows at 3 channels and 3 banks (fault case
-    ``onereserve``). The
+    entry the SOP as its next pointer with EOP set, so the decision reserves
+    one link queue entry instead of two (fault case ``onereserve``). The
     test is on the first segment, since a longer newest packet still needs
     its field when its tail has EOP (fault case ``tailnp``, which the models
     are too small to show). A refill result is the next pointer of an entry
     with EOP set and the next-packet field otherwise (fault case
     ``eopselect``). The EOP bit that makes this choice
     is never stale. A refill source's successor was stored while the source
-    was unread, so its link write was sent before its next-packet write. A
-    read sees both, whether they still wait in the pool or have been
-    written, and the models check that every entry a refill reads has been
-    written.
+    was unread, so its link entry is written before its next-packet field,
+    through the same in-order queue, and the models check that every entry a
+    refill reads has been written.
 
 Findings
 --------
@@ -695,9 +589,8 @@ Findings
    * - The link queue room of the old pipeline misses the registered writes,
        which enter one edge before the lookup's own
      - Room after the registered writes, with the retire credit of the edge
-       where the lookup's writes enter. The write pool has since replaced the
-       queues and their room (rule 2)
-     - RTL review only. The models were too small to show it
+       where the lookup's writes enter (rule 2)
+     - RTL review only. The models are too small to show it (`Results`_)
    * - A walk's tail copy registered from the queue manager's state before
        the cycle's update misses the EOP of a packet released early, when the
        EOP is applied in the cycle in which the walk takes the claim
@@ -725,20 +618,21 @@ The fault cases confirm the two other fixes of the design review that these
 models cover. Without DR-1 the pipeline model gives one index of a bank out
 twice within two cycles of a single receive lane. Without the link-queue
 reservation of DR-8, two SOPs of one channel in one cycle overflowed a queue
-in the models of commit 083df5d. The write pool has no reservation, so fault
-case ``dr8``, which removed it, was dropped with the queues.
+in the models of commit 083df5d, but the one-entry rule leaves too few link
+writes at the current size to show it (`Results`_).
 
 Results
 -------
 
-The figures of the current models come from ``make -C model model
-THREADS=4`` and ``make -C model model-faults THREADS=4 -j2``, run with the
-write pool in the models, with rumur 2025.02.02 and ``cc -O2 -mcx16``, on a
-machine shared with other runs (load average about 13 to 18 on 15 cores).
-``make model`` took 7 minutes 14 seconds in all, and generating and
-compiling each verifier takes about a minute more than the check time below.
-No model found an error against the rules above, and every cover was
-reached. Every check time is within the five-minute limit of ``make model``.
+The figures of the current models come from ``make model THREADS=4`` and
+``make model-faults THREADS=4`` on commit ab69d76, with rumur 2025.02.02 and
+``cc -O2 -mcx16``, on a machine shared with other runs (load average about
+18 on 15 cores). ``make model`` took 6 minutes 31 seconds in all, and
+generating and compiling each verifier takes about a minute more than the
+check time below. Neither model found an error against the rules above, and
+every cover was reached. Both check times are within the five-minute limit of
+``make model``. The message model has not changed since commit de0d9f8 and
+gives the same counts.
 
 .. list-table::
    :header-rows: 1
@@ -748,53 +642,16 @@ reached. Every check time is within the five-minute limit of ``make model``.
      - States
      - Rules fired
      - Check time
-   * - ``pipeline.m``
+   * - ``pipeline.m`` (commit ab69d76)
      - no error, every cover reached
      - 1,716,563
      - 6,436,241
-     - 114 s
-   * - ``messages.m``
+     - 119 s
+   * - ``messages.m`` (commit ab69d76)
      - no error, every cover reached, liveness proved
-     - 8,559,513
-     - 33,640,423
-     - 187 s
-   * - ``link_load.m``
-     - no error, both covers reached
-     - 402,112
-     - 51,136,755
-     - 64 s
-
-The pipeline model explores the same states as with the per-bank queues of
-commit ab69d76, whose ``make model THREADS=4`` run took 119 s, since at its
-size no segment was dropped for its link writes. The queues of the message
-model dropped segments, which the pool stores, and it now explores 8,559,513
-states against 8,349,624 with the queues (200 s on commit ab69d76).
-
-The most writes that wait in the pool or enter it at once in the two
-protocol models were found with copies of the models with a smaller
-``LINK_POOL`` (``model/check.sh`` with 4 threads). The link SRAM writes of
-the message model are steps of their own and can wait for any number of
-other steps, so more writes gather in its pool than in the pipeline's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - ``LINK_POOL``
-     - Result
-   * - ``pipeline.m``
-     - 2
-     - no error in 1,716,563 states (130 s)
-   * - ``pipeline.m``
-     - 1
-     - link write pool overflow after 8,383 states (fault case
-       ``pipelinepool``: 5,808)
-   * - ``messages.m``
-     - 5
-     - no error in 8,559,513 states (198 s)
-   * - ``messages.m``
-     - 4
-     - link write pool overflow after 4,465,172 states
+     - 8,349,624
+     - 32,693,076
+     - 200 s
 
 The engine take rule, the lane order and the wait counts add 1,521 states to
 the pipeline model of commit 7765eaa, whose 1,715,042 states ``make -C model
@@ -858,10 +715,12 @@ the pipeline model from 1,145,512 states with the registered claims alone
 the models of commit 283ec54 give 820,441 and 2,244,916 states (68 s and 51 s
 with 4 threads, ``make THREADS=4 model``).
 
-``make -C model model-faults THREADS=4 -j2`` with the write pool in the
-models reports the expected error for 19 of the 21 fault cases, on the same
-shared machine. The number of states explored before a counterexample varies
-from run to run, because the threads share the search.
+``make model-faults THREADS=4`` on commit ab69d76 reports the expected error
+for 16 of the 20 fault cases. The fault case ``deadfield`` did not generate on
+that commit, because its patch still set the engine repeat flag, and after
+commit 0209a76 removed that line, ``make -C model fault-deadfield THREADS=4``
+gave the miss listed below. The number of states explored before a
+counterexample varies from run to run, because the threads share the search.
 
 .. list-table::
    :header-rows: 1
@@ -873,61 +732,71 @@ from run to run, because the threads share the search.
    * - ``dr5-count``: link whenever the count is not zero
      - pipeline
      - link write to a segment that was already freed
-     - 22,546
+     - 121,105
    * - ``dr5-always``: link a tail even after its data read
      - pipeline
      - link write to a segment that was already freed
-     - 64,593
+     - 60,711
    * - ``dr1``: bank chosen in the previous cycle stays eligible
      - pipeline
      - allocated segment is not free
-     - 61
+     - 80
+   * - ``dr8``: no link-queue reservation
+     - pipeline
+     - miss: no error in 1,716,563 states
+     - none
    * - ``handover``: hand over only to a walk already waiting
      - pipeline
      - tail moved away from a waiting walk
-     - 37,603
+     - 82,168
    * - ``nobypass``: decision without the decisions registered at the start
        of its cycle
      - pipeline
      - every linked segment points at its successor
-     - 1,677
+     - 1,025
    * - ``lookupbypass``: lookup takes the tail without the decisions
        registered at the start of its cycle
      - pipeline
-     - every linked segment points at its successor
-     - 653
+     - miss: segment for an empty channel with no walk waiting, after 484
+       states, instead of the expected error
+     - none
    * - ``lookupread``: lookup keeps a tail read at the end of its cycle as
        unread
      - pipeline
      - link write to a segment that was already freed
-     - 61,681
+     - 65,294
    * - ``bypasshead``: bypass leaves out the head an SOP took
      - pipeline
      - head taken at the lookup but not at the update
-     - 696
+     - 635
    * - ``deadfield``: refill engine reads the field written for an SOP that
        became a head
      - pipeline
-     - miss: no error in 1,716,563 states
+     - miss: no error in 1,716,563 states (commit 0209a76)
      - none
    * - ``stalecopy``: walk tail copy registered from the state before the
        cycle's update
      - pipeline
      - wrong end-of-packet flags on a beat
-     - 30,445
+     - 15,004
    * - ``earlyclaim``: claim takes a refill engine's link data one cycle
        before the result lands
      - pipeline
      - heads and packet counts match the stored packets
-     - 5,995
+     - 6,973
    * - ``enginemore``: engine reads on with no packet left to look up
      - pipeline
      - refill read ahead of the packet chain
-     - 2,404
+     - 109,087
    * - ``eopselect``: refill takes the next-packet field whatever the EOP
      - pipeline
      - refill read found no next-packet field
-     - 4,829
+     - 15,219
+   * - ``onereserve``: one link queue entry reserved, next-packet field
+       still written
+     - pipeline
+     - link write queue overflow
+     - 5,754
    * - ``tailnp``: next-packet write left out behind any tail with EOP
      - pipeline
      - miss: no error in 1,716,563 states
@@ -935,42 +804,33 @@ from run to run, because the threads share the search.
    * - ``newerfirst``: the newer lane head claims first, lane 1 on a tie
      - pipeline
      - claim ahead of an older request of its channel
-     - 385
+     - 429
    * - ``waitbound``: claim wait checked against 0 cycles
      - pipeline
      - a claim waits at most CLAIM_WAIT cycles
-     - 16,053
-   * - ``pipelinepool``: link write pool of 1 write
-     - pipeline
-     - link write pool overflow
-     - 5,808
+     - 18,685
    * - ``sophead``: SOP fills an empty head during a refill (4 packets)
      - messages
      - heads and packet counts match the stored packets
-     - 20,698,067
+     - 19,705,415
    * - ``decisionbypass``: decision without the decisions made after its
        lookup
      - messages
      - every linked segment points at its successor
-     - 382
-   * - ``onereserve``: next-packet write sent also behind a one-segment
-       newest packet
-     - link_load
-     - link write pool overflow
-     - 257,875
-   * - ``poolcapacity``: ``SPARE`` of 6 at 3 channels and 3 banks
-     - link_load
-     - link write pool overflow
-     - 351,446
+     - 334
 
-``deadfield`` and ``tailnp`` find no error because the one-entry rule
-removed the states they need from the model's size (`What the models leave
-out`_). Each needs a next-packet field written behind a newest packet of two
-segments while another head is held, which takes four segments.
-``lookupbypass`` reports its expected error in this run. In the run of commit
-ab69d76 with 4 threads it reported another error of the same missing bypass
-first, and with 2 threads the expected one, so the order of the threads
-decides it. ``sophead`` reports its expected error in 218 s. The
+``dr8``, ``deadfield`` and ``tailnp`` find no error because the one-entry
+rule removed the states they need from the model's size (`What the models
+leave out`_). Each needs a next-packet field written behind a newest packet
+of two segments while another head is held, which takes four segments.
+``lookupbypass`` reports another error of the same missing bypass first with
+4 threads. With 2 threads (``make -C model fault-lookupbypass THREADS=2`` on
+commit ab69d76) it reports the expected error after 818 states, and on
+commit 060180b, before the engine change, two runs with 4 threads gave the
+expected error once and the other error once, so the order of the threads
+decides it. ``sophead`` now reports its expected error, in 169 s, and
+``decisionbypass`` as well, where the runs of commit de0d9f8 with 2 threads
+reported a range error and another error of the same bypass first. The
 ``newerfirst`` counterexample is the tie: both lanes request channel 0 in
 one cycle, and lane 1 claims the older packet.
 
@@ -992,6 +852,15 @@ which truncates the open packet. The queue manager applies the truncation in
 cycle 6, the cycle in which the walks take their claims, so the tail copies,
 taken from the state before that update, show the tail without EOP, and in
 cycle 7 a walk issues the tail as a beat without EOP.
+
+The room of rule 2 was also tried as a fault case, with the room of the old
+pipeline (eight less the registered count, plus the retire). It differs from
+rule 2 only when two registered writes and two new writes go to one bank in
+consecutive cycles, and neither the model above nor a variant with four
+segments and four packets reached that. The variant with requests did not
+finish in 400 s, and the one without requests found no overflow in about
+6,000 states, with an XOFF cap of 2 and of 4. The models therefore do not
+show the need for rule 2's room, and that fault case is not kept.
 
 What the models leave out
 -------------------------
@@ -1036,16 +905,12 @@ following.
   behind a newest packet of two segments or more. With three segments, an
   SOP that writes one while another head is held finds no segment left, so
   neither model reaches a next-packet field written for an SOP that becomes
-  a head at the update (rule 20). Both models still assert that no refill
-  reads such a field. Rule 20 now rests on the RTL's assertions and the
-  testbench, and fault cases ``deadfield`` and ``tailnp`` cannot show their
-  errors at this size (`Results`_).
-- The pool keeps each bank's writes oldest first and takes the oldest at an
-  edge. The RTL takes the lowest entry of the bank and drops a waiting write
-  of the field that a new write names, which gives every read the same word.
-  With three segments, at most two writes wait in the pool or enter it at
-  once (`Results`_), so the pool check is far from its size of 7, and the
-  write load model checks the pool's size instead.
+  a head at the update (rule 20), and the pipeline model no longer reaches a
+  drop for lack of a link queue entry. Both models still assert that no
+  refill reads such a field and that no link write queue overflows. Rule 20
+  now rests on the RTL's assertions and the testbench, and fault cases
+  ``deadfield``, ``dr8`` and ``tailnp`` cannot show their errors at this
+  size (`Results`_).
 - The two refill engines and their rules for starting, reading on,
   stopping and being taken are those of rule 12. With three packets in a
   run, only one channel ever needs an engine and at most one packet lies
@@ -1092,11 +957,9 @@ model, after two claims on one channel in one cycle. It allocates the lowest
 free segment, abstracts XOFF (an open packet can be released early at any
 time),
 has no read scheduler, link port arbitration or notifications, and lets a
-lane claim only while its walk is idle. Its link SRAM writes are steps of
-their own, which may wait for any number of other steps, so more writes can
-wait in its pool than a bank's one write per cycle allows. It is checked
-against the same pool of 7. At most 5 writes wait in its pool or enter it
-at once (`Results`_). Both receive lanes get the bounds of lane 1 on
+lane claim only while its walk is idle. Its decisions reserve link queue
+entries against the queue and the writes still in the second stage, without
+the retire credit of rule 2. Both receive lanes get the bounds of lane 1 on
 the lookup and second stages. The third-claim wait is reached here, and not
 in the pipeline model, whose lanes are too slow to produce it.
 
@@ -1124,7 +987,7 @@ Counterexamples as directed tests
 Each scenario is stated for the full design. Channels A and B are any two
 channels, and "tail" means the segment held in the queue manager's tail
 register. The testbench checks every beat against its reference model and,
-where it can see the link store, that no link write is sent for a free
+where it can see the link store, that no link write is queued for a free
 segment.
 
 1. Tail read under a second lane (rule 5). Store on A a packet P1 of 16
@@ -1178,11 +1041,11 @@ segment.
    cycle on ``rx0`` from reset, then two per cycle. Every segment must be
    delivered once and the write-rate figure is reported.
 
-8. Link writes gathered in one bank (rule 2). Free space only in banks 0
+8. Link queue near its depth (DR-8, decision 6). Free space only in banks 0
    and 1, tails of many channels in bank 0, then SOPs on both lanes for
-   channels whose tail and newest packet are in bank 0. No segment may be
-   dropped while a bank has room, ``LINK_POOL_PEAK`` must stay within the
-   pool, and every stored packet must arrive intact.
+   channels whose tail and newest packet are in bank 0. Segments beyond the
+   queue's depth must be dropped and counted in DROP_LINK_QUEUE, and every
+   stored packet must arrive intact.
 
 9. Stores on one channel in consecutive cycles (rule 18). Send an SOP, a
    middle segment and an EOP on A in three consecutive cycles on ``rx0``,
@@ -1207,10 +1070,7 @@ Running
 generates each verifier, compiles it with ``cc -O2 -mcx16`` and runs it with
 a limit of five minutes and ``THREADS`` threads (4 unless given). With
 2 threads the message model of commit de0d9f8 used 217 s to 290 s of the five
-minutes, and with 4 threads on a loaded machine it used 200 s on commit
-ab69d76 and 187 s with the write pool (`Results`_). One run with the write
-pool at a load average of about 25 on 15 cores timed out in its liveness pass,
-after a search of about 8.55 million states.
+minutes, and with 4 threads on a loaded machine it used 200 s (`Results`_).
 A model fails on an error, an uncovered cover, a time-out, a failed compilation or a log that
 cannot be parsed. ``make model-faults`` applies each patch in
 ``tests/cases/model`` to a

@@ -27,11 +27,11 @@ Unit             Module                  Contents
 Ingress          ``pb_ingress``          Receive registers, lookup stage, second ingress stage,
                                          framing, drops
 Allocator        ``pb_write_allocator``  Free bitmaps, free index and count per bank, priority
-                                         order, bank selection
+                                         order, bank selection, link-queue reservation
 Data store       ``pb_data_store``       Eight ``pb_data_bank``: two ``pb_sram_256x128`` (low
                                          bits 127:0), 2:1 write select, read register, gate
-Link store       ``pb_link_store``       Eight ``pb_regfile_128x64``, ``pb_link_pool`` (shared
-                                         write pool and read bypass), read arbitration
+Link store       ``pb_link_store``       Eight ``pb_link_bank``: ``pb_regfile_128x64``, 8-entry
+                                         write queue, read bypass
 Queue manager    ``pb_queue_manager``    Per-channel pointers and counts, release, notification
 Dequeue          ``pb_dequeue``          Request lanes, walk engines, read scheduler, credits
 Egress           ``pb_egress``           Two ``pb_egress_stream``: crossbar register, output
@@ -97,7 +97,7 @@ only the free count and ``write_index`` nothing but checks. Synthesis merges
 them with the ingress's ``enqueue_valid`` and ``enqueue_address``, which are
 placed by the queue manager, so no bank may take its address or held flag from
 them. For the same reason the link writes' segment address has its own copy in
-the second ingress stage, which can be placed beside the link write pool.
+the second ingress stage, which can be placed among the link write queues.
 
 A bank is eligible for the write at edge E+1 when it is not read at that edge,
 was not chosen in the previous cycle (its free index is still being refreshed)
@@ -108,7 +108,7 @@ fewest channel tails first, then most free segments, ties to the lower bank,
 with nearly full banks and banks 16 or more free segments below another
 last), so the choice is a mask and two find-first operations. The tail order
 spreads the channels' tails, and with them the link writes of their next
-segments, over the eight link SRAMs. The second guard keeps the free
+segments, over the eight link write queues. The second guard keeps the free
 counts within 16 of each other. A bank is never chosen in two cycles in a
 row, so near full a bank that the tail order has left far ahead takes at most
 one segment in four, and an exact fill at two segments a cycle would drop its
@@ -138,7 +138,7 @@ reused is never linked again.
 
 The decisions (stored or dropped, head or next-packet append, truncation and
 the link writes) are registered at E with the data. The queue manager, the link
-write pool and the walks' hand-over apply them in the next cycle, at E+1.
+write queues and the walks' hand-over apply them in the next cycle, at E+1.
 Applying them at E would fan the late drop decision out to every channel's
 state in the decision cycle, which placed at over 2 ns. Both stages therefore
 see the decisions registered at the start of their cycle through a bypass
@@ -163,7 +163,7 @@ The lookup stage must not make the tail-read flag older. A tail whose data is
 read at L is already taken as read in the lookup stage, as the queue manager's
 flag shows it from L on, so the decision sees the flag as it stands at the
 start of its own cycle. A tail read at E is not seen by the decision, and its
-link entry enters the pool at E+1, one edge after the free. This stays safe
+link entry enters the queue at E+1, one edge after the free. This stays safe
 because a freed segment is allocated at the earliest in the cycle that ends at
 E+2, and its new channel links it only when its own successor is applied, with
 an entry at E+3 at the earliest, so the newer entry wins. Without the read in
@@ -181,60 +181,31 @@ two held, before this cycle's claims). An SOP that the lookup sent to a
 ``next_packet`` field can become a head at the update, and the field it wrote
 is then never read. If the packet that holds the field has been claimed in the
 meantime, its first segment is freed no earlier than the edge at which the
-field write enters the pool, and the segment's next owner sends its own writes
-after that one, which replace it, as with a late tail link.
+field write enters the queue, and the segment's next owner queues its own
+entries behind that write, as with a late tail link.
 
-A segment sends one link write to the bank of T. An SOP that cannot become a
-head at once (both heads of its channel valid, or a head still being looked up
-after a claim) also writes its own address into the ``next_packet`` field of
-the newest packet's first segment. When the newest packet has one segment and
-that segment is the tail T, the next-packet write is left out: T's own link
-entry names the SOP with EOP set, and the refill engine takes the next pointer
-instead of the ``next_packet`` field from an entry with EOP set. One-segment
-packets on a busy channel then need one write a segment instead of two.
-
-Link write pool
-^^^^^^^^^^^^^^^
-
-Each link SRAM takes one write per cycle, and up to four writes a cycle can
-name one bank. The writes wait in one pool that the eight SRAMs share
-(``pb_link_pool``), 2 x ``CHANNELS`` + 16 entries, because the writes that
-gather in one bank can be many while the total stays small. A write enters the
-pool at E+1 in any free entry (the two lowest and the two highest free entries
-are ready for the four slots). At every edge each bank writes its lowest
-waiting entry into its SRAM, and an entry that arrived at that edge waits at
-least until the next one. A new write drops any waiting write of the same
-field, which can only be an older write to a segment that was read and given
-to a new channel, so the pool never holds two writes of one field. A link read
-therefore needs no priority inside the pool. Each of the four readers compares
-its registered address with every entry while the SRAM reads, and takes a
-matching entry, or else the write that its bank retired at the read edge,
-since the SRAM reads before it writes. The pool's entry is the newer of the
-two.
-
-The pool is sized from the writes that a channel can owe. At any time a
-channel owes at most two: one for its tail, which is written when its next
-segment is stored, and one for its newest packet's first segment, which is
-written when a later SOP cannot become a head. Each stored segment turns at
-most two owed writes into waiting ones and creates at most two new owed writes
-in its own bank. A bank is chosen at most every other cycle, so while a bank
-has writes waiting, the owed writes created in it during that time never
-outrun its one write per cycle. Its waiting writes therefore never exceed the
-writes it was owed when it last had none waiting, plus two, which is at most
-2 x ``CHANNELS`` + 2, for instance when the tails and newest packets of every
-channel lie in one bank near full and both lanes then carry those channels
-after reads have made room elsewhere. The writes that wait in all banks
-together can only grow in a cycle in which at most three banks have writes
-waiting, since four arrive at most. Writes owed to one bank that turn into
-waiting ones there are new owed writes elsewhere, so several banks cannot each
-gather most of the channels' owed writes at once. An exhaustive search over
-all write patterns (``make model``'s write load model) gives at most 2 x
-``CHANNELS`` + 8 waiting writes at 2 and 3 channels with 3 to 8 banks, and the
-pool keeps 8 more for safety. This is an argument and a check at small sizes,
-not a proof at 48 channels. The pool asserts in simulation that four entries
-are always free, and ``LINK_POOL_PEAK`` shows the most writes that have waited
-at once. The pool's logic replaces the eight 8-entry queues, their reservation
-in the ingress and the link-queue drop.
+Link entries are written through an 8-entry write queue per link SRAM, which
+retires one write per cycle. A link read sees the queue through the bypass, the
+newest matching entry winning. Entries are reserved in the decision cycle,
+counting both lanes with lane 0 first, against the room the queue will have
+when this cycle's writes enter it, one edge after the registered writes of the
+cycle before. The ingress keeps its own copy of each queue's count, which
+follows the same pushes and retirements, and registers the room limits one
+cycle early, so in the decision cycle the registered writes only shift the
+limits. A segment needs one entry in the queue of T's bank.
+An SOP that cannot become a head at once (both heads of its channel valid, or a
+head still being looked up after a claim) also writes its own address into the
+``next_packet`` field of the newest packet's first segment, so it reserves one
+entry in that segment's bank as well (two entries when both are in one bank).
+When the newest packet has one segment and that segment is the tail T, the
+next-packet write is left out: T's own link entry names the SOP with EOP set,
+and the refill engine takes the next pointer instead of the ``next_packet``
+field from an entry with EOP set. One-segment packets on a busy channel then
+need one entry a segment instead of two, which halves the queue load of that
+traffic. If any reservation fails the segment is dropped as a link-queue drop
+and its packet is truncated. With the tails spread this needs free room
+confined to one or two banks, as in the link-queue worst case of
+``+test=full_drops``.
 
 Framing and drop causes follow the interface specification. A drop truncates
 the packet by setting EOP and error on its stored tail in the queue manager.
@@ -291,7 +262,7 @@ for the next lookup.
 
 The refill engine's link read is registered in the queue manager, with its
 channel and a flag for that channel, and written into the channel's heads in
-the update of the next cycle. The link SRAM output and the write pool's bypass therefore end at a
+the update of the next cycle. The link SRAM output and the write queue's bypass therefore end at a
 register and reach none of the 48 channels' head registers. While a result
 waits in that register, every lookup counts it as the channel's newest head.
 An SOP applied in the same update can therefore become the head behind it, and
@@ -717,8 +688,8 @@ Floorplan
 Two 256-bit write buses fan out from the west edge to all eight banks, and the
 read crossbar converges from all eight onto the east edge. The banks therefore
 sit in two rows around a central spine that carries both. The cell estimate is
-about 21,000 flops (5,900 in the queue manager, 5,400 in the egress, 3,700 in
-the link write pool, 2,050 each in the free bitmaps and bank read registers,
+about 20,000 flops (5,900 in the queue manager, 5,400 in the egress, 2,700 in
+the link write queues, 2,050 each in the free bitmaps and bank read registers,
 1,100 in the ingress, the rest in control), 7,300 um2 as ``SDFHx1``, and
 5,200 um2 of logic.
 
@@ -769,7 +740,7 @@ two rows of four link SRAMs with a 10 um gap between the rows. Each pair faces
 a 10 um channel, and the south row is flipped so that the read pins of both
 rows face the gap. The bypass and the walks' link-follow logic sit in the
 channels and the gap, which keeps the loop's wire under about 60 um, and the
-write pool sits beside the cluster. The egress strip (from x = 203.92 by the
+write queues sit around the cluster. The egress strip (from x = 203.92 by the
 south row and from x = 183.92 by the north row, below the keep-out) holds the
 crossbar registers, FIFOs and output registers next to their pins.
 

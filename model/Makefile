@@ -1,8 +1,8 @@
-# Murphi models of the queue and link protocol and of the link write load, checked with rumur
+# Murphi models of the queue and link protocol, checked with rumur
 
 BUILD ?= ../build/model
 FAULT_CASES := ../tests/cases/model
-MODELS := pipeline messages link_load
+MODELS := pipeline messages
 FAULTS := $(basename $(notdir $(wildcard $(FAULT_CASES)/*.patch)))
 
 export THREADS ?= 4

@@ -15,7 +15,7 @@ const
   BANKS: 2;
   INDICES: 2;
   SEGMENTS: 3;  -- bank 1 holds index 0 only
-  LINK_POOL: 7;
+  LINK_QUEUE_DEPTH: 2;
   WALK_QUEUE_DEPTH: 2;
   BEAT_QUEUE_DEPTH: 1;
   LOOKUP_DEPTH: 4;
@@ -152,8 +152,8 @@ var
   free: array[segment_t] of boolean;
   data: array[segment_t] of channel_t;
   lmem: array[segment_t] of link_t;
-  lqn: array[bank_t] of 0..LINK_POOL;
-  lq: array[bank_t] of array[0..LINK_POOL-1] of link_write_t;
+  lqn: array[bank_t] of 0..LINK_QUEUE_DEPTH;
+  lq: array[bank_t] of array[0..LINK_QUEUE_DEPTH-1] of link_write_t;
   ch: array[channel_t] of channel_state_t;
   lkn: 0..LOOKUP_DEPTH;
   lk: array[0..LOOKUP_DEPTH-1] of lookup_t;
@@ -173,7 +173,7 @@ begin
   return x / INDICES;
 end;
 
--- Link read: SRAM word overlaid by the bank's writes in the pool, newest last
+-- Link read: SRAM word overlaid by the bank's queued writes, newest last
 
 function LinkRead(x: segment_t): link_t;
 var
@@ -182,7 +182,7 @@ var
 begin
   l := lmem[x];
   b := BankOf(x);
-  for j := 0 to LINK_POOL-1 do
+  for j := 0 to LINK_QUEUE_DEPTH-1 do
     if j < lqn[b] then
       if lq[b][j].seg = x then
         if lq[b][j].isnp then
@@ -201,14 +201,9 @@ end;
 procedure LinkPush(e: link_write_t);
 var
   b: bank_t;
-  total: 0..BANKS * LINK_POOL;
 begin
   b := BankOf(e.seg);
-  total := 0;
-  for bb: bank_t do
-    total := total + lqn[bb];
-  end;
-  assert total < LINK_POOL "link write pool overflow";
+  assert lqn[b] < LINK_QUEUE_DEPTH "link write queue overflow";
   lq[b][lqn[b]] := e;
   lqn[b] := lqn[b] + 1;
 end;
@@ -434,6 +429,30 @@ begin
 end;
 
 -- Link writes of the waiting decisions in bank b
+function Staged(b: bank_t): 0..2*STAGE_DEPTH;
+var
+  m: 0..2*STAGE_DEPTH;
+begin
+  m := 0;
+  for j := 0 to STAGE_DEPTH-1 do
+    if j < stn then
+      if stage[j].stored then
+        if stage[j].link then
+          if BankOf(stage[j].tail) = b then
+            m := m + 1;
+          end;
+        end;
+        if stage[j].np then
+          if BankOf(stage[j].newest) = b then
+            m := m + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return m;
+end;
+
 -- A segment that a waiting decision writes a link entry of is not chosen
 -- again until that decision is applied, because reuse takes two edges and
 -- the stage one
@@ -556,8 +575,8 @@ end;
 end;
 
 -- Ingress decision of the oldest lookup: framing, allocation of the lowest free
--- segment. It adds the decisions made since the lookup, and the lookups
--- behind it add its own.
+-- segment, link-queue reservation. It adds the decisions made since the
+-- lookup, and the lookups behind it add its own.
 
 rule "decide"
   lkn > 0 & stn < STAGE_DEPTH &
@@ -570,6 +589,8 @@ var
   needlink: boolean;
   neednp: boolean;
   append: boolean;
+  need: array[bank_t] of 0..2;
+  ok: boolean;
   v: view_t;
   d: decision_t;
 begin
@@ -612,13 +633,29 @@ begin
       neednp := v.newest != v.tail;
       cover "SOP behind a one-segment newest packet writes no next-packet field" !neednp;
     end;
+    for b: bank_t do
+      need[b] := 0;
+    end;
+    if needlink then
+      need[BankOf(v.tail)] := need[BankOf(v.tail)] + 1;
+    end;
+    if neednp then
+      need[BankOf(v.newest)] := need[BankOf(v.newest)] + 1;
+    end;
+    ok := true;
+    for b: bank_t do
+      if lqn[b] + Staged(b) + need[b] > LINK_QUEUE_DEPTH then
+        ok := false;
+      end;
+    end;
+
     if x = SEGMENTS then
       cover "drop for lack of room" true;
       if !e.sop then
         d.cut := true;
       end;
       ch[c].frame := e.eop ? CLOSED : DROPPING;
-    else
+    elsif ok then
       free[x] := false;
       data[x] := c;
       g[x].st := INFLIGHT;
@@ -648,6 +685,12 @@ begin
         d.newest := v.newest;
       end;
       ch[c].frame := e.eop ? CLOSED : OPEN;
+    else
+      cover "drop for lack of a link queue entry" true;
+      if !e.sop then
+        d.cut := true;
+      end;
+      ch[c].frame := e.eop ? CLOSED : DROPPING;
     end;
     if d.stored | d.cut then
       StagePush(d);
@@ -800,7 +843,7 @@ begin
 end;
 end;
 
--- Link SRAM retires the oldest write of a bank in the pool
+-- Link SRAM retires the oldest queued write of a bank
 ruleset b: bank_t do
 rule "link write"
   lqn[b] > 0
@@ -816,12 +859,12 @@ begin
     lmem[w.seg].eop := w.eop;
     lmem[w.seg].err := w.err;
   end;
-  for j := 1 to LINK_POOL do
-    if j < LINK_POOL then
+  for j := 1 to LINK_QUEUE_DEPTH do
+    if j < LINK_QUEUE_DEPTH then
       lq[b][j-1] := lq[b][j];
     end;
   end;
-  undefine lq[b][LINK_POOL-1];
+  undefine lq[b][LINK_QUEUE_DEPTH-1];
   lqn[b] := lqn[b] - 1;
 end;
 end;

@@ -9,7 +9,7 @@
 -- decisions of the cycle before. In the next cycle the lane is decided against
 -- that view and the decisions of the cycle before it, and the decision is
 -- registered in the second ingress stage. The queue manager, the link write
--- pool and the walks apply it in the cycle after.
+-- queues and the walks apply it in the cycle after.
 
 -- A claim is registered in its lane's packet register, and a walk starts only
 -- from that register. Each walk's view of its channel's tail is a register
@@ -28,7 +28,7 @@ const
   BANKS: 2;
   INDICES: 2;
   SEGMENTS: 3;  -- bank 1 holds index 0 only
-  LINK_POOL: 7;
+  LINK_QUEUE_DEPTH: 2;
   ADDRESS_QUEUE_DEPTH: 2;
   CAP: 2;
   SHIFT: 0;
@@ -108,10 +108,9 @@ type
     view: view_t;
   end;
 
-  -- one bank's writes in the pool, oldest first
   link_queue_t: record
-    n: 0..LINK_POOL;
-    e: array[0..LINK_POOL-1] of link_write_t;
+    n: 0..LINK_QUEUE_DEPTH;
+    e: array[0..LINK_QUEUE_DEPTH-1] of link_write_t;
   end;
 
   channel_state_t: record
@@ -272,8 +271,8 @@ begin
   return b * INDICES + i;
 end;
 
--- Link read: SRAM contents overlaid by the bank's writes in the pool, newest
--- last. Writes registered at or before the read edge are seen.
+-- Link read: SRAM contents overlaid by the bank's write queue, newest entry
+-- last. Entries registered at or before the read edge are seen.
 
 function LinkRead(x: segment_t): link_t;
 var
@@ -282,7 +281,7 @@ var
 begin
   l := s.lmem[x];
   b := BankOf(x);
-  for j := 0 to LINK_POOL-1 do
+  for j := 0 to LINK_QUEUE_DEPTH-1 do
     if j < s.lq[b].n then
       if s.lq[b].e[j].seg = x then
         if s.lq[b].e[j].isnp then
@@ -513,19 +512,14 @@ begin
   return true;
 end;
 
--- Link write pool push
+-- Link write queue push, always within the lookup's reservation
 
 procedure LinkPush(var n: state_t; e: link_write_t);
 var
   b: bank_t;
-  total: 0..BANKS * LINK_POOL;
 begin
   b := BankOf(e.seg);
-  total := 0;
-  for bb: bank_t do
-    total := total + n.lq[bb].n;
-  end;
-  assert total < LINK_POOL "link write pool overflow";
+  assert n.lq[b].n < LINK_QUEUE_DEPTH "link write queue overflow";
   n.lq[b].e[n.lq[b].n] := e;
   n.lq[b].n := n.lq[b].n + 1;
 end;
@@ -695,6 +689,8 @@ var
   needlink: boolean;
   neednp: boolean;
   append: boolean;
+  ok: boolean;
+  need: array[bank_t] of 0..2;
   chosen: bank_t;
   found: boolean;
   thr: count_t;
@@ -704,6 +700,8 @@ var
   d: decision_t;
   v: view_t;
   view: array[channel_t] of view_t;
+  room: array[bank_t] of 0..LINK_QUEUE_DEPTH;
+  reserved: array[bank_t] of 0..2*LINK_QUEUE_DEPTH;
   head: boolean;
   sopnow: array[channel_t] of boolean;
   sops: array[channel_t] of 0..2;
@@ -819,7 +817,7 @@ begin
     n.rd[k].v := false;
   end;
 
-  -- Link SRAM edge t+1: each bank retires its oldest write in the pool
+  -- Link SRAM edge t+1: each bank retires its oldest queued write
   for bb: bank_t do
     if s.lq[bb].n > 0 then
       w := s.lq[bb].e[0];
@@ -830,12 +828,12 @@ begin
         n.lmem[w.seg].eop := w.eop;
         n.lmem[w.seg].err := w.err;
       end;
-      for j := 1 to LINK_POOL do
-        if j < LINK_POOL then
+      for j := 1 to LINK_QUEUE_DEPTH do
+        if j < LINK_QUEUE_DEPTH then
           n.lq[bb].e[j-1] := n.lq[bb].e[j];
         end;
       end;
-      undefine n.lq[bb].e[LINK_POOL-1];
+      undefine n.lq[bb].e[LINK_QUEUE_DEPTH-1];
       n.lq[bb].n := s.lq[bb].n - 1;
     end;
   end;
@@ -919,6 +917,7 @@ begin
     readbank[bb] := false;
     usedbank[bb] := false;
     port[bb] := false;
+    need[bb] := 0;
   end;
   for k: lane_t do
     if issue[k] then
@@ -973,7 +972,7 @@ begin
     if d.stored then
       x := d.seg;
 
-      -- link writes decided at the lookup
+      -- link writes reserved at the lookup
       if d.link then
         cover "link write queued after its segment was read" s.g[d.tail].st = FREE;
         undefine w;
@@ -1091,6 +1090,13 @@ begin
     end;
   end;
 
+  -- Link queue room at the edge where this cycle's decisions enter: the
+  -- occupancy after the registered writes, less the retire at that edge
+  for bb: bank_t do
+    room[bb] := LINK_QUEUE_DEPTH - n.lq[bb].n + (n.lq[bb].n > 0 ? 1 : 0);
+    reserved[bb] := 0;
+  end;
+
   -- Decision and allocation, lane 0 first, against the lookup stage and the
   -- decisions of the cycle before. The framing state is read here: it changes
   -- only with the decisions, so the lookup and the bypass would give the same.
@@ -1137,6 +1143,22 @@ begin
         if neednp & needlink then
           neednp := v.newest != v.tail;
         end;
+        for bb: bank_t do
+          need[bb] := 0;
+        end;
+        if needlink then
+          need[BankOf(v.tail)] := need[BankOf(v.tail)] + 1;
+        end;
+        if neednp then
+          need[BankOf(v.newest)] := need[BankOf(v.newest)] + 1;
+        end;
+        ok := true;
+        for bb: bank_t do
+          if reserved[bb] + need[bb] > room[bb] then
+            ok := false;
+          end;
+        end;
+
         found := false;
         for bb: bank_t do
           if !found & eligible[(bb + s.prefer) % BANKS] & !usedbank[(bb + s.prefer) % BANKS] then
@@ -1145,7 +1167,7 @@ begin
           end;
         end;
 
-        if found then
+        if found & ok then
           x := Address(chosen, s.fidx[chosen].i);
           usedbank[chosen] := true;
           assert Available(x) "allocated segment is not free";
@@ -1159,6 +1181,9 @@ begin
           undefine n.g[x].np;
           n.g[x].rel := false;
           n.g[x].dead := false;
+          for bb: bank_t do
+            reserved[bb] := reserved[bb] + need[bb];
+          end;
 
           n.dec[k].stored := true;
           n.dec[k].seg := x;
@@ -1201,7 +1226,7 @@ begin
           end;
           n.ch[c].frame := rxe[k] ? CLOSED : OPEN;
         else
-          -- dropped: no eligible bank with room
+          -- dropped: no eligible bank with room, or no link queue entry
           cover "drop for lack of a bank" !found;
           cover "drop truncates a stored packet" !rxs[k];
           if !rxs[k] then

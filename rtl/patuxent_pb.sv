@@ -78,10 +78,6 @@ module patuxent_pb #(
   output logic [15:0]    scan_out
 );
 
-  // Link writes that wait for their bank never outnumber two per channel plus a few per bank (see
-  // the plan's Link write pool), so the pool cannot fill and no segment waits for it
-  localparam int LINK_POOL_DEPTH = 2 * CHANNELS + 16;
-
   // Resets
   logic reset;
   logic apb_reset;
@@ -143,7 +139,8 @@ module patuxent_pb #(
   logic [3:0][7:0]         link_push_index;
   logic [3:0]              link_push_next_packet;
   logic [3:0][17:0]        link_push_data;
-  logic [7:0]              link_pool_occupancy;
+  logic [7:0][3:0]         link_queue_count;
+  logic [3:0]              link_queue_depth_max;
   logic [1:0]              walk_read_valid;
   logic [1:0]              walk_read_first;
   logic [1:0][10:0]        walk_read_address;
@@ -198,6 +195,7 @@ module patuxent_pb #(
   logic [1:0]              event_stored;
   logic [1:0]              event_drop_framing;
   logic [1:0]              event_drop_no_room;
+  logic [1:0]              event_drop_link_queue;
   logic [1:0]              event_drop_discard;
   logic [1:0]              event_truncated;
   logic [1:0]              event_sent_packet;
@@ -238,6 +236,7 @@ module patuxent_pb #(
     .event_stored          (event_stored),
     .event_drop_framing    (event_drop_framing),
     .event_drop_no_room    (event_drop_no_room),
+    .event_drop_link_queue (event_drop_link_queue),
     .event_drop_discard    (event_drop_discard),
     .event_truncated       (event_truncated),
     .lookup_channel        (lookup_channel),
@@ -261,6 +260,7 @@ module patuxent_pb #(
     .pick_valid            (pick_valid),
     .pick_bank             (pick_bank),
     .pick_index            (pick_index),
+    .link_queue_count      (link_queue_count),
     .tail_link             (tail_link),
     .tail_link_bank        (tail_link_bank),
     .tail_follow           (tail_follow),
@@ -307,9 +307,7 @@ module patuxent_pb #(
     .free_count  (free_count)
   );
 
-  pb_link_store #(
-    .POOL_DEPTH (LINK_POOL_DEPTH)
-  ) u_link_store (
+  pb_link_store u_link_store (
     .clk                   (clk),
     .reset                 (reset),
     .link_push_valid       (link_push_valid),
@@ -317,7 +315,8 @@ module patuxent_pb #(
     .link_push_index       (link_push_index),
     .link_push_next_packet (link_push_next_packet),
     .link_push_data        (link_push_data),
-    .link_pool_occupancy   (link_pool_occupancy),
+    .link_queue_count      (link_queue_count),
+    .link_queue_depth_max  (link_queue_depth_max),
     .walk_read_valid       (walk_read_valid),
     .walk_read_first       (walk_read_first),
     .walk_read_address     (walk_read_address),
@@ -521,13 +520,14 @@ module patuxent_pb #(
     .event_stored          (event_stored),
     .event_drop_framing    (event_drop_framing),
     .event_drop_no_room    (event_drop_no_room),
+    .event_drop_link_queue (event_drop_link_queue),
     .event_drop_discard    (event_drop_discard),
     .event_truncated       (event_truncated),
     .event_sent_packet     (event_sent_packet),
     .event_sent_segment    (event_sent_segment),
     .event_empty_reply     (event_empty_reply),
     .free_count            (free_count),
-    .link_pool_occupancy   (link_pool_occupancy),
+    .link_queue_depth_max  (link_queue_depth_max),
     .cap                   (cap),
     .shift                 (shift),
     .hysteresis            (hysteresis)

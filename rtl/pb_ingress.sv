@@ -1,10 +1,10 @@
 // Ingress: receive registers, lookup stage, framing, drop decision and the second ingress stage.
 // In the cycle after capture each lane's framing state and queue manager lookup are registered in
 // the lookup stage. In the next cycle both lanes are decided in order, lane 0 first, against that
-// register and the allocator's bank picks. A stored segment links the channel's previous tail and,
-// when its packet's first segment cannot become a head, writes the next_packet field of the newest
-// packet, unless that packet's only segment is the tail it links. The link store's write pool
-// always has room for both writes.
+// register, the allocator's bank picks and the link write queues. A stored segment links the
+// channel's previous tail and, when its packet's first segment cannot become a head, writes the
+// next_packet field of the newest packet, unless that packet's only segment is the tail it links;
+// both link writes are reserved here or the segment drops.
 // The decisions are registered in the second stage and applied by the queue manager and the link
 // store one edge later, so the lookup and the decision each see the decisions registered at the
 // start of their cycle through a bypass.
@@ -34,6 +34,7 @@ module pb_ingress #(
   output logic [1:0]              event_stored,
   output logic [1:0]              event_drop_framing,
   output logic [1:0]              event_drop_no_room,
+  output logic [1:0]              event_drop_link_queue,
   output logic [1:0]              event_drop_discard,
   output logic [1:0]              event_truncated,
 
@@ -61,6 +62,7 @@ module pb_ingress #(
   input  logic [1:0]              pick_valid,
   input  logic [1:0][2:0]         pick_bank,
   input  logic [1:0][7:0]         pick_index,
+  input  logic [7:0][3:0]         link_queue_count,
 
   output logic [1:0]              tail_link,
   output logic [1:0][7:0]         tail_link_bank,
@@ -127,6 +129,7 @@ module pb_ingress #(
     logic        store;
     logic        drop_framing;
     logic        drop_no_room;
+    logic        drop_link_queue;
     logic        drop_discard;
     logic        truncate;
     logic        frame_write;
@@ -176,9 +179,75 @@ module pb_ingress #(
       channel_open[c] = (frame[c] == OPEN);
   end
 
-  // Banks are one-hot for the allocator's tail counts, decoded from flops ahead of the bypass selects
+  // Link queue room at the edge where this cycle's writes enter, one edge after the registered
+  // writes of the cycle before. Each queue retires one entry at every edge while it holds one, so a
+  // reservation of n entries fits while the queue holds at most 9 - n at that edge. We keep our own
+  // copy of each queue's count, which follows the link store's exactly, and register those limits
+  // for the queue's base (count less the retirement) one cycle early. The registered writes then
+  // only shift the limits, so neither the link store's count nor an adder stands before the test.
+  // The limits are kept as base_over[j] (base above 9 - j) so that all-zero flops agree with empty
+  // queues.
+  logic [7:0][3:0] queue_count;
+  logic [7:0][2:0] queue_pushes;
+  logic [7:0][8:1] base_over;
+  logic [7:0][3:0] queue_room;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [8:1] limits;
+      queue_pushes[b] = '0;
+      for (int s = 0; s < 4; s++)
+        queue_pushes[b] = queue_pushes[b] + {2'd0, link_push_valid[s] && (link_push_bank[s] == 3'(b))};
+      // Room for n entries: base + pushes + n <= 9. Each push shifts the limits by one, which keeps
+      // the count of pushes out of the path.
+      limits = ~base_over[b];
+      for (int s = 0; s < 4; s++) begin
+        if (link_push_valid[s] && (link_push_bank[s] == 3'(b)))
+          limits = {1'b0, limits[8:2]};
+      end
+      queue_room[b] = limits[4:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0] occupancy;
+      logic [3:0] base;
+      occupancy = queue_count[b] - {3'd0, queue_count[b] != 4'd0} + {1'b0, queue_pushes[b]};
+      base = occupancy - {3'd0, occupancy != 4'd0};
+      if (reset) begin
+        queue_count[b] <= 4'd0;
+        base_over[b] <= '0;
+      end else begin
+        queue_count[b] <= occupancy;
+        for (int j = 1; j <= 8; j++)
+          base_over[b][j] <= ({1'b0, base} > 5'(9 - j));
+      end
+    end
+  end
+
+  // Banks are one-hot in the queue test, decoded from flops ahead of the bypass selects
   function automatic logic [7:0] bank_of(input logic [2:0] bank);
     return 8'd1 << bank;
+  endfunction
+
+  function automatic logic [7:0][1:0] lane_needs(input logic link_valid, input logic [7:0] link_bank,
+                                                 input logic next_packet_valid, input logic [7:0] next_packet_bank);
+    for (int b = 0; b < 8; b++)
+      lane_needs[b] = {1'b0, link_valid && link_bank[b]} + {1'b0, next_packet_valid && next_packet_bank[b]};
+  endfunction
+
+  // Room test against the room flags (bit n-1: room for n entries)
+  function automatic logic fits(input logic [1:0] needs, input logic [1:0] used, input logic [3:0] room);
+    logic [2:0] total;
+    total = {1'b0, needs} + {1'b0, used};
+    case (total)
+      3'd0:    return 1'b1;
+      3'd1:    return room[0];
+      3'd2:    return room[1];
+      3'd3:    return room[2];
+      default: return room[3];
+    endcase
   endfunction
 
   // An SOP that cannot become a head names its packet in the newest packet's first segment. When
@@ -190,8 +259,23 @@ module pb_ingress #(
     return sop && !(known && (heads != 2'd2)) && !(nonempty && newest_is_tail);
   endfunction
 
-  // One lane against its channel
-  function automatic lane_out_t decide(input lane_in_t lane);
+  // Link queue reservations of a lane that stores, against the room left by the lanes before it
+  function automatic logic queued_of(input logic nonempty, input logic [7:0] tail_bank, input logic sop,
+                                     input logic known, input logic [1:0] heads, input logic newest_is_tail,
+                                     input logic [7:0] newest_bank, input logic [7:0][3:0] room,
+                                     input logic [7:0][1:0] used);
+    logic [7:0][1:0] needs;
+    needs = lane_needs(nonempty, tail_bank, next_packet_needed(nonempty, sop, known, heads, newest_is_tail),
+                       newest_bank);
+    queued_of = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      if (!fits(needs[b], used[b], room[b]))
+        queued_of = 1'b0;
+    end
+  endfunction
+
+  // One lane against its channel, with its link queue test made by the caller
+  function automatic lane_out_t decide(input lane_in_t lane, input logic queued);
     lane_out_t decision;
     decision = '0;
     decision.frame = lane.frame;
@@ -218,11 +302,12 @@ module pb_ingress #(
         if (lane.sop && (lane.frame == OPEN))
           decision.truncate = 1'b1;
         decision.frame_write = 1'b1;
-        if (lane.room) begin
+        if (lane.room && queued) begin
           decision.store = 1'b1;
           decision.frame = lane.eop ? CLOSED : OPEN;
         end else begin
-          decision.drop_no_room = 1'b1;
+          decision.drop_no_room = !lane.room;
+          decision.drop_link_queue = lane.room;
           decision.link_valid = 1'b0;
           decision.next_packet_valid = 1'b0;
           decision.append = 1'b0;
@@ -393,7 +478,9 @@ module pb_ingress #(
   logic [1:0]      stored0_frame;
   logic            stored0_truncate;
   logic            stored0_append;
+  logic [7:0][1:0] needs0;
   logic [1:0][7:0] banks0;
+  logic            queued0;
   logic      same_channel;
 
   // The allocator's pick flags arrive late, so both lanes are decided as if a bank were free, and
@@ -402,20 +489,25 @@ module pb_ingress #(
     lane0 = lane_of(looked_valid[0], bypass(looked_lane[0], looked_behind[0]), 1'b1,
                     {pick_bank[0], pick_index[0]});
     banks0 = bypass_banks(looked_lane[0].tail[10:8], looked_lane[0].newest[10:8], looked_behind[0]);
-    decision0_banked = decide(lane0);
+    queued0 = queued_of(lane0.nonempty, banks0[0], lane0.sop, lane0.known, lane0.heads, lane0.newest_is_tail,
+                        banks0[1], queue_room, '0);
+    decision0_banked = decide(lane0, queued0);
   end
 
   // Lane 0's two possible outcomes, so that lane 1 is decided for both in parallel. Lane 1's kept
   // outcome is used only when lane 0 is stored, so lane 0's fields as stored are taken straight
   // from its view, without its framing and room tests in front. A lane 0 that is not stored leaves
-  // the framing and truncation of a drop for lack of room.
+  // the framing and truncation of a drop for lack of room, whatever its cause.
   always_comb begin
     stored0_append = lane0.sop && lane0.known && (lane0.heads != 2'd2);
     stored0_truncate = lane0.sop && (lane0.frame == OPEN);
     stored0_frame = lane0.eop ? CLOSED : OPEN;
+    needs0 = lane_needs(lane0.nonempty, banks0[0],
+                        next_packet_needed(lane0.nonempty, lane0.sop, lane0.known, lane0.heads, lane0.newest_is_tail),
+                        banks0[1]);
     lane0_dropped = lane0;
     lane0_dropped.room = 1'b0;
-    decision0_dropped = decide(lane0_dropped);
+    decision0_dropped = decide(lane0_dropped, 1'b0);
   end
 
   // Lane 1 as seen after lane 0 on a shared channel
@@ -450,8 +542,28 @@ module pb_ingress #(
     return view;
   endfunction
 
+  // On a shared channel lane 1 links to lane 0's new segment, whose bank is chosen late, so its
+  // queue test is made for every bank and the chosen one is selected
+  logic [7:0] queued1_by_bank;
+  logic       queued1_kept;
+
+  // Room left for lane 1 after lane 0's reservations, made beside lane 1's view rather than added
+  // to lane 1's needs after it. Where lane 0's own reservation does not fit, lane 0 is not stored
+  // and lane 1's kept outcome is not used. Lane 1 needs two entries at most in one queue.
+  logic [7:0][3:0] room_after0;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      room_after0[b][0] = fits(2'd1, needs0[b], queue_room[b]);
+      room_after0[b][1] = fits(2'd2, needs0[b], queue_room[b]);
+      room_after0[b][3:2] = 2'b00;
+    end
+  end
+
   lane_in_t  lane1_own;
   logic [1:0][7:0] banks1;
+  logic      queued1_dropped;
+  logic      queued1_own;
   lane_in_t  lane1_kept;
   lane_out_t decision1_kept;
   lane_in_t  lane1_dropped;
@@ -467,18 +579,37 @@ module pb_ingress #(
                         {pick_bank[0], pick_index[0]});
     banks1 = bypass_banks(looked_lane[1].tail[10:8], looked_lane[1].newest[10:8], looked_behind[1]);
 
+    // Lane 1 on a channel of its own needs no candidate
+    queued1_own = queued_of(lane1_own.nonempty, banks1[0], lane1_own.sop, lane1_own.known, lane1_own.heads,
+                            lane1_own.newest_is_tail, banks1[1], room_after0, '0);
+    for (int b = 0; b < 8; b++) begin
+      // Only the fields of the queue test are used
+      /* verilator lint_off UNUSEDSIGNAL */
+      lane_in_t candidate;
+      /* verilator lint_on UNUSEDSIGNAL */
+      candidate = follow(lane1_own, {3'(b), pick_index[0]}, lane0.sop, lane0.eop, lane0.heads,
+                         stored0_frame, stored0_truncate, 1'b1, stored0_append, 1'b1);
+      queued1_by_bank[b] = same_channel ? queued_of(candidate.nonempty, 8'd1 << b, candidate.sop, candidate.known,
+                                                    candidate.heads, candidate.newest_is_tail,
+                                                    lane0.sop ? 8'd1 << b : banks1[1], room_after0, '0)
+                                        : queued1_own;
+    end
+    queued1_kept = queued1_by_bank[pick_bank[0]];
+
     lane1_kept = follow(lane1_own, lane0.address, lane0.sop, lane0.eop, lane0.heads,
                         stored0_frame, stored0_truncate, 1'b1, stored0_append, same_channel);
     lane1_kept.room = pick_valid[1];
     lane1_kept.address = {pick_bank[1], pick_index[1]};
-    decision1_kept = decide(lane1_kept);
+    decision1_kept = decide(lane1_kept, queued1_kept);
 
     lane1_dropped = follow(lane1_own, lane0.address, lane0.sop, lane0.eop, lane0.heads,
                            decision0_dropped.frame, decision0_dropped.truncate, 1'b0, 1'b0, same_channel);
-    decision1_dropped = decide(lane1_dropped);
+    queued1_dropped = queued_of(lane1_dropped.nonempty, banks1[0], lane1_dropped.sop, lane1_dropped.known,
+                                lane1_dropped.heads, lane1_dropped.newest_is_tail, banks1[1], queue_room, '0);
+    decision1_dropped = decide(lane1_dropped, queued1_dropped);
     lane1_unbanked = lane1_dropped;
     lane1_unbanked.room = 1'b0;
-    decision1_unbanked = decide(lane1_unbanked);
+    decision1_unbanked = decide(lane1_unbanked, 1'b0);
 
     lane1_address = decision0_banked.store ? lane1_kept.address : lane1_dropped.address;
     decision0 = pick_valid[0] ? decision0_banked : decision0_dropped;
@@ -641,24 +772,33 @@ module pb_ingress #(
       event_stored <= 2'b00;
       event_drop_framing <= 2'b00;
       event_drop_no_room <= 2'b00;
+      event_drop_link_queue <= 2'b00;
       event_drop_discard <= 2'b00;
       event_truncated <= 2'b00;
     end else begin
       event_stored <= {decision1.store, decision0.store};
       event_drop_framing <= {decision1.drop_framing, decision0.drop_framing};
       event_drop_no_room <= {decision1.drop_no_room, decision0.drop_no_room};
+      event_drop_link_queue <= {decision1.drop_link_queue, decision0.drop_link_queue};
       event_drop_discard <= {decision1.drop_discard, decision0.drop_discard};
       event_truncated <= {decision1.truncate, decision0.truncate};
     end
   end
 
   // Checks
-  logic [3:0] outcome0;
-  logic [3:0] outcome1;
+  logic [4:0] outcome0;
+  logic [4:0] outcome1;
 
-  assign outcome0 = {decision0.store, decision0.drop_framing, decision0.drop_no_room, decision0.drop_discard};
-  assign outcome1 = {decision1.store, decision1.drop_framing, decision1.drop_no_room, decision1.drop_discard};
+  function automatic logic single(input logic [4:0] bits);
+    return (bits != 5'd0) && ((bits & (bits - 5'd1)) == 5'd0);
+  endfunction
 
+  assign outcome0 = {decision0.store, decision0.drop_framing, decision0.drop_no_room,
+                     decision0.drop_link_queue, decision0.drop_discard};
+  assign outcome1 = {decision1.store, decision1.drop_framing, decision1.drop_no_room,
+                     decision1.drop_link_queue, decision1.drop_discard};
+
+  logic [7:0][3:0] room_reference;
   logic            reset_seen;
 
   // The inverted store copy only agrees with its output register from the first reset on
@@ -667,21 +807,40 @@ module pb_ingress #(
       reset_seen <= 1'b1;
   end
 
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0] occupancy;
+      logic [3:0] room;
+      occupancy = link_queue_count[b] + {1'b0, queue_pushes[b]} - {3'd0, link_queue_count[b] != 4'd0};
+      room = 4'd8 - occupancy + {3'd0, occupancy != 4'd0};
+      for (int n = 1; n <= 4; n++)
+        room_reference[b][n-1] = (room >= 4'(n));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       if (looked_valid[0])
-        assert ($onehot(outcome0)) else $error("lane 0 segment has no single outcome");
+        assert (single(outcome0)) else $error("lane 0 segment has no single outcome");
       if (looked_valid[1])
-        assert ($onehot(outcome1)) else $error("lane 1 segment has no single outcome");
+        assert (single(outcome1)) else $error("lane 1 segment has no single outcome");
       if (decision0.store && decision1.store)
         assert (pick_valid[1]) else $error("both lanes stored with one bank");
+      assert (queue_count == link_queue_count) else $error("link queue count copy differs from the link store");
       assert ((banks0 == {bank_of(lane0.newest[10:8]), bank_of(lane0.tail[10:8])})
               && (banks1 == {bank_of(lane1_own.newest[10:8]), bank_of(lane1_own.tail[10:8])}))
         else $error("one-hot banks differ from the bypassed lanes");
       if (decision0.store)
         assert ((stored0_append == decision0.append) && (stored0_truncate == decision0.truncate)
-                && (stored0_frame == decision0.frame))
+                && (stored0_frame == decision0.frame)
+                && (needs0 == lane_needs(decision0.link_valid, bank_of(decision0.link_target[10:8]),
+                                         decision0.next_packet_valid, bank_of(decision0.next_packet_target[10:8]))))
           else $error("lane 0 as stored differs from its decision");
+      if (decision0.store)
+        assert (queued1_kept == queued_of(lane1_kept.nonempty, bank_of(lane1_kept.tail[10:8]), lane1_kept.sop,
+                                          lane1_kept.known, lane1_kept.heads, lane1_kept.newest_is_tail,
+                                          bank_of(lane1_kept.newest[10:8]), queue_room, needs0))
+          else $error("lane 1 queue test after lane 0 differs from the combined reservation");
       for (int k = 0; k < 2; k++) begin
         if (reset_seen)
           assert ((bypass_no_store[k] == !enqueue_valid[k])
@@ -695,6 +854,7 @@ module pb_ingress #(
           assert (link_address[k] == enqueue_address[k])
             else $error("link address copy of lane %0d differs from the second stage", k);
       end
+      assert (queue_room == room_reference) else $error("registered link queue room differs from the counts");
       for (int k = 0; k < 2; k++) begin
         /* verilator lint_off UNUSEDSIGNAL */
         lane_in_t  view;

@@ -1,11 +1,9 @@
-// Link store: eight link SRAMs, their shared write pool, and the read port arbitration.
-// Up to four link writes a cycle arrive from the ingress lookup, possibly all for one bank, and wait
-// in the pool until their bank's write port is free. Four readers (two walks, two head refills) share the eight read ports; a refill that
+// Link store: eight link banks, the routing of queued link writes, and the read port arbitration.
+// Up to four link writes a cycle arrive from the ingress lookup, possibly all for one bank; each
+// bank gets its own in slot order. Four readers (two walks, two head refills) share the eight read ports; a refill that
 // has already waited goes first, then first reads of packets, then other refills, then walks that
 // follow their lists, with the two walks taking turns when they meet on one bank.
-module pb_link_store #(
-  parameter int POOL_DEPTH = 112
-) (
+module pb_link_store (
   input  logic              clk,
   input  logic              reset,
 
@@ -14,7 +12,8 @@ module pb_link_store #(
   input  logic [3:0][7:0]   link_push_index,
   input  logic [3:0]        link_push_next_packet,
   input  logic [3:0][17:0]  link_push_data,
-  output logic [7:0]        link_pool_occupancy,
+  output logic [7:0][3:0]   link_queue_count,
+  output logic [3:0]        link_queue_depth_max,
 
   input  logic [1:0]        walk_read_valid,
   input  logic [1:0]        walk_read_first,
@@ -37,44 +36,27 @@ module pb_link_store #(
   logic [7:0]        reader_index   [4];
   logic [3:0]        reader_grant;
   logic              walk_turn;
+  logic [3:0]        deepest;
 
+  logic [7:0][3:0]         bank_push_valid;
+  logic [7:0][3:0][7:0]    bank_push_index;
+  logic [7:0][3:0]         bank_push_next_packet;
+  logic [7:0][3:0][17:0]   bank_push_data;
   logic [7:0]              bank_read_valid;
   logic [7:0][7:0]         bank_read_index;
   logic [28:0]             bank_read_data [8];
 
-  logic [7:0]              retire_valid;
-  logic [7:0][7:0]         retire_index;
-  logic [7:0]              retire_next_packet;
-  logic [7:0][17:0]        retire_data;
-  logic [3:0][10:0]        pool_read_address;
-  logic [3:0]              pool_link_hit;
-  logic [3:0][17:0]        pool_link_data;
-  logic [3:0]              pool_next_packet_hit;
-  logic [3:0][10:0]        pool_next_packet_data;
-
-  pb_link_pool #(
-    .DEPTH (POOL_DEPTH)
-  ) u_pool (
-    .clk                (clk),
-    .reset              (reset),
-    .push_valid         (link_push_valid),
-    .push_bank          (link_push_bank),
-    .push_index         (link_push_index),
-    .push_next_packet   (link_push_next_packet),
-    .push_data          (link_push_data),
-    .retire_valid       (retire_valid),
-    .retire_index       (retire_index),
-    .retire_next_packet (retire_next_packet),
-    .retire_data        (retire_data),
-    .read_address       (pool_read_address),
-    .link_hit           (pool_link_hit),
-    .link_data          (pool_link_data),
-    .next_packet_hit    (pool_next_packet_hit),
-    .next_packet_data   (pool_next_packet_data),
-    .occupancy          (link_pool_occupancy)
-  );
-
-  assign pool_read_address = {refill_read_address, walk_read_address};
+  // Push routing: every bank sees the four slots in order, with holes for other banks
+  for (genvar b = 0; b < 8; b++) begin : gen_route
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        bank_push_valid[b][s] = link_push_valid[s] && (link_push_bank[s] == 3'(b));
+        bank_push_index[b][s] = link_push_index[s];
+        bank_push_next_packet[b][s] = link_push_next_packet[s];
+        bank_push_data[b][s] = link_push_data[s];
+      end
+    end
+  end
 
   // Read arbitration
   assign reader_valid = {refill_read_valid, walk_read_valid};
@@ -195,45 +177,46 @@ module pb_link_store #(
   assign refill_read_grant[0] = ((refill_request[0] & refill_wins & refill0_chosen) != 8'd0);
   assign refill_read_grant[1] = ((refill_request[1] & refill_wins & ~refill0_chosen) != 8'd0);
 
-  // Banks. A retired write fills one half of its word through the mask.
+  // Banks
   for (genvar b = 0; b < 8; b++) begin : gen_bank
-    logic        read_upper;
-    // The reserved bits 31:29 of each half are written as zero and never read
-    /* verilator lint_off UNUSEDSIGNAL */
+    logic        ram_read_enable;
+    logic [6:0]  ram_read_address;
     logic [63:0] ram_read_data;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [31:0] half_word;
-    logic [31:0] half_mask;
+    logic        ram_write_enable;
+    logic [6:0]  ram_write_address;
+    logic [63:0] ram_write_data;
+    logic [63:0] ram_write_mask;
 
-    always_comb begin
-      half_word = '0;
-      half_mask = '0;
-      if (retire_next_packet[b]) begin
-        half_word[28:18] = retire_data[b][10:0];
-        half_mask[28:18] = '1;
-      end else begin
-        half_word[17:0] = retire_data[b];
-        half_mask[17:0] = '1;
-        half_mask[31:29] = '1;
-      end
-    end
+    pb_link_bank u_bank (
+      .clk              (clk),
+      .reset            (reset),
+      .push_valid       (bank_push_valid[b]),
+      .push_index       (bank_push_index[b]),
+      .push_next_packet (bank_push_next_packet[b]),
+      .push_data        (bank_push_data[b]),
+      .count            (link_queue_count[b]),
+      .read_valid       (bank_read_valid[b]),
+      .read_index       (bank_read_index[b]),
+      .read_data        (bank_read_data[b]),
+      .ram_read_enable  (ram_read_enable),
+      .ram_read_address (ram_read_address),
+      .ram_read_data    (ram_read_data),
+      .ram_write_enable (ram_write_enable),
+      .ram_write_address(ram_write_address),
+      .ram_write_data   (ram_write_data),
+      .ram_write_mask   (ram_write_mask)
+    );
 
     pb_regfile_128x64 u_ram (
       .clk           (clk),
-      .read_enable   (bank_read_valid[b]),
-      .read_address  (bank_read_index[b][7:1]),
+      .read_enable   (ram_read_enable),
+      .read_address  (ram_read_address),
       .read_data     (ram_read_data),
-      .write_enable  (retire_valid[b]),
-      .write_address (retire_index[b][7:1]),
-      .write_data    ({half_word, half_word}),
-      .write_mask    (retire_index[b][0] ? {half_mask, 32'd0} : {32'd0, half_mask})
+      .write_enable  (ram_write_enable),
+      .write_address (ram_write_address),
+      .write_data    (ram_write_data),
+      .write_mask    (ram_write_mask)
     );
-
-    always_ff @(posedge clk) begin
-      read_upper <= bank_read_index[b][0];
-    end
-
-    assign bank_read_data[b] = read_upper ? ram_read_data[60:32] : ram_read_data[28:0];
   end
 
   // Read results, one cycle after the grant, selected by a registered one-hot bank
@@ -251,26 +234,39 @@ module pb_link_store #(
   logic [1:0]        refill_eop;
   logic [1:0][10:0]  refill_next_packet;
 
-  logic [1:0][17:0]  walk_ram;
-  logic [1:0][17:0]  refill_link;
-  logic [1:0][10:0]  refill_ram_next_packet;
-
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      walk_ram[k] = '0;
-      refill_link[k] = '0;
-      refill_ram_next_packet[k] = '0;
+      walk_read_data[k] = '0;
+      refill_next[k] = '0;
+      refill_eop[k] = 1'b0;
+      refill_next_packet[k] = '0;
       for (int b = 0; b < 8; b++) begin
-        walk_ram[k] = walk_ram[k] | ({18{reader_select[k][b]}} & bank_read_data[b][17:0]);
-        refill_link[k] = refill_link[k] | ({18{reader_select[k+2][b]}} & bank_read_data[b][17:0]);
-        refill_ram_next_packet[k] = refill_ram_next_packet[k] | ({11{reader_select[k+2][b]}} & bank_read_data[b][28:18]);
+        walk_read_data[k] = walk_read_data[k] | ({18{reader_select[k][b]}} & bank_read_data[b][17:0]);
+        refill_next[k] = refill_next[k] | ({11{reader_select[k+2][b]}} & bank_read_data[b][10:0]);
+        refill_eop[k] = refill_eop[k] | (reader_select[k+2][b] & bank_read_data[b][11]);
+        refill_next_packet[k] = refill_next_packet[k] | ({11{reader_select[k+2][b]}} & bank_read_data[b][28:18]);
       end
-      walk_read_data[k] = pool_link_hit[k] ? pool_link_data[k] : walk_ram[k];
-      refill_next[k] = pool_link_hit[k+2] ? pool_link_data[k+2][10:0] : refill_link[k][10:0];
-      refill_eop[k] = pool_link_hit[k+2] ? pool_link_data[k+2][11] : refill_link[k][11];
-      refill_next_packet[k] = pool_next_packet_hit[k+2] ? pool_next_packet_data[k+2] : refill_ram_next_packet[k];
       refill_read_data[k] = refill_eop[k] ? refill_next[k] : refill_next_packet[k];
     end
+  end
+
+  // Deepest queue, as a tree of pairwise maxima
+  function automatic logic [3:0] larger(input logic [3:0] a, input logic [3:0] b);
+    return (a > b) ? a : b;
+  endfunction
+
+  always_comb begin
+    logic [3:0][3:0] pair;
+    for (int p = 0; p < 4; p++)
+      pair[p] = larger(link_queue_count[2*p], link_queue_count[2*p+1]);
+    deepest = larger(larger(pair[0], pair[1]), larger(pair[2], pair[3]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      link_queue_depth_max <= 4'd0;
+    else
+      link_queue_depth_max <= deepest;
   end
 
   // A walk's first read waits at most five cycles. While it waits, urgent refills take its bank in

@@ -8,13 +8,14 @@ module pb_statistics (
   input  logic [1:0]  event_stored,
   input  logic [1:0]  event_drop_framing,
   input  logic [1:0]  event_drop_no_room,
+  input  logic [1:0]  event_drop_link_queue,
   input  logic [1:0]  event_drop_discard,
   input  logic [1:0]  event_truncated,
   input  logic [1:0]  event_sent_packet,
   input  logic [1:0]  event_sent_segment,
   input  logic [1:0]  event_empty_reply,
   input  logic [11:0] free_count,
-  input  logic [7:0]  link_pool_occupancy,
+  input  logic [3:0]  link_queue_depth_max,
 
   input  logic        snapshot_request,
   input  logic [3:0]  snapshot_index,
@@ -22,12 +23,13 @@ module pb_statistics (
   output logic [31:0] snapshot_data
 );
 
-  localparam int COUNTERS = 8;
+  localparam int COUNTERS = 9;
 
   logic [COUNTERS-1:0][1:0]  events;
   logic [COUNTERS-1:0][1:0]  events_last;
   logic [31:0]               counter [COUNTERS];
-  logic [7:0]                link_pool_peak;
+  logic [3:0]                link_queue_depth_last;
+  logic [3:0]                link_queue_peak;
   logic [31:0]               selected;
   logic                      request_sync;
   logic                      request_seen;
@@ -38,6 +40,7 @@ module pb_statistics (
     event_sent_packet,
     event_truncated,
     event_drop_discard,
+    event_drop_link_queue,
     event_drop_no_room,
     event_drop_framing,
     event_stored
@@ -47,11 +50,13 @@ module pb_statistics (
   always_ff @(posedge clk) begin
     if (reset) begin
       events_last <= '0;
-      link_pool_peak <= 8'd0;
+      link_queue_depth_last <= 4'd0;
+      link_queue_peak <= 4'd0;
     end else begin
       events_last <= events;
-      if (link_pool_occupancy > link_pool_peak)
-        link_pool_peak <= link_pool_occupancy;
+      link_queue_depth_last <= link_queue_depth_max;
+      if (link_queue_depth_last > link_queue_peak)
+        link_queue_peak <= link_queue_depth_last;
     end
   end
 
@@ -68,17 +73,15 @@ module pb_statistics (
     end
   end
 
-  // Snapshot. Index 3 is a reserved word that reads 0, and the counters after it sit one index up.
+  // Snapshot
   always_comb begin
     selected = '0;
-    if (snapshot_index < 4'd3)
-      selected = counter[snapshot_index[2:0]];
-    if ((snapshot_index > 4'd3) && (snapshot_index < 4'd9))
-      selected = counter[3'(snapshot_index - 4'd1)];
+    if (snapshot_index < 4'(COUNTERS))
+      selected = counter[snapshot_index];
     if (snapshot_index == 4'd9)
       selected[11:0] = free_count;
     if (snapshot_index == 4'd10)
-      selected[7:0] = link_pool_peak;
+      selected[3:0] = link_queue_peak;
   end
 
   pb_sync #(.WIDTH(1)) u_sync (

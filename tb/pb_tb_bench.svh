@@ -1222,12 +1222,12 @@
           if (reset_view == 1)
             fail($sformatf("APB read 0x%03h: completed with data %h during a core reset, expected pslverr", address,
                            r.rdata));
-          if (address[11:2] == 10'h043) begin
-            // Reserved since the link write pool replaced the link write queues: always 0
-            if (r.rdata !== 0)
-              fail($sformatf("APB read of reserved 0x10C: %h, expected 0", r.rdata));
-          end else if (address[11:2] == 10'h04A) begin
-            judge_link_pool_peak(r, reset_view);
+          if (address[11:2] == 10'h04A) begin
+            if (r.rdata > 8)
+              fail($sformatf("APB read LINK_QUEUE_PEAK: %0d, more than 8", r.rdata));
+            if (reset_view == 0 && r.first_edge > reset_release_edge + 8 && int'(r.rdata) < link_peak_seen)
+              fail($sformatf("APB read LINK_QUEUE_PEAK: %0d, below the %0d read earlier", r.rdata, link_peak_seen));
+            link_peak_seen = int'(r.rdata);
           end else begin
             model.stat_bounds({address[11:2], 2'b00}, r.first_edge, r.last_edge, low, high, known);
             if (reset_view != 0 || r.first_edge < reset_release_edge + 8)
@@ -1241,29 +1241,6 @@
           fail($sformatf("APB read of unmapped 0x%03h: data %h pslverr %0d waits %0d, expected 0 with pslverr, no wait",
                          address, r.rdata, r.error, r.waits));
       end
-    endfunction
-
-    // LINK_POOL_PEAK: [7:0] only, at most 2 x CHANNELS + 16, never lower than an earlier read since the
-    // last core reset, and 0 while nothing has been stored since that reset (only a stored segment sends
-    // a link update). Reads that may overlap a core reset are judged on the bound alone.
-    function void judge_link_pool_peak(apb_result_t r, int reset_view);
-      bit settled;
-      settled = reset_view == 0 && r.first_edge > reset_release_edge + 8;
-      if (r.rdata > link_pool_limit())
-        fail($sformatf("APB read LINK_POOL_PEAK: %0d, more than 2 x CHANNELS + 16 = %0d", r.rdata, link_pool_limit()));
-      if (!settled)
-        return;
-      if (int'(r.rdata) < link_peak_seen)
-        fail($sformatf("APB read LINK_POOL_PEAK: %0d, below the %0d read earlier since the core reset", r.rdata,
-                       link_peak_seen));
-      if (r.rdata != 0 && model.stat[ST_STORED] == 0 && model.total_maybe == 0)
-        fail($sformatf("APB read LINK_POOL_PEAK: %0d with nothing stored since the core reset, expected 0", r.rdata));
-      if (int'(r.rdata) > link_peak_seen)
-        link_peak_seen = int'(r.rdata);
-    endfunction
-
-    function int link_pool_limit();
-      return 2 * channels + 16;
     endfunction
 
     task apb_check(logic [11:0] address);
@@ -1429,7 +1406,6 @@
         "hot_link_bank":  test_hot_link_bank();
         "next_packet_gather": test_next_packet_gather();
         "light_tails":    test_light_tails();
-        "link_gather":    test_link_gather();
         "request_rate":   test_request_rate();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase

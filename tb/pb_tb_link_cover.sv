@@ -1,138 +1,203 @@
-// Coverage of link writes waiting in the write pool and met by reads, and the bank plan check, bound into
-// the block by `make sim`. Read-only: it watches the pool, the link read ports and the SRAM reads and never
-// drives the block, and the checks of data stay with the reference model at the ports. Sign-off's bench
-// may not reach inside the block, so its build of the bench leaves this file out.
+// Coverage of queued link writes met by reads and the bank plan check, bound into the block by `make sim`
+// Read-only: it watches the banks' queues, read ports and writes and never drives the block, and the checks of
+// data stay with the reference model at the ports. Sign-off's bench may not reach inside the block, so
+// its build of the bench leaves this file out.
 package pb_tb_link_cover_pkg;
-  int waiting_reads [2];
-  int retired_reads [2];
-  int newer_reads [2];
-  int replaced;
-  int replaced_at_retirement;
+  int queued_twice;
+  int pushed_at_retire;
+  int read_between;
+  int next_packet_reads [8][9];
+  int link_eop_reads [8][9];
   bit reported;
 endpackage
 
-module pb_tb_link_cover #(
-  parameter int DEPTH = 112
-) (
-  input logic                   clk,
-  input logic                   reset,
-  input logic [1:0]             walk_grant,
-  input logic [1:0]             refill_grant,
-  input logic [DEPTH-1:0]       pool_valid,
-  input logic [DEPTH-1:0][29:0] pool_entry,
-  input logic [3:0]             push_valid,
-  input logic [3:0][29:0]       push_entry,
-  input logic [7:0][DEPTH-1:0]  retire_select,
-  input logic [3:0][10:0]       read_address_q,
-  input logic [7:0]             retired_valid,
-  input logic [7:0][7:0]        retired_index,
-  input logic [7:0]             retired_next_packet,
-  input logic [7:0][17:0]       retired_data,
-  input logic [7:0][63:0]       ram_data
+module pb_tb_link_cover (
+  input logic             clk,
+  input logic             reset,
+  input logic [3:0]       count,
+  input logic [7:0][26:0] queue,
+  input logic [26:0]      retired,
+  input logic             retired_valid,
+  input logic             pop,
+  input logic [3:0]       push_valid,
+  input logic [3:0][26:0] push_entry,
+  input logic             read_valid,
+  input logic [7:0]       read_index
 );
   import pb_tb_link_cover_pkg::*;
 
-  // Entry fields: bank 29:27, index 26:19, next_packet 18, data 17:0
-  function automatic logic [11:0] field(input logic [29:0] entry);
-    return entry[29:18];
+  // Entry fields: index 26:19, next_packet 18, data 17:0
+  function automatic logic [8:0] field(input logic [26:0] entry);
+    return entry[26:18];
   endfunction
 
-  logic [3:0] read_q;
+  logic       read_valid_q;
+  logic [7:0] read_index_q;
 
   always @(posedge clk) begin
-    read_q <= {refill_grant, walk_grant};
+    read_valid_q <= read_valid;
+    read_index_q <= read_index;
   end
 
   always @(posedge clk) begin
     if (!reset) begin
-      // Pushes that replace a waiting write of their field, at its retirement or before
-      for (int j = 0; j < 4; j++)
-        if (push_valid[j])
-          for (int e = 0; e < DEPTH; e++)
-            if (pool_valid[e] && (field(pool_entry[e]) == field(push_entry[j]))) begin
-              if (retire_select[pool_entry[e][29:27]][e])
-                replaced_at_retirement++;
-              else
-                replaced++;
-            end
+      int hits [2];
 
-      // Reads by the field they take: the link field for every reader, the next_packet field for the
-      // refills. A read counts only when the SRAM returned another value, so that a bypass that lost
-      // the write would show at the egress.
-      for (int k = 0; k < 4; k++)
-        if (read_q[k])
-          for (int f = 0; f < ((k < 2) ? 1 : 2); f++) begin
-            logic [2:0]  bank;
-            logic [7:0]  index;
-            logic [28:0] stored;
-            logic [17:0] sram;
-            logic [17:0] pool;
-            bit          in_pool;
-            bit          at_retirement;
-            bank = read_address_q[k][10:8];
-            index = read_address_q[k][7:0];
-            stored = index[0] ? ram_data[bank][60:32] : ram_data[bank][28:0];
-            sram = (f == 1) ? {7'd0, stored[28:18]} : stored[17:0];
-            pool = '0;
-            in_pool = 0;
-            for (int e = 0; e < DEPTH; e++)
-              if (pool_valid[e] && (field(pool_entry[e]) == {bank, index, 1'(f)})) begin
-                in_pool = 1;
-                pool = (f == 1) ? {7'd0, pool_entry[e][10:0]} : pool_entry[e][17:0];
-              end
-            at_retirement = retired_valid[bank] && (retired_index[bank] == index) && (retired_next_packet[bank] == 1'(f));
-            if (in_pool && (pool != sram))
-              waiting_reads[f]++;
-            if (in_pool && at_retirement && (pool != ((f == 1) ? {7'd0, retired_data[bank][10:0]} : retired_data[bank])))
-              newer_reads[f]++;
-            if (!in_pool && at_retirement && (((f == 1) ? {7'd0, retired_data[bank][10:0]} : retired_data[bank]) != sram))
-              retired_reads[f]++;
-          end
+      // Two live entries of one index and field, after this edge
+      for (int a = 0; a < 8; a++)
+        for (int c = a + 1; c < 8; c++)
+          if ((4'(c) < count) && (field(queue[a]) == field(queue[c])))
+            queued_twice++;
+
+      // A push of the field that retires at this edge
+      for (int j = 0; j < 4; j++)
+        if (push_valid[j] && pop && (field(push_entry[j]) == field(queue[0])))
+          pushed_at_retire++;
+
+      // A read that meets two queued writes of its index and either field, the retired entry included
+      if (read_valid_q) begin
+        hits = '{0, 0};
+        for (int a = 0; a < 8; a++)
+          if ((4'(a) < count) && (queue[a][26:19] == read_index_q))
+            hits[queue[a][18]]++;
+        if (retired_valid && (retired[26:19] == read_index_q))
+          hits[retired[18]]++;
+        if ((hits[0] > 1) || (hits[1] > 1))
+          read_between++;
+      end
     end
   end
 
-  // Replacements and reads of a waiting write over the retired one are counted only, because no run
-  // keeps a bank's writes waiting long enough for a freed segment to be linked again. A run that the
-  // bench has already failed gets the counts alone, as in the plan check below.
+  // The reused-link cases of collisions must reach each case at least once
   final begin
     if (!reported) begin
       reported = 1;
-      $display("- link cover: %0d writes replaced while waiting, %0d at their retirement", replaced,
-               replaced_at_retirement);
-      $display("- link cover: link field reads %0d from a waiting write, %0d from the retired write, %0d from a waiting write over the retired one",
-               waiting_reads[0], retired_reads[0], newer_reads[0]);
-      $display("- link cover: next_packet reads %0d from a waiting write, %0d from the retired write, %0d from a waiting write over the retired one",
-               waiting_reads[1], retired_reads[1], newer_reads[1]);
-      if (!pb_tb_pkg::run_failed && $test$plusargs("test=latency")
-          && ((waiting_reads[0] == 0) || (retired_reads[0] == 0) || (retired_reads[1] == 0)))
-        $error("link cover: latency read no waiting link write, no retired link write or no retired next_packet write");
-      if (!pb_tb_pkg::run_failed && $test$plusargs("test=collisions")
-          && ((waiting_reads[0] == 0) || (retired_reads[0] == 0) || (waiting_reads[1] == 0) || (retired_reads[1] == 0)))
-        $error("link cover: collisions read no waiting or no retired write of the link or the next_packet field");
+      $display("- link cover: %0d cycles with one field queued twice, %0d pushes at the old write's retirement, %0d reads between two writes",
+               queued_twice, pushed_at_retire, read_between);
+      if ($test$plusargs("test=collisions")
+          && ((queued_twice == 0) || (pushed_at_retire == 0) || (read_between == 0)))
+        $error("link cover: collisions did not queue one link field twice, push at its retirement and read between");
     end
   end
 endmodule
 
-bind pb_link_store pb_tb_link_cover #(
-  .DEPTH (POOL_DEPTH)
-) u_link_cover (
-  .clk                 (clk),
-  .reset               (reset),
-  .walk_grant          (walk_read_grant),
-  .refill_grant        (refill_read_grant),
-  .pool_valid          (u_pool.valid),
-  .pool_entry          (u_pool.entry),
-  .push_valid          (u_pool.push_valid),
-  .push_entry          (u_pool.push_entry),
-  .retire_select       (u_pool.retire_select),
-  .read_address_q      (u_pool.read_address_q),
-  .retired_valid       (u_pool.retired_valid),
-  .retired_index       (u_pool.retired_index),
-  .retired_next_packet (u_pool.retired_next_packet),
-  .retired_data        (u_pool.retired_data),
-  .ram_data            ({gen_bank[7].ram_read_data, gen_bank[6].ram_read_data, gen_bank[5].ram_read_data,
-                         gen_bank[4].ram_read_data, gen_bank[3].ram_read_data, gen_bank[2].ram_read_data,
-                         gen_bank[1].ram_read_data, gen_bank[0].ram_read_data})
+bind pb_link_bank pb_tb_link_cover u_link_cover (
+  .clk          (clk),
+  .reset        (reset),
+  .count        (count),
+  .queue        (queue),
+  .retired      (retired),
+  .retired_valid(retired_valid),
+  .pop          (pop),
+  .push_valid   (push_valid),
+  .push_entry   (push_entry),
+  .read_valid   (read_valid),
+  .read_index   (read_index)
+);
+
+// Refill reads that take a next_packet field through the bypass, bound into the link store by `make sim`
+module pb_tb_next_packet_cover (
+  input logic                  clk,
+  input logic                  reset,
+  input logic [1:0]            refill_grant,
+  input logic [1:0][10:0]      refill_address,
+  input logic [7:0][3:0]       count,
+  input logic [7:0][7:0][26:0] queue,
+  input logic [7:0][26:0]      retired,
+  input logic [7:0]            retired_valid,
+  input logic [7:0][63:0]      ram_data
+);
+  import pb_tb_link_cover_pkg::*;
+
+  logic [7:0]      read_q;
+  logic [7:0][7:0] index_q;
+
+  always @(posedge clk) begin
+    read_q <= '0;
+    for (int k = 0; k < 2; k++)
+      if (refill_grant[k]) begin
+        read_q[refill_address[k][10:8]] <= 1'b1;
+        index_q[refill_address[k][10:8]] <= refill_address[k][7:0];
+      end
+  end
+
+  // Position of the newest queued next_packet write of the read's index, -1 for the retired entry. A read
+  // counts only if the SRAM holds another value, so that a bypass that lost the write would show at the egress.
+  always @(posedge clk) begin
+    if (!reset)
+      for (int b = 0; b < 8; b++)
+        if (read_q[b]) begin
+          int found;
+          found = -2;
+          if (retired_valid[b] && (retired[b][26:19] == index_q[b]) && retired[b][18])
+            found = -1;
+          for (int e = 0; e < 8; e++)
+            if ((4'(e) < count[b]) && (queue[b][e][26:19] == index_q[b]) && queue[b][e][18])
+              found = e;
+          if (found >= -1) begin
+            logic [10:0] queued;
+            logic [10:0] stored;
+            queued = (found >= 0) ? queue[b][found][10:0] : retired[b][10:0];
+            stored = index_q[b][0] ? ram_data[b][60:50] : ram_data[b][28:18];
+            if (queued != stored)
+              next_packet_reads[b][found + 1]++;
+          end
+
+          // The same for the newest queued link write with EOP, whose next pointer a refill of a
+          // one-segment packet takes instead of the next_packet field
+          found = -2;
+          if (retired_valid[b] && (retired[b][26:19] == index_q[b]) && !retired[b][18])
+            found = -1;
+          for (int e = 0; e < 8; e++)
+            if ((4'(e) < count[b]) && (queue[b][e][26:19] == index_q[b]) && !queue[b][e][18])
+              found = e;
+          if (found >= -1) begin
+            logic [17:0] link;
+            logic [10:0] stored;
+            link = (found >= 0) ? queue[b][found][17:0] : retired[b][17:0];
+            stored = index_q[b][0] ? ram_data[b][42:32] : ram_data[b][10:0];
+            if (link[11] && (link[10:0] != stored))
+              link_eop_reads[b][found + 1]++;
+          end
+        end
+  end
+
+  // The deep bypass probes of latency must reach queue entries 1 to 3 in every bank
+  final begin
+    for (int b = 0; b < 8; b++) begin
+      string line;
+      line = "";
+      for (int s = 0; s < 9; s++)
+        line = {line, $sformatf(" %0d", next_packet_reads[b][s])};
+      $display("- next_packet cover: bank %0d, refill reads by queue position (retired, entries 0 to 7):%s", b, line);
+      line = "";
+      for (int s = 0; s < 9; s++)
+        line = {line, $sformatf(" %0d", link_eop_reads[b][s])};
+      $display("- link EOP cover: bank %0d, refill reads by queue position (retired, entries 0 to 7):%s", b, line);
+      if ($test$plusargs("test=latency") && ((next_packet_reads[b][2] == 0) || (next_packet_reads[b][3] == 0)
+                                             || (next_packet_reads[b][4] == 0)))
+        $error("next_packet cover: latency read no queued next_packet write at entries 1 to 3 of bank %0d", b);
+    end
+  end
+endmodule
+
+bind pb_link_store pb_tb_next_packet_cover u_next_packet_cover (
+  .clk           (clk),
+  .reset         (reset),
+  .refill_grant  (refill_read_grant),
+  .refill_address(refill_read_address),
+  .count         (link_queue_count),
+  .queue         ({gen_bank[7].u_bank.queue, gen_bank[6].u_bank.queue, gen_bank[5].u_bank.queue, gen_bank[4].u_bank.queue,
+                   gen_bank[3].u_bank.queue, gen_bank[2].u_bank.queue, gen_bank[1].u_bank.queue, gen_bank[0].u_bank.queue}),
+  .retired       ({gen_bank[7].u_bank.retired, gen_bank[6].u_bank.retired, gen_bank[5].u_bank.retired,
+                   gen_bank[4].u_bank.retired, gen_bank[3].u_bank.retired, gen_bank[2].u_bank.retired,
+                   gen_bank[1].u_bank.retired, gen_bank[0].u_bank.retired}),
+  .retired_valid ({gen_bank[7].u_bank.retired_valid, gen_bank[6].u_bank.retired_valid, gen_bank[5].u_bank.retired_valid,
+                   gen_bank[4].u_bank.retired_valid, gen_bank[3].u_bank.retired_valid, gen_bank[2].u_bank.retired_valid,
+                   gen_bank[1].u_bank.retired_valid, gen_bank[0].u_bank.retired_valid}),
+  .ram_data      ({gen_bank[7].ram_read_data, gen_bank[6].ram_read_data, gen_bank[5].ram_read_data,
+                   gen_bank[4].ram_read_data, gen_bank[3].ram_read_data, gen_bank[2].ram_read_data,
+                   gen_bank[1].ram_read_data, gen_bank[0].ram_read_data})
 );
 
 // Bank plan check, bound into every data bank by `make sim`. Each written segment that the bench placed

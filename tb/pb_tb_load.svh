@@ -1,6 +1,6 @@
-// Load tests on link updates, claim waits and few channels, methods of class pb_bench
+// Load tests on link queues, claim waits and few channels, methods of class pb_bench
 
-  // Link updates under load
+  // Link queues under load
   task test_link_load();
     int length;
     int traffic_seed;
@@ -25,9 +25,8 @@
     int slot;
     int filler_index [8];
     logic [31:0] stored;
-    logic [31:0] reserved;
+    logic [31:0] link_drops;
     logic [31:0] free;
-    logic [31:0] peak;
     t = cycle + 2;
     slot = 0;
     for (int f = 0; f < 8; f++)
@@ -63,14 +62,13 @@
     wait_cycles(20);
 
     apb_read(12'h100, stored);
-    apb_read(12'h10C, reserved);
+    apb_read(12'h10C, link_drops);
     apb_read(12'h124, free);
-    apb_read(12'h128, peak);
-    $display("link_load: tails pattern stored %0d of 248 segments, 0x10C %0d, FREE_SEGMENTS %0d, LINK_POOL_PEAK %0d",
-             stored, reserved, free, peak);
-    if (stored != 248 || reserved != 0 || free != SEGMENTS - 248)
-      fail($sformatf("tails pattern: STORED_SEGMENTS %0d, 0x10C %0d, FREE_SEGMENTS %0d, expected 248, 0 and %0d with the buffer nearly empty",
-                     stored, reserved, free, SEGMENTS - 248));
+    $display("link_load: tails pattern stored %0d of 248 segments, DROP_LINK_QUEUE %0d, FREE_SEGMENTS %0d",
+             stored, link_drops, free);
+    if (stored != 248 || link_drops != 0 || free != SEGMENTS - 248)
+      fail($sformatf("tails pattern: STORED_SEGMENTS %0d, DROP_LINK_QUEUE %0d, FREE_SEGMENTS %0d, expected 248, 0 and %0d with the buffer nearly empty",
+                     stored, link_drops, free, SEGMENTS - 248));
     check_statistics();
     sched_on = 1;
     drain(4000);
@@ -78,16 +76,15 @@
   endtask
 
   // Bank 0 takes the tails of 14 channels while every other bank is full. Their next packets come in
-  // pairs, which send two link updates a cycle into bank 0 for seven cycles while bank 0 writes one an
-  // edge, so at least 7 wait at once. A long packet then reuses the bank's low indexes, among them that
-  // of the tail whose link update entered last.
+  // pairs, which push two links a cycle into its link write queue for seven cycles and fill it exactly.
+  // A long packet then reuses the bank's low indexes, among them that of the tail whose link entered last.
   task bank_zero_tails();
     int t;
     int first_probe;
     int lane;
     int expected;
     logic [31:0] stored;
-    logic [31:0] reserved;
+    logic [31:0] link_drops;
     logic [31:0] peak;
     first_probe = 8;
     expected = SEGMENTS + 2 * 14;
@@ -153,25 +150,22 @@
     wait_cycles(20);
 
     apb_read(12'h100, stored);
-    apb_read(12'h10C, reserved);
+    apb_read(12'h10C, link_drops);
     apb_read(12'h128, peak);
-    $display("link_load: bank 0 tails stored %0d of %0d segments, 0x10C %0d, LINK_POOL_PEAK %0d",
-             stored, expected, reserved, peak);
-    if (stored != expected || reserved != 0)
-      fail($sformatf("bank 0 tails: STORED_SEGMENTS %0d, 0x10C %0d, expected %0d and 0 with room in four banks",
-                     stored, reserved, expected));
-    // 14 updates into bank 0 at seven consecutive edges, of which bank 0 writes at most seven. A lower
-    // peak means that the pattern has lost its aim after an RTL change.
-    if (peak < 7)
-      fail($sformatf("bank 0 tails: LINK_POOL_PEAK %0d, but seven pairs of links into one bank leave at least 7 waiting",
-                     peak));
+    $display("link_load: bank 0 tails stored %0d of %0d segments, DROP_LINK_QUEUE %0d, LINK_QUEUE_PEAK %0d",
+             stored, expected, link_drops, peak);
+    if (stored != expected || link_drops != 0)
+      fail($sformatf("bank 0 tails: STORED_SEGMENTS %0d, DROP_LINK_QUEUE %0d, expected %0d and 0 with room in four banks",
+                     stored, link_drops, expected));
+    if (peak != 8)
+      fail($sformatf("bank 0 tails: LINK_QUEUE_PEAK %0d, expected 8 from seven pairs of links into one bank", peak));
     check_statistics();
     model.room_exact = 0;
     sched_on = 1;
     drain(8000);
     plan_clear();
 
-    // Bank 0's low indexes again, each linked to its successor while the pool is mostly empty
+    // Bank 0's low indexes again, each linked to its successor while the queue is mostly empty
     send_packet_both(first_probe + 14, 160, cycle + 2);
     wait_rx_idle();
     drain(4000);
@@ -183,8 +177,7 @@
   // Z packets, so that bank 0 alone has room to spare, and phase 3 gives each light channel one packet
   // one every two cycles, all of which take bank 0. Phase 4 reads 400 heavy packets, which gives every
   // bank room, and in phase 5 the light channels' next packets come in pairs and link behind those
-  // tails, two link updates a cycle into bank 0. The buffer has room throughout, and the write pool
-  // never drops a segment for its link updates, so all of them must be stored.
+  // tails. The buffer has room throughout, so all of them must be stored.
   task test_light_tails();
     int t;
     int stored;
@@ -193,10 +186,10 @@
     int learned;
     int free_read [5];
     logic [31:0] value;
+    logic [31:0] drops_before;
     logic [31:0] stored_before;
+    logic [31:0] drops_after;
     logic [31:0] stored_after;
-    logic [31:0] reserved;
-    logic [31:0] peak_before;
     logic [31:0] peak;
     watchdog_cycles = cycle + 30000;
     fresh_core();
@@ -272,8 +265,9 @@
     free_read[3] = int'(value);
 
     // Phase 5: light channels 2j and 2j + 1 in cycle j
+    apb_read(12'h10C, drops_before);
     apb_read(12'h100, stored_before);
-    apb_read(12'h128, peak_before);
+    model.link_drop_possible = 1;
     t = cycle + 2;
     for (int j = 0; j < 12; j++) begin
       int bank [2];
@@ -286,25 +280,23 @@
     end
     plan.settle();
     wait_rx_idle_xoff("light tails near full, phase 5");
-    wait_cycles(28);
-    apb_read(12'h10C, reserved);
+    wait_cycles(8);
+    model.link_drop_possible = 0;
+    wait_cycles(20);
+    apb_read(12'h10C, drops_after);
     apb_read(12'h100, stored_after);
     apb_read(12'h124, value);
     free_read[4] = int'(value);
     apb_read(12'h128, peak);
-    $display("light_tails: FREE_SEGMENTS %0d, %0d, %0d, %0d and %0d after phases 1 to 5, phase 5 stored %0d of 24, 0x10C %0d, LINK_POOL_PEAK %0d before phase 5 and %0d after",
+    $display("light_tails: FREE_SEGMENTS %0d, %0d, %0d, %0d and %0d after phases 1 to 5, phase 5 stored %0d of 24 with DROP_LINK_QUEUE up by %0d, LINK_QUEUE_PEAK %0d",
              free_read[0], free_read[1], free_read[2], free_read[3], free_read[4],
-             stored_after - stored_before, reserved, peak_before, peak);
-    $display("FIGURE link_pool_peak_light_tails %0d", peak);
+             stored_after - stored_before, drops_after - drops_before, peak);
     if (free_read[0] != SEGMENTS - 1926)
       fail($sformatf("light tails near full: FREE_SEGMENTS %0d after phase 1, expected %0d", free_read[0],
                      SEGMENTS - 1926));
-    if (reserved != 0 || stored_after - stored_before != 24)
-      fail($sformatf("light tails near full: phase 5 stored %0d of 24 light packets, 0x10C %0d, with %0d segments free before it",
-                     stored_after - stored_before, reserved, free_read[3]));
-    if (free_read[4] != free_read[3] - 24)
-      fail($sformatf("light tails near full: FREE_SEGMENTS %0d after phase 5, expected %0d", free_read[4],
-                     free_read[3] - 24));
+    if (drops_after != drops_before || stored_after - stored_before != 24)
+      fail($sformatf("light tails near full: phase 5 stored %0d of 24 light packets, DROP_LINK_QUEUE from %0d to %0d, with %0d segments free before it",
+                     stored_after - stored_before, drops_before, drops_after, free_read[3]));
     check_statistics();
     sched_on = 1;
     drain(8000);
@@ -315,15 +307,15 @@
   endtask
 
   // One-segment packets at two a cycle on random channels, subject to XOFF, with requests from the
-  // notifications. The test reads the reserved 0x10C, which must read 0, LINK_POOL_PEAK, which the
-  // bench holds to its bound and to never falling, and FREE_SEGMENTS in turn. The model takes every
-  // segment as stored unless fewer than 64 segments may be free (no-room drops), since no segment is
-  // dropped for its link updates.
+  // notifications. A link-queue drop fails unless the model's lowest free count fell below 64 at some
+  // edge that the DROP_LINK_QUEUE reads leave open for it.
   task single_segment_traffic(int length, int traffic_seed);
+    int start;
+    int free_low [$];
     int reads;
     int free_read_min;
     bit done;
-    logic [31:0] peak;
+    logic [31:0] link_drops_seen;
     prng_state = mix32(traffic_seed);
     if (prng_state == 0)
       prng_state = 1;
@@ -335,31 +327,56 @@
     gen_idle_percent = 0;
     gen_honour_xoff = 1;
     sched_on = 1;
+    start = cycle;
     reads = 0;
     free_read_min = SEGMENTS;
+    link_drops_seen = 0;
     done = 0;
     gen_on = 1;
     fork
       begin
-        wait_cycles(length);
+        for (int i = 0; i < length; i++) begin
+          int fl;
+          int fh;
+          wait_cycles(1);
+          model.free_bounds(cycle - 4, cycle, fl, fh);
+          free_low.push_back(fl);
+          // With fewer than 68 segments possibly free a segment may also be dropped on DROP_LINK_QUEUE,
+          // as when the free room is left in one or two banks.
+          model.link_drop_possible = fl < DROP_MARGIN + 4;
+        end
         gen_on = 0;
+        model.link_drop_possible = 0;
         done = 1;
       end
       begin
+        int window_first;
+        window_first = cycle - STAT_LAG;
         while (!done) begin
+          apb_result_t link_read;
           logic [31:0] free;
-          apb_check(12'h10C);
-          apb_check(12'h128);
+          apb_access(0, 12'h10C, 32'h0, link_read);
           reads++;
+          if (link_read.rdata != link_drops_seen) begin
+            int lowest;
+            lowest = SEGMENTS;
+            for (int e = window_first; e <= link_read.last_edge; e++)
+              if (e - start - 1 >= 0 && e - start - 1 < free_low.size() && free_low[e - start - 1] < lowest)
+                lowest = free_low[e - start - 1];
+            if (lowest >= DROP_MARGIN)
+              fail($sformatf("single-segment traffic: DROP_LINK_QUEUE went from %0d to %0d between edges %0d and %0d, while at least %0d segments were free at every edge",
+                             link_drops_seen, link_read.rdata, window_first, link_read.last_edge, lowest));
+            link_drops_seen = link_read.rdata;
+          end
+          window_first = link_read.first_edge - STAT_LAG;
           apb_read(12'h124, free);
           if (int'(free) < free_read_min)
             free_read_min = int'(free);
         end
       end
     join
-    apb_read(12'h128, peak);
-    $display("single-segment traffic: %0d cycles from seed %0d, %0d reads of 0x10C and LINK_POOL_PEAK, LINK_POOL_PEAK %0d, lowest FREE_SEGMENTS read %0d",
-             length, traffic_seed, reads, peak, free_read_min);
+    $display("single-segment traffic: %0d cycles from seed %0d, %0d reads of DROP_LINK_QUEUE, last %0d, lowest FREE_SEGMENTS read %0d",
+             length, traffic_seed, reads, link_drops_seen, free_read_min);
     drain(8000);
     sched_on = 0;
   endtask
@@ -788,7 +805,7 @@
     int list [$];
     int t;
     int learned;
-    logic [31:0] reserved;
+    logic [31:0] drops;
     logic [31:0] peak;
     logic [31:0] stored;
     watchdog_cycles = cycle + 20000;
@@ -818,6 +835,7 @@
     wait_cycles(8);
 
     // SOPs in pairs, each a next_packet write into the gathering bank and a link elsewhere
+    model.link_drop_possible = 1;
     t = cycle + 2;
     for (int j = 0; j < list.size() / 2; j++)
       for (int k = 0; k < 2; k++) begin
@@ -825,278 +843,20 @@
         rx_queue[k].push_back(segment(list[2 * j + k], 0, 1, 1, t + j));
       end
     wait_rx_idle();
-    wait_cycles(28);
-    apb_read(12'h10C, reserved);
+    wait_cycles(8);
+    model.link_drop_possible = 0;
+    wait_cycles(20);
+    apb_read(12'h10C, drops);
     apb_read(12'h128, peak);
     apb_read(12'h100, stored);
-    $display("next_packet_gather: %0d channels with their newest first segment in bank %0d and the tail elsewhere, %0d SOPs in pairs: STORED_SEGMENTS %0d of %0d, 0x10C %0d, LINK_POOL_PEAK %0d",
-             list.size(), gather, list.size(), stored, 3 * channels + list.size(), reserved, peak);
-    $display("FIGURE link_pool_peak_next_packet_gather %0d", peak);
-    if (reserved != 0 || stored != 3 * channels + list.size())
-      fail($sformatf("next-packet gather: 0x10C %0d, STORED_SEGMENTS %0d of %0d with the buffer nearly empty",
-                     reserved, stored, 3 * channels + list.size()));
+    $display("next_packet_gather: %0d channels with their newest first segment in bank %0d and the tail elsewhere, %0d SOPs in pairs: STORED_SEGMENTS %0d of %0d, DROP_LINK_QUEUE %0d, LINK_QUEUE_PEAK %0d",
+             list.size(), gather, list.size(), stored, 3 * channels + list.size(), drops, peak);
+    if (drops != 0 || stored != 3 * channels + list.size())
+      fail($sformatf("next-packet gather: DROP_LINK_QUEUE %0d with the buffer nearly empty, STORED_SEGMENTS %0d of %0d",
+                     drops, stored, 3 * channels + list.size()));
     sched_on = 1;
     drain(4000);
     sched_on = 0;
     $display("next_packet_gather: %0d packets learned as dropped at the egress", model.learned_drops - learned);
-    if (model.learned_drops != learned)
-      fail($sformatf("next-packet gather: %0d packets learned as dropped at the egress", model.learned_drops - learned));
-    end_checks();
-  endtask
-
-  // Worst gathering of link updates in one bank (plan, Link write pool). After a core reset, near full,
-  // the tail and the newest packet's first segment of every channel lie in one bank g, so that every
-  // channel owes two link updates there. Reads then make room in the other banks, and both lanes carry
-  // an SOP of those channels in every cycle: each SOP sends its link into its channel's tail and its
-  // next-packet update into the newest packet's first segment, four updates a cycle into bank g, which
-  // writes one. FC_CAP 4095, FC_SHIFT 0 and FC_HYST 8 make the XOFF threshold the free count, as in
-  // light_tails, and every packet is a 32-byte segment unless said otherwise.
-  //
-  // Phase 1: two one-segment packets a cycle with no reads until 1,926 are stored. A lane that the bank
-  //          order gives bank g carries a Z channel's packet (channels 0 to 5 in turn), every other lane a
-  //          packet of the heavy channels 6 and up in turn. Then one packet every two cycles in the bank
-  //          that the plan gives, chosen the same way, until every other bank has fewer than 16 free.
-  // Phase 2: the oldest Z packets are read, from bank g alone, until bank g has 2 x CHANNELS + 20 free
-  //          segments, each Z channel in turn down to one packet.
-  // Phase 3: every channel stores a two-segment packet, one segment every two cycles on lane 0. The other
-  //          banks hold fewer than 16 free segments, so the bank plan must put all of them in bank g.
-  // Phase 4: 400 heavy packets are read, in turn over the heavy channels, which gives the other banks room.
-  // Phase 5: cycle j carries a one-segment packet of channel 2j on lane 0 and of channel 2j + 1 on lane 1.
-  //          Every channel holds at least two unclaimed packets, so no SOP can become a head. From the
-  //          fifth cycle on, the Z channels left with one older packet have it claimed, one a cycle on
-  //          alternate lanes, so that lookups read the next-packet fields of phase 5 from the pool.
-  //
-  // Every segment must be stored, 0x10C must read 0, every packet must leave intact, and no drop may be
-  // learned at the egress. The 4 x CHANNELS / 2 updates of phase 5 enter at consecutive edges, of which
-  // bank g writes one at each, so LINK_POOL_PEAK must reach 3 x CHANNELS / 2 (rounded down to pairs), and
-  // the bench holds every read of it to 2 x CHANNELS + 16. The figure is printed.
-  task test_link_gather();
-    int g;
-    int t;
-    int stored;
-    int z;
-    int heavy;
-    int heavy_first;
-    int z_count [6];
-    int z_read [6];
-    int reads;
-    int claimed;
-    int learned;
-    int pairs;
-    int free_read [5];
-    int free_plan [8];
-    string layout;
-    logic [31:0] value;
-    logic [31:0] stored_before;
-    logic [31:0] stored_after;
-    logic [31:0] reserved;
-    logic [31:0] peak_before;
-    logic [31:0] peak;
-    watchdog_cycles = cycle + 40000;
-    if (!$value$plusargs("gather_bank=%d", g))
-      g = 0;
-    heavy_first = 6;
-    pairs = channels / 2;
-    fresh_core();
-    configure(4095, 0, 8);
-    wait_config_settled();
-    apb_read(12'h128, value);
-    if (value != 0)
-      fail($sformatf("link gather: LINK_POOL_PEAK %0d after the core reset, expected 0", value));
-    learned = model.learned_drops;
-
-    // Phase 1: Z channels in bank g, heavy channels elsewhere
-    t = cycle + 2;
-    stored = 0;
-    z = 0;
-    heavy = 0;
-    for (int i = 0; i < 6; i++)
-      z_count[i] = 0;
-    for (int i = 0; stored < 1926; i++) begin
-      int bank [2];
-      plan.run_banks(bank[0], bank[1]);
-      if (bank[0] < 0) begin
-        fail("bench: link gather: the bank plan has no bank in phase 1");
-        break;
-      end
-      for (int k = 0; k < 2; k++)
-        if (stored < 1926) begin
-          int c;
-          if (bank[k] == g) begin
-            c = z % 6;
-            z_count[c]++;
-            z++;
-          end else begin
-            c = heavy_first + heavy % (channels - heavy_first);
-            heavy++;
-          end
-          serial[c]++;
-          plan_drive(k, segment(c, 0, 1, 1, t + i), plan.run_store(c, bank[k]));
-          stored++;
-        end
-      plan.run_cycle();
-    end
-    plan.settle();
-    // Then one packet every two cycles, in the bank that the plan gives (Z channels in bank g), until
-    // every other bank has fewer than 16 free segments
-    for (int n = 0; n < 64; n++) begin
-      int over;
-      int bank;
-      int c;
-      over = -1;
-      for (int b = 0; b < 8; b++)
-        if (b != g && plan.free[b] >= 16)
-          over = b;
-      if (over < 0)
-        break;
-      bank = plan.next_bank();
-      if (bank == g) begin
-        c = z % 6;
-        z_count[c]++;
-        z++;
-      end else begin
-        c = heavy_first + heavy % (channels - heavy_first);
-        heavy++;
-      end
-      void'(plan_place(plan_item(c, 0, 1, 1), 8'(1 << bank), "the link gather, phase 1"));
-      stored++;
-    end
-    wait_rx_idle_xoff("link gather, phase 1");
-    wait_cycles(20);
-    apb_read(12'h124, value);
-    free_read[0] = int'(value);
-    for (int b = 0; b < 8; b++)
-      free_plan[b] = plan.free[b];
-
-    // Phase 2: the oldest Z packets leave until bank g has room for every channel's two segments and 20 more
-    // Z channels are read down to one packet in turn, so that the first ones hold exactly one older packet
-    // in phase 5
-    reads = 2 * channels + 20 - plan.free[g];
-    begin
-      int left;
-      left = reads;
-      for (int i = 0; i < 6; i++) begin
-        z_read[i] = (z_count[i] - 1 < left) ? z_count[i] - 1 : left;
-        left -= z_read[i];
-      end
-      if (left != 0)
-        fail($sformatf("bench: link gather: the Z channels hold too few packets for %0d reads from bank %0d", reads, g));
-    end
-    for (int i = 0; i < 6; i++)
-      wait_notified(i, z_read[i], 2000);
-    begin
-      int lane;
-      lane = 0;
-      for (int i = 0; i < 6; i++)
-        for (int p = 0; p < z_read[i]; p++) begin
-          request(lane, i, cycle + 2);
-          lane = 1 - lane;
-          void'(plan.read(i, 1));
-        end
-    end
-    wait_streams_idle(4000);
-    wait_cycles(8);
-    apb_read(12'h124, value);
-    free_read[1] = int'(value);
-    layout = "";
-    for (int b = 0; b < 8; b++) begin
-      layout = {layout, $sformatf(" %0d", plan.free[b])};
-      if (b != g && plan.free[b] >= 16)
-        fail($sformatf("bench: link gather: bank %0d has %0d free segments after phase 2 by the bank plan, so bank %0d would not take every segment of phase 3",
-                       b, plan.free[b], g));
-    end
-
-    // Phase 3: a two-segment packet on every channel, all in bank g
-    for (int c = 0; c < channels; c++) begin
-      void'(plan_place(plan_item(c, 0, 1, 0), 8'(1 << g), "the link gather"));
-      void'(plan_place(plan_item(c, 1, 0, 1), 8'(1 << g), "the link gather"));
-    end
-    wait_rx_idle_xoff("link gather, phase 3");
-    wait_cycles(20);
-    apb_read(12'h124, value);
-    free_read[2] = int'(value);
-
-    // Phase 4: 400 heavy packets leave, from the other banks
-    for (int p = 0; p < 400; p++) begin
-      int c;
-      c = heavy_first + p % (channels - heavy_first);
-      wait_notified(c, 1, 400);
-      request(p % 2, c, cycle + 2);
-      void'(plan.read(c, 1));
-    end
-    wait_streams_idle(4000);
-    wait_cycles(8);
-    apb_read(12'h124, value);
-    free_read[3] = int'(value);
-
-    // Phase 5: SOPs of channels 2j and 2j + 1 in cycle j, each with two updates into bank g
-    apb_read(12'h100, stored_before);
-    apb_read(12'h128, peak_before);
-    t = cycle + 2;
-    for (int j = 0; 2 * j < channels; j++) begin
-      int bank [2];
-      plan.run_banks(bank[0], bank[1]);
-      for (int k = 0; k < 2; k++)
-        if (2 * j + k < channels) begin
-          serial[2 * j + k]++;
-          plan_drive(k, segment(2 * j + k, 0, 1, 1, t + j), plan.run_store(2 * j + k, bank[k]));
-        end
-      plan.run_cycle();
-    end
-    plan.settle();
-    // The Z channels left with one older packet have it claimed from the fifth cycle of phase 5 on, after
-    // their SOPs' updates were decided. Each claim leaves the newest packet of phase 3 and the SOP's
-    // packet unclaimed, so a lookup reads the next-packet field that the SOP's update wrote into bank g,
-    // while the updates of phase 5 wait in the pool.
-    claimed = 0;
-    for (int i = 0; i < 6; i++)
-      if (z_count[i] - z_read[i] == 1) begin
-        request(claimed % 2, i, t + 4 + claimed);
-        void'(plan.read(i, 1));
-        claimed++;
-      end
-    wait_rx_idle_xoff("link gather, phase 5");
-    wait_streams_idle(400);
-    wait_cycles(28);
-    apb_read(12'h10C, reserved);
-    apb_read(12'h100, stored_after);
-    apb_read(12'h124, value);
-    free_read[4] = int'(value);
-    apb_read(12'h128, peak);
-    $display("link_gather: bank %0d, %0d packets in phase 1, plan free counts after it:%s", g, stored,
-             $sformatf(" %0d %0d %0d %0d %0d %0d %0d %0d", free_plan[0], free_plan[1], free_plan[2], free_plan[3],
-                       free_plan[4], free_plan[5], free_plan[6], free_plan[7]));
-    $display("link_gather: %0d Z packets read in phase 2, plan free counts after it:%s; %0d Z channels with one older packet claimed in phase 5",
-             reads, layout, claimed);
-    $display("link_gather: FREE_SEGMENTS %0d, %0d, %0d, %0d and %0d after phases 1 to 5, phase 5 stored %0d of %0d SOPs (%0d updates into bank %0d in %0d cycles), 0x10C %0d",
-             free_read[0], free_read[1], free_read[2], free_read[3], free_read[4], stored_after - stored_before,
-             channels, 2 * channels, g, (channels + 1) / 2, reserved);
-    $display("link_gather: LINK_POOL_PEAK %0d before phase 5 and %0d after, against 2 x CHANNELS = %0d and the pool's %0d",
-             peak_before, peak, 2 * channels, link_pool_limit());
-    $display("FIGURE link_pool_peak_link_gather %0d", peak);
-    if (free_read[0] != SEGMENTS - stored)
-      fail($sformatf("link gather: FREE_SEGMENTS %0d after phase 1, expected %0d", free_read[0], SEGMENTS - stored));
-    if (free_read[2] != free_read[1] - 2 * channels)
-      fail($sformatf("link gather: FREE_SEGMENTS %0d after phase 3, expected %0d", free_read[2],
-                     free_read[1] - 2 * channels));
-    if (reserved != 0 || stored_after - stored_before != channels)
-      fail($sformatf("link gather: phase 5 stored %0d of %0d SOPs, 0x10C %0d, with %0d segments free before it",
-                     stored_after - stored_before, channels, reserved, free_read[3]));
-    if (free_read[4] != free_read[3] - channels + claimed)
-      fail($sformatf("link gather: FREE_SEGMENTS %0d after phase 5, expected %0d (%0d stored, %0d read)", free_read[4],
-                     free_read[3] - channels + claimed, channels, claimed));
-    if (claimed < 2)
-      fail($sformatf("bench: link gather: only %0d Z channels were left with one older packet", claimed));
-    if (int'(peak) < 3 * pairs)
-      fail($sformatf("link gather: LINK_POOL_PEAK %0d, but %0d updates into bank %0d at %0d consecutive edges leave at least %0d waiting",
-                     peak, 4 * pairs, g, pairs, 3 * pairs));
-    check_statistics();
-    sched_on = 1;
-    drain(8000);
-    sched_on = 0;
-    if (model.learned_drops != learned)
-      fail($sformatf("link gather: %0d packets learned as dropped at the egress", model.learned_drops - learned));
-    configure(256, 2, 8);
-    wait_config_settled();
     end_checks();
   endtask

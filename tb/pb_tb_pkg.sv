@@ -81,7 +81,7 @@ package pb_tb_pkg;
   typedef enum int {CLAIM_EMPTY, CLAIM_PACKET} claim_kind_t;
 
   typedef enum int {
-    ST_STORED, ST_DROP_FRAMING, ST_DROP_NO_ROOM, ST_DROP_DISCARD,
+    ST_STORED, ST_DROP_FRAMING, ST_DROP_NO_ROOM, ST_DROP_LINK_QUEUE, ST_DROP_DISCARD,
     ST_TRUNCATED, ST_SENT_PACKETS, ST_SENT_SEGMENTS, ST_EMPTY_REPLIES, ST_COUNT
   } stat_t;
 
@@ -158,6 +158,7 @@ package pb_tb_pkg;
     bit          error[$];
     bit          eop[$];
     bit          maybe[$];
+    bit          maybe_link[$];
     int          time_in[$];
     int          maybe_count;
     bit          complete;
@@ -234,6 +235,8 @@ package pb_tb_pkg;
 
     // Checking scope
     bit          room_exact;
+    bit          link_drop_possible;
+    bit          link_drop_due[logic [31:0]];
     int          checked_xoff_on;
     int          checked_xoff_off;
     int          checked_notifications;
@@ -298,6 +301,7 @@ package pb_tb_pkg;
       salt        = 32'h0;
       now         = 0;
       room_exact  = 0;
+      link_drop_possible = 0;
       checked_xoff_on  = 0;
       checked_xoff_off = 0;
       checked_notifications = 0;
@@ -570,7 +574,9 @@ package pb_tb_pkg;
       pb_packet p;
       int fl, fh;
       bit drop;
+      bit link_drop;
       bit maybe;
+      bit maybe_link;
       int stored_this_edge;
 
       if (c >= channels) begin
@@ -596,6 +602,7 @@ package pb_tb_pkg;
       // Room
       drop = 0;
       maybe = 0;
+      maybe_link = 0;
       stored_this_edge = total_in_count - total_in_by(now - 1);
       if (room_exact) begin
         fl = SEGMENTS - (total_in_count - total_dropped) + total_out_count;
@@ -609,14 +616,24 @@ package pb_tb_pkg;
         else if (fl < DROP_MARGIN)
           maybe = 1;
       end
+      if (link_drop_possible) begin
+        maybe = 1;
+        maybe_link = 1;
+      end
       if (!sop && open_packet[c] != null)
         if (open_packet[c].maybe_count > 0)
           maybe = 1;
 
-      // A segment is never dropped for its link updates (the write pool always has room), so lack of an
-      // eligible bank is the only cause.
-      if (drop) begin
-        stat[ST_DROP_NO_ROOM]++;
+      // A directed test names the segments whose link-queue reservation must fail.
+      link_drop = !drop && link_drop_due.exists(tag);
+      if (link_drop_due.exists(tag))
+        link_drop_due.delete(tag);
+
+      if (drop || link_drop) begin
+        if (drop)
+          stat[ST_DROP_NO_ROOM]++;
+        else
+          stat[ST_DROP_LINK_QUEUE]++;
         if (!sop)
           truncate_packet(open_packet[c]);
         open_packet[c] = null;
@@ -636,6 +653,7 @@ package pb_tb_pkg;
       p.error.push_back(error);
       p.eop.push_back(eop);
       p.maybe.push_back(maybe);
+      p.maybe_link.push_back(maybe_link);
       p.time_in.push_back(now);
       if (in_window)
         p.in_window = 1;
@@ -663,7 +681,10 @@ package pb_tb_pkg;
     function void learn_drop(pb_packet p, int first);
       int removed;
       removed = p.tag.size() - first;
-      stat[ST_DROP_NO_ROOM]++;
+      if (p.maybe_link[first])
+        stat[ST_DROP_LINK_QUEUE]++;
+      else
+        stat[ST_DROP_NO_ROOM]++;
       stat[ST_DROP_DISCARD] += removed - 1;
       for (int j = first; j < p.tag.size(); j++)
         if (!p.maybe[j])
@@ -675,6 +696,7 @@ package pb_tb_pkg;
         void'(p.error.pop_back());
         void'(p.eop.pop_back());
         void'(p.maybe.pop_back());
+        void'(p.maybe_link.pop_back());
         void'(p.time_in.pop_back());
         p.maybe_count--;
         in_maybe[p.channel]--;
@@ -1283,6 +1305,7 @@ package pb_tb_pkg;
         12'h100: s = ST_STORED;
         12'h104: s = ST_DROP_FRAMING;
         12'h108: s = ST_DROP_NO_ROOM;
+        12'h10C: s = ST_DROP_LINK_QUEUE;
         12'h110: s = ST_DROP_DISCARD;
         12'h114: s = ST_TRUNCATED;
         12'h118: s = ST_SENT_PACKETS;
@@ -1296,7 +1319,7 @@ package pb_tb_pkg;
         if (s == ST_STORED)
           low -= total_maybe;
         // Segments whose storing is not yet known may still turn into drops and discards.
-        if (s == ST_DROP_NO_ROOM || s == ST_DROP_DISCARD || s == ST_TRUNCATED)
+        if (s == ST_DROP_NO_ROOM || s == ST_DROP_LINK_QUEUE || s == ST_DROP_DISCARD || s == ST_TRUNCATED)
           high += total_maybe;
       end else if (address == 12'h124) begin
         int early_in;

@@ -610,9 +610,7 @@
   endfunction
 
   // Same-channel pairs and triples while the next-packet write that gives the claimed channel's next
-  // packet still waits in the link write queue, aimed at each bank b in turn. (Written for the eight-entry
-  // queues. The write pool writes each bank's lowest waiting entry first, so the queue positions below
-  // no longer describe what a read meets; the data checks stand.) The newest packet (one
+  // packet still waits in the link write queue, aimed at each bank b in turn. The newest packet (one
   // segment) of every probe channel and every filler tail lie in bank b, so the SOP of the channel's
   // next packet writes its next-packet field into bank b's queue behind the probe's entries, and the
   // head refill after the pair reads the field while the write is queued (a triple's refill reads it
@@ -1150,13 +1148,6 @@
     apb_read(12'h124, value);
     if (value != 0)
       fail($sformatf("full: FREE_SEGMENTS %0d with 2,048 stored, expected 0", value));
-    apb_read(12'h100, value);
-    if (value != SEGMENTS)
-      fail($sformatf("full: STORED_SEGMENTS %0d after the exact fill, expected 2,048", value));
-    apb_check(12'h10C);
-    apb_check(12'h108);
-    apb_read(12'h128, value);
-    $display("exact fill: 2,048 segments two a cycle with no reads, LINK_POOL_PEAK %0d", value);
   endtask
 
   // The fill at two segments a cycle, then every packet out
@@ -1168,9 +1159,11 @@
     end_checks();
   endtask
 
-  // Buffer full, drops of each kind, malformed framing, link-update bursts into one bank
+  // Buffer full, drops of each kind, malformed framing, worst link-queue pattern
   task test_full_drops();
     int t;
+    int peak;
+    int drops;
     int singles;
     int last;
     logic [31:0] value;
@@ -1264,21 +1257,13 @@
     drain(2000);
     check_statistics();
 
-    // Link-update bursts into one bank, aimed at each bank b in turn after a core reset. These were the
-    // link-queue drop cases of the eight-entry queues. The write pool stores the same traffic whole.
+    // Link-queue cases, aimed at each bank b in turn after a core reset
     for (int b = 0; b < 8; b++) begin
       fresh_core();
       sched_on = 0;
-      wait_cycles(12);
-      apb_read(12'h128, value);
-      if (value != 0)
-        fail($sformatf("full_drops: LINK_POOL_PEAK %0d after the core reset before the cases of bank %0d, expected 0",
-                       value, b));
-      link_burst_case(b);
-      next_packet_burst_case(b);
-      sop_update_cases(b, '{5, 6, 5}, '{0, 1, 1}, '{2, 0, 2});
-      apb_read(12'h128, value);
-      $display("full_drops: bank %0d cases done, LINK_POOL_PEAK %0d", b, value);
+      worst_link_queue_case(b);
+      next_packet_full_queue_case(b);
+      link_room_cases(b, '{5, 6, 5}, '{0, 1, 1}, '{2, 0, 2});
     end
     drain_fill();
     sched_on = 1;
@@ -1287,7 +1272,7 @@
     end_checks();
   endtask
 
-  // Banks that get room for the segments of a link-burst case on bank b. Four banks keep two of them
+  // Banks that get room for the segments of a link-queue case on bank b. Four banks keep two of them
   // eligible in every cycle of two stores.
   function bit [7:0] room_banks(int b);
     bit [7:0] mask;
@@ -1297,38 +1282,25 @@
     return mask;
   endfunction
 
-  // Segments stored, from STORED_SEGMENTS, in a quiet moment
-  task read_stored(output int stored);
-    logic [31:0] value;
-    apb_read(12'h100, value);
-    stored = int'(value);
-  endtask
-
-  // Link-update burst on bank b: 32 channels whose tails lie in bank b end their packets two a cycle for
-  // 16 cycles, each a link update into bank b. The tails are placed while the other banks are full, and
-  // four of those banks then get room for the new segments. The eight-entry link queue dropped most of
-  // these. Now every segment must be stored, nothing truncated, and the packets must leave intact. The 32
-  // updates enter the pool at 16 consecutive edges and bank b writes at most one at each, so at least 16
-  // wait at once.
-  task link_burst_case(int b);
+  // Worst link-queue pattern on bank b: 32 channels whose tails lie in bank b end their packets two a
+  // cycle for 16 cycles, each a link into bank b. The tails are placed while the other banks are full,
+  // and four of those banks then get room for the new segments.
+  task worst_link_queue_case(int b);
     plan_item_t tails [$];
     plan_item_t none [$];
     int list [$];
     int peak;
-    int stored_before;
-    int stored_after;
-    int truncated;
+    int drops;
     int t;
     logic [31:0] value;
     for (int c = 0; c < 32; c++) begin
       tails.push_back(plan_item(c, 0, 1, 0));
       list.push_back(c);
     end
-    plan_layout(b, tails, none, 0, $sformatf("the link burst on bank %0d", b));
+    plan_layout(b, tails, none, 0, $sformatf("the link-queue pattern on bank %0d", b));
     free_banks(room_banks(b), 32);
-    read_stored(stored_before);
-    truncated = model.stat[ST_TRUNCATED];
 
+    model.link_drop_possible = 1;
     t = cycle + 2;
     for (int j = 0; j < 16; j++) begin
       rx_queue[0].push_back(segment(2 * j, 1, 0, 1, t + j));
@@ -1338,41 +1310,36 @@
     end
     wait_rx_idle();
     wait_cycles(8);
-    read_stored(stored_after);
+    model.link_drop_possible = 0;
+    drain_channels(list, 4000);
+
     apb_read(12'h128, value);
     peak = int'(value);
+    drops = model.stat[ST_DROP_LINK_QUEUE];
+    $display("full_drops: worst link-queue pattern on bank %0d: LINK_QUEUE_PEAK %0d, link-queue drops %0d, packets truncated %0d",
+             b, peak, drops, model.stat[ST_TRUNCATED]);
+    // 32 links into one bank in 16 cycles overflow its eight-entry queue, which retires one a cycle.
+    if (peak != 8 || drops == 0)
+      fail($sformatf("link-queue pattern on bank %0d: LINK_QUEUE_PEAK %0d with %0d link-queue drops, expected 8 with drops",
+                     b, peak, drops));
     apb_check(12'h10C);
-    apb_check(12'h108);
-    $display("full_drops: link burst on bank %0d: 32 updates into the bank in 16 cycles, %0d of 32 segments stored, LINK_POOL_PEAK %0d",
-             b, stored_after - stored_before, peak);
-    if (stored_after - stored_before != 32)
-      fail($sformatf("link burst on bank %0d: STORED_SEGMENTS rose by %0d, expected all 32 (no segment is dropped for its link updates)",
-                     b, stored_after - stored_before));
-    if (model.stat[ST_TRUNCATED] != truncated)
-      fail($sformatf("link burst on bank %0d: the model truncated %0d packets", b, model.stat[ST_TRUNCATED] - truncated));
-    if (peak < 16)
-      fail($sformatf("link burst on bank %0d: LINK_POOL_PEAK %0d, but 32 updates into one bank in 16 cycles leave at least 16 waiting",
-                     b, peak));
-    drain_channels(list, 4000);
-    apb_check(12'h114);
   endtask
 
-  // Next-packet update behind a burst into bank b. The owner channel holds two complete packets, A in
-  // another bank and B starting in bank b and ending elsewhere, while 25 channel tails in bank b take two
-  // link updates a cycle for 12 cycles and one more in the 13th. An SOP on the owner on lane 1 in that
-  // 13th cycle cannot become a head, so it sends its next-packet update into B's first segment, the 26th
-  // update into bank b in 13 cycles. The eight-entry queue dropped that SOP. Now it must be stored, and A
-  // is requested in the next cycle and B soon after, so that the lookup of the SOP's packet reads B's
-  // next-packet field while its update may still wait in the pool (a read returns the newest update
-  // whether or not it has been written). All five packets of the owner must leave whole and in order.
-  task next_packet_burst_case(int b);
+  // Next-packet write into a full link queue on bank b. The owner channel holds two complete packets, the
+  // newer one starting in bank b and ending in another bank, while 25 channel tails in bank b take two
+  // links a cycle. An SOP on the owner on lane 1, behind a link into bank b on lane 0, must then be
+  // dropped on DROP_LINK_QUEUE, and the channel's next two packets must leave.
+  task next_packet_full_queue_case(int b);
     plan_item_t in_bank [$];
     plan_item_t elsewhere [$];
     int list [$];
     int owner;
-    int stored_before;
-    int stored_after;
+    int drops;
+    int stored;
     int t;
+    bit reached;
+    string outcome;
+    logic [31:0] value;
     pb_packet sop_packet;
     owner = 30;
     for (int c = 0; c < 25; c++) begin
@@ -1382,13 +1349,14 @@
     in_bank.push_back(plan_item(owner, 0, 1, 0));
     elsewhere.push_back(plan_item(owner, 0, 1, 1));
     list.push_back(owner);
-    plan_layout(b, in_bank, elsewhere, 0, $sformatf("the next-packet burst on bank %0d", b));
+    plan_layout(b, in_bank, elsewhere, 0, $sformatf("the next-packet case on bank %0d", b));
     free_banks(room_banks(b), 32);
-    void'(plan_place(plan_item(owner, 1, 0, 1), ~8'(1 << b), $sformatf("the next-packet burst on bank %0d", b)));
+    void'(plan_place(plan_item(owner, 1, 0, 1), ~8'(1 << b), $sformatf("the next-packet case on bank %0d", b)));
     wait_rx_idle();
     wait_cycles(16);
-    read_stored(stored_before);
 
+    // Twelve cycles of two links into bank b fill its queue before the SOP's cycle.
+    model.link_drop_possible = 1;
     t = cycle + 2;
     for (int j = 0; j < 12; j++) begin
       rx_queue[0].push_back(segment(2 * j, 1, 0, 1, t + j));
@@ -1398,146 +1366,44 @@
     serial[owner]++;
     rx_queue[1].push_back(segment(owner, 0, 1, 0, t + 12));
     rx_queue[1].push_back(segment(owner, 1, 0, 1, t + 14));
-    request(0, owner, t + 14 + b);
-    request(1, owner, t + 16 + b);
     for (int c = 0; c < 25; c++)
       plan.store_unplaced(c);
     wait_rx_idle();
     sop_packet = null;
-    if (model.queue[owner].size() >= 1)
-      if (model.queue[owner][model.queue[owner].size() - 1].tag.size() > 0)
-        if (model.queue[owner][model.queue[owner].size() - 1].tag[0] == make_tag(owner, serial[owner], 0))
-          sop_packet = model.queue[owner][model.queue[owner].size() - 1];
+    if (model.queue[owner].size() == 3)
+      if (model.queue[owner][2].tag[0] == make_tag(owner, serial[owner], 0))
+        sop_packet = model.queue[owner][2];
     if (sop_packet == null)
-      fail($sformatf("next-packet burst on bank %0d: the model does not hold the new SOP's packet as channel %0d's newest",
-                     b, owner));
-    wait_streams_idle(400);
+      fail($sformatf("next-packet case on bank %0d: the model holds %0d packets of channel %0d, expected 3 with the new SOP last",
+                     b, model.queue[owner].size(), owner));
     wait_cycles(8);
-    read_stored(stored_after);
+    model.link_drop_possible = 0;
     send_packet(0, owner, 2, 1, cycle + 2);
     send_packet(0, owner, 1, 1, cycle + 6);
     wait_rx_idle();
-    wait_notified(owner, 3, 400);
-    for (int i = 0; i < 3; i++)
-      request(i % 2, owner, cycle + 2 + i);
-    drain_channels(list, 4000);
-    $display("full_drops: next-packet update behind a burst on bank %0d: %0d of 27 segments stored, the SOP's packet %s, A and B requested at once",
-             b, stored_after - stored_before, (sop_packet != null && sop_packet.tag.size() == 2) ? "stored whole" : "NOT stored");
-    if (stored_after - stored_before != 27 || sop_packet == null || sop_packet.tag.size() != 2)
-      fail($sformatf("next-packet burst on bank %0d: STORED_SEGMENTS rose by %0d, expected 27 with the SOP's packet whole",
-                     b, stored_after - stored_before));
-    apb_check(12'h10C);
-    apb_check(12'h114);
-  endtask
 
-  // Updates into bank b for an SOP behind an owner whose newest packet lies in bank b. With one segment
-  // the tail's own link update names the SOP, so the SOP writes no next-packet field.
-  function int sop_entries(bit newest_two);
-    return newest_two ? 2 : 1;
-  endfunction
-
-  // SOPs that cannot become heads, behind updates into bank b. A probe runs k cycles of two filler links
-  // into bank b and then, in one cycle, starts a packet on an owner on lane 0 while lane 1 ends a
-  // partner's open packet (lane1_role 0) or starts a packet on a second owner (role 1 with a one-segment
-  // newest packet, role 2 with two segments). Every owner's older packet lies in another bank, so its SOP
-  // cannot become a head, and its newest packet lies in bank b: one segment (one update, the link) or two
-  // (two updates, the link into the tail and the next-packet write into the first segment). These were
-  // the link-queue room probes, whose lane 1 (and lane 0 in the second probe) the eight-entry queue
-  // dropped. Now every segment must be stored. Each owner's older packet is requested in the cycle after
-  // the probe, so that the lookup of the SOP's packet reads the next-packet field, or the tail's link
-  // with EOP, while the SOP's update may still wait in the pool.
-  task sop_update_cases(int b, int probe_cycles [$], bit owner_two [$], int lane1_role [$]);
-    int owner [$];
-    int partner [$];
-    int filler [$];
-    int need0 [$];
-    int need1 [$];
-    plan_item_t in_bank [$];
-    plan_item_t elsewhere [$];
-    int list [$];
-    int next_channel;
-    int t;
-    int stored_before;
-    int stored_after;
-    int truncated;
-    string outcome;
-
-    // Roles in bank b: fillers first, then the owners' newest packets and the partners'
-    next_channel = 0;
-    foreach (probe_cycles[p]) begin
-      filler.push_back(next_channel);
-      next_channel += 2 * probe_cycles[p];
-      for (int i = 0; i < 2 * probe_cycles[p]; i++)
-        in_bank.push_back(plan_item(filler[p] + i, 0, 1, 0));
-    end
-    foreach (probe_cycles[p]) begin
-      owner.push_back(next_channel++);
-      partner.push_back(next_channel++);
-      need0.push_back(sop_entries(owner_two[p]));
-      need1.push_back((lane1_role[p] == 0) ? 1 : sop_entries(lane1_role[p] == 2));
-      elsewhere.push_back(plan_item(owner[p], 0, 1, 1));
-      if (owner_two[p]) begin
-        in_bank.push_back(plan_item(owner[p], 0, 1, 0));
-        in_bank.push_back(plan_item(owner[p], 1, 0, 1));
-      end else
-        in_bank.push_back(plan_item(owner[p], 0, 1, 1));
-      if (lane1_role[p] == 0)
-        in_bank.push_back(plan_item(partner[p], 0, 1, 0));
-      else begin
-        elsewhere.push_back(plan_item(partner[p], 0, 1, 1));
-        if (lane1_role[p] == 2) begin
-          in_bank.push_back(plan_item(partner[p], 0, 1, 0));
-          in_bank.push_back(plan_item(partner[p], 1, 0, 1));
-        end else
-          in_bank.push_back(plan_item(partner[p], 0, 1, 1));
-      end
-    end
-    for (int c = 0; c < next_channel; c++)
-      list.push_back(c);
-    plan_layout(b, in_bank, elsewhere, 0, $sformatf("the SOP update probes on bank %0d", b));
-    free_banks(room_banks(b), 32);
-    wait_cycles(16);
-    truncated = model.stat[ST_TRUNCATED];
-
-    // Probes, each after the pool has emptied
-    outcome = "";
-    foreach (probe_cycles[p]) begin
-      int k;
-      k = probe_cycles[p];
-      read_stored(stored_before);
-      t = cycle + 2;
-      for (int j = 0; j < k; j++) begin
-        rx_queue[0].push_back(segment(filler[p] + 2 * j, 1, 0, 1, t + j));
-        rx_queue[1].push_back(segment(filler[p] + 2 * j + 1, 1, 0, 1, t + j));
-      end
-      serial[owner[p]]++;
-      rx_queue[0].push_back(segment(owner[p], 0, 1, 1, t + k));
-      request(0, owner[p], t + k + 2 + b % 4);
-      if (lane1_role[p] != 0) begin
-        serial[partner[p]]++;
-        rx_queue[1].push_back(segment(partner[p], 0, 1, 1, t + k));
-        request(1, partner[p], t + k + 2 + b % 4);
-      end else
-        rx_queue[1].push_back(segment(partner[p], 1, 0, 1, t + k));
-      wait_rx_idle();
+    // The owner is requested one packet at a time, so that the model learns whether the SOP was
+    // stored before it assigns the next claim.
+    wait_notified(owner, 4, 400);
+    for (int i = 0; i < 4; i++) begin
+      request(i % 2, owner, cycle + 2);
       wait_streams_idle(400);
-      wait_cycles(12);
-      read_stored(stored_after);
-      outcome = {outcome, $sformatf(" %0d cycles of two updates, then %0d + %0d: %0d of %0d stored;", k, need0[p],
-                                    need1[p], stored_after - stored_before, 2 * k + 2)};
-      if (stored_after - stored_before != 2 * k + 2)
-        fail($sformatf("SOP update probe %0d on bank %0d: STORED_SEGMENTS rose by %0d, expected all %0d", p, b,
-                       stored_after - stored_before, 2 * k + 2));
     end
-    if (model.stat[ST_TRUNCATED] != truncated)
-      fail($sformatf("SOP update probes on bank %0d: the model truncated %0d packets", b,
-                     model.stat[ST_TRUNCATED] - truncated));
-    for (int c = 0; c < next_channel; c++)
-      plan.store_unplaced(c);
     drain_channels(list, 4000);
-    $display("full_drops: SOP update probes on bank %0d, lane 0 and lane 1 behind filler updates:%s", b, outcome);
+
+    // The SOP's packet was dropped whole when the channel's next packet left in its place. The model
+    // then counts that drop on DROP_LINK_QUEUE, together with the tail drops that it learned.
+    apb_read(12'h10C, value);
+    drops = model.stat[ST_DROP_LINK_QUEUE];
+    stored = (sop_packet == null) ? -1 : sop_packet.tag.size();
+    reached = stored == 0 && int'(value) == drops;
+    outcome = reached ? "reached" : "NOT reached";
+    $display("full_drops: next-packet write into a full link queue on bank %0d: %s (segments of the SOP's packet stored %0d, DROP_LINK_QUEUE %0d read, %0d expected with the SOP dropped)",
+             b, outcome, stored, value, drops + (stored == 0 ? 0 : 1));
+    if (!reached)
+      fail($sformatf("next-packet case on bank %0d: the SOP behind a full link queue was not dropped on DROP_LINK_QUEUE (its packet's segments stored %0d, DROP_LINK_QUEUE %0d)",
+                     b, stored, value));
     apb_check(12'h10C);
-    apb_check(12'h114);
   endtask
 
   // Both lanes in cycles with no free segment anywhere. Lane 1 meets every framing state, on a channel
@@ -1721,6 +1587,126 @@
     send_packet_both(2, 32, cycle + 2);
     wait_rx_idle();
     wait_cycles(20);
+  endtask
+
+  // Reservation rule of the link write queues for one probe: k cycles of two links into an empty queue
+  // leave k + 1 entries, and the entry that retires in the probe's own cycle is free for it, so 8 - k
+  // entries are left. Lane 1 needs need1 more when lane 0 is stored.
+  function void link_room_outcome(int k, int need0, int need1, output bit kept0, output bit kept1);
+    int room;
+    room = 8 - k;
+    kept0 = need0 <= room;
+    kept1 = (kept0 ? need0 : 0) + need1 <= room;
+  endfunction
+
+  // Entries in bank b for an SOP behind an owner whose newest packet lies in bank b. With one segment
+  // the tail's own link entry names the SOP, so the SOP writes no next-packet field.
+  function int sop_entries(bit newest_two);
+    return newest_two ? 2 : 1;
+  endfunction
+
+  // Link-queue room of lane 1 on bank b. A probe runs k cycles of two filler links into bank b and then,
+  // in one cycle, starts a packet on an owner on lane 0 while lane 1 ends a partner's open packet
+  // (lane1_role 0) or starts a packet on a second owner (role 1 with a one-segment newest packet, role
+  // 2 with two segments). Every owner's older packet lies in another bank, so its SOP cannot become a
+  // head, and its newest packet lies in bank b: one segment (one entry, the link) or two (two entries,
+  // the link into the tail and the next-packet write into the first segment).
+  task link_room_cases(int b, int probe_cycles [$], bit owner_two [$], int lane1_role [$]);
+    int owner [$];
+    int partner [$];
+    int filler [$];
+    int need0 [$];
+    int need1 [$];
+    plan_item_t in_bank [$];
+    plan_item_t elsewhere [$];
+    int list [$];
+    int next_channel;
+    int t;
+    bit kept0;
+    bit kept1;
+    string word0;
+    string word1;
+    string outcome;
+
+    // Roles in bank b: fillers first, then the owners' newest packets and the partners'
+    next_channel = 0;
+    foreach (probe_cycles[p]) begin
+      filler.push_back(next_channel);
+      next_channel += 2 * probe_cycles[p];
+      for (int i = 0; i < 2 * probe_cycles[p]; i++)
+        in_bank.push_back(plan_item(filler[p] + i, 0, 1, 0));
+    end
+    foreach (probe_cycles[p]) begin
+      owner.push_back(next_channel++);
+      partner.push_back(next_channel++);
+      need0.push_back(sop_entries(owner_two[p]));
+      need1.push_back((lane1_role[p] == 0) ? 1 : sop_entries(lane1_role[p] == 2));
+      elsewhere.push_back(plan_item(owner[p], 0, 1, 1));
+      if (owner_two[p]) begin
+        in_bank.push_back(plan_item(owner[p], 0, 1, 0));
+        in_bank.push_back(plan_item(owner[p], 1, 0, 1));
+      end else
+        in_bank.push_back(plan_item(owner[p], 0, 1, 1));
+      if (lane1_role[p] == 0)
+        in_bank.push_back(plan_item(partner[p], 0, 1, 0));
+      else begin
+        elsewhere.push_back(plan_item(partner[p], 0, 1, 1));
+        if (lane1_role[p] == 2) begin
+          in_bank.push_back(plan_item(partner[p], 0, 1, 0));
+          in_bank.push_back(plan_item(partner[p], 1, 0, 1));
+        end else
+          in_bank.push_back(plan_item(partner[p], 0, 1, 1));
+      end
+    end
+    for (int c = 0; c < next_channel; c++)
+      list.push_back(c);
+    plan_layout(b, in_bank, elsewhere, 0, $sformatf("the link-room probes on bank %0d", b));
+    free_banks(room_banks(b), 32);
+    wait_cycles(16);
+
+    // Probes, each from an empty queue
+    outcome = "";
+    foreach (probe_cycles[p]) begin
+      int k;
+      rx_item_t item0;
+      rx_item_t item1;
+      k = probe_cycles[p];
+      t = cycle + 2;
+      for (int j = 0; j < k; j++) begin
+        rx_queue[0].push_back(segment(filler[p] + 2 * j, 1, 0, 1, t + j));
+        rx_queue[1].push_back(segment(filler[p] + 2 * j + 1, 1, 0, 1, t + j));
+      end
+      serial[owner[p]]++;
+      item0 = segment(owner[p], 0, 1, 1, t + k);
+      if (lane1_role[p] != 0) begin
+        serial[partner[p]]++;
+        item1 = segment(partner[p], 0, 1, 1, t + k);
+      end else
+        item1 = segment(partner[p], 1, 0, 1, t + k);
+      link_room_outcome(k, need0[p], need1[p], kept0, kept1);
+      word0 = kept0 ? "stored" : "dropped";
+      word1 = kept1 ? "stored" : "dropped";
+      if (!kept0)
+        model.link_drop_due[item0.tag] = 1;
+      if (!kept1)
+        model.link_drop_due[item1.tag] = 1;
+      rx_queue[0].push_back(item0);
+      rx_queue[1].push_back(item1);
+      wait_rx_idle();
+      wait_cycles(12);
+      outcome = {outcome, $sformatf(" %0d free for %0d + %0d, lane 0 %s and lane 1 %s;", 8 - k, need0[p], need1[p],
+                                    word0, word1)};
+    end
+    if (model.link_drop_due.size() != 0)
+      fail($sformatf("link-room probes on bank %0d: %0d segments meant for a link-queue drop never reached the model",
+                     b, model.link_drop_due.size()));
+    model.link_drop_due.delete();
+    for (int c = 0; c < next_channel; c++)
+      plan.store_unplaced(c);
+    drain_channels(list, 4000);
+    $display("full_drops: link-queue room on bank %0d, lane 1 after lane 0:%s", b, outcome);
+    apb_check(12'h10C);
+    apb_check(12'h114);
   endtask
 
   // Flow control: thresholds, hysteresis, fraction, early release

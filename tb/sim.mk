@@ -2,7 +2,7 @@
 SIM_DIR   ?= build/tb
 SIM_TESTS ?= smoke workload latency collisions full_drops full_fill flow_control apb backpressure core_reset \
              apb_reset xoff_midpacket random claim_traffic hot_link_bank next_packet_gather light_tails \
-             request_rate link_gather
+             request_rate
 SIM_SEED  ?= 1
 SIM_PERIOD_NS ?= 0.889
 SIM_RTL   := sim/fakeram_256x128.v sim/fakeregfile_128x64.v $(wildcard rtl/*.sv)
@@ -70,28 +70,27 @@ sim-cases:
 	  else echo "FAIL $$name: $$run ends with '$$last'"; fail=1; fi; \
 	done; exit $$fail
 
-# Unit bench of the link store against a model of its write pool. Its bad inputs are
+# Unit bench of one link bank against a model of its write queue. Its bad inputs are
 # tests/cases/unit_*.patch, built without the RTL's assertions and expected to end in UNIT FAIL.
 UNIT_DIR ?= build/unit
-UNIT_RTL := rtl/pb_regfile_128x64.sv rtl/pb_link_pool.sv rtl/pb_link_store.sv
-UNIT_SRC := sim/fakeregfile_128x64.v $(UNIT_RTL)
-UNIT_TB  := tb/unit/pb_link_store_tb.sv
-UNIT_BIN := $(UNIT_DIR)/obj/Vpb_link_store_tb
+UNIT_SRC := sim/fakeregfile_128x64.v rtl/pb_regfile_128x64.sv rtl/pb_link_bank.sv
+UNIT_TB  := tb/unit/pb_link_bank_tb.sv
+UNIT_BIN := $(UNIT_DIR)/obj/Vpb_link_bank_tb
 UNIT_CASES := $(wildcard tests/cases/unit_*.patch)
 
-# The C++ is built at -O0, since the build dominates and the run takes a few seconds
+# The C++ is built at -O0, since the build dominates and the run takes well under a second
 $(UNIT_BIN): $(UNIT_SRC) $(UNIT_TB)
 	@mkdir -p $(UNIT_DIR)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module pb_link_store_tb $(UNIT_SRC) $(UNIT_TB) \
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-TIMESCALEMOD --top-module pb_link_bank_tb $(UNIT_SRC) $(UNIT_TB) \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	  --Mdir $(UNIT_DIR)/obj -o Vpb_link_store_tb > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
+	  --Mdir $(UNIT_DIR)/obj -o Vpb_link_bank_tb > $(UNIT_DIR)/build.log 2>&1 || { tail -20 $(UNIT_DIR)/build.log; exit 1; }
 
 .PHONY: sim-unit sim-unit-cases
 sim-unit: $(UNIT_BIN)
-	@$(UNIT_BIN) > $(UNIT_DIR)/link_store.log 2>&1; \
-	grep -h '^SUMMARY\|^ERROR\|%Error' $(UNIT_DIR)/link_store.log | head -n 5; \
-	last=$$(grep -v "^- " $(UNIT_DIR)/link_store.log | tail -n 1); \
-	if [ "$$last" = "UNIT PASS" ]; then echo "PASS link store unit"; else echo "FAIL link store unit"; exit 1; fi
+	@$(UNIT_BIN) > $(UNIT_DIR)/link_bank.log 2>&1; \
+	grep -h '^SUMMARY\|^ERROR\|%Error' $(UNIT_DIR)/link_bank.log | head -n 5; \
+	last=$$(grep -v "^- " $(UNIT_DIR)/link_bank.log | tail -n 1); \
+	if [ "$$last" = "UNIT PASS" ]; then echo "PASS link bank unit"; else echo "FAIL link bank unit"; exit 1; fi
 
 sim-unit-cases:
 	@fail=0; [ -n "$(UNIT_CASES)" ] || { echo "FAIL no tests/cases/unit_*.patch"; fail=1; }; \
@@ -99,14 +98,14 @@ sim-unit-cases:
 	  name=$$(basename $$p .patch); dir=$(UNIT_DIR)/cases/$$name; \
 	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
 	  if ! patch -s -p1 -d $$dir < $$p; then echo "FAIL $$name (does not apply)"; fail=1; continue; fi; \
-	  if ! verilator --binary --timing -j 2 --no-assert -Wno-fatal -Wno-TIMESCALEMOD --top-module pb_link_store_tb \
+	  if ! verilator --binary --timing -j 2 --no-assert -Wno-fatal -Wno-TIMESCALEMOD --top-module pb_link_bank_tb \
 	      -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-	      sim/fakeregfile_128x64.v $(addprefix $$dir/,$(UNIT_RTL)) $(UNIT_TB) \
-	      --Mdir $$dir/obj -o Vpb_link_store_tb > $$dir/build.log 2>&1; then \
+	      sim/fakeregfile_128x64.v $$dir/rtl/pb_regfile_128x64.sv $$dir/rtl/pb_link_bank.sv $(UNIT_TB) \
+	      --Mdir $$dir/obj -o Vpb_link_bank_tb > $$dir/build.log 2>&1; then \
 	    echo "FAIL $$name (build, see $$dir/build.log)"; fail=1; continue; fi; \
-	  $$dir/obj/Vpb_link_store_tb > $$dir/link_store.log 2>&1; \
-	  last=$$(grep -v "^- " $$dir/link_store.log | tail -n 1); \
+	  $$dir/obj/Vpb_link_bank_tb > $$dir/link_bank.log 2>&1; \
+	  last=$$(grep -v "^- " $$dir/link_bank.log | tail -n 1); \
 	  if [ "$$last" = "UNIT FAIL" ]; then echo "PASS $$name: unit bench fails on it"; \
-	    grep -m 1 '^ERROR' $$dir/link_store.log; \
+	    grep -m 1 '^ERROR' $$dir/link_bank.log; \
 	  else echo "FAIL $$name: unit bench ends with '$$last'"; fail=1; fi; \
 	done; exit $$fail
