@@ -32,7 +32,10 @@ DR8-1 covers the engine take rule of commit ae15fb1 and its claim wait bound,
 row DR8-2 the link updates that gather in one bank, which have no fix that fits
 the block, and
 row DR8-3 the walks' turn at a shared link bank. None of the three was reviewed
-apart from the change itself. The refill
+apart from the change itself. Rows DR9-1 to DR9-3 come from a review of the
+shared link write pool of commit 9a8a5dd against the requirements, the plan and
+the specification, which also found row DR9-3 in the specification as it
+stands. The refill
 changes of commit 5d3ffc9 (claims of a landed result, engines that read on or
 are taken at their link data, second-head claims of a newer lane head) were
 worked through same-channel pairs on both lanes, a claim beside an SOP of its
@@ -1146,9 +1149,14 @@ under ``make model``.
        of them add about 34,600 um2 and 299,000 cells to a block of 43,794
        um2 and 168,740 cells, past the specification's ceiling of 310,000
        cells and the frozen core. The flops alone (2,857 a bank) would
-       outnumber the rest of the block's. A mend therefore needs a decision
-       on the requirements (more link write bandwidth per bank, more area, or
-       a stated limit on how link writes may gather).
+       outnumber the rest of the block's. One write pool shared by all
+       banks (commit 9a8a5dd, rows DR9-1 and DR9-2) stored every packet of
+       both runs, but alone it is 10,683 um2, it takes the starting
+       utilization from 48.4% to 56.0% of the frozen core, and its placement
+       did not legalize, so it was taken out again (commit b15d1aa,
+       runs/link_write_pool.rst). A mend therefore needs a decision on the
+       requirements (more link write bandwidth per bank, more area, or a
+       stated limit on how link writes may gather).
      - ``make sim``'s ``light_tails`` and ``next_packet_gather`` (48, 64
        and 96 channels)
      - open: both runs fail on the RTL as it stands and are listed misses
@@ -1167,3 +1175,51 @@ under ``make model``.
        section states.
      - ``+test=hot_link_bank``
      - open until ``+test=hot_link_bank`` passes in ``make sim``
+   * - DR9-1
+     - The shared link write pool of commit 9a8a5dd (2 x ``CHANNELS`` + 16
+       entries, any bank's write port and every link reader reaching every
+       entry) synthesized alone is 75,261 cells and 7,227 um2 with default
+       mapping, and 97,395 cells and 10,683 um2 with the flow's script,
+       against the 3,416 um2 of the eight queues it replaces. The block then
+       starts at 56.0% utilization of a core fixed at 48%. Its sizing is not
+       proved for all banks together: the write load model reaches 2 x C +
+       8 at 2 channels and 13 at 3 channels and 3 banks, and if a pool full
+       by 3 entries ever took a fourth push, two slots would share one entry
+       and a link write would be lost without an error.
+     - high
+     - The pool was taken out (commit b15d1aa). No structure that stores
+       about two link writes per channel, reachable by all eight write
+       ports and all four readers, was found that fits the frozen core.
+     - runs/link_write_pool.rst (synthesis, floorplan of build lay9,
+       placement failed with DPL-0036)
+     - closed: not adopted
+   * - DR9-2
+     - In the same pool, timed alone without wires at SS, a reader's
+       registered address reaches its bypass data at 850 ps (311 ps of it
+       one flop driving 323 loads) against about 240 ps for the link SRAM's
+       output, so the link-follow loop grows by a few hundred picoseconds,
+       and each bank's retire select reaches its register at 907 ps.
+     - high
+     - None needed once the pool was taken out. It would have needed the
+       retired write registered before the SRAM port and a walk step that
+       is repeated when it meets a waiting write.
+     - runs/link_write_pool.rst
+     - closed: not adopted
+   * - DR9-3
+     - After a core reset, one-segment packets on lane 0 every other cycle
+       on channel n mod 8 fill all 2,048 segments, bank n mod 8 for the
+       n-th. Sixteen requests of channel 3 free 16 segments, all in bank 3.
+       Both lanes then send every cycle: bank 3 is eligible only every other
+       cycle, so lane 1 is always dropped and lane 0 every other cycle, as
+       ``DROP_NO_ROOM`` with ``FREE_SEGMENTS`` above 0, against the
+       specification's sentence that two segments are stored every cycle
+       while the buffer has room.
+     - medium
+     - The drop rule was right and the sentence was not. The specification
+       (Receive and framing, Throughput) now says that two segments are
+       stored every cycle while at least six banks have free segments,
+       since two banks read and two chosen in the cycle before leave two of
+       six eligible.
+     - ``+test=full_drops`` (exact fill two a cycle), by reasoning for the
+       six-bank figure
+     - closed in the specification; no run drives this case

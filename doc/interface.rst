@@ -179,9 +179,11 @@ unless the dropped segment had EOP, in which case it becomes closed. A packet
 closed by rule 2 is truncated in the same way. If nothing of the packet is
 stored, nothing is delivered for it.
 
-While the buffer has room, two segments are stored every cycle, apart from the
-link-queue drops described under Bank assignment after reset; the write side
-never stalls. A segment is freed when it is read for egress.
+While at least six banks have free segments, two segments are stored every
+cycle, apart from the link-queue drops described under Bank assignment after
+reset; the write side never stalls. With fewer, a segment can be dropped
+(``DROP_NO_ROOM``) while another bank still has room, because two banks can be
+read and two were chosen in the cycle before. A segment is freed when it is read for egress.
 
 Bank assignment after reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -423,8 +425,9 @@ APB read and counter update in the same cycle            Either value may be ret
 Throughput
 ----------
 
-Writes sustain two segments per cycle (576 Gb/s) while the buffer has room,
-apart from the link-queue drops described under Bank assignment after reset.
+Writes sustain two segments per cycle (576 Gb/s) while at least six banks have
+free segments, apart from the link-queue drops described under Bank assignment
+after reset.
 Under a workload uniform over every channel, with packet lengths uniform from 1
 to 47 segments, sent in Interlaken bursts of 64 bytes or more by a transmitter
 that obeys XOFF, both egress streams always ready and the scheduler requesting

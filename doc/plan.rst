@@ -560,8 +560,9 @@ and no multicycle paths.
 Throughput
 ----------
 
-Writes store two segments per cycle while the buffer has room, because nothing
-in the write path waits. For reads, the workload is uniform over every channel
+Writes store two segments per cycle while at least six banks have free
+segments, because nothing in the write path waits and two read banks and two
+chosen in the cycle before leave two eligible. For reads, the workload is uniform over every channel
 with packet lengths uniform from 1 to 47 segments (24 on average), both streams
 always ready. Two streams read the same bank in about one cycle in eight, and
 then one of them waits a cycle, which leaves 2 x (1 - 1/16) = 1.875 segments
