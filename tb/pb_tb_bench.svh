@@ -1395,6 +1395,7 @@
         end
         "full_drops":     test_full_drops();
         "full_fill":      test_full_fill();
+        "one_bank_room":  test_one_bank_room();
         "flow_control":   test_flow_control();
         "apb":            test_apb();
         "backpressure":   test_backpressure();

@@ -237,6 +237,7 @@ package pb_tb_pkg;
     bit          room_exact;
     bit          link_drop_possible;
     bit          link_drop_due[logic [31:0]];
+    bit          no_room_due[logic [31:0]];
     int          checked_xoff_on;
     int          checked_xoff_off;
     int          checked_notifications;
@@ -623,6 +624,12 @@ package pb_tb_pkg;
       if (!sop && open_packet[c] != null)
         if (open_packet[c].maybe_count > 0)
           maybe = 1;
+
+      // A directed test names the segments that find no eligible bank while the buffer has room.
+      if (no_room_due.exists(tag)) begin
+        drop = 1;
+        no_room_due.delete(tag);
+      end
 
       // A directed test names the segments whose link-queue reservation must fail.
       link_drop = !drop && link_drop_due.exists(tag);

@@ -1159,6 +1159,104 @@
     end_checks();
   endtask
 
+  // APB read of one statistic that must equal a count the test has worked out
+  task expect_statistic(logic [11:0] address, string name, int expected, string when);
+    logic [31:0] value;
+    apb_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: %s %0d, expected %0d", when, name, value, expected));
+  endtask
+
+  // Room in one bank only. Lane 0 fills the buffer with one-segment packets, one every two cycles, packet
+  // n on channel n mod 8 and in bank n mod 8, and 16 packets of channel 3 then leave bank 3. In the
+  // next 32 cycles both lanes carry a one-segment packet. Bank 3 is the only bank with room and is not
+  // eligible in the cycle after it was chosen, so lane 1 is dropped in every cycle and lane 0 in every
+  // other cycle, all on DROP_NO_ROOM.
+  task test_one_bank_room();
+    int t;
+    int stored;
+    int dropped;
+    int list [$];
+    watchdog_cycles = 20000;
+    fresh_core();
+    model.room_exact = 1;
+
+    // Fill
+    for (int n = 0; n < SEGMENTS; n++)
+      void'(plan_place(plan_item(n % 8, 0, 1, 1), 8'(1 << (n % 8)), $sformatf("the one-bank fill, packet %0d", n)));
+    wait_rx_idle();
+    wait_cycles(20);
+    expect_statistic(12'h100, "STORED_SEGMENTS", SEGMENTS, "one-bank room after the fill");
+    expect_statistic(12'h124, "FREE_SEGMENTS", 0, "one-bank room after the fill");
+
+    // Room in bank 3 alone
+    wait_notified(3, 16, 400);
+    for (int p = 0; p < 16; p++)
+      request(0, 3, cycle + 2);
+    void'(plan.read(3, 16));
+    wait_streams_idle(1000);
+    wait_cycles(20);
+    expect_statistic(12'h124, "FREE_SEGMENTS", 16, "one-bank room after 16 packets of channel 3 left");
+
+    // Both lanes for 32 cycles. Lane 0 takes channels 8 to 39 and lane 1 channels 40 to 47 in turn. None
+    // of them has stored anything since the reset, so none is in XOFF at any threshold. The cycle before
+    // the run carries no segment and chooses no bank, so lane 0 is stored in the run's even cycles. Had
+    // the alternation begun one cycle later, the counts would be the same, because bank 3 has room for
+    // exactly 16 segments and 32 cycles hold 16 of either parity.
+    t = cycle + 2;
+    stored = 0;
+    dropped = 0;
+    for (int j = 0; j < 32; j++) begin
+      int bank [2];
+      rx_item_t item [2];
+      plan.run_banks(bank[0], bank[1]);
+      if (bank[0] != ((j % 2 == 0) ? 3 : -1) || bank[1] != -1)
+        fail($sformatf("bench: one-bank room: the bank plan gives banks %0d and %0d in cycle %0d of the run", bank[0],
+                       bank[1], j));
+      serial[8 + j]++;
+      item[0] = segment(8 + j, 0, 1, 1, t + j);
+      serial[40 + j % 8]++;
+      item[1] = segment(40 + j % 8, 0, 1, 1, t + j);
+      for (int k = 0; k < 2; k++)
+        if (bank[k] >= 0) begin
+          plan_drive(k, item[k], plan.run_store(item[k].channel, bank[k]));
+          list.push_back(item[k].channel);
+          stored++;
+        end else begin
+          model.no_room_due[item[k].tag] = 1;
+          rx_queue[k].push_back(item[k]);
+          dropped++;
+        end
+      plan.run_cycle();
+    end
+    plan.settle();
+    wait_rx_idle_xoff("one-bank room");
+    wait_cycles(20);
+    if (model.no_room_due.size() != 0)
+      fail($sformatf("one-bank room: %0d segments meant for a no-room drop never reached the model",
+                     model.no_room_due.size()));
+    model.no_room_due.delete();
+    if (stored != 16 || dropped != 48)
+      fail($sformatf("bench: one-bank room: the bank plan stores %0d and drops %0d, expected 16 and 48", stored,
+                     dropped));
+
+    // Counts of the run
+    expect_statistic(12'h100, "STORED_SEGMENTS", SEGMENTS + 16, "one-bank room after the run");
+    expect_statistic(12'h108, "DROP_NO_ROOM", 48, "one-bank room after the run");
+    expect_statistic(12'h124, "FREE_SEGMENTS", 0, "one-bank room after the run");
+    $display("one_bank_room: %0d of 64 segments stored in bank 3 and %0d dropped on DROP_NO_ROOM by the bank plan",
+             stored, dropped);
+
+    // Stored packets out, then the rest
+    drain_channels(list, 2000);
+    expect_statistic(12'h124, "FREE_SEGMENTS", 16, "one-bank room after the run's packets left");
+    model.room_exact = 0;
+    sched_on = 1;
+    drain(8000);
+    sched_on = 0;
+    end_checks();
+  endtask
+
   // Buffer full, drops of each kind, malformed framing, worst link-queue pattern
   task test_full_drops();
     int t;

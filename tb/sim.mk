@@ -2,7 +2,7 @@
 SIM_DIR   ?= build/tb
 SIM_TESTS ?= smoke workload latency collisions full_drops full_fill flow_control apb backpressure core_reset \
              apb_reset xoff_midpacket random claim_traffic hot_link_bank next_packet_gather light_tails \
-             request_rate
+             request_rate one_bank_room
 SIM_SEED  ?= 1
 SIM_PERIOD_NS ?= 0.889
 SIM_RTL   := sim/fakeram_256x128.v sim/fakeregfile_128x64.v $(wildcard rtl/*.sv)
