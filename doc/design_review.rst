@@ -1220,6 +1220,7 @@ under ``make model``.
        stored every cycle while at least six banks have free segments,
        since two banks read and two chosen in the cycle before leave two of
        six eligible.
-     - ``+test=full_drops`` (exact fill two a cycle), by reasoning for the
-       six-bank figure
-     - closed in the specification; no run drives this case
+     - ``make sim``'s ``one_bank_room`` (room in bank 3 alone: 16 of 64
+       segments stored, 48 dropped on ``DROP_NO_ROOM``), and
+       ``+test=full_drops`` for the exact fill two a cycle
+     - closed: ``one_bank_room`` passes on the RTL of commit 781517d

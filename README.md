@@ -17,8 +17,11 @@ reason. It passes its testbench apart from two listed misses, `light_tails`
 and `next_packet_gather`, in which segments are dropped for the link queue
 with room in the buffer. A queue that holds every such case needs 2 x
 `CHANNELS` + 1 entries in each bank, which would take the block past the
-specification's cell ceiling, so no mend fits the block as specified (review
-row DR8-2, runs/queue_depth_tree_route.rst). A claim waits at most 14 cycles
+specification's cell ceiling. One write pool shared by the banks stored every
+packet of both runs, but alone it is 10,683 um2, it takes the starting
+utilization of the frozen core from 48.4% to 56.0%, and its placement did not
+legalize, so it was taken out again. No mend fits the block as specified
+(review row DR8-2, runs/link_write_pool.rst). A claim waits at most 14 cycles
 (commit ae15fb1) and a walk's first link read at most 5 (commit 781517d).
 
 The layout of the current RTL (commit 781517d, build lay7) is the first whose
@@ -28,15 +31,19 @@ block misses setup by 181.0 ps at SS (-61.3 ns) and hold by 65.8 ps at FF,
 before the ECO stage. The first run of the ECO stage failed in its router,
 because it had extracted parasitics from the database that it then routed and
 extraction rewrites the routed wires. The stage now reads SPEF extracted in a
-session of its own, and its second run was still running at this landing, so
-no final database, GDS or sign-off of the current RTL exists yet
-(runs/queue_depth_tree_route.rst). Setup has missed the clock after placement
+session of its own. Its second run was stopped by the end of that session,
+and the machine was then replaced, which lost every database of build lay7
+(runs/queue_depth_tree_route.rst). The same RTL is being laid out again as
+build lay8, which had reached LAY8STAGE at this landing. No final database,
+GDS or sign-off of the current RTL exists. Setup has missed the clock after placement
 in every layout and stays a listed miss after three different attempts
 (runs/closure_pass1.rst to runs/closure_pass4.rst).
 
-The sign-off and hand-off figures below therefore still come from the layout
-of commit f1bc827 (RTL of commit 565ca1e), routed with one iteration of the
-router (runs/bank_channels.rst). Sign-off on it was run in parts (`signoff
+The last finished layout is therefore still the one of commit f1bc827 (RTL of
+commit 565ca1e), routed with one iteration of the router
+(runs/bank_channels.rst). It carries neither the claim-wait mend nor the
+walks' turn rule, nor any mend of the link-queue drops, and the sign-off and
+hand-off figures below come from it. Sign-off on it was run in parts (`signoff
 run --only`): structure, equivalence, netlist simulation, RTL, grid,
 placement, crossings, macros, parasitics, corners, power, exceptions,
 constraints, SDC and port skew pass; slack, electrical, clocks and IR drop
@@ -85,9 +92,9 @@ Open, each with its figure in `signoff/pending`:
   at SS at global routing on the third closure pass). Vt swaps and sizing
   remove little of the worst slack.
 - Back end. The current RTL's route ran to its end with 2 router violations
-  (runs/queue_depth_tree_route.rst), but the ECO, final, GDS, hand-off and
-  sign-off stages have not yet run on it, so routing, DRC and LVS are not
-  judged on a finished route. The router needs about 45 GB at 12 threads,
+  (runs/queue_depth_tree_route.rst), but its databases were lost with the
+  machine before the ECO stage ended, and the layout is being rebuilt (build
+  lay8), so routing, DRC and LVS are not judged on a finished route. The router needs about 45 GB at 12 threads,
   and a clean `make signoff` does not fit in one session: the tree stage
   takes about 95 minutes and global routing 43 on 8 threads, the router 3
   hours 37 minutes, and the ECO stage's repairs about 40 minutes before its
@@ -107,8 +114,11 @@ Open, each with its figure in `signoff/pending`:
   rule that writes never stall (review row DR8-2). Up to 2 x `CHANNELS` + 1
   link writes can wait for one bank, against its 8 queue entries. The link
   bank alone with a queue that deep is 4,747 um2 and 40,963 cells against 427
-  um2 and 3,588 cells today, so a mend needs a decision on the requirements
-  (runs/queue_depth_tree_route.rst). The 14-cycle
+  um2 and 3,588 cells today (runs/queue_depth_tree_route.rst). A write pool
+  shared by the banks needs about two entries per channel, and at 112 entries
+  it is 10,683 um2, which takes the frozen core to 56.0% starting utilization
+  and did not place (runs/link_write_pool.rst). A mend needs a decision on the
+  requirements. The 14-cycle
   limit on a claim's wait is asserted and held in every run (longest wait
   seen 9, and 10 on the RTL before the engine rule in a search of about
   17,000 simulations, runs/link_turn_route_trial.rst), but it rests on the
