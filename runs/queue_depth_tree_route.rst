@@ -284,7 +284,7 @@ The second run of the stage, with these changes, repeated the repairs and
 their figures exactly. It took up the wires of 9,329 of the 12,946 nets on
 new, resized or moved cells, and its router counted 10,194 violations at 20%
 and 16,034 at 30% of its first iteration, at 47 GB resident with 7 GB in
-swap. It was still running when that session ended, and the machine was then
+swap. It was stopped before it finished, and the machine was then
 replaced, so every database of build lay7, the routed one and its SPEF among
 them, was lost. This layout therefore never reached an ECO or final database,
 and neither the final stage, the GDS, the hand-off views nor sign-off ran on

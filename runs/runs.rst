@@ -99,7 +99,7 @@ Turn, 781517d          global route  -125.6 repair  -32        -62.7    3       
 Turn, 781517d          detail route  not timed      not timed  not run  3         101     running at landing, iteration 19  queue_depth_tree_route.rst
 Turn, 781517d          detail route  -181.0         -61        -65.8    3         2       30 iterations, 205,340 cells      queue_depth_tree_route.rst
 Turn, 781517d          ECO           -119.5 repair  not saved  +10.0    not run   6.7M    router out of memory, stopped     queue_depth_tree_route.rst
-Turn, 781517d          ECO, rerun    -119.5 repair  not saved  +10.0    not run   16,034  router stopped with the session   queue_depth_tree_route.rst
+Turn, 781517d          ECO, rerun    -119.5 repair  not saved  +10.0    not run   16,034  router stopped before it ended    queue_depth_tree_route.rst
 Pool, 9a8a5dd          synthesis     not timed      not timed  not run  not run   no      235,685 cells, 50,889 um2         link_write_pool.rst
 Pool, 9a8a5dd          placement     failed         failed     not run  not run   no      DPL-0036, 55.97% at floorplan     link_write_pool.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -31,8 +31,8 @@ block misses setup by 181.0 ps at SS (-61.3 ns) and hold by 65.8 ps at FF,
 before the ECO stage. The first run of the ECO stage failed in its router,
 because it had extracted parasitics from the database that it then routed and
 extraction rewrites the routed wires. The stage now reads SPEF extracted in a
-session of its own. Its second run was stopped by the end of that session,
-and the machine was then replaced, which lost every database of build lay7
+session of its own. Its second run was stopped before it finished, and the
+machine was then replaced, which lost every database of build lay7
 (runs/queue_depth_tree_route.rst). The same RTL is being laid out again as
 build lay8, which had reached LAY8STAGE at this landing. No final database,
 GDS or sign-off of the current RTL exists. Setup has missed the clock after placement
@@ -95,7 +95,7 @@ Open, each with its figure in `signoff/pending`:
   (runs/queue_depth_tree_route.rst), but its databases were lost with the
   machine before the ECO stage ended, and the layout is being rebuilt (build
   lay8), so routing, DRC and LVS are not judged on a finished route. The router needs about 45 GB at 12 threads,
-  and a clean `make signoff` does not fit in one session: the tree stage
+  and a clean `make signoff` takes well over eight hours: the tree stage
   takes about 95 minutes and global routing 43 on 8 threads, the router 3
   hours 37 minutes, and the ECO stage's repairs about 40 minutes before its
   router. On the layout of commit f1bc827, 252 slew violations and one
