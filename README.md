@@ -94,8 +94,8 @@ Open, each with its figure in `signoff/pending`:
 - Back end. The current RTL's route ran to its end with 2 router violations
   (runs/queue_depth_tree_route.rst), but its databases were lost with the
   machine before the ECO stage ended, and the layout is being rebuilt (build
-  lay8), so routing, DRC and LVS are not judged on a finished route. The router needs about 45 GB at 12 threads,
-  and a clean `make signoff` takes well over eight hours: the tree stage
+  lay8), so routing, DRC and LVS are not judged on a finished route. The
+  router needs about 45 GB at 12 threads, and a clean `make signoff` takes well over eight hours: the tree stage
   takes about 95 minutes and global routing 43 on 8 threads, the router 3
   hours 37 minutes, and the ECO stage's repairs about 40 minutes before its
   router. On the layout of commit f1bc827, 252 slew violations and one
