@@ -165,9 +165,10 @@ that cannot become a head at once, because two unclaimed packets' heads are
 held on its channel or a head is still being looked up after a claim, also
 needs one entry in the queue of the newest packet's first segment. When the
 newest packet's only segment is the tail that the SOP links behind, that
-tail's own entry names the SOP, so the SOP needs no second entry. A segment decided in the cycle
-that ends at edge E has its entries enter at edge E+1, one edge after those of
-the cycle before. It is dropped as ``DROP_LINK_QUEUE`` when the queue would
+tail's own entry names the SOP, so the SOP needs no second entry. A segment
+is decided in the cycle that ends at edge E = C+2, where C is the edge that
+captured it, and its entries enter at edge E+1, one edge after those of the
+cycle before. It is dropped as ``DROP_LINK_QUEUE`` when the queue would
 then hold more than 8 entries, counting the entries that entered at E, those of
 lane 0 of its own cycle, and the one entry that retires at each of the edges E
 and E+1 while the queue holds one.
