@@ -289,3 +289,28 @@ replaced, so every database of build lay7, the routed one and its SPEF among
 them, was lost. This layout therefore never reached an ECO or final database,
 and neither the final stage, the GDS, the hand-off views nor sign-off ran on
 it. The same RTL is being laid out again from synthesis as build lay8.
+
+Rebuilt as build lay8
+---------------------
+
+The same RTL was laid out again from synthesis on the new machine, with the
+same flow and 8 threads, so that the ECO and later stages can start from a
+routed database once more. Every figure recorded for build lay7 was repeated
+exactly, as the flow should repeat at a fixed thread count:
+
+=======================  ============================  ============
+Stage, build lay8        Figure                        Build lay7
+=======================  ============================  ============
+Floorplan, utilization   48.43%                        not recorded
+Placement, setup at SS   -119.4 ps, -75.7 ns           same
+Tree, before repair      -159.9 ps, spread 63.1 ps     same
+Tree, after repair       -121.2 ps, -127.9 ns          same
+Tree, hold at SS and FF  +14.7 ps, +10.0 ps            same
+Tree, cells              204,542, 11,118 hold buffers  same
+Global route, overflow   3 (2 on M4, 1 on M5)          same
+=======================  ============================  ============
+
+The tree stage took 130 minutes on this machine, against 95 before. Global
+routing ended its congestion iterations with the same 3 overflows and the same
+total demand (4,575,606) as build lay7, and its setup repair was still running
+at this landing, so the global-route database of lay8 had not been written.

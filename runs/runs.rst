@@ -102,4 +102,7 @@ Turn, 781517d          ECO           -119.5 repair  not saved  +10.0    not run 
 Turn, 781517d          ECO, rerun    -119.5 repair  not saved  +10.0    not run   16,034  router stopped before it ended    queue_depth_tree_route.rst
 Pool, 9a8a5dd          synthesis     not timed      not timed  not run  not run   no      235,685 cells, 50,889 um2         link_write_pool.rst
 Pool, 9a8a5dd          placement     failed         failed     not run  not run   no      DPL-0036, 55.97% at floorplan     link_write_pool.rst
+Rebuild, 781517d       placement     -119.4         -76        not run  278       no      208,176 instances, 52.8%          queue_depth_tree_route.rst
+Rebuild, 781517d       clock tree    -121.2 repair  -128       +10.0    not run   no      204,542 cells, 4.1% SLVT          queue_depth_tree_route.rst
+Rebuild, 781517d       global route  running        running    running  3         no      repair running at landing         queue_depth_tree_route.rst
 =====================  ============  =============  =========  =======  ========  ======  ================================  ====================

@@ -34,7 +34,9 @@ extraction rewrites the routed wires. The stage now reads SPEF extracted in a
 session of its own. Its second run was stopped before it finished, and the
 machine was then replaced, which lost every database of build lay7
 (runs/queue_depth_tree_route.rst). The same RTL is being laid out again as
-build lay8, which had reached LAY8STAGE at this landing. No final database,
+build lay8. Its placement and tree stages repeated lay7's figures exactly, and
+its global routing was still repairing at this landing, with the same 3
+overflows. No final database,
 GDS or sign-off of the current RTL exists. Setup has missed the clock after placement
 in every layout and stays a listed miss after three different attempts
 (runs/closure_pass1.rst to runs/closure_pass4.rst).
